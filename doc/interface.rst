@@ -226,7 +226,18 @@ takes the port. For a read granted in cycle ``g`` (loaded into the SRAM input re
 is high in cycle ``g+1`` and the response is in the bank's response queue from cycle ``g+4``. ``rs_pull`` presented in
 cycle ``p`` puts the oldest response on ``rs_*`` in cycle ``p+2``, for one cycle. The top pulls only responses whose
 ``rs_avail`` it has seen, and at most one bank in a cycle, so responses never meet on a shared bus. When ``rs_valid``
-is 0, ``rs_data``, ``rs_corr`` and ``rs_err`` are 0, so two banks' responses can be merged by OR.
+is 0, ``rs_data``, ``rs_corr`` and ``rs_err`` are 0 outside reset, so two banks' responses can be merged by OR.
+In the first cycle of a reset a response that was already on its way may still show its data with ``rs_valid`` at 0;
+the top is in reset in the same cycles and ignores it.
+
+A read presented in the same cycle as a write of its row, or later, returns the new data. A read presented earlier
+returns the old data unless writes hold it back past the write's port cycle. The code of each lane is a Hsiao
+(72,64) code; ``rs_corr`` is set when any lane of the flit was corrected and ``rs_err`` when any lane had an
+uncorrectable error; both can be set in one flit. The data of an uncorrectable lane is passed on as read.
+
+``wr_ready`` is the ready register gated by ``rst_n``, so it is low in every cycle of reset. The path from ``rst_n``
+to ``wr_ready`` is a short combinational path across the bank; the top drives ``rst_n`` from a register next to the
+bank.
 
 A read that arrives in the bank in cycle ``a`` (presented in cycle ``a - 1``) has age 0 in cycle ``a`` and one more in
 each later cycle until granted.
