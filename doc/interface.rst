@@ -168,8 +168,9 @@ Fresh write and replay read on one bank          Base revision: the write takes 
                                                  in the bank's queue, with no bound on its wait
 ================================================ ===============================================================
 
-An acknowledgment that leaves the clock crossing in cycle n makes its slot allocatable in cycle n+4 at the latest,
-whatever else happens.
+An acknowledgment that leaves the clock crossing in cycle n makes an unpinned slot allocatable in cycle n+4 at the
+latest, whatever else happens (the design takes two cycles). A pinned slot is released once its replay reads have
+returned.
 
 Resets
 ~~~~~~
@@ -183,6 +184,8 @@ Resets
   lost. The write side of the clock-crossing FIFO keeps its pointer until the read side confirms that it is in reset,
   then both clear, so that no acknowledgment is read twice. The lost acknowledgments' packets time out, are replayed and
   are acknowledged again.
+- After either reset ends, ``ack_ready`` stays low for about 25 ``tx_clk`` cycles while the two sides of the clock
+  crossing confirm that both have left reset.
 - Minimum pulse: two cycles of the clock of the domain being reset. Outputs are valid from the first cycle after the
   resets end; the first transfer may be offered in that cycle and is held until the ready rises.
 
@@ -302,5 +305,7 @@ the retry count.
   set, ``tmo`` cleared, and the metadata is read and sent on ``rp_*``.
 - Release clears ``live``, ``armed``, ``tmo`` and ``rel_pend``. A release of a pinned slot sets ``rel_pend`` and clears
   ``armed`` and ``tmo`` instead.
+- Latencies: ``al_take`` returns its credit in the next cycle; a replay is on ``rp_*`` six cycles after it was picked.
+  The allocator's rotation starts after the slot it took last. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
 - Metadata reads for replays win the metadata SRAM's port over queued metadata writes. At most four replays may be
   read and not yet sent (``sn`` with ``sn_replay``); the write queue is deep enough for that.

@@ -1,0 +1,210 @@
+// Packet metadata: the metadata SRAM with its write queue, and per-slot timer and retry registers.
+module rtb_meta #(
+  parameter int SLOTS = rtb_pkg::SLOTS
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  md_valid,     // registered
+  input  logic [rtb_pkg::SLOT_W-1:0]            md_slot,
+  input  logic [rtb_pkg::LEN_W-1:0]             md_len,
+  input  logic [rtb_pkg::SEQ_W-1:0]             md_seq,
+  input  logic [rtb_pkg::DEST_W-1:0]            md_dest,
+  input  logic                                  sn_valid,     // registered
+  input  logic [rtb_pkg::SLOT_W-1:0]            sn_slot,
+  input  logic [rtb_pkg::GEN_W-1:0]             sn_gen,
+  input  logic [SLOTS-1:0]                      live,
+  input  logic [SLOTS-1:0][rtb_pkg::GEN_W-1:0]  gen,
+  input  logic [SLOTS-1:0]                      rel_pend,
+  input  logic [SLOTS-1:0]                      ack_hit,
+  input  logic [SLOTS-1:0]                      tmo_set,
+  input  logic [SLOTS-1:0]                      grant,
+  input  logic [5:0]                            arm_bucket,
+  input  logic                                  read_valid,
+  input  logic [rtb_pkg::SLOT_W-1:0]            read_slot,
+  output logic [SLOTS-1:0]                      armed,
+  output logic [SLOTS-1:0][5:0]                 bucket,
+  output logic [SLOTS-1:0][rtb_pkg::RETRY_W-1:0] retry,
+  output logic [SLOTS-1:0]                      arm_set,
+  output logic                                  read_done,
+  output logic [rtb_pkg::LEN_W-1:0]             read_len,
+  output logic [rtb_pkg::SEQ_W-1:0]             read_seq,
+  output logic [rtb_pkg::DEST_W-1:0]            read_dest,
+  output logic                                  queue_low
+);
+
+  localparam int DATA_W = rtb_pkg::LEN_W + rtb_pkg::SEQ_W + rtb_pkg::DEST_W;
+  localparam int DEPTH = 8;
+  localparam int LOW_MARK = 4;
+
+  // ARMING
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      arm_set[s] = sn_valid & (sn_slot == 8'(s)) & live[s] & ~rel_pend[s] & (gen[s] == sn_gen);
+    end
+  end
+
+  // PER-SLOT REGISTERS
+  // An acknowledgment of the slot in the same cycle wins over arming, so a released
+  // slot never keeps armed and a stale wheel bit cannot time out its next packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= '0;
+    end else begin
+      armed <= ~ack_hit & (arm_set | (armed & ~tmo_set));
+    end
+  end
+
+  // The retry count steps with the metadata read of a replay, one cycle after the pin is
+  // set. The slot stays live meanwhile, since an acknowledgment now finds it pinned.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (arm_set[s]) begin
+        bucket[s] <= arm_bucket;
+      end
+      if (grant[s]) begin
+        retry[s] <= '0;
+      end else if (read_valid && read_slot == 8'(s)) begin
+        retry[s] <= retry[s] + 1'b1;
+      end
+    end
+  end
+
+  // WRITE QUEUE
+  // Replay reads win the SRAM port, so writes wait here. The replay unit starts a read
+  // only while this queue holds at most LOW_MARK entries, and that read takes the port
+  // two cycles later. With at most one write arriving a cycle, the queue grows by at most
+  // three during those two cycles and the cycle of the read, so a run of back-to-back reads
+  // leaves at most LOW_MARK + 3 = 7 entries. Once the run ends the queue drains at least as
+  // fast as it fills, so DEPTH = 8 never overflows.
+  logic [DEPTH-1:0][rtb_pkg::SLOT_W-1:0] queue_slot;
+  logic [DEPTH-1:0][DATA_W-1:0] queue_data;
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [3:0] count;
+  logic [3:0] count_next;
+  logic pop;
+
+  assign pop = (count != 4'd0) & ~read_valid;
+  assign count_next = count + {3'b0, md_valid} - {3'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      queue_low <= 1'b1;
+    end else begin
+      count <= count_next;
+      queue_low <= count_next <= 4'(LOW_MARK);
+      if (md_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop) begin
+        head <= head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (md_valid) begin
+      queue_slot[tail] <= md_slot;
+      queue_data[tail] <= {md_len, md_seq, md_dest};
+    end
+  end
+
+  // FORWARDING
+  // A replay read of a slot whose write still waits here takes the queued data. A new
+  // write of a slot retires older queued writes of it from forwarding, so at most one
+  // entry matches; those older writes still reach the SRAM ahead of the new one.
+  logic [DEPTH-1:0] queue_latest;
+  logic [DEPTH-1:0] forward_match;
+  logic forward_hit;
+  logic [DATA_W-1:0] forward_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_latest <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (md_valid && tail == 3'(e)) begin
+          queue_latest[e] <= 1'b1;
+        end else if ((pop && head == 3'(e)) || (md_valid && queue_slot[e] == md_slot)) begin
+          queue_latest[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    forward_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      forward_match[e] = queue_latest[e] & (queue_slot[e] == read_slot);
+      forward_data = forward_data | (forward_match[e] ? queue_data[e] : '0);
+    end
+  end
+
+  assign forward_hit = |forward_match;
+
+  // SRAM INPUT REGISTERS
+  logic ram_ce;
+  logic ram_we;
+  logic [7:0] ram_addr;
+  logic [DATA_W-1:0] ram_wdata;
+  logic [63:0] ram_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_ce <= 1'b0;
+    end else begin
+      ram_ce <= read_valid | pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_we <= ~read_valid;
+    ram_addr <= read_valid ? read_slot : queue_slot[head];
+    ram_wdata <= queue_data[head];
+  end
+
+  rtb_sram_256x64 u_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata ({{(64 - DATA_W){1'b0}}, ram_wdata}),
+    .rdata (ram_rdata)
+  );
+
+  // READ PIPELINE
+  logic [2:0] read_stage;
+  logic [2:0] hit_stage;
+  logic [1:0][DATA_W-1:0] forward_stage;
+  logic [DATA_W-1:0] forward_last;
+  logic [DATA_W-1:0] ram_rdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+    end else begin
+      read_stage <= {read_stage[1:0], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_stage <= {hit_stage[1:0], forward_hit};
+    if (read_valid) begin
+      forward_stage[0] <= forward_data;
+    end
+    if (read_stage[0]) begin
+      forward_stage[1] <= forward_stage[0];
+    end
+    if (read_stage[1]) begin
+      forward_last <= forward_stage[1];
+      ram_rdata_q <= ram_rdata[DATA_W-1:0];
+    end
+  end
+
+  assign read_done = read_stage[2];
+  assign {read_len, read_seq, read_dest} = hit_stage[2] ? forward_last : ram_rdata_q;
+
+endmodule

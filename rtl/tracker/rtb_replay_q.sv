@@ -1,0 +1,201 @@
+// Replay issue: timed-out bitmap, rotating pick, retry limit, drop and replay requests.
+module rtb_replay_q #(
+  parameter int SLOTS = rtb_pkg::SLOTS
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic [rtb_pkg::RETRY_W-1:0]             cf_retry_limit,   // registered
+  input  logic                                    cf_replay_en,     // registered
+  input  logic                                    take,             // rp_take, registered
+  input  logic                                    replay_sent,      // sn_valid with sn_replay, registered
+  input  logic [SLOTS-1:0]                        tmo_set,
+  input  logic [SLOTS-1:0]                        ack_hit,
+  input  logic [SLOTS-1:0]                        live,
+  input  logic [SLOTS-1:0]                        pin,
+  input  logic [SLOTS-1:0][rtb_pkg::GEN_W-1:0]    gen,
+  input  logic [SLOTS-1:0][rtb_pkg::RETRY_W-1:0]  retry,
+  input  logic                                    queue_low,
+  input  logic                                    read_done,
+  input  logic [rtb_pkg::LEN_W-1:0]               read_len,
+  input  logic [rtb_pkg::SEQ_W-1:0]               read_seq,
+  input  logic [rtb_pkg::DEST_W-1:0]              read_dest,
+  output logic [SLOTS-1:0]                        pin_set,
+  output logic [SLOTS-1:0]                        drop_clear,
+  output logic                                    read_valid,
+  output logic [rtb_pkg::SLOT_W-1:0]              read_slot,
+  output logic                                    rp_valid,
+  output logic [rtb_pkg::SLOT_W-1:0]              rp_slot,
+  output logic [rtb_pkg::GEN_W-1:0]               rp_gen,
+  output logic [rtb_pkg::LEN_W-1:0]               rp_len,
+  output logic [rtb_pkg::SEQ_W-1:0]               rp_seq,
+  output logic [rtb_pkg::DEST_W-1:0]              rp_dest,
+  output logic                                    ev_drop_valid,
+  output logic [rtb_pkg::SLOT_W-1:0]              ev_drop_slot
+);
+
+  localparam int CREDITS = rtb_pkg::REPLAY_REQ_DEPTH;
+  localparam int READS_MAX = 4;
+
+  // PICK
+  logic [SLOTS-1:0] tmo;
+  logic [SLOTS-1:0] pick;
+  logic found;
+  logic [7:0] index;
+  logic [rtb_pkg::GEN_W-1:0] picked_gen;
+  logic credit_ok;
+  logic reads_ok;
+  logic issue_valid;
+  logic [7:0] issue_slot;
+  logic [SLOTS-1:0] issue_onehot;
+  logic [rtb_pkg::GEN_W-1:0] issue_gen;
+
+  // The rotation start follows the issue register, one pick behind.
+  rtb_rotate_pick #(
+    .WIDTH  (SLOTS),
+    .DATA_W (rtb_pkg::GEN_W)
+  ) u_pick (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .request       (tmo & live & ~pin),
+    .data          (gen),
+    .enable        (cf_replay_en & credit_ok & reads_ok & queue_low),
+    .advance       (issue_valid),
+    .advance_index (issue_slot),
+    .grant         (pick),
+    .found         (found),
+    .index         (index),
+    .picked_data   (picked_gen)
+  );
+
+  // A release in the same cycle wins over a new timeout and clears a waiting one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tmo <= '0;
+    end else begin
+      tmo <= ~ack_hit & ((tmo & ~pick) | tmo_set);
+    end
+  end
+
+  // ISSUE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_slot <= index;
+    issue_onehot <= pick;
+    issue_gen <= picked_gen;
+  end
+
+  // COMMIT
+  // The picked slot is checked one cycle after the pick, slot by slot. An acknowledgment
+  // that released it in the pick cycle left it not live, and one in this cycle shows in
+  // ack_hit, so a release always wins over the replay and over the drop.
+  logic [SLOTS-1:0] at_limit;
+  logic [SLOTS-1:0] drop_set;
+  logic replay_ok;
+  logic drop_ok;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      at_limit[s] = retry[s] >= cf_retry_limit;
+    end
+  end
+
+  assign pin_set = issue_onehot & live & ~ack_hit & ~at_limit;
+  assign drop_set = issue_onehot & live & ~ack_hit & at_limit;
+  assign drop_clear = issue_onehot & live & at_limit;
+  assign replay_ok = |pin_set;
+  assign drop_ok = |drop_set;
+
+  // CREDITS AND READS IN FLIGHT
+  // A pick reserves a replay credit and a read; a drop or a cancelled pick gives both
+  // back one cycle later. The pick arrives late, so it only selects between two
+  // counts prepared from registers.
+  logic issue_valid_q;
+  logic refund;
+  logic [3:0] credit;
+  logic [3:0] credit_base;
+  logic [3:0] credit_next;
+  logic [3:0] reads;
+  logic [3:0] reads_sum;
+  logic [3:0] reads_base;
+  logic [3:0] reads_next;
+
+  assign refund = issue_valid_q & ~read_valid;
+  assign credit_base = credit + {3'b0, refund} + {3'b0, take};
+  assign reads_sum = reads - {3'b0, refund} - {3'b0, replay_sent};
+  assign reads_base = reads_sum[3] ? 4'd0 : reads_sum;
+  assign credit_next = found ? credit_base - 4'd1 : credit_base;
+  assign reads_next = found ? reads_base + 4'd1 : reads_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 4'(CREDITS);
+      credit_ok <= 1'b1;
+      reads <= '0;
+      reads_ok <= 1'b1;
+      issue_valid_q <= 1'b0;
+    end else begin
+      credit <= credit_next;
+      credit_ok <= found ? credit_base > 4'd1 : credit_base != 4'd0;
+      reads <= reads_next;
+      reads_ok <= found ? reads_base < 4'(READS_MAX - 1) : reads_base < 4'(READS_MAX);
+      issue_valid_q <= issue_valid;
+    end
+  end
+
+  // METADATA READ
+  logic [rtb_pkg::GEN_W-1:0] read_gen;
+  logic [2:0][rtb_pkg::SLOT_W-1:0] slot_stage;
+  logic [2:0][rtb_pkg::GEN_W-1:0] gen_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      ev_drop_valid <= 1'b0;
+      ev_drop_slot <= '0;
+    end else begin
+      read_valid <= replay_ok;
+      ev_drop_valid <= drop_ok;
+      ev_drop_slot <= issue_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= issue_slot;
+    read_gen <= issue_gen;
+    slot_stage[0] <= read_slot;
+    gen_stage[0] <= read_gen;
+    slot_stage[1] <= slot_stage[0];
+    gen_stage[1] <= gen_stage[0];
+    slot_stage[2] <= slot_stage[1];
+    gen_stage[2] <= gen_stage[1];
+  end
+
+  // REPLAY REQUEST REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rp_valid <= 1'b0;
+      rp_slot <= '0;
+      rp_gen <= '0;
+      rp_len <= '0;
+      rp_seq <= '0;
+      rp_dest <= '0;
+    end else begin
+      rp_valid <= read_done;
+      if (read_done) begin
+        rp_slot <= slot_stage[2];
+        rp_gen <= gen_stage[2];
+        rp_len <= read_len;
+        rp_seq <= read_seq;
+        rp_dest <= read_dest;
+      end
+    end
+  end
+
+endmodule
