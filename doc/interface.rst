@@ -68,7 +68,7 @@ Bits           Field              Reset value   Meaning
 ``[15:8]``     ``tick``           16            Cycles per wheel tick; values below 4 are taken as 4
 ``[19:16]``    ``retry_limit``    3             Replays allowed per packet; at a timeout with this many replays
                                                 done, the packet is dropped
-``[24]``       ``store_en``       1             0: data packets are held at the ingress (``in_ready`` low for them)
+``[24]``       ``store_en``       1             0: data packets are taken and discarded, neither stored nor sent
 ``[25]``       ``replay_en``      1             0: timed-out packets wait and are not replayed
 ``[33:32]``    ``ecc_inject``     0             Error injection into stored flits: 0 none, 1 one bit in lane 0,
                                                 2 two bits in lane 0, 3 one bit in every lane
@@ -77,7 +77,8 @@ Bits           Field              Reset value   Meaning
 The new settings take effect for packets whose first flit is taken after the configuration packet. A new timeout
 or tick length takes effect at the next tick boundary, so that one tick never mixes two timeouts.
 
-While ``store_en`` is 1, a data packet needs a free slot. ``in_ready`` is low while the ingress holds a flit that it
+Discarding rather than holding data while ``store_en`` is 0 lets a later configuration packet, which follows the held
+data in the same stream, turn the store on again. While ``store_en`` is 1, a data packet needs a free slot. ``in_ready`` is low while the ingress holds a flit that it
 cannot pass on, which happens when no slot is offered, the link is busy, or the write queue is full.
 
 Egress link bus (``out_*``), south edge
