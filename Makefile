@@ -12,6 +12,7 @@ include tb/top/top.mk
 include model/model.mk
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
