@@ -4,7 +4,7 @@ module calne_rtb_xreset;
   timeprecision 1ps;
 
   localparam int X_CYCLES = 4;
-  localparam int RESET_CYCLES = 2;      // minimum pulse of the specification
+  localparam int RESET_CYCLES = 4;      // minimum pulse of the specification (tx_rst_n)
   localparam int HANDSHAKE_CYCLES = 40; // ack_ready confirms both sides of the crossing, about 25 cycles
   localparam int CHECK_CYCLES = 200;
 

@@ -187,7 +187,10 @@ Resets
   are acknowledged again.
 - After either reset ends, ``ack_ready`` stays low for about 25 ``tx_clk`` cycles while the two sides of the clock
   crossing confirm that both have left reset.
-- Minimum pulse: two cycles of the clock of the domain being reset. Outputs are valid from the first cycle after the
+- ``in_ready`` and ``ack_ready`` fall in the first cycle of their domain's reset. The rest of the ``tx_clk`` logic
+  enters reset three cycles after ``tx_rst_n`` falls (a synchronizer and a pipeline that reaches all partitions on
+  one edge) and leaves it five cycles after ``tx_rst_n`` rises.
+- Minimum pulse: four ``tx_clk`` cycles for ``tx_rst_n`` and two ``rx_clk`` cycles for ``rx_rst_n``. Outputs are valid from the first cycle after the
   resets end; the first transfer may be offered in that cycle and is held until the ready rises.
 
 Partition ``rtb_bank``
@@ -201,7 +204,8 @@ check bits (lane ``i`` at bits ``8i+7:8i``). Each lane is a (72,64) SEC-DED code
 Port                      Dir   Description
 ========================= ===== ==============================================================================
 ``tx_clk``                in    Clock
-``rst_n``                 in    Synchronous reset, active low, from the top's reset pipeline
+``rst_n``                 in    Synchronous reset, active low, from the top's reset pipeline; registered once
+                                at the bank's edge, so the bank is in reset one cycle after ``rst_n`` is low
 ``scan_en``, ``scan_mode`` in   Test controls
 ``scan_in[1:0]``          in    Chain inputs
 ``scan_out[1:0]``         out   Chain outputs
@@ -239,9 +243,10 @@ returns the old data unless writes hold it back past the write's port cycle. The
 (72,64) code; ``rs_corr`` is set when any lane of the flit was corrected and ``rs_err`` when any lane had an
 uncorrectable error; both can be set in one flit. The data of an uncorrectable lane is passed on as read.
 
-``wr_ready`` is the ready register gated by ``rst_n``, so it is low in every cycle of reset. The path from ``rst_n``
-to ``wr_ready`` is a short combinational path across the bank; the top drives ``rst_n`` from a register next to the
-bank.
+Both partitions register ``rst_n`` once at their edge and reset their logic from that register. The top's reset
+pipeline gives its own logic the same number of stages, so all ``tx_clk`` logic enters and leaves reset on the same
+edge. ``wr_ready`` is the ready register gated by the bank's registered reset, so it is low in every cycle in which
+the bank is in reset.
 
 A read that arrives in the bank in cycle ``a`` (presented in cycle ``a - 1``) has age 0 in cycle ``a`` and one more in
 each later cycle until granted.
@@ -252,7 +257,8 @@ Partition ``rtb_tracker``
 =============================== ===== =========================================================================
 Port                            Dir   Description
 =============================== ===== =========================================================================
-``tx_clk``, ``rst_n``           in    Clock and synchronous reset from the top's reset pipeline
+``tx_clk``, ``rst_n``           in    Clock and synchronous reset from the top's reset pipeline, registered once
+                                      at the tracker's edge
 ``rx_clk``, ``rx_rst_n``        in    Acknowledgment clock and its raw reset pin
 ``scan_en``, ``scan_mode``      in    Test controls
 ``scan_in[1:0]``                in    Chain 0 ``tx_clk``, chain 1 ``rx_clk``

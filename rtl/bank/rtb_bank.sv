@@ -70,11 +70,22 @@ module rtb_bank (
   // SCAN
   // Chains are stitched after placement, so the RTL leaves them open.
   assign scan_out = 2'b00;
-  assign unused_scan = ^{scan_mode, scan_in};
+  assign unused_scan = ^scan_in;
+
+  // RESET
+  // The reset is registered at the partition's edge, so that its tree inside has a whole cycle.
+  logic rst_q;
+  logic reset_n;
+
+  always_ff @(posedge tx_clk) begin
+    rst_q <= rst_n;
+  end
+
+  assign reset_n = rst_q | scan_mode;
 
   // INPUT REGISTERS
   always_ff @(posedge tx_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_valid_q <= 1'b0;
       read_valid_q <= 1'b0;
       pull_q <= 1'b0;
@@ -115,7 +126,7 @@ module rtb_bank (
 
   // WRITE REGISTER
   always_ff @(posedge tx_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pending_q <= 1'b0;
     end else begin
       write_pending_q <= write_valid_q;
@@ -138,7 +149,7 @@ module rtb_bank (
   // READ REQUEST QUEUE
   rtb_bank_read_queue u_read_queue (
     .clk        (tx_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .arrive     (read_valid_q),
     .arrive_row (read_row_q),
     .grant      (grant_read),
@@ -149,7 +160,7 @@ module rtb_bank (
   // ARBITER
   rtb_bank_arb u_arb (
     .clk           (tx_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .write_pending (write_pending_q),
     .read_arriving (read_valid_q),
     .read_count    (read_count),
@@ -163,7 +174,7 @@ module rtb_bank (
 
   // READ PIPELINE
   always_ff @(posedge tx_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_issued_q <= 1'b0;
       read_out_q <= 1'b0;
       read_held_q <= 1'b0;
@@ -180,7 +191,7 @@ module rtb_bank (
   for (genvar i = 0; i < 8; i++) begin : g_lane
     rtb_bank_macro u_macro (
       .clk          (tx_clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .scan_en      (scan_en),
       .access       (port_access),
       .write        (grant_write),
@@ -193,7 +204,7 @@ module rtb_bank (
 
   rtb_bank_macro u_check (
     .clk          (tx_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .access       (port_access),
     .write        (grant_write),
@@ -221,7 +232,7 @@ module rtb_bank (
     .CHECK_MASK (CHECK_MASK)
   ) u_response_queue (
     .clk           (tx_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .push          (read_held_q),
     .push_data     (read_data),

@@ -2,7 +2,7 @@
 package rtb_pkg;
 
   // SIZES
-  localparam int SLOTS = 224;          // slots per port, set from the first synthesis
+  localparam int SLOTS = 220;          // slots per port, set from the first synthesis
   localparam int BANKS = 4;
   localparam int FLIT_W = 512;
   localparam int FLITS_MAX = 4;        // 256-byte packets of 64-byte flits

@@ -66,6 +66,7 @@ module calne_rtb
   logic [BANKS-1:0] bank_rst_q;
   logic             tracker_rst_q;
   logic             top_rst_q;
+  logic             top_rst_edge_q;
   logic [BANKS-1:0] bank_rst_n;
   logic             tracker_rst_n;
   logic             rst_n;
@@ -82,13 +83,16 @@ module calne_rtb
     bank_rst_q <= {BANKS{rst_stage_q}};
     tracker_rst_q <= rst_stage_q;
     top_rst_q <= rst_stage_q;
+    top_rst_edge_q <= top_rst_q;
   end
 
+  // Each partition registers its reset once more at its edge, so the top's own logic takes the
+  // same third stage and all tx_clk logic leaves reset on the same edge.
   assign bank_rst_n = bank_rst_q | {BANKS{scan_mode}};
 
   assign tracker_rst_n = tracker_rst_q | scan_mode;
 
-  assign rst_n = top_rst_q | scan_mode;
+  assign rst_n = top_rst_edge_q | scan_mode;
 
   // TRACKER SIGNALS
   logic                 sweep_done;
@@ -184,6 +188,7 @@ module calne_rtb
   rtb_in_stage u_in_stage (
     .clk        (tx_clk),
     .rst_n      (rst_n),
+    .rst_pin_n  (tx_rst_sync_n),
     .scan_en    (scan_en),
     .sweep_done (sweep_done_q),
     .in_valid   (in_valid),

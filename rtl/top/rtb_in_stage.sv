@@ -4,6 +4,7 @@ module rtb_in_stage
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_pin_n,    // synchronizer output, low from the reset pin's first cycle
   input  logic              scan_en,
   input  logic              sweep_done,   // registered copy from the tracker
 
@@ -45,8 +46,9 @@ module rtb_in_stage
   logic              hold_clk;
 
   // READY
-  // The ready register is cleared by reset one edge late, so the reset gates it as well.
-  assign in_ready = ready_q & rst_n;
+  // The reset pipeline clears the ready register some edges after the pin, so the
+  // synchronizer's output gates it from the reset's first cycle.
+  assign in_ready = ready_q & rst_n & rst_pin_n;
 
   assign accept = in_valid & in_ready;
 

@@ -62,6 +62,17 @@ module rtb_tracker #(
     .rst_n     (rx_reset_n)
   );
 
+  // RESET
+  // The reset is registered at the partition's edge, so that its tree inside has a whole cycle.
+  logic rst_q;
+  logic reset_n;
+
+  always_ff @(posedge tx_clk) begin
+    rst_q <= rst_n;
+  end
+
+  assign reset_n = rst_q | scan_mode;
+
   // INPUT REGISTERS
   logic al_take_q;
   logic md_valid_q;
@@ -82,7 +93,7 @@ module rtb_tracker #(
   logic cf_replay_en_q;
 
   always_ff @(posedge tx_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       al_take_q <= 1'b0;
       md_valid_q <= 1'b0;
       sn_valid_q <= 1'b0;
@@ -125,7 +136,7 @@ module rtb_tracker #(
     .ack_gen     (ack_gen),
     .ack_ready   (ack_ready),
     .tx_clk      (tx_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .cross_valid (cross_valid),
     .cross_slot  (cross_slot),
     .cross_gen   (cross_gen)
@@ -160,7 +171,7 @@ module rtb_tracker #(
     .SLOTS (SLOTS)
   ) u_release (
     .clk            (tx_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .cross_valid    (cross_valid),
     .cross_slot     (cross_slot),
     .cross_gen      (cross_gen),
@@ -182,7 +193,7 @@ module rtb_tracker #(
     .SLOTS (SLOTS)
   ) u_alloc (
     .clk           (tx_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .sweep_done    (sweep_done),
     .take          (al_take_q),
     .release_slots (ack_clear | drop_clear),
@@ -199,7 +210,7 @@ module rtb_tracker #(
     .SLOTS (SLOTS)
   ) u_meta (
     .clk        (tx_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .md_valid   (md_valid_q),
     .md_slot    (md_slot_q),
     .md_len     (md_len_q),
@@ -233,7 +244,7 @@ module rtb_tracker #(
     .SLOTS (SLOTS)
   ) u_wheel (
     .clk        (tx_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .cf_timeout (cf_timeout_q),
     .cf_tick    (cf_tick_q),
     .arm_set    (arm_set),
@@ -249,7 +260,7 @@ module rtb_tracker #(
     .SLOTS (SLOTS)
   ) u_replay_q (
     .clk            (tx_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .cf_retry_limit (cf_retry_limit_q),
     .cf_replay_en   (cf_replay_en_q),
     .take           (rp_take_q),
