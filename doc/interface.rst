@@ -187,7 +187,9 @@ Resets
   are acknowledged again.
 - After either reset ends, ``ack_ready`` stays low for about 25 ``tx_clk`` cycles while the two sides of the clock
   crossing confirm that both have left reset.
-- ``in_ready`` and ``ack_ready`` fall in the first cycle of their domain's reset. The rest of the ``tx_clk`` logic
+- ``in_ready`` and ``ack_ready`` fall in the first cycle of their domain's reset. A ``tx_clk`` reset also clears
+  ``ack_ready`` at once, through a reset synchronizer in ``rx_clk`` that the tracker's registered reset asserts, as
+  soon as it reaches the tracker. The rest of the ``tx_clk`` logic
   enters reset three cycles after ``tx_rst_n`` falls (a synchronizer and a pipeline that reaches all partitions on
   one edge) and leaves it five cycles after ``tx_rst_n`` rises.
 - Minimum pulse: four ``tx_clk`` cycles for ``tx_rst_n`` and two ``rx_clk`` cycles for ``rx_rst_n``. Outputs are valid from the first cycle after the

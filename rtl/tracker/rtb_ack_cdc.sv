@@ -2,6 +2,7 @@
 module rtb_ack_cdc (
   input  logic                                   rx_clk,
   input  logic                                   rx_rst_n,      // synchronized rx reset
+  input  logic                                   tx_up,         // tx reset seen in rx_clk, asserted at once
   input  logic [rtb_pkg::ACK_LANES-1:0]          ack_valid,
   input  logic [rtb_pkg::ACK_LANES-1:0][7:0]     ack_slot,
   input  logic [rtb_pkg::ACK_LANES-1:0][1:0]     ack_gen,
@@ -87,7 +88,9 @@ module rtb_ack_cdc (
   logic push;
 
   // The ready register is also gated by both resets, so it falls in the first cycle of either.
-  assign ack_ready = ready_q & rx_rst_n & ~tx_down_rx;
+  // tx_up falls as soon as the tx side enters reset, so no acknowledgment is taken in the
+  // rx cycles before tx_down has crossed.
+  assign ack_ready = ready_q & rx_rst_n & tx_up & ~tx_down_rx;
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin

@@ -128,9 +128,20 @@ module rtb_tracker #(
   logic [LANES-1:0][7:0] cross_slot;
   logic [LANES-1:0][1:0] cross_gen;
 
+  // TX RESET SEEN BY THE RX SIDE
+  logic tx_up;
+
+  rtb_rst_sync u_tx_reset_rx (
+    .clk       (rx_clk),
+    .rst_n_pin (reset_n),
+    .scan_mode (scan_mode),
+    .rst_n     (tx_up)
+  );
+
   rtb_ack_cdc u_ack_cdc (
     .rx_clk      (rx_clk),
     .rx_rst_n    (rx_reset_n),
+    .tx_up       (tx_up),
     .ack_valid   (ack_valid),
     .ack_slot    (ack_slot),
     .ack_gen     (ack_gen),
