@@ -187,7 +187,8 @@ Resets
   are acknowledged again.
 - After either reset ends, ``ack_ready`` stays low for about 25 ``tx_clk`` cycles while the two sides of the clock
   crossing confirm that both have left reset.
-- ``in_ready`` and ``ack_ready`` fall in the first cycle of their domain's reset. A ``tx_clk`` reset also clears
+- ``in_ready``, ``out_valid`` and ``ack_ready`` fall in the first cycle of their domain's reset, so a packet on the
+  link is cut short by a ``tx_clk`` reset. A ``tx_clk`` reset also clears
   ``ack_ready`` at once, through a reset synchronizer in ``rx_clk`` that the tracker's registered reset asserts, as
   soon as it reaches the tracker. The rest of the ``tx_clk`` logic
   enters reset three cycles after ``tx_rst_n`` falls (a synchronizer and a pipeline that reaches all partitions on
@@ -316,5 +317,6 @@ the retry count.
   ``armed`` and ``tmo`` instead.
 - Latencies: ``al_take`` returns its credit in the next cycle; a replay is on ``rp_*`` six cycles after it was picked.
   The allocator's rotation starts after the slot it took last. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
-- Metadata reads for replays win the metadata SRAM's port over queued metadata writes. At most four replays may be
-  read and not yet sent (``sn`` with ``sn_replay``); the write queue is deep enough for that.
+- Metadata reads for replays win the metadata SRAM's port over queued metadata writes. A replay is picked only while
+  at most four writes are queued, so the queue of eight never overflows. At most twelve replays may be read and not
+  yet sent (``sn`` with ``sn_replay``), which covers the loop through the top's replay queue and buffer.

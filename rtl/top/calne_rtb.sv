@@ -62,6 +62,7 @@ module calne_rtb
   // own logic, so all tx_clk logic leaves reset on the same edge. The stages carry shift data in
   // scan mode, so each branch is forced inactive there.
   logic             tx_rst_sync_n;
+  logic             egress_valid;
   logic             rst_stage_q;
   logic [BANKS-1:0] bank_rst_q;
   logic             tracker_rst_q;
@@ -376,7 +377,7 @@ module calne_rtb
     .replay_len   (replay_len),
     .replay_seq   (replay_seq),
     .replay_dest  (replay_dest),
-    .out_valid    (out_valid),
+    .out_valid    (egress_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),
     .out_last     (out_last),
@@ -392,6 +393,9 @@ module calne_rtb
     .sn_gen       (sn_gen),
     .sn_replay    (sn_replay)
   );
+
+  // The link sees no flit from the first cycle of tx_rst_n, ahead of the reset pipeline.
+  assign out_valid = egress_valid & tx_rst_sync_n;
 
   // TRACKER EVENTS
   always_ff @(posedge tx_clk) begin

@@ -34,7 +34,7 @@ module rtb_replay_q #(
 );
 
   localparam int CREDITS = rtb_pkg::REPLAY_REQ_DEPTH;
-  localparam int READS_MAX = 4;
+  localparam int READS_MAX = 12;          // replays read and not yet sent: the loop through the top
 
   // PICK
   logic [SLOTS-1:0] tmo;

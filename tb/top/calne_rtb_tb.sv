@@ -1,0 +1,1872 @@
+module calne_rtb_tb;
+
+  // RUN CONTROL
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         rx_period_ns;
+  realtime     tx_half_high;
+  realtime     tx_half_low;
+  realtime     rx_half;
+  realtime     rx_phase;
+  int unsigned cycle_limit;
+  bit          trace;
+
+  // PORTS
+  logic         tx_clk;
+  logic         tx_rst_n;
+  logic         rx_clk;
+  logic         rx_rst_n;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+  logic         in_valid;
+  logic         in_ready;
+  logic [511:0] in_data;
+  logic         in_last;
+  logic         in_cfg;
+  logic [7:0]   in_len;
+  logic [23:0]  in_seq;
+  logic [15:0]  in_dest;
+  logic         out_valid;
+  logic         out_ready;
+  logic [511:0] out_data;
+  logic         out_last;
+  logic [7:0]   out_slot;
+  logic [1:0]   out_gen;
+  logic         out_replay;
+  logic         out_err;
+  logic [7:0]   out_len;
+  logic [23:0]  out_seq;
+  logic [15:0]  out_dest;
+  logic [3:0]   ack_valid;
+  logic [31:0]  ack_slot;
+  logic [7:0]   ack_gen;
+  logic         ack_ready;
+  logic         evt_drop_valid;
+  logic [7:0]   evt_drop_slot;
+  logic         evt_corr_valid;
+  logic [7:0]   evt_corr_slot;
+  logic         evt_uncorr_valid;
+  logic [7:0]   evt_uncorr_slot;
+  logic [2:0]   evt_stale_count;
+  logic [7:0]   evt_stale_slot;
+
+  calne_rtb dut (
+    .tx_clk           (tx_clk),
+    .tx_rst_n         (tx_rst_n),
+    .rx_clk           (rx_clk),
+    .rx_rst_n         (rx_rst_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_data          (in_data),
+    .in_last          (in_last),
+    .in_cfg           (in_cfg),
+    .in_len           (in_len),
+    .in_seq           (in_seq),
+    .in_dest          (in_dest),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_data         (out_data),
+    .out_last         (out_last),
+    .out_slot         (out_slot),
+    .out_gen          (out_gen),
+    .out_replay       (out_replay),
+    .out_err          (out_err),
+    .out_len          (out_len),
+    .out_seq          (out_seq),
+    .out_dest         (out_dest),
+    .ack_valid        (ack_valid),
+    .ack_slot         (ack_slot),
+    .ack_gen          (ack_gen),
+    .ack_ready        (ack_ready),
+    .evt_drop_valid   (evt_drop_valid),
+    .evt_drop_slot    (evt_drop_slot),
+    .evt_corr_valid   (evt_corr_valid),
+    .evt_corr_slot    (evt_corr_slot),
+    .evt_uncorr_valid (evt_uncorr_valid),
+    .evt_uncorr_slot  (evt_uncorr_slot),
+    .evt_stale_count  (evt_stale_count),
+    .evt_stale_slot   (evt_stale_slot)
+  );
+
+  // INTERFACE CONSTANTS
+  localparam int SLOTS = rtb_pkg::SLOTS;
+  localparam int RESET_TIMEOUT = 32;
+  localparam int RESET_TICK = 16;
+  localparam int RESET_RETRY = 3;
+  localparam int SWEEP_CYCLES = 64;
+
+  // BENCH BOUNDS
+  // These are the bench's own margins for what the specification leaves to the design: the delay of the clock
+  // crossing and release, and the time an issued replay may still take to reach the link.
+  localparam int ACK_SETTLE = 32;        // tx cycles from an ack transfer until its release has surely happened
+  localparam int REPLAY_SETTLE = 24;     // tx cycles from a replay's first flit until its slot surely left pin
+  localparam int STALE_AGE = 80;         // tx cycles within which a stale ack must be reported
+  localparam int CONFIG_SETTLE = 600;    // tx cycles in which old and new settings may both apply
+  localparam int OUT_RESET_CYCLES = 6;   // cycles into a tx reset after which outputs must be idle
+  localparam int ACK_RESET_RX_CYCLES = 6;
+  localparam int PRINT_LIMIT = 3;
+  localparam int ERROR_LIMIT = 300;
+
+  // ACK CLASSES
+  localparam int ACK_RELEASE = 0;
+  localparam int ACK_STALE = 1;
+  localparam int ACK_EITHER = 2;
+
+  // PACKETS
+  class packet_c;
+    int           id;
+    bit           cfg;
+    int           flits;
+    logic [511:0] data [4];
+    logic [7:0]   len;
+    logic [23:0]  seq;
+    logic [15:0]  dest;
+    logic [1:0]   inj;
+    bit           lose_all;
+    int           taken_flits;
+    int           taken_cycle [4];
+    int           epoch;
+    bit           on_link;
+    int           slot;
+    int           gen;
+    int           use_index;
+    int           copies;
+    int           replays;
+    int           last_send;
+    int           timeout_low;
+    int           tick_low;
+    bit           acked;
+    bit           ack_uncertain;
+    int           ack_cycle;
+    int           ack_ready_count;
+    int           release_sure;
+    bit           dropped;
+    bit           released;
+    int           replay_after_ack;
+  endclass
+
+  typedef struct {
+    packet_c     packet;
+    int          slot;
+    int          gen;
+    int          due;
+  } pending_ack_t;
+
+  typedef struct {
+    int          cycle;
+    int          lanes;
+    int          slot [4];
+    int          kind [4];
+  } transfer_t;
+
+  // MODEL STATE
+  packet_c      slot_owner [SLOTS];
+  int           slot_gen [SLOTS];
+  int           slot_uses [SLOTS];
+  packet_c      fresh_expected [$];
+  packet_c      link_packet;
+  bit           skip_packet;
+  logic [10:0]  skip_tags;
+  int           link_index;
+  bit           link_replay;
+  pending_ack_t pending_acks [$];
+  transfer_t    transfers [$];
+  int           transfer_base;        // index of transfers[0] among all transfers
+  int           match_states [$];     // transfers that the stale events seen so far may have reached
+  int           corr_expected [SLOTS];
+  int           corr_seen [SLOTS];
+  int           uncorr_expected [SLOTS];
+  int           uncorr_seen [SLOTS];
+  int           epoch;
+  int           next_packet_id;
+
+  // CONFIGURATION AS TAKEN AT THE INGRESS
+  int          cfg_timeout;
+  int          cfg_tick;
+  int          cfg_retry;
+  bit          cfg_store_en;
+  bit          cfg_replay_en;
+  int          cfg_inject;
+  int          old_timeout;
+  int          old_tick;
+  int          old_retry;
+  bit          old_replay_en;
+  int          cfg_change_cycle;
+
+  // CLOCK DOMAIN STATE
+  int          tx_cycle;
+  int          rx_cycle;
+  int          ready_count;           // tx cycles with out_ready high
+  int          tx_reset_hold;
+  int          tx_reset_start;
+  int          tx_reset_end;
+  bit          tx_in_reset;
+  int          tx_reset_start_rx;
+  bit          tx_reset_flag_rx;
+  bit          tx_reset_active;       // tx_rst_n low from the drive of its first cycle on
+  bit          no_packet_since_reset;
+  int          rx_reset_hold;
+  bit          checking;
+  bit          no_flit_since_reset;
+  bit          no_ack_since_reset;
+  bit          out_valid_prev;
+  bit          out_ready_prev;
+  logic [511:0] out_data_prev;
+  logic [63:0] out_fields_prev;
+
+  // INGRESS DRIVER
+  packet_c     in_packet;
+  int          in_index;
+  bit          in_presented;
+  packet_c     config_queue [$];
+  int unsigned data_packets_taken;
+  int unsigned held_flits;
+  int unsigned config_packets_taken;
+
+  // TRAFFIC POLICY (set by the test thread at falling edges of tx_clk)
+  bit          send_data;
+  int unsigned flits_min;
+  int unsigned flits_max;
+  int unsigned in_gap_percent;
+  int unsigned out_ready_percent;
+  int unsigned ack_loss_percent;
+  int unsigned ack_dup_percent;
+  int unsigned ack_delay_min;
+  int unsigned ack_delay_max;
+  int unsigned ack_bogus_percent;
+  int unsigned lose_all_percent;
+  bit          ack_hold;
+  int unsigned replay_window;         // out_ready cycles after an ack in which an issued replay may still appear
+  bit          first_access_after_reset;
+
+  // ACK DRIVER
+  bit          ack_presented;
+  bit          rx_first_access;
+  packet_c     lane_packet [4];
+
+  // RESULTS
+  int unsigned error_count;
+  string       first_error;
+  int unsigned class_count [string];
+  int unsigned fresh_packets;
+  int unsigned replay_packets;
+  int unsigned link_flits;
+  int unsigned acks_sent;
+  int unsigned stale_expected_low;
+  int unsigned stale_expected_high;
+  int unsigned stale_seen;
+  int unsigned drops_seen;
+  int unsigned corr_total;
+  int unsigned uncorr_total;
+  int unsigned max_replay_delay;
+  int          delay_min_id;          // only packets from this id on count for max_replay_delay
+
+  // RANDOM NUMBERS
+  // A private xorshift generator, so both simulators draw the same sequence for a seed.
+  longint unsigned rng;
+
+  function automatic longint unsigned next_random();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng;
+  endfunction
+
+  function automatic int pick(int n);
+    longint unsigned r;
+    r = next_random();
+    return int'(r % longint'(n));
+  endfunction
+
+  function automatic int pick_range(int low, int high);
+    return low + pick(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return pick(100) < int'(percent);
+  endfunction
+
+  function automatic logic [511:0] random_flit();
+    logic [511:0] flit;
+    for (int i = 0; i < 8; i++) begin
+      flit[64*i +: 64] = next_random();
+    end
+    return flit;
+  endfunction
+
+  // FAILURE REPORTING
+  // Failures are counted by class, so that one repeated fault does not hide the others.
+  task automatic fail(string message, string kind = "");
+    string key;
+    key = (kind == "") ? message : kind;
+    error_count++;
+    if (error_count == 1) begin
+      first_error = $sformatf("tx cycle %0d: %s", tx_cycle, message);
+    end
+    if (!class_count.exists(key)) begin
+      class_count[key] = 0;
+    end
+    class_count[key]++;
+    if (class_count[key] <= PRINT_LIMIT) begin
+      $display("ERROR tx cycle %0d: %s", tx_cycle, message);
+    end
+    if (error_count >= ERROR_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("packets: fresh %0d replayed %0d, flits %0d, data packets taken %0d, configuration packets %0d",
+             fresh_packets, replay_packets, link_flits, data_packets_taken, config_packets_taken);
+    $display("events: drop %0d corrected %0d uncorrectable %0d stale %0d (expected %0d to %0d), acks sent %0d",
+             drops_seen, corr_total, uncorr_total, stale_seen, stale_expected_low, stale_expected_high, acks_sent);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (class_count[key]) begin
+        $display("failures %6d  %s", class_count[key], key);
+      end
+      $display("BENCH FAIL %0d errors, first at %s", error_count, first_error);
+      $error("%0d errors, first at %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  // CONFIGURATION BOUNDS
+  // A new setting reaches the tracker some cycles after its packet is taken and acts at the next tick boundary, so
+  // for a while either value may apply.
+  function automatic bit config_recent();
+    return tx_cycle - cfg_change_cycle < CONFIG_SETTLE;
+  endfunction
+
+  function automatic int timeout_low();
+    int value;
+    value = cfg_timeout;
+    if (config_recent() && old_timeout < value) begin
+      value = old_timeout;
+    end
+    return value;
+  endfunction
+
+  function automatic int tick_low();
+    int value;
+    value = cfg_tick;
+    if (config_recent() && old_tick < value) begin
+      value = old_tick;
+    end
+    return value;
+  endfunction
+
+  function automatic int retry_low();
+    int value;
+    value = cfg_retry;
+    if (config_recent() && old_retry < value) begin
+      value = old_retry;
+    end
+    return value;
+  endfunction
+
+  function automatic int retry_high();
+    int value;
+    value = cfg_retry;
+    if (config_recent() && old_retry > value) begin
+      value = old_retry;
+    end
+    return value;
+  endfunction
+
+  function automatic bit replay_enabled_surely_off();
+    return !cfg_replay_en && !(config_recent() && old_replay_en);
+  endfunction
+
+  function automatic int clamp_timeout(int value);
+    return (value < 2) ? 2 : value;
+  endfunction
+
+  function automatic int clamp_tick(int value);
+    return (value < 4) ? 4 : value;
+  endfunction
+
+  // Earliest cycle at which a copy sent at last_send can time out.
+  function automatic int earliest_timeout(packet_c p);
+    return p.last_send + (p.timeout_low - 1) * p.tick_low;
+  endfunction
+
+  // Handles are tested for null apart, because the simulator may evaluate both sides of &&.
+  function automatic bit holds_live(packet_c p, int gen);
+    if (p == null) begin
+      return 1'b0;
+    end
+    if (p.released) begin
+      return 1'b0;
+    end
+    return gen < 0 || p.gen == gen;
+  endfunction
+
+  function automatic bit config_at_ingress();
+    if (in_packet == null) begin
+      return 1'b0;
+    end
+    return in_packet.cfg;
+  endfunction
+
+  // MODEL RESET
+  task automatic clear_model();
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_owner[s] = null;
+      slot_gen[s] = 0;
+      slot_uses[s] = 0;
+      corr_expected[s] = 0;
+      corr_seen[s] = 0;
+      uncorr_expected[s] = 0;
+      uncorr_seen[s] = 0;
+    end
+    fresh_expected.delete();
+    link_packet = null;
+    link_index = 0;
+    link_replay = 1'b0;
+    pending_acks.delete();
+    clear_transfers();
+    in_packet = null;
+    in_index = 0;
+    in_presented = 1'b0;
+    cfg_timeout = RESET_TIMEOUT;
+    cfg_tick = RESET_TICK;
+    cfg_retry = RESET_RETRY;
+    cfg_store_en = 1'b1;
+    cfg_replay_en = 1'b1;
+    cfg_inject = 0;
+    old_timeout = RESET_TIMEOUT;
+    old_tick = RESET_TICK;
+    old_retry = RESET_RETRY;
+    old_replay_en = 1'b1;
+    cfg_change_cycle = -CONFIG_SETTLE;
+    epoch++;
+  endtask
+
+  // INGRESS: A FLIT TAKEN
+  task automatic ingress_taken();
+    packet_c p;
+    p = in_packet;
+    p.taken_cycle[in_index] = tx_cycle;
+    p.taken_flits = in_index + 1;
+    if (in_index == 0) begin
+      if (p.cfg) begin
+        apply_config(p);
+        config_packets_taken++;
+      end else begin
+        if (!cfg_store_en) begin
+          // The ingress skid may take a flit, but the packet must be held there.
+          held_flits++;
+          if (held_flits > 2) begin
+            fail("ingress keeps taking data flits while store_en is 0", "data taken while store_en is 0");
+          end
+          in_index++;
+          in_presented = 1'b0;
+          if (in_index == p.flits) begin
+            in_packet = null;
+            in_index = 0;
+          end
+          return;
+        end
+        p.inj = 2'(cfg_inject);
+        p.epoch = epoch;
+        fresh_expected.push_back(p);
+        data_packets_taken++;
+      end
+    end
+    in_index++;
+    in_presented = 1'b0;
+    if (in_index == p.flits) begin
+      in_packet = null;
+      in_index = 0;
+    end
+  endtask
+
+  task automatic apply_config(packet_c p);
+    int timeout;
+    int tick;
+    timeout = clamp_timeout(int'(p.data[0][5:0]));
+    tick = clamp_tick(int'(p.data[0][15:8]));
+    old_timeout = cfg_timeout;
+    old_tick = cfg_tick;
+    old_retry = cfg_retry;
+    old_replay_en = cfg_replay_en;
+    cfg_timeout = timeout;
+    cfg_tick = tick;
+    cfg_retry = int'(p.data[0][19:16]);
+    cfg_store_en = p.data[0][24];
+    cfg_replay_en = p.data[0][25];
+    cfg_inject = int'(p.data[0][33:32]);
+    cfg_change_cycle = tx_cycle;
+    // A shorter tick speeds up the wheel for packets already armed.
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_owner[s] != null) begin
+        if (slot_owner[s].tick_low > tick) begin
+          slot_owner[s].tick_low = tick;
+        end
+      end
+    end
+  endtask
+
+  // LINK: A FLIT TAKEN
+  task automatic link_taken();
+    packet_c      p;
+    int           s;
+    logic [511:0] mask;
+    s = int'(out_slot);
+    link_flits++;
+
+    // FIRST FLIT: identify the packet
+    if (link_packet == null) begin
+      if (out_replay === 1'b0) begin
+        if (fresh_expected.size() == 0) begin
+          fail("fresh packet on the link with no data packet taken at the ingress", "fresh packet without ingress");
+          skip_packet = !out_last;
+          skip_tags = {out_slot, out_gen, out_replay};
+          return;
+        end
+        p = fresh_expected[0];
+        fresh_slot_check(p, s);
+        link_replay = 1'b0;
+      end else begin
+        p = slot_owner[s];
+        if (!holds_live(p, int'(out_gen))) begin
+          fail($sformatf("replay of slot %0d generation %0d, which holds no live packet (%0d cycles after a tx reset)",
+                         s, out_gen, tx_cycle - tx_reset_end), "replay of a slot without a live packet");
+          link_packet = null;
+          skip_packet = !out_last;
+          skip_tags = {out_slot, out_gen, out_replay};
+          return;
+        end
+        replay_check(p);
+        link_replay = 1'b1;
+      end
+      link_packet = p;
+      link_index = 0;
+    end
+    p = link_packet;
+
+    // EVERY FLIT
+    if (out_slot !== 8'(p.slot) || out_gen !== 2'(p.gen) || out_replay !== link_replay) begin
+      fail($sformatf("packet %0d flit %0d: slot %0d gen %0d replay %b, expected slot %0d gen %0d replay %b", p.id,
+                     link_index, out_slot, out_gen, out_replay, p.slot, p.gen, link_replay),
+           "slot tags change inside a packet");
+    end
+    if (out_len !== p.len || out_seq !== p.seq || out_dest !== p.dest) begin
+      fail($sformatf("packet %0d flit %0d: header len %0d seq %0d dest %0d, expected %0d %0d %0d", p.id, link_index,
+                     out_len, out_seq, out_dest, p.len, p.seq, p.dest), "header differs");
+    end
+    if (out_last !== (link_index == p.flits - 1)) begin
+      fail($sformatf("packet %0d flit %0d of %0d: out_last %b", p.id, link_index, p.flits, out_last),
+           "out_last misplaced");
+    end
+    if (!link_replay) begin
+      if (p.taken_flits <= link_index || p.taken_cycle[link_index] >= tx_cycle) begin
+        fail($sformatf("packet %0d flit %0d on the link before the ingress took it", p.id, link_index),
+             "fresh flit ahead of the ingress");
+      end
+      if (out_data !== p.data[link_index]) begin
+        fail($sformatf("packet %0d flit %0d: fresh data differs", p.id, link_index), "fresh data differs");
+      end
+      if (out_err !== 1'b0) begin
+        fail($sformatf("packet %0d flit %0d: out_err on a fresh flit", p.id, link_index), "out_err on a fresh flit");
+      end
+    end else begin
+      mask = '1;
+      if (p.inj == 2'd2) begin
+        mask[63:0] = '0;
+      end
+      if (((out_data ^ p.data[link_index]) & mask) !== '0) begin
+        fail($sformatf("packet %0d flit %0d: replay data differs (injection %0d)", p.id, link_index, p.inj),
+             "replay data differs");
+      end
+      if (out_err !== (p.inj == 2'd2)) begin
+        fail($sformatf("packet %0d flit %0d: out_err %b with injection %0d", p.id, link_index, out_err, p.inj),
+             "out_err differs");
+      end
+      if (p.inj == 2'd1 || p.inj == 2'd3) begin
+        corr_expected[p.slot]++;
+      end
+      if (p.inj == 2'd2) begin
+        uncorr_expected[p.slot]++;
+      end
+    end
+
+    // LAST FLIT: the copy has left, and the receiver may acknowledge it
+    if (link_index == p.flits - 1) begin
+      if (!link_replay) begin
+        void'(fresh_expected.pop_front());
+        fresh_packets++;
+      end else begin
+        replay_packets++;
+      end
+      p.copies++;
+      no_packet_since_reset = 1'b0;
+      p.last_send = tx_cycle;
+      p.timeout_low = timeout_low();
+      p.tick_low = tick_low();
+      schedule_ack(p);
+      link_packet = null;
+    end else begin
+      link_index++;
+    end
+  endtask
+
+  // A fresh packet takes a free slot with the next generation.
+  task automatic fresh_slot_check(packet_c p, int s);
+    packet_c previous;
+    if ($isunknown(out_slot) || s >= SLOTS) begin
+      fail($sformatf("packet %0d: slot %0d out of range", p.id, s));
+      return;
+    end
+    previous = slot_owner[s];
+    if (previous != null) begin
+      if (!previous.released && !previous.dropped && !previous.acked) begin
+        fail($sformatf("packet %0d takes slot %0d, still held by packet %0d that was never acknowledged", p.id, s,
+                       previous.id), "slot reused before its release");
+      end
+      previous.released = 1'b1;
+    end
+    if (int'(out_gen) != (slot_gen[s] + 1) % 4) begin
+      fail($sformatf("packet %0d in slot %0d: generation %0d, expected %0d", p.id, s, out_gen, (slot_gen[s] + 1) % 4),
+           "generation not advanced by one");
+    end
+    slot_gen[s] = int'(out_gen);
+    slot_uses[s]++;
+    slot_owner[s] = p;
+    p.on_link = 1'b1;
+    p.slot = s;
+    p.gen = int'(out_gen);
+    p.use_index = slot_uses[s];
+  endtask
+
+  // A replay comes only after a timeout, within the retry limit, and not long after an acknowledgment.
+  task automatic replay_check(packet_c p);
+    int delay;
+    if (p.dropped) begin
+      fail($sformatf("packet %0d in slot %0d replayed after its drop event", p.id, p.slot), "replay after drop");
+    end
+    if (tx_cycle <= earliest_timeout(p)) begin
+      fail($sformatf("packet %0d in slot %0d replayed %0d cycles after it was sent, timeout at least %0d", p.id,
+                     p.slot, tx_cycle - p.last_send, (p.timeout_low - 1) * p.tick_low), "replay before its timeout");
+    end
+    if (p.replays >= retry_high()) begin
+      fail($sformatf("packet %0d in slot %0d replayed a %0d. time with retry limit %0d", p.id, p.slot,
+                     p.replays + 1, cfg_retry), "replay beyond the retry limit");
+    end
+    if (replay_enabled_surely_off()) begin
+      fail($sformatf("packet %0d in slot %0d replayed while replay_en is 0", p.id, p.slot), "replay while disabled");
+    end
+    if (p.acked && !p.ack_uncertain && ready_count - p.ack_ready_count > int'(replay_window)) begin
+      fail($sformatf("packet %0d in slot %0d replayed %0d link cycles after its acknowledgment", p.id, p.slot,
+                     ready_count - p.ack_ready_count), "replay long after the acknowledgment");
+    end
+    if (p.acked) begin
+      p.release_sure = tx_cycle + REPLAY_SETTLE;
+      p.replay_after_ack++;
+    end
+    delay = tx_cycle - (p.last_send + p.timeout_low * p.tick_low);
+    if (p.id >= delay_min_id && delay > int'(max_replay_delay)) begin
+      max_replay_delay = delay;
+    end
+    p.replays++;
+  endtask
+
+  // ACK AGENT: SCHEDULE
+  task automatic schedule_ack(packet_c p);
+    pending_ack_t a;
+    if (p.lose_all || chance(ack_loss_percent)) begin
+      return;
+    end
+    a.packet = p;
+    a.slot = p.slot;
+    a.gen = p.gen;
+    a.due = rx_cycle + pick_range(ack_delay_min, ack_delay_max);
+    pending_acks.push_back(a);
+    if (chance(ack_dup_percent)) begin
+      a.due = rx_cycle + pick_range(ack_delay_min, ack_delay_max + 20);
+      pending_acks.push_back(a);
+    end
+  endtask
+
+  // ACK AGENT: CLASSIFY A LANE AT ITS TRANSFER
+  function automatic int classify(packet_c p);
+    if (p == null) begin
+      return ACK_STALE;
+    end
+    if (p.epoch != epoch || p.dropped || p.released) begin
+      return ACK_STALE;
+    end
+    if (p.acked) begin
+      if (!p.ack_uncertain && tx_cycle > p.release_sure) begin
+        return ACK_STALE;
+      end
+      return ACK_EITHER;
+    end
+
+    // First acknowledgment of the packet
+    p.acked = 1'b1;
+    p.ack_cycle = tx_cycle;
+    p.ack_ready_count = ready_count;
+    p.release_sure = tx_cycle + ACK_SETTLE;
+    // A timeout may have pinned the slot for a replay, which delays the release until the replay's reads return.
+    if (tx_cycle + ACK_SETTLE >= earliest_timeout(p)) begin
+      p.release_sure = 32'h7fff_ffff;
+    end
+    // The retry limit may drop the packet in the same cycle; then the ack is stale.
+    if (p.replays >= retry_low() && tx_cycle + ACK_SETTLE >= earliest_timeout(p)) begin
+      p.ack_uncertain = 1'b1;
+      return ACK_EITHER;
+    end
+    return ACK_RELEASE;
+  endfunction
+
+  task automatic record_transfer();
+    transfer_t t;
+    int        kind;
+    t.cycle = tx_cycle;
+    t.lanes = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      t.slot[lane] = int'(ack_slot[8*lane +: 8]);
+      t.kind[lane] = -1;
+      if (ack_valid[lane]) begin
+        t.lanes++;
+        acks_sent++;
+        kind = ACK_STALE;
+        // Two lanes with one slot and generation in one cycle release once, and neither is stale.
+        for (int other = 0; other < lane; other++) begin
+          if (ack_valid[other] && lane_packet[other] != null && lane_packet[other] == lane_packet[lane]) begin
+            kind = t.kind[other];
+          end
+        end
+        if (kind == ACK_STALE) begin
+          kind = classify(lane_packet[lane]);
+        end
+        t.kind[lane] = kind;
+        if (kind == ACK_STALE) begin
+          stale_expected_low++;
+        end
+        if (kind != ACK_RELEASE) begin
+          stale_expected_high++;
+        end
+      end
+    end
+    transfers.push_back(t);
+  endtask
+
+  // STALE EVENTS
+  // Transfers leave the clock crossing in order, one per tracker cycle, and each raises at most one stale event. An
+  // ack that is stale or not depending on a race may or may not raise one, so the bench keeps every position in the
+  // transfer list that the events seen so far can have reached; a transfer with a surely stale lane is never passed
+  // over. The events are wrong only when no position is left.
+  function automatic bit transfer_explains(transfer_t t, int count, int slot);
+    int  sure;
+    int  either;
+    bit  slot_ok;
+    sure = 0;
+    either = 0;
+    slot_ok = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_valid(t, lane) && t.kind[lane] != ACK_RELEASE) begin
+        // The event names the lowest stale lane, so no surely stale lane may come before it.
+        if (sure == 0 && t.slot[lane] == slot) begin
+          slot_ok = 1'b1;
+        end
+        if (t.kind[lane] == ACK_STALE) begin
+          sure++;
+        end else begin
+          either++;
+        end
+      end
+    end
+    return slot_ok && count >= sure && count <= sure + either;
+  endfunction
+
+  function automatic bit lane_valid(transfer_t t, int lane);
+    return t.kind[lane] >= 0;
+  endfunction
+
+  function automatic int either_stale(transfer_t t);
+    int either;
+    either = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_valid(t, lane) && t.kind[lane] == ACK_EITHER) begin
+        either++;
+      end
+    end
+    return either;
+  endfunction
+
+  function automatic int sure_stale(transfer_t t);
+    int sure;
+    sure = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_valid(t, lane) && t.kind[lane] == ACK_STALE) begin
+        sure++;
+      end
+    end
+    return sure;
+  endfunction
+
+  task automatic stale_event(int count, int slot);
+    int next_states [$];
+    int last;
+    bit known;
+    last = transfer_base + transfers.size() - 1;
+    foreach (match_states[i]) begin
+      for (int j = match_states[i] + 1; j <= last; j++) begin
+        if (transfer_explains(transfers[j - transfer_base], count, slot)) begin
+          known = 1'b0;
+          foreach (next_states[k]) begin
+            if (next_states[k] == j) begin
+              known = 1'b1;
+            end
+          end
+          if (!known && next_states.size() < 64) begin
+            next_states.push_back(j);
+          end
+        end
+        if (sure_stale(transfers[j - transfer_base]) > 0) begin
+          break;
+        end
+      end
+    end
+    if (next_states.size() == 0) begin
+      fail($sformatf("stale event count %0d slot %0d matches no ack transfer still open", count, slot),
+           "stale event does not match the acks");
+      return;
+    end
+    match_states = next_states;
+    prune_transfers();
+  endtask
+
+  // A position moves past transfers that can raise no event any more, and dies when the next transfer after it with
+  // a surely stale lane is too old to raise its event yet.
+  task automatic age_transfers();
+    int  alive [$];
+    int  dead_at;
+    bit  dead;
+    bit  known;
+    int  j;
+    dead_at = -1;
+    foreach (match_states[i]) begin
+      j = match_states[i] + 1;
+      while (j < transfer_base + transfers.size()) begin
+        if (sure_stale(transfers[j - transfer_base]) > 0) begin
+          break;
+        end
+        if (either_stale(transfers[j - transfer_base]) > 0 &&
+            tx_cycle - transfers[j - transfer_base].cycle <= STALE_AGE) begin
+          break;
+        end
+        j++;
+      end
+      match_states[i] = j - 1;
+    end
+    foreach (match_states[i]) begin
+      dead = 1'b0;
+      for (int j = match_states[i] + 1; j < transfer_base + transfers.size(); j++) begin
+        if (sure_stale(transfers[j - transfer_base]) > 0) begin
+          if (tx_cycle - transfers[j - transfer_base].cycle > STALE_AGE) begin
+            dead = 1'b1;
+            dead_at = j;
+          end
+          break;
+        end
+      end
+      known = 1'b0;
+      foreach (alive[k]) begin
+        if (alive[k] == match_states[i]) begin
+          known = 1'b1;
+        end
+      end
+      if (!dead && !known) begin
+        alive.push_back(match_states[i]);
+      end
+    end
+    if (alive.size() == 0 && match_states.size() > 0) begin
+      fail($sformatf("stale ack of slot %0d (transfer of tx cycle %0d) raised no stale event",
+                     transfers[dead_at - transfer_base].slot[0], transfers[dead_at - transfer_base].cycle),
+           "stale ack without a stale event");
+      alive.push_back(dead_at);
+    end
+    match_states = alive;
+    prune_transfers();
+  endtask
+
+  // Transfers at or before every position are settled.
+  task automatic prune_transfers();
+    int lowest;
+    lowest = match_states[0];
+    foreach (match_states[i]) begin
+      if (match_states[i] < lowest) begin
+        lowest = match_states[i];
+      end
+    end
+    while (transfers.size() > 0 && transfer_base <= lowest) begin
+      void'(transfers.pop_front());
+      transfer_base++;
+    end
+  endtask
+
+  task automatic clear_transfers();
+    transfer_base = transfer_base + transfers.size();
+    transfers.delete();
+    match_states.delete();
+    match_states.push_back(transfer_base - 1);
+  endtask
+
+  // EVENT OUTPUTS
+  task automatic check_events();
+    packet_c p;
+    int      s;
+    if (evt_drop_valid === 1'b1) begin
+      drops_seen++;
+      s = int'(evt_drop_slot);
+      p = slot_owner[s];
+      if (!holds_live(p, -1) || p.dropped) begin
+        fail($sformatf("drop event for slot %0d, which holds no live packet", s), "drop of a free slot");
+      end else begin
+        if (p.replays < retry_low()) begin
+          fail($sformatf("drop of packet %0d in slot %0d after %0d replays, retry limit %0d", p.id, s, p.replays,
+                         cfg_retry), "drop before the retry limit");
+        end
+        if (p.acked && !p.ack_uncertain && tx_cycle > p.ack_cycle + ACK_SETTLE) begin
+          fail($sformatf("drop of packet %0d in slot %0d, acknowledged in tx cycle %0d", p.id, s, p.ack_cycle),
+               "drop after an acknowledgment");
+        end
+        if (tx_cycle <= earliest_timeout(p)) begin
+          fail($sformatf("drop of packet %0d in slot %0d before its timeout", p.id, s), "drop before the timeout");
+        end
+        p.dropped = 1'b1;
+      end
+    end else if (evt_drop_valid !== 1'b0) begin
+      fail("evt_drop_valid unknown");
+    end
+    if (evt_corr_valid === 1'b1) begin
+      corr_seen[evt_corr_slot]++;
+      corr_total++;
+    end
+    if (evt_uncorr_valid === 1'b1) begin
+      uncorr_seen[evt_uncorr_slot]++;
+      uncorr_total++;
+    end
+    if (evt_stale_count !== 3'd0) begin
+      if (evt_stale_count > 3'd4 || $isunknown(evt_stale_count)) begin
+        fail($sformatf("evt_stale_count %0d", evt_stale_count));
+      end else begin
+        stale_seen += int'(evt_stale_count);
+        stale_event(int'(evt_stale_count), int'(evt_stale_slot));
+      end
+    end
+  endtask
+
+  // ECC events match the replayed flits once everything is quiet.
+  task automatic check_ecc_events();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (corr_seen[s] != corr_expected[s] || uncorr_seen[s] != uncorr_expected[s]) begin
+        fail($sformatf("slot %0d: %0d corrected and %0d uncorrectable events, expected %0d and %0d", s, corr_seen[s],
+                       uncorr_seen[s], corr_expected[s], uncorr_expected[s]),
+             "ECC events differ from the replayed flits");
+      end
+    end
+  endtask
+
+  // TX CYCLE: OBSERVE
+  // Runs at the rising edge that ends a cycle, before the bench's own inputs change.
+  task automatic tx_observe();
+    logic [63:0] fields;
+    tx_in_reset = (tx_rst_n !== 1'b1);
+    fields = {3'd0, out_last, out_slot, out_gen, out_replay, out_err, out_len, out_seq, out_dest};
+
+    if (trace) begin
+      $write("tx %0d rst %b in %b/%b cfg %b last %b | out %b/%b slot %0d gen %0d rp %b last %b err %b len %0d | ",
+             tx_cycle, tx_rst_n, in_valid, in_ready, in_cfg, in_last, out_valid, out_ready, out_slot, out_gen,
+             out_replay, out_last, out_err, out_len);
+      $display("drop %b corr %b unc %b stale %0d slot %0d", evt_drop_valid, evt_corr_valid, evt_uncorr_valid,
+               evt_stale_count, evt_stale_slot);
+    end
+    if (!checking) begin
+      return;
+    end
+
+    // RESET
+    if (tx_in_reset) begin
+      if (in_ready !== 1'b0) begin
+        fail("in_ready high during tx reset", "in_ready high during tx reset");
+      end
+      if (tx_cycle - tx_reset_start >= OUT_RESET_CYCLES) begin
+        if (out_valid !== 1'b0 || evt_drop_valid !== 1'b0 || evt_corr_valid !== 1'b0 ||
+            evt_uncorr_valid !== 1'b0 || evt_stale_count !== 3'd0) begin
+          fail("out_valid or an event active during tx reset", "output active during tx reset");
+        end
+      end
+      out_valid_prev = 1'b0;
+      return;
+    end
+    // Every packet was lost in the reset, so nothing may leave before a new flit is taken.
+    if (no_flit_since_reset && out_valid !== 1'b0) begin
+      fail($sformatf("out_valid high %0d cycles after tx reset, before any flit was taken", tx_cycle - tx_reset_end),
+           "egress offers a flit from before the tx reset");
+    end
+    if (no_flit_since_reset && (evt_drop_valid !== 1'b0 || evt_corr_valid !== 1'b0 || evt_uncorr_valid !== 1'b0)) begin
+      fail($sformatf("drop or ECC event %0d cycles after tx reset, before any flit was taken", tx_cycle - tx_reset_end),
+           "event from before the tx reset");
+    end
+    if (no_ack_since_reset && evt_stale_count !== 3'd0) begin
+      fail($sformatf("stale event %0d cycles after tx reset, before any ack was taken", tx_cycle - tx_reset_end),
+           "event from before the tx reset");
+    end
+    if (tx_cycle - tx_reset_end < SWEEP_CYCLES - 2 && in_ready !== 1'b0) begin
+      fail($sformatf("in_ready high %0d cycles after tx reset, before the wheel sweep can end",
+                     tx_cycle - tx_reset_end), "in_ready high during the sweep");
+    end
+
+    // INGRESS
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      no_flit_since_reset = 1'b0;
+      ingress_taken();
+    end else if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
+      fail("in_ready unknown");
+    end
+
+    // LINK: a flit offered stays until taken
+    if (out_valid_prev && !out_ready_prev) begin
+      if (out_valid !== 1'b1 || out_data !== out_data_prev || fields !== out_fields_prev) begin
+        fail("out_* changed while a flit waited for out_ready", "egress not held under back-pressure");
+      end
+    end
+    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+      ready_count++;
+      // The rest of a packet that could not be identified, as long as its tags stay the same
+      if (skip_packet && {out_slot, out_gen, out_replay} === skip_tags) begin
+        skip_packet = !out_last;
+      end else begin
+        skip_packet = 1'b0;
+        link_taken();
+      end
+    end else if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
+      fail("out_valid unknown");
+    end else if (out_ready === 1'b1) begin
+      ready_count++;
+    end
+    out_valid_prev = (out_valid === 1'b1);
+    out_ready_prev = (out_ready === 1'b1);
+    out_data_prev = out_data;
+    out_fields_prev = fields;
+
+    // EVENTS
+    check_events();
+    age_transfers();
+  endtask
+
+  // TX CYCLE: DRIVE
+  task automatic tx_drive();
+    bit next_rst;
+    next_rst = 1'b1;
+    if (tx_reset_hold > 0) begin
+      next_rst = 1'b0;
+      tx_reset_hold--;
+      if (tx_rst_n === 1'b1) begin
+        tx_reset_start = tx_cycle;
+        tx_reset_start_rx = rx_cycle;
+        tx_reset_active = 1'b1;
+        tx_reset_flag_rx = 1'b1;
+        no_flit_since_reset = 1'b1;
+        no_ack_since_reset = 1'b1;
+        no_packet_since_reset = 1'b1;
+        clear_model();
+      end
+    end else if (tx_rst_n !== 1'b1) begin
+      tx_reset_end = tx_cycle;
+      tx_reset_active = 1'b0;
+    end
+    tx_rst_n <= next_rst;
+
+    // INGRESS: hold an offered flit until taken
+    if (!next_rst) begin
+      in_valid <= 1'b0;
+    end else if (!in_presented) begin
+      if (in_packet == null) begin
+        in_packet = next_packet();
+        in_index = 0;
+      end
+      if (in_packet != null && (first_access_after_reset && tx_cycle == tx_reset_end || !chance(in_gap_percent))) begin
+        present_flit();
+      end else begin
+        in_valid <= 1'b0;
+      end
+    end
+
+    out_ready <= next_rst && (out_ready_percent >= 100 || chance(out_ready_percent));
+  endtask
+
+  task automatic present_flit();
+    packet_c p;
+    p = in_packet;
+    in_valid <= 1'b1;
+    in_data <= p.data[in_index];
+    in_last <= (in_index == p.flits - 1);
+    in_cfg <= (in_index == 0) ? p.cfg : 1'b0;
+    // Header fields count on the first flit only, so later flits carry other values.
+    in_len <= (in_index == 0) ? p.len : 8'(next_random());
+    in_seq <= (in_index == 0) ? p.seq : 24'(next_random());
+    in_dest <= (in_index == 0) ? p.dest : 16'(next_random());
+    in_presented = 1'b1;
+  endtask
+
+  // The next packet: a queued configuration packet first, else a new data packet when data is enabled.
+  function automatic packet_c next_packet();
+    packet_c p;
+    if (config_queue.size() > 0) begin
+      return config_queue.pop_front();
+    end
+    if (!send_data) begin
+      return null;
+    end
+    p = new();
+    p.id = next_packet_id;
+    next_packet_id++;
+    p.cfg = 1'b0;
+    p.flits = pick_range(flits_min, flits_max);
+    p.len = 8'(((p.flits - 1) << 6) | pick(64));
+    p.seq = 24'(next_random());
+    p.dest = 16'(next_random());
+    for (int i = 0; i < 4; i++) begin
+      p.data[i] = random_flit();
+    end
+    p.lose_all = chance(lose_all_percent);
+    p.epoch = epoch;
+    p.release_sure = 32'h7fff_ffff;
+    return p;
+  endfunction
+
+  // RX CYCLE: OBSERVE AND DRIVE
+  task automatic rx_observe();
+    bit in_reset;
+    in_reset = (rx_rst_n !== 1'b1);
+    if (trace) begin
+      $display("rx %0d (tx %0d) rst %b ack %b/%b slots %h gens %h", rx_cycle, tx_cycle, rx_rst_n, ack_valid, ack_ready,
+               ack_slot, ack_gen);
+    end
+    if (checking) begin
+      if (in_reset && ack_ready !== 1'b0) begin
+        fail("ack_ready high during rx reset", "ack_ready high during rx reset");
+      end
+      if (tx_reset_active && rx_cycle - tx_reset_start_rx >= ACK_RESET_RX_CYCLES && ack_ready !== 1'b0) begin
+        fail("ack_ready high during tx reset", "ack_ready high during tx reset");
+      end
+    end
+    // Acks taken after tx_rst_n fell are lost with the rest of the tx state.
+    if (!in_reset && !tx_reset_active && ack_presented && ack_ready === 1'b1) begin
+      no_ack_since_reset = 1'b0;
+      record_transfer();
+      ack_presented = 1'b0;
+    end
+  endtask
+
+  task automatic rx_drive();
+    bit           next_rst;
+    logic [3:0]   valid;
+    logic [31:0]  slots;
+    logic [7:0]   gens;
+    int           lane;
+    int           s;
+    next_rst = 1'b1;
+    if (rx_reset_hold > 0) begin
+      next_rst = 1'b0;
+      rx_reset_hold--;
+      if (rx_rst_n === 1'b1) begin
+        mark_acks_uncertain();
+      end
+    end else if (rx_rst_n !== 1'b1 && checking) begin
+      rx_first_access = 1'b1;
+    end
+    rx_rst_n <= next_rst;
+
+    // The link partner is reset with the port, so acks of packets sent before a tx reset are dropped.
+    if (tx_reset_flag_rx) begin
+      tx_reset_flag_rx = 1'b0;
+      tx_reset_start_rx = rx_cycle;
+      ack_presented = 1'b0;
+      pending_acks.delete();
+    end
+    if (tx_reset_active) begin
+      ack_presented = 1'b0;
+    end
+
+    if (ack_presented) begin
+      return;
+    end
+    valid = 4'd0;
+    slots = 32'd0;
+    gens = 8'd0;
+    for (int i = 0; i < 4; i++) begin
+      lane_packet[i] = null;
+    end
+    // After a tx reset the link partner has nothing to acknowledge until a new packet has left the store.
+    if (!ack_hold && !tx_reset_active && !no_packet_since_reset) begin
+      // Due acks go to random lanes; an ack whose slot was taken twice since is not sent (ordering bound).
+      for (int i = 0; i < pending_acks.size() && valid != 4'hf; i++) begin
+        if (pending_acks[i].due <= rx_cycle) begin
+          if (pending_acks[i].packet.epoch != epoch ||
+              slot_uses[pending_acks[i].slot] - pending_acks[i].packet.use_index > 1) begin
+            pending_acks.delete(i);
+            i--;
+            continue;
+          end
+          lane = pick(4);
+          while (valid[lane]) begin
+            lane = (lane + 1) % 4;
+          end
+          valid[lane] = 1'b1;
+          slots[8*lane +: 8] = 8'(pending_acks[i].slot);
+          gens[2*lane +: 2] = 2'(pending_acks[i].gen);
+          lane_packet[lane] = pending_acks[i].packet;
+          pending_acks.delete(i);
+          i--;
+          // The same ack on a second lane in one cycle
+          if (valid != 4'hf && chance(ack_dup_percent)) begin
+            int second;
+            second = lane;
+            while (valid[second]) begin
+              second = (second + 1) % 4;
+            end
+            valid[second] = 1'b1;
+            slots[8*second +: 8] = slots[8*lane +: 8];
+            gens[2*second +: 2] = gens[2*lane +: 2];
+            lane_packet[second] = lane_packet[lane];
+          end
+        end
+      end
+      // Acks for no live packet: a generation two ahead of the slot's last one can match nothing. One is offered
+      // in the first cycle after an rx reset if nothing else is due.
+      if (valid != 4'hf && (chance(ack_bogus_percent) || rx_first_access && valid == 4'd0)) begin
+        lane = pick(4);
+        while (valid[lane]) begin
+          lane = (lane + 1) % 4;
+        end
+        // Slots from SLOTS to 255 are out of range and always stale.
+        s = pick(256);
+        valid[lane] = 1'b1;
+        slots[8*lane +: 8] = 8'(s);
+        gens[2*lane +: 2] = (s < SLOTS) ? 2'((slot_gen[s] + 2) % 4) : 2'(pick(4));
+        lane_packet[lane] = null;
+      end
+    end
+    ack_valid <= valid;
+    ack_slot <= slots;
+    ack_gen <= gens;
+    ack_presented = (valid != 4'd0);
+    rx_first_access = 1'b0;
+  endtask
+
+  // Acks near an rx reset may be lost inside the store.
+  task automatic mark_acks_uncertain();
+    for (int i = 0; i < transfers.size(); i++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (transfers[i].kind[lane] == ACK_STALE) begin
+          transfers[i].kind[lane] = ACK_EITHER;
+        end
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_owner[s] != null) begin
+        if (slot_owner[s].acked && tx_cycle - slot_owner[s].ack_cycle < 4 * STALE_AGE) begin
+          slot_owner[s].ack_uncertain = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // CLOCKS
+  always @(posedge tx_clk) begin
+    tx_observe();
+    tx_cycle = tx_cycle + 1;
+    tx_drive();
+    if (tx_cycle >= int'(cycle_limit)) begin
+      fail($sformatf("watchdog: run not finished after %0d tx cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    rx_observe();
+    rx_cycle = rx_cycle + 1;
+    rx_drive();
+  end
+
+  // TEST STEPS (run at falling edges of tx_clk)
+  task automatic wait_cycles(int n);
+    repeat (n) begin
+      @(negedge tx_clk);
+    end
+  endtask
+
+  task automatic send_config(int timeout, int tick, int retry, bit store_en, bit replay_en, int inject,
+                             int flits = 1);
+    packet_c p;
+    p = new();
+    p.id = -1;
+    p.cfg = 1'b1;
+    p.flits = flits;
+    p.len = 8'((flits - 1) << 6);
+    p.seq = 24'd0;
+    p.dest = 16'd0;
+    for (int i = 0; i < 4; i++) begin
+      p.data[i] = random_flit();
+    end
+    p.data[0][5:0] = 6'(timeout);
+    p.data[0][7:6] = 2'd0;
+    p.data[0][15:8] = 8'(tick);
+    p.data[0][19:16] = 4'(retry);
+    p.data[0][24] = store_en;
+    p.data[0][25] = replay_en;
+    p.data[0][33:32] = 2'(inject);
+    config_queue.push_back(p);
+    while (config_queue.size() > 0 || config_at_ingress()) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic set_acks(int loss, int dup, int delay_min, int delay_max, int bogus);
+    ack_loss_percent = loss;
+    ack_dup_percent = dup;
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+    ack_bogus_percent = bogus;
+  endtask
+
+  function automatic int live_packets();
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (holds_live(slot_owner[s], -1)) begin
+        if (!slot_owner[s].dropped && !slot_owner[s].acked) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Stops new data, acknowledges every copy, and waits until every packet is acknowledged or dropped.
+  task automatic drain(int limit = 20000);
+    int waited;
+    send_data = 1'b0;
+    ack_hold = 1'b0;
+    lose_all_percent = 0;
+    set_acks(0, 0, 2, 20, 0);
+    out_ready_percent = 100;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_owner[s] != null) begin
+        slot_owner[s].lose_all = 1'b0;
+      end
+    end
+    waited = 0;
+    while ((in_packet != null || fresh_expected.size() > 0 || live_packets() > 0 || pending_acks.size() > 0 ||
+            link_packet != null) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("drain: %0d packets neither acknowledged nor dropped after %0d cycles, %0d not on the link",
+                     live_packets(), limit, fresh_expected.size()), "packets left after drain");
+    end
+    wait_cycles(STALE_AGE + 40);
+    if (transfers.size() > 0) begin
+      wait_cycles(STALE_AGE);
+    end
+    check_ecc_events();
+  endtask
+
+  task automatic traffic(int low, int high);
+    send_data = 1'b1;
+    flits_min = low;
+    flits_max = high;
+  endtask
+
+  task automatic tx_reset_pulse(int length);
+    tx_reset_hold = length;
+    wait_cycles(length + 1);
+  endtask
+
+  task automatic rx_reset_pulse(int length);
+    rx_reset_hold = length;
+    // rx cycles are a little longer than tx cycles
+    wait_cycles(length + 3);
+  endtask
+
+  task automatic wait_in_ready(int limit);
+    int waited;
+    waited = 0;
+    while (in_ready !== 1'b1 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("in_ready still low %0d cycles after reset", limit), "in_ready not back after reset");
+    end
+  endtask
+
+  // TESTS
+  // Sustained mix of fresh and replayed packets with the link always ready; measures flits per 1000 cycles.
+  task automatic test_workload();
+    int start_flits;
+    int start_cycle;
+    send_config(10, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(10, 5, 10, 50, 3);
+    out_ready_percent = 100;
+    traffic(1, 4);
+    wait_cycles(1500);
+    start_flits = link_flits;
+    start_cycle = tx_cycle;
+    wait_cycles(3000);
+    $display("FIGURE link_flits_per_kcycle %0d", (link_flits - start_flits) * 1000 / (tx_cycle - start_cycle));
+    $display("replayed packets %0d of %0d", replay_packets, replay_packets + fresh_packets);
+    drain();
+  endtask
+
+  // Back-to-back one-flit packets, link always ready.
+  task automatic test_oneflit();
+    int start_flits;
+    int start_cycle;
+    int rate;
+    set_acks(0, 0, 5, 40, 0);
+    out_ready_percent = 100;
+    traffic(1, 1);
+    wait_cycles(500);
+    start_flits = link_flits;
+    start_cycle = tx_cycle;
+    wait_cycles(2000);
+    rate = (link_flits - start_flits) * 1000 / (tx_cycle - start_cycle);
+    $display("one-flit packets: link flits per 1000 cycles %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("one-flit packets: the link carried %0d flits per 1000 cycles, not one every cycle", rate));
+    end
+    drain();
+  endtask
+
+  // A replay-heavy phase, then a replay-only phase: packets whose acks are lost time out while replays are disabled,
+  // and when replays are enabled again the backlog alone must fill the link.
+  task automatic test_replay();
+    int start;
+    int start_flits;
+    int start_cycle;
+    int rate;
+    send_config(4, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(60, 5, 10, 40, 0);
+    traffic(1, 4);
+    wait_cycles(2000);
+    $display("replay-heavy: replayed %0d of %0d packets", replay_packets, replay_packets + fresh_packets);
+    drain();
+
+    send_config(4, 8, 3, 1'b1, 1'b0, 0);
+    lose_all_percent = 100;
+    set_acks(0, 0, 10, 40, 0);
+    traffic(1, 4);
+    start = fresh_packets;
+    while (fresh_packets - start < 160) begin
+      wait_cycles(1);
+    end
+    send_data = 1'b0;
+    lose_all_percent = 0;
+    wait_cycles(200);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_owner[s] != null) begin
+        slot_owner[s].lose_all = 1'b0;
+      end
+    end
+    start = replay_packets;
+    start_flits = link_flits;
+    send_config(4, 8, 3, 1'b1, 1'b1, 0);
+    while (link_flits == start_flits) begin
+      wait_cycles(1);
+    end
+    start_flits = link_flits;
+    start_cycle = tx_cycle;
+    wait_cycles(300);
+    rate = (link_flits - start_flits) * 1000 / (tx_cycle - start_cycle);
+    $display("replay-only: link flits per 1000 cycles %0d (%0d replays)", rate, replay_packets - start);
+    if (rate < 1000) begin
+      fail($sformatf("replay-only: the link carried %0d flits per 1000 cycles, not one every cycle", rate));
+    end
+    drain();
+  endtask
+
+  // The timeout and tick lowered in mid-traffic while acks are lost; every packet must still be replayed or dropped.
+  task automatic test_timeout();
+    send_config(40, 16, 3, 1'b1, 1'b1, 0);
+    set_acks(30, 0, 10, 50, 0);
+    traffic(1, 4);
+    wait_cycles(600);
+    send_config(10, 16, 3, 1'b1, 1'b1, 0);
+    wait_cycles(600);
+    send_config(3, 6, 3, 1'b1, 1'b1, 0);
+    wait_cycles(600);
+    send_config(1, 2, 3, 1'b1, 1'b1, 0);
+    wait_cycles(600);
+    send_config(30, 8, 3, 1'b1, 1'b1, 0);
+    wait_cycles(300);
+    drain();
+  endtask
+
+  // Packets whose acks are always lost are dropped at the retry limit; the limit is then lowered below the count.
+  task automatic test_retry();
+    send_config(3, 8, 2, 1'b1, 1'b1, 0);
+    set_acks(0, 0, 10, 30, 0);
+    lose_all_percent = 20;
+    traffic(1, 4);
+    wait_cycles(1500);
+    send_config(3, 8, 0, 1'b1, 1'b1, 0);
+    wait_cycles(500);
+    send_config(3, 8, 3, 1'b1, 1'b1, 0);
+    wait_cycles(800);
+    send_config(3, 8, 1, 1'b1, 1'b1, 0);
+    wait_cycles(800);
+    lose_all_percent = 0;
+    drain();
+    if (drops_seen == 0) begin
+      fail("retry: no drop event seen");
+    end
+  endtask
+
+  // ECC injection codes 1, 2 and 3 on stored flits, seen on replays as corrections, errors and out_err.
+  task automatic test_ecc();
+    send_config(3, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(40, 0, 10, 30, 0);
+    traffic(1, 4);
+    for (int code = 1; code <= 4; code++) begin
+      send_config(3, 8, 3, 1'b1, 1'b1, code % 4);
+      wait_cycles(700);
+    end
+    drain();
+    if (corr_total == 0 || uncorr_total == 0) begin
+      fail($sformatf("ecc: %0d corrected and %0d uncorrectable events", corr_total, uncorr_total));
+    end
+  endtask
+
+  // Every slot full: acks are held, exactly SLOTS packets leave, and the ingress stops until acks return.
+  // Configuration packets of one and of several flits pass meanwhile; replays are disabled and then enabled.
+  task automatic test_full();
+    int start;
+    send_config(63, 255, 3, 1'b1, 1'b0, 0, 3);
+    ack_hold = 1'b1;
+    set_acks(0, 0, 5, 30, 0);
+    start = fresh_packets;
+    traffic(1, 2);
+    wait_cycles(1200);
+    if (fresh_packets - start != SLOTS) begin
+      fail($sformatf("full: %0d packets on the link with every ack held, expected %0d", fresh_packets - start, SLOTS),
+           "store capacity differs from SLOTS");
+    end
+    if (in_ready === 1'b1) begin
+      fail("full: in_ready high with every slot held");
+    end
+    send_data = 1'b0;
+    ack_hold = 1'b0;
+    wait_cycles(400);
+    send_config(2, 4, 3, 1'b1, 1'b1, 0, 2);
+    traffic(1, 4);
+    set_acks(20, 5, 5, 30, 5);
+    wait_cycles(1000);
+    drain();
+
+    // With store_en at 0 data packets wait at the ingress and none reaches the link. The ingress is one ordered
+    // stream, so a configuration packet cannot pass a held data packet; a tx reset ends the hold.
+    send_config(2, 4, 3, 1'b0, 1'b1, 0);
+    start = fresh_packets;
+    traffic(1, 4);
+    wait_cycles(300);
+    if (fresh_packets != start) begin
+      fail("full: data packets reached the link while store_en is 0");
+    end
+    send_data = 1'b0;
+    tx_reset_pulse(4);
+    wait_in_ready(400);
+    held_flits = 0;
+    traffic(1, 4);
+    wait_cycles(400);
+    drain();
+  endtask
+
+  // tx_rst_n alone in mid-traffic, with short pulses, and a flit offered in the first cycle after each reset.
+  task automatic test_tx_reset();
+    send_config(4, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(10, 5, 5, 40, 2);
+    first_access_after_reset = 1'b1;
+    traffic(1, 4);
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(300 + pick(300));
+      tx_reset_pulse((i % 2 == 0) ? 2 : 2 + pick(20));
+      wait_in_ready(400);
+      if (i == 2) begin
+        send_config(4, 8, 3, 1'b1, 1'b1, 0);
+      end
+    end
+    wait_cycles(400);
+    first_access_after_reset = 1'b0;
+    drain();
+  endtask
+
+  // rx_rst_n alone in mid-traffic, with short pulses; acks in flight are lost and their packets replayed.
+  task automatic test_rx_reset();
+    send_config(4, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(5, 5, 3, 20, 2);
+    traffic(1, 4);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(200 + pick(300));
+      rx_reset_pulse((i % 2 == 0) ? 2 : 2 + pick(20));
+    end
+    wait_cycles(600);
+    drain();
+  endtask
+
+  // Bank starvation: every slot is held, then only the slots of bank 0 are freed, so every fresh packet writes bank
+  // 0 while replays of bank-0 packets wait for its port. In the base revision writes always win, so the replay wait
+  // is expected to exceed 9 cycles here; it is printed and is not a failure. The top's ports do not show a read's
+  // grant, so the figure is inferred from the link: a replay's delay beyond its timeout, less the longest such delay
+  // seen with the same settings and no write traffic. The tick stays at 64 cycles throughout, so the held packets
+  // of the other banks (armed with 63 ticks) do not time out during the run.
+  task automatic test_starve();
+    int calm_delay;
+    send_config(63, 64, 3, 1'b1, 1'b1, 0);
+    ack_hold = 1'b1;
+    set_acks(0, 0, 5, 15, 0);
+    traffic(1, 1);
+    while (fresh_packets < SLOTS) begin
+      wait_cycles(1);
+    end
+    send_data = 1'b0;
+    for (int i = 0; i < pending_acks.size(); i++) begin
+      if (pending_acks[i].slot % 4 != 0) begin
+        pending_acks[i].due = 32'h7fff_ffff;
+      end
+    end
+    ack_hold = 1'b0;
+    wait_cycles(200);
+    replay_window = 100000;
+
+    // CALM: single bank-0 packets whose first ack is lost, with no other traffic
+    send_config(2, 64, 3, 1'b1, 1'b1, 0);
+    max_replay_delay = 0;
+    delay_min_id = next_packet_id;
+    for (int i = 0; i < 6; i++) begin
+      lose_all_percent = 100;
+      traffic(1, 1);
+      while (in_packet == null) begin
+        wait_cycles(1);
+      end
+      send_data = 1'b0;
+      lose_all_percent = 0;
+      wait_cycles(40);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_owner[s] != null) begin
+          slot_owner[s].lose_all = 1'b0;
+        end
+      end
+      wait_cycles(160);
+    end
+    calm_delay = max_replay_delay;
+    $display("starve: replay delay beyond the timeout without write traffic up to %0d cycles", calm_delay);
+
+    // STARVED: one-flit packets every cycle, all to bank 0, some losing their first ack
+    max_replay_delay = 0;
+    delay_min_id = next_packet_id;
+    set_acks(5, 0, 5, 15, 0);
+    traffic(1, 1);
+    wait_cycles(500);
+    send_data = 1'b0;
+    wait_cycles(300);
+    $display("starve: replay delay beyond the timeout with writes in every cycle up to %0d cycles", max_replay_delay);
+    $display("note: fresh writes always win the bank port in the base revision, so this wait is expected to ",
+             "exceed 9 cycles and is not a failure");
+    $display("FIGURE max_replay_wait %0d",
+             (int'(max_replay_delay) > calm_delay) ? int'(max_replay_delay) - calm_delay : 0);
+    for (int i = 0; i < pending_acks.size(); i++) begin
+      if (pending_acks[i].due == 32'h7fff_ffff) begin
+        pending_acks[i].due = rx_cycle + pick(40);
+      end
+    end
+    drain();
+    replay_window = 400;
+  endtask
+
+  // Back-pressure from the link and a high rate of duplicate and stale acks.
+  task automatic test_backpressure();
+    send_config(5, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(15, 30, 5, 60, 30);
+    traffic(1, 4);
+    for (int phase = 0; phase < 5; phase++) begin
+      out_ready_percent = 20 + 20 * phase;
+      in_gap_percent = (phase % 2 != 0) ? 20 : 0;
+      wait_cycles(700);
+    end
+    in_gap_percent = 0;
+    drain();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    if (!$value$plusargs("rx_period_ns=%f", rx_period_ns)) begin
+      rx_period_ns = 1.0;
+    end
+    trace = $test$plusargs("trace");
+    rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    if (rng == 0) begin
+      rng = 1;
+    end
+
+    tx_clk = 1'b0;
+    rx_clk = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 12'd0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_last = 1'b0;
+    in_cfg = 1'b0;
+    in_len = 8'd0;
+    in_seq = 24'd0;
+    in_dest = 16'd0;
+    out_ready = 1'b0;
+    ack_valid = 4'd0;
+    ack_slot = 32'd0;
+    ack_gen = 8'd0;
+
+    epoch = 0;
+    next_packet_id = 0;
+    transfer_base = 0;
+    match_states.delete();
+    match_states.push_back(-1);
+    tx_cycle = 0;
+    rx_cycle = 0;
+    ready_count = 0;
+    tx_reset_hold = 16;
+    tx_reset_start = 0;
+    tx_reset_end = 0;
+    tx_in_reset = 1'b1;
+    tx_reset_start_rx = 0;
+    tx_reset_flag_rx = 1'b0;
+    tx_reset_active = 1'b1;
+    rx_reset_hold = 16;
+    checking = 1'b0;
+    no_flit_since_reset = 1'b0;
+    no_ack_since_reset = 1'b0;
+    no_packet_since_reset = 1'b0;
+    skip_tags = '0;
+    out_valid_prev = 1'b0;
+    out_ready_prev = 1'b0;
+    out_data_prev = '0;
+    out_fields_prev = '0;
+    skip_packet = 1'b0;
+    config_queue.delete();
+    data_packets_taken = 0;
+    held_flits = 0;
+    config_packets_taken = 0;
+    send_data = 1'b0;
+    flits_min = 1;
+    flits_max = 4;
+    in_gap_percent = 0;
+    out_ready_percent = 100;
+    ack_loss_percent = 0;
+    ack_dup_percent = 0;
+    ack_delay_min = 5;
+    ack_delay_max = 30;
+    ack_bogus_percent = 0;
+    lose_all_percent = 0;
+    ack_hold = 1'b0;
+    replay_window = 400;
+    first_access_after_reset = 1'b0;
+    ack_presented = 1'b0;
+    rx_first_access = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lane_packet[i] = null;
+    end
+    error_count = 0;
+    first_error = "";
+    fresh_packets = 0;
+    replay_packets = 0;
+    link_flits = 0;
+    acks_sent = 0;
+    stale_expected_low = 0;
+    stale_expected_high = 0;
+    stale_seen = 0;
+    drops_seen = 0;
+    corr_total = 0;
+    uncorr_total = 0;
+    max_replay_delay = 0;
+    delay_min_id = 0;
+    cycle_limit = 40000;
+    clear_model();
+
+    tx_half_high = period_ns * 0.5ns;
+    tx_half_low = period_ns * 1ns - tx_half_high;
+    rx_half = rx_period_ns * 0.5ns;
+    // rx_clk starts at an offset that is no simple fraction of either period.
+    rx_phase = 0.313ns;
+    $display("test %s seed %0d tx period %0.3f ns rx period %0.3f ns", test_name, seed, period_ns, rx_period_ns);
+
+    fork
+      forever begin
+        /* verilator lint_off ZERODLY */
+        #(tx_half_low) tx_clk = 1'b1;
+        #(tx_half_high) tx_clk = 1'b0;
+        /* verilator lint_on ZERODLY */
+      end
+      begin
+        /* verilator lint_off ZERODLY */
+        #(rx_phase);
+        forever begin
+          #(rx_half) rx_clk = 1'b1;
+          #(rx_half) rx_clk = 1'b0;
+        end
+        /* verilator lint_on ZERODLY */
+      end
+    join_none
+
+    // Outputs are judged once the reset, which reaches the partitions through register stages, has acted.
+    wait_cycles(10);
+    checking = 1'b1;
+    no_flit_since_reset = 1'b1;
+    no_ack_since_reset = 1'b1;
+    no_packet_since_reset = 1'b1;
+    wait_in_ready(400);
+
+    case (test_name)
+      "workload":     test_workload();
+      "oneflit":      test_oneflit();
+      "replay":       test_replay();
+      "timeout":      test_timeout();
+      "retry":        test_retry();
+      "ecc":          test_ecc();
+      "full":         test_full();
+      "txreset":      test_tx_reset();
+      "rxreset":      test_rx_reset();
+      "starve":       test_starve();
+      "backpressure": test_backpressure();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
