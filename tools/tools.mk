@@ -33,4 +33,4 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # Each call runs one script of flow/ from the repository root and exits. The
 # layout tool draws no pictures, so OpenROAD's viewer makes them, offscreen.
 LAYOUT_RUN ?= laypnr -no_init -no_splash -exit
-LAYOUT_VIEW ?= openroad -no_init -no_splash -gui -exit
+LAYOUT_VIEW ?= openroad -no_init -no_splash -exit
