@@ -1,0 +1,87 @@
+# PARTITIONS
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtb_bank"} continue
+  $inst getName
+}]]
+set tracker [lindex [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtb_tracker"} continue
+  $inst getName
+}] 0]
+set bank_master [$db findMaster rtb_bank]
+set tracker_master [$db findMaster rtb_tracker]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set tracker_width [expr {[$tracker_master getWidth] / double($dbu)}]
+set tracker_height [expr {[$tracker_master getHeight] / double($dbu)}]
+puts "PARTITIONS banks $banks, tracker $tracker"
+
+# OUTLINE
+# Two bank columns with the tracker between them, channels of at most 12 um on both sides of
+# the tracker and between the two banks of a column. The banks set the height, the tracker
+# the width of the spine between the columns; the spine's logic sits north and south of it.
+# With the partitions of the first placement record: 2 x 78.25 + 2 x 11.61 + 108.49 =
+# 288.2 um wide and 2 x 145.8 + 11.61 = 303.2 um tall.
+set core_width [expr {ceil((2 * $bank_width + 2 * $channel_width + $tracker_width) / $site_width) * $site_width}]
+set core_height [expr {ceil((2 * $bank_height + $channel_width) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die_width $die_height" \
+  -core_area "$core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]"
+source $platform/openRoad/make_tracks.tcl
+
+# PARTITION PLACES
+# The west banks keep the master's orientation and the east banks are mirrored, so every
+# bank's pin edge faces the spine. The tracker sits in the middle band with its
+# acknowledgment pins facing the channel between the two east banks.
+set west_x $core_margin
+set east_x [expr {$core_margin + $core_width - $bank_width}]
+set north_y [expr {$core_margin + $core_height - $bank_height}]
+set south_y $core_margin
+set bank_places [list \
+  [lindex $banks 0] $west_x $north_y R0 \
+  [lindex $banks 1] $west_x $south_y R0 \
+  [lindex $banks 2] $east_x $north_y MY \
+  [lindex $banks 3] $east_x $south_y MY]
+foreach {name x y orient} $bank_places {
+  place_macro -macro_name $name -location "$x $y" -orientation $orient
+}
+set spine_x0 [expr {$core_margin + $bank_width}]
+set spine_x1 [expr {$core_margin + $core_width - $bank_width}]
+set tracker_x [expr {$spine_x0 + $channel_width}]
+set tracker_y [expr {$core_margin + ($core_height - $tracker_height) / 2}]
+place_macro -macro_name $tracker -location "$tracker_x $tracker_y" -orientation R0
+
+# CHANNELS
+# The channels beside the tracker and between the banks of a column are kept for wires:
+# the flit bus and the merged response bus pass the tracker there, the bank pins beside the
+# tracker's band are reached there, and the acknowledgments cross between the east banks.
+# Soft blockages keep the placer's logic out of them but let the repairs put the repeaters
+# of those wires there; with hard ones the repeaters crowd the channel mouths, where global
+# routing overflows.
+set tracker_box [[$block findInst $tracker] getBBox]
+set band_y0 [expr {[$tracker_box yMin] / double($dbu)}]
+set band_y1 [expr {[$tracker_box yMax] / double($dbu)}]
+set south_top [expr {[[[$block findInst [lindex $banks 1]] getBBox] yMax] / double($dbu)}]
+set north_bottom [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMin] / double($dbu)}]
+create_blockage -region "$spine_x0 $band_y0 [expr {[$tracker_box xMin] / double($dbu)}] $band_y1" -soft
+create_blockage -region "[expr {[$tracker_box xMax] / double($dbu)}] $band_y0 $spine_x1 $band_y1" -soft
+create_blockage -region "$core_margin $south_top $spine_x0 $north_bottom" -soft
+create_blockage -region "$spine_x1 $south_top [expr {$core_margin + $core_width}] $north_bottom" -soft
+
+# MEASURED PLACES
+foreach name [concat $banks $tracker] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  puts [format "MACRO %s at %.3f %.3f %.3f %.3f %s" $name [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+    [$inst getOrient]]
+}
+set box0 [[$block findInst [lindex $banks 0]] getBBox]
+set box1 [[$block findInst [lindex $banks 1]] getBBox]
+set box2 [[$block findInst [lindex $banks 2]] getBBox]
+puts [format "CHANNELS west bank to tracker %.3f um, tracker to east bank %.3f um,\
+ between banks %.3f um, spine %.3f um" \
+  [expr {([$tracker_box xMin] - [$box0 xMax]) / double($dbu)}] \
+  [expr {([$box2 xMin] - [$tracker_box xMax]) / double($dbu)}] \
+  [expr {([$box0 yMin] - [$box1 yMax]) / double($dbu)}] \
+  [expr {([$box2 xMin] - [$box0 xMax]) / double($dbu)}]]

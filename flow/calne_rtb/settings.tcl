@@ -1,0 +1,39 @@
+# MACROS AND PARTITIONS
+set sram_masters {}
+set partitions {rtb_bank rtb_tracker}
+
+# FLOORPLAN
+set channel_width 11.61                 ;# between partitions, 43 rows; under 12 um once placed on track
+set core_margin 2.16                    ;# die edge to core, eight rows
+set macro_halo {1.0 0.54}              ;# rows kept off the partition edges, x and y
+
+# PINS
+set north_ports {in_* tx_rst_n scan_en scan_mode scan_in*}
+set south_ports {out_* evt_* scan_out*}
+set east_ports {ack_* rx_clk rx_rst_n}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# POWER GRID
+# The top's share of the static drop is 1.0% of 0.70 V, 7 mV, from its M7 straps to its cells
+# and to the partitions' M6 pins. The partitions' M6 straps carry about 60 uA per um between
+# two M7 straps; at a 10.8 um M7 pitch a 0.288 um M6 strap loses about 1 mV midway, and the
+# straps take a tenth of M7, the top's only layer over the banks. The replay buffer packs the
+# south spine densely, and the drop there moved with each placement: with M5 and M6 straps
+# every 5.4 and 10.8 um it reached 6.8 mV (0.98%), every 2.7 and 10.8 um 3.5 to 8.0 mV, every
+# 5.4 and 5.4 um 5.1 mV, and every 2.7 and 5.4 um 2.6 mV (0.38%). The spine's straps are
+# therefore twice as dense as the partitions'.
+set grid_top_layer M7
+set strap_pitch_m5 2.7
+set strap_pitch_m6 5.4
+set strap_pitch_m7 10.8
+set ir_budget 1.0
+
+# SCAN
+set scan_keep_patterns {*.stage1*}      ;# synchronizer first stages
+
+# PLACEMENT
+set routing_layers M2-M7
+set wire_layers_signal {M4 M5}
+set wire_layer_clock M5
+set place_density 0.60

@@ -1,0 +1,90 @@
+source flow/setup.tcl
+read_db $results/scan.odb
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# WIRES
+# Signal wires are estimated on the layers that carry most of them, the clock on M5,
+# where the tree will run.
+source $platform/setRC.tcl
+set_wire_rc -signal -layers $wire_layers_signal
+set_wire_rc -clock -layer $wire_layer_clock
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+puts "TIME global placement [expr {[clock seconds] - $start}] s"
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+puts "TIME design repair [expr {[clock seconds] - $start}] s"
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+puts "TIME timing repair [expr {[clock seconds] - $start}] s"
+
+# TIMING AT SS
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set path [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1]
+  if {[llength $path] > 0} {
+    puts [format "TIMING %s WNS %.1f ps" $name [get_property [lindex $path 0] slack]]
+  }
+  set tns 0.0
+  foreach failing [find_timing_paths -path_group $name -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set tns [expr {$tns + [get_property $failing slack]}]
+  }
+  puts [format "TIMING %s TNS %.1f ps" $name $tns]
+  set path [find_timing_paths -path_group $name -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -sort_by_slack -group_path_count 1]
+  if {[llength $path] > 0} {
+    puts [format "TIMING %s WNS %.1f ps register to register" $name [get_property [lindex $path 0] slack]]
+  }
+}
+puts "TIMING all clocks:"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 3 -format end
+
+# UTILIZATION AND VT
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_count
+    }
+  }
+}
+puts [format "CELLS %d placed, %d SLVT (%.1f%%)" $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macro_area}]
+puts [format "UTILIZATION placed %.1f%% (%.1f um2 of cells in %.1f um2)" [expr {100.0 * $cell_area / $free_area}] \
+  $cell_area $free_area]
+
+# GLOBAL ROUTE
+global_route -allow_congestion -verbose -congestion_report_file $results/place_congestion.rpt
+report_wire_length -summary -global_route
+puts "TIME global route [expr {[clock seconds] - $start}] s"
+
+# New buffers and sized cells join the supply nets.
+global_connect
+
+write_db $results/place.odb
+write_def $results/place.def

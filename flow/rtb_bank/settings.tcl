@@ -1,0 +1,38 @@
+# MACROS AND PARTITIONS
+set sram_masters {fakeram_256x64}
+set partitions {}
+
+# FLOORPLAN
+set utilization 0.56
+set core_margin 0.54                     ;# die edge to core, two rows
+set channel_width 12.0                  ;# between the west and middle SRAM columns
+set strip_width 15.0                    ;# logic along the east (pin) edge
+set macro_halo {1.0 0.54}              ;# rows kept off the SRAM edges, x and y
+set arb_patterns {u_arb.* u_read_queue.*} ;# rtb_bank_arb and the read queue whose ages it will count
+set eco_area 300.0                      ;# um2 of whitespace kept beside them
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+
+# POWER GRID
+# The bank's share of the static drop is 2.0% of 0.70 V, 14 mV. Nine SRAMs at 4 mW and about
+# 6 mW of cells draw some 45 mW over 11,200 um2, 5.7 uA/um2. Fed along the M6 straps, the
+# worst cells sit midway between M5 straps on the M1/M2 rails and midway between M6 straps
+# on an M5 strap: at a 5.4 um M5 pitch the rails lose about 0.3 mV, and at a 10.8 um M6 pitch
+# a 0.12 um M5 strap loses about 2 mV. The ir stage measured 4.0 mV (0.57%), in the dense
+# middle of the strip. The M6 pitch is kept coarse because M6 carries the channel registers'
+# wires over the SRAMs.
+set grid_top_layer M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 10.8
+set ir_budget 2.0
+
+# PLACEMENT
+set routing_layers M2-M6
+set abstract_open_layers {}
+set wire_layers_signal {M3 M4}
+set wire_layer_clock M5
+set place_density 0.70
+
+# SCAN
+set scan_keep_patterns {*.stage1*}      ;# synchronizer first stages

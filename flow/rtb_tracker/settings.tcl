@@ -1,0 +1,35 @@
+# MACROS AND PARTITIONS
+set sram_masters {fakeram_256x64 fakeram7_64x256}
+set partitions {}
+
+# FLOORPLAN
+set utilization 0.56
+set core_margin 0.54                     ;# die edge to core, two rows
+set macro_halo {1.0 0.54}              ;# rows kept off the SRAM edges, x and y
+
+# PINS
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
+
+# POWER GRID
+# The tracker's share of the static drop is 2.0% of 0.70 V, 14 mV. Its two SRAMs at 4 mW and
+# about 15 mW of cells draw some 26 mW over 11,700 um2, about half the bank's density, so the
+# bank's pitches (5.4 um on M5, 10.8 um on M6) serve and leave most of M6 to the top. The ir
+# stage measured 4.4 to 4.8 mV (0.62% to 0.69%), beside the wheel SRAM.
+set grid_top_layer M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 10.8
+set ir_budget 2.0
+
+# SCAN
+set scan_keep_patterns {*.stage1*}      ;# synchronizer first stages
+
+# PLACEMENT
+# The tracker routes on M2 to M5 and leaves M6 above it, but for its supply straps, to the
+# top: the top has no other horizontal layer across the tracker's band, which every bank
+# pin beside the band and every net between the two bank columns there needs.
+set routing_layers M2-M5
+set abstract_open_layers {M6}
+set wire_layers_signal {M3 M4}
+set wire_layer_clock M5
+set place_density 0.70
