@@ -2,8 +2,9 @@
 SHELL := /bin/bash
 BUILD := build
 LEVELS := rtb_bank rtb_tracker calne_rtb
+SIGNOFF ?= signoff
 
-.PHONY: all test model signoff clean
+.PHONY: all test ci signoff clean
 all: test
 
 include tb/tracker/tracker.mk
@@ -13,6 +14,46 @@ include model/model.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+
+test: test-tracker test-bank test-top
+
+# PLACED NETLIST
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb flow/write_netlist.tcl
+	RESULTS=$(BUILD)/$* STAGE=place $(LAYOUT_RUN) flow/write_netlist.tcl > $(BUILD)/$*/logs/write_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/write_netlist.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# Sources and benches at every level, the flow of the bank (the partition placed four times)
+# through placement with its netlist proved equal to the RTL, and the early constraint
+# check on every level.
+CI_MAIN := rtb_bank
+CI_CHECKS := lock,design,bench
+
+ci: ci-sources ci-flow ci-early check-xreset
+
+.PHONY: ci-sources ci-flow ci-early
+ci-sources:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
+	done
+
+ci-flow: $(BUILD)/$(CI_MAIN)/place.v
+	$(MAKE) eqcheck-$(CI_MAIN) EQCHECK_NETLIST_$(CI_MAIN)=$(BUILD)/$(CI_MAIN)/place.v
+	$(MAKE) check-floorplan-$(CI_MAIN)
+
+ci-early: $(BUILD)/$(CI_MAIN)/place.odb synth-rtb_tracker synth-calne_rtb
+	$(SIGNOFF) run signoff/$(CI_MAIN).toml --early $(BUILD)/$(CI_MAIN)/place.def --out $(BUILD)/ci/$(CI_MAIN)_early
+	$(SIGNOFF) run signoff/rtb_tracker.toml --early $(BUILD)/rtb_tracker/synth/rtb_tracker.v --out $(BUILD)/ci/rtb_tracker_early
+	$(SIGNOFF) run signoff/calne_rtb.toml --early $(BUILD)/calne_rtb/synth/calne_rtb.v --out $(BUILD)/ci/calne_rtb_early
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the whole sign-off run of each, one at a time,
+# partitions first, and the project's own checks.
+signoff:
+	$(MAKE) final-rtb_bank final-rtb_tracker
+	$(MAKE) final-calne_rtb
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+	$(MAKE) check-xreset flat-timing
 
 clean:
 	rm -rf $(BUILD)/*

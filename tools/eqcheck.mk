@@ -21,6 +21,11 @@ EQCHECK_NETLIST_rtb_bank ?= $(BUILD)/rtb_bank/synth/rtb_bank.v
 EQCHECK_NETLIST_rtb_tracker ?= $(BUILD)/rtb_tracker/synth/rtb_tracker.v
 EQCHECK_NETLIST_calne_rtb ?= $(BUILD)/calne_rtb/synth/calne_rtb.v
 
+# The synthesis stages serve as hints for any later netlist of the same level.
+EQCHECK_STAGES_rtb_bank ?= $(BUILD)/rtb_bank/synth/stages
+EQCHECK_STAGES_rtb_tracker ?= $(BUILD)/rtb_tracker/synth/stages
+EQCHECK_STAGES_calne_rtb ?= $(BUILD)/calne_rtb/synth/stages
+
 # Under golden_x: free an x of the reference (such as the default of a case that never
 # happens) must be matched whatever it holds, so the findings are printed but do not stop the run.
 # The checker refuses a path through a symbolic link, so it runs in the resolved build folder.
@@ -31,7 +36,7 @@ define eqcheck_run
 .PHONY: $(2)
 $(2): $(EQCHECK_NETLIST_$(1)) tools/eqcheck.mk tools/eqcheck.py $(3)
 	@test -n "$(SYNTH_RTL_$(1))" || { echo "EQUIVALENCE $(1): no RTL file list"; exit 1; }
-	@test -d $(dir $(EQCHECK_NETLIST_$(1)))stages || { echo "EQUIVALENCE $(1): no synthesis stages"; exit 1; }
+	@test -d $(EQCHECK_STAGES_$(1)) || { echo "EQUIVALENCE $(1): no synthesis stages"; exit 1; }
 	@echo "EQUIVALENCE $(1): $(EQCHECK_NETLIST_$(1)) against the RTL, in $(EQCHECK_ROOT)/$(2)"
 	@rm -rf $(EQCHECK_ROOT)/$(2)
 	@mkdir -p $(EQCHECK_ROOT)/$(2)/in
@@ -43,7 +48,7 @@ $(2): $(EQCHECK_NETLIST_$(1)) tools/eqcheck.mk tools/eqcheck.py $(3)
 	@! grep -q '^stop ' $(EQCHECK_ROOT)/$(2)/in/ref.findings || { echo "EQUIVALENCE $(1): no reference"; exit 1; }
 	@python3 tools/eqcheck.py netlist --top $(1) --remove-port scan_out $(if $(3),--fault $(3)) \
 	  $(EQCHECK_NETLIST_$(1)) $(EQCHECK_ROOT)/$(2)/in/net.v
-	@cp -r $(dir $(EQCHECK_NETLIST_$(1)))stages $(EQCHECK_ROOT)/$(2)/in/stages
+	@cp -r $(EQCHECK_STAGES_$(1)) $(EQCHECK_ROOT)/$(2)/in/stages
 	@python3 tools/eqcheck.py job --top $(1) $(addprefix --clock ,$(EQCHECK_CLOCKS_$(1))) \
 	  $(addprefix --liberty ,$(EQCHECK_LIBS)) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) \
 	  $(EQCHECK_ROOT)/$(2)/job.yaml

@@ -34,3 +34,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # layout tool draws no pictures, so OpenROAD's viewer makes them, offscreen.
 LAYOUT_RUN ?= laypnr -no_init -no_splash -exit
 LAYOUT_VIEW ?= openroad -no_init -no_splash -exit
+
+# EQUIVALENCE AND FOUR-STATE SIMULATION
+include tools/eqcheck.mk
+four_state_sim = poppy sim --threads 2 --seed 1 --top $(1) -f $(2)

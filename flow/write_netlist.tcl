@@ -1,0 +1,2 @@
+read_db $::env(RESULTS)/$::env(STAGE).odb
+write_verilog $::env(RESULTS)/$::env(STAGE).v
