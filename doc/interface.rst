@@ -163,6 +163,7 @@ in flight (``pin`` = 1)                          returned, then happens in the s
                                                  further timeout or replay of the slot happens meanwhile
 Acknowledgment in the cycle in which the last    The slot is released within two cycles
 replay read returns (``rpd`` clears ``pin``)
+Acknowledgment and ``sn`` of one slot            The release wins; the slot is not armed
 Allocation and release in one cycle              A slot released in cycle n can be allocated from cycle n+1;
                                                  the allocator never takes a slot that is being released
 Fresh write and replay read on one bank          Base revision: the write takes the SRAM port; the read waits
@@ -209,7 +210,8 @@ Port                      Dir   Description
 ``tx_clk``                in    Clock
 ``rst_n``                 in    Synchronous reset, active low, from the top's reset pipeline; registered once
                                 at the bank's edge, so the bank is in reset one cycle after ``rst_n`` is low
-``scan_en``, ``scan_mode`` in   Test controls
+``scan_en``               in    Scan shift enable
+``scan_mode``             in    Test mode
 ``scan_in[1:0]``          in    Chain inputs
 ``scan_out[1:0]``         out   Chain outputs
 ``wr_valid``              in    Write of one row
@@ -317,6 +319,7 @@ the retry count.
   ``armed`` and ``tmo`` instead.
 - Latencies: ``al_take`` returns its credit in the next cycle; a replay is on ``rp_*`` six cycles after it was picked.
   The allocator's rotation starts after the slot it took last. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
-- Metadata reads for replays win the metadata SRAM's port over queued metadata writes. A replay is picked only while
+- Metadata reads for replays win the metadata SRAM's port over queued metadata writes. A read of a slot whose
+  write is still queued returns the youngest queued write of that slot. A replay is picked only while
   at most four writes are queued, so the queue of eight never overflows. At most twelve replays may be read and not
   yet sent (``sn`` with ``sn_replay``), which covers the loop through the top's replay queue and buffer.

@@ -1,0 +1,220 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it.
+They worked concrete cases through it and recomputed its budgets. Each fault below is given with its failing case. A
+second review of the plan found the cases S1 to S6. No requirement was eased.
+
+Runs of ``rtb_tracker_tb``, ``rtb_bank_tb`` and ``calne_rtb_tb`` are testbench runs selected by ``+test``. The runs of
+``make model`` are the protocol models described in the specification.
+
+First review, serious faults
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All slots live and only 4-flit replays ready. One 4-flit replay buffer and a read latency of about 6 cycles carry
+       4 flits in 10 cycles (40%), and 1-flit replays 14%.
+     - serious
+     - Replay buffer of at least 4 + L_rd flits, space reserved by credit at read issue, several replays in flight,
+       reads preferring banks that are not being written.
+     - ``calne_rtb_tb +test=workload``, ``calne_rtb_tb +test=replay``
+   * - R2
+     - 1-flit packets every cycle with a slot queue of two. The registered round trip to the tracker is 4 cycles, so
+       two slots serve 2 packets in 4 cycles (50%).
+     - serious
+     - Slot FIFO in the top with one credit per entry, eight entries.
+     - ``calne_rtb_tb +test=oneflit``
+   * - R3
+     - 1-flit packets every cycle need a metadata write at allocation and an arming write at send, two accesses a cycle
+       on one port. Each replay adds a read and a retry-count write, and the tick compare needs all 256 arming buckets
+       at once.
+     - serious
+     - The SRAM holds length, sequence number and destination only (one write per fresh packet, one read per replay).
+       Retry count, arming bucket and ``armed`` are per-slot registers.
+     - ``rtb_tracker_tb +test=meta``, ``calne_rtb_tb +test=oneflit``, cell count in the first synthesis record
+   * - R4
+     - Slot 9 is armed into bucket 30, acknowledged at tick 12 and reallocated, and its new packet is still queued at
+       tick 30. Bucket 30 fires on the live slot, which is replayed before it was sent, with the old packet's rows.
+     - serious
+     - ``armed`` is set by ``sn`` only for a live slot of the same generation. A slot times out only where its bit,
+       ``armed`` and an arming bucket equal to the current one all hold.
+     - ``rtb_tracker_tb +test=r4``, ``make model`` run ``pipeline_two_slots``
+   * - R5
+     - Slot 7 times out and waits in the replay queue. Its acknowledgment releases it, packet B reuses it, and the queue
+       replays slot 7 with B's header and A's rows, or drops B at A's retry count.
+     - serious
+     - Timed-out slots are the ``tmo`` bitmap, cleared by the release in the cycle that clears ``live``. The issue
+       takes ``tmo`` and ``live`` and not ``pin``, and sets ``pin``. A release wins over an issue or a timeout of the
+       same slot in the same cycle.
+     - ``rtb_tracker_tb +test=r5``, ``make model`` runs ``messages`` and ``pipeline_two_slots``
+   * - R6
+     - The timeout is lowered from 20 to 10 in mid-traffic. The insertion register for slot 17 is written over a bucket
+       that holds slot 9, so slot 9 never times out and leaks if its acknowledgment was lost.
+     - serious
+     - Insertions are added to their bucket by read, OR and write. A tick is at least 4 cycles. The timeout is 2 to 63
+       ticks.
+     - ``rtb_tracker_tb +test=r6``, ``calne_rtb_tb +test=timeout``
+   * - R7
+     - A times out and copy A' is sent. A's acknowledgment releases the slot, B is sent and acknowledged, and C gets
+       A's 1-bit generation. The acknowledgment of A' then releases C.
+     - serious
+     - 2-bit generation, rotating allocation, and the ordering bound of the interface (an acknowledgment arrives
+       before its slot is allocated three more times). After a tx reset alone no earlier acknowledgment is delivered.
+     - ``rtb_tracker_tb +test=r7``, ``make model`` runs ``messages`` and ``messages_no_bound``
+   * - R8
+     - ``wr_ready`` is registered in the bank and seen a cycle later by the top, whose write register is a further
+       cycle away. When an aged read wins, writes in flight are lost or need a skid buffer of over 1,000 flops. An age
+       kept at the queue head lets the second read of a 4-read replay wait 16 cycles.
+     - serious
+     - ``wr_ready`` has a fixed lead of 5 cycles. The ECO drops it when the oldest read reaches age 3. Age is counted
+       per read from its arrival, the queue holds at most 4 reads, and the top's write queue absorbs a refused cycle.
+     - ``rtb_bank_tb +test=lead``, ``rtb_bank_tb +test=starve`` (base, over 9 cycles), planned: the ECO revision's
+       bank testbench with a maximum wait of 9 cycles
+   * - R9
+     - Per-bank write queues (4,168 flops), response registers in the top (2,060) and the rest put the top near
+       16,000 cells against 11,000.
+     - serious
+     - One write register and flit bus common to all banks. The replay buffer captures the responses directly.
+     - Cell count per level in the first synthesis record
+   * - R10
+     - The two tracker SRAMs stack to 88.8 um on an 87 um edge, and the spine leaves 14 um channels against a limit of
+       12 um.
+     - serious
+     - Tracker 92 x 83 um, die 274 x 308 um, channels 12 um, bank 77 x 146 um with a 12 um macro channel.
+     - planned: the floorplan check in CI (outlines, channel widths, utilization)
+   * - R11
+     - About 2,680 nets (writes to the south banks, fresh flits, responses of the north banks) cross the tracker's
+       band, where about 2,100 vertical tracks remain (128%).
+     - serious
+     - One flit bus serves the fresh path and every bank write. The north banks' responses merge before the band.
+       About 1,150 nets cross.
+     - planned: the global-route congestion report of ``calne_rtb``
+
+First review, minor faults
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 43 8 30 19
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - An rx reset of one cycle, in which the read side restarts before the cleared write pointer crosses.
+     - minor
+     - Each side's reset is stretched until the other has seen it. The minimum pulse is two cycles.
+     - ``rtb_tracker_tb +test=rxreset``, ``calne_rtb_tb +test=rxreset``
+   * - Ready outputs still 1 in the first cycle of a synchronized reset.
+     - minor
+     - Every ready is gated by the synchronized reset.
+     - ``rtb_tracker_tb +test=txreset``, ``rtb_bank_tb +test=reset``, ``calne_rtb_tb +test=txreset``
+   * - The retry limit is lowered below a slot's count and the slot is never dropped.
+     - minor
+     - The count is compared with >=.
+     - ``rtb_tracker_tb +test=retry``, ``calne_rtb_tb +test=retry``
+   * - An acknowledgment of slot 200 when ``SLOTS`` is 192.
+     - minor
+     - The range is checked first and the acknowledgment is counted as stale.
+     - ``rtb_tracker_192_tb +test=range``
+   * - An acknowledgment in the cycle in which ``rpd`` clears ``pin``.
+     - minor
+     - A slot is released in any cycle with ``rel_pend`` set and ``pin`` clear.
+     - ``rtb_tracker_tb +test=races``
+   * - An acknowledgment and a drop at the retry limit of one slot in one cycle.
+     - minor
+     - The acknowledgment wins and no drop event is raised.
+     - ``rtb_tracker_tb +test=retry``
+   * - One event slot field for several events in one cycle.
+     - minor
+     - Each event class has its own outputs.
+     - ``calne_rtb_tb +test=ecc``, ``calne_rtb_tb +test=backpressure``
+   * - The ECC injection setting changes while writes are on their way to the banks.
+     - minor
+     - The injection code travels with each write (``wr_inj``).
+     - ``rtb_bank_tb +test=ecc``, ``calne_rtb_tb +test=ecc``
+   * - A timeout of one tick fires before the insertion reaches its bucket.
+     - minor
+     - None needed, because the timeout field takes values below 2 as 2.
+     - The interface specification, configuration fields
+   * - The kit's SRAM model ORs old and new data on a write.
+     - minor
+     - The project's SRAM models write plainly.
+     - ``rtb_bank_tb +test=conflict``
+   * - Partition budgets taken from the clock pin instead of the port registers.
+     - minor
+     - Budgets are measured from the mean clock arrival at the port registers.
+     - planned: sign-off port budgets of each partition
+   * - The clock-path derate was left out of the budget.
+     - minor
+     - About 675 ps remain for logic and wire, not 700.
+     - planned: placed timing at SS within 5% of the period before routing
+   * - ``ack_*`` registered in the tracker, about 90 um from the pins.
+     - minor
+     - None needed, because the wire fits in the 500 ps budget.
+     - planned: sign-off port budgets of ``calne_rtb``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The top issues one read a cycle, but a bank grants a read only in a cycle without a write. A read to bank 0
+       delayed by a write and a later read to bank 1 are granted in the same cycle, and their fixed-latency responses
+       meet in the merge.
+     - serious
+     - Each bank keeps its responses in its own queue and signals ``rs_avail``. The top pulls with ``rs_pull`` from
+       one bank a cycle, so responses never meet.
+     - ``rtb_bank_tb +test=order``, ``rtb_bank_tb +test=credits``, ``calne_rtb_tb +test=replay``
+   * - S2
+     - ``rd_ready`` as "request queue not full" is registered and seen a cycle late. The top issues to a bank whose
+       queue filled in the meantime, and the read is lost.
+     - serious
+     - Per-bank credits of 4, counted by the top from ``rd_valid`` to ``rs_pull``.
+     - ``rtb_bank_tb +test=credits``
+   * - S3
+     - 1-flit packets every cycle write the metadata SRAM in every cycle. If writes win, replays never read their
+       metadata and timed-out packets are never sent.
+     - serious
+     - Metadata writes are queued and replay reads win, with at most four replays read and not yet sent. The protocol
+       model then found a write starved until its own packet timed out, so a replay read also takes the data of the
+       youngest queued write to its slot.
+     - ``rtb_tracker_tb +test=meta``, ``calne_rtb_tb +test=oneflit``, ``make model`` run ``pipeline_no_forwarding``,
+       planned: a tracker testbench run of the case in ``tests/cases/pipeline_metadata_write_starved.txt``
+   * - S4
+     - ``rx_rst_n`` alone clears the FIFO's write pointer while the read side still runs. The read side sees the
+       pointers differ and reads an old entry, so an acknowledgment is delivered twice.
+     - serious
+     - The write side holds its pointer until the read side is in reset, then both clear.
+     - ``rtb_tracker_tb +test=rxreset``, ``calne_rtb_tb +test=rxreset``
+   * - S5
+     - With two reads queued, the ECO's ready rule lets the second read wait longer than nine cycles. The top's write
+       queue must also absorb the writes that the ECO refuses.
+     - serious
+     - Open. It is settled with the ECO, together with the depth of the write queue.
+     - planned: the ECO revision's bank testbench and ``calne_rtb_tb +test=starve`` on the ECO revision
+   * - S6
+     - The timeout changes within a tick. Slots armed after the change get an arming bucket from the new timeout, but
+       their bits go to the bucket computed from the old one, and they never time out.
+     - serious
+     - A new timeout takes effect at the next tick boundary, and the insertion register stores its target bucket,
+       which every insertion in the tick takes as its arming bucket.
+     - ``rtb_tracker_tb +test=r6``, ``calne_rtb_tb +test=timeout``, ``make model`` run
+       ``pipeline_timeout_in_tick``
