@@ -60,7 +60,7 @@ module rtb_bank_tb;
   localparam int WRITE_TO_PORT = LEAD - 3;
   localparam int READS_PER_BANK = 4;
   localparam int PULL_TO_RESPONSE = 2;
-  localparam int READY_RISE_LIMIT = 2;   // cycles after reset in which wr_ready may still be low
+  localparam int READY_RISE_LIMIT = 1;   // cycles after the bank's reset in which wr_ready may still be low
   localparam int ERROR_LIMIT = 500;
   localparam int PRINT_LIMIT = 3;       // messages printed for each class of failure
 
@@ -106,7 +106,8 @@ module rtb_bank_tb;
   bit          write_port_prev;
   bit          wr_ready_prev;
   bit          ready_seen;
-  bit          rst_prev;
+  bit          rst_n_q;
+  bit          top_reset_prev;
   int unsigned reset_hold;
   int unsigned reset_end;
   bit          checking;
@@ -259,7 +260,9 @@ module rtb_bank_tb;
     response_t granted;
     read_t head;
 
-    in_reset = (rst_n !== 1'b1);
+    // The bank registers rst_n at its edge, so it is in reset in the cycle after rst_n is low. The cycle in which
+    // rst_n first falls is still an ordinary cycle for the bank and for the top alike.
+    in_reset = !rst_n_q;
     if (trace) begin
       $write("cycle %0d rst_n %b wr %b row %0d inj %0d ready %b rd %b row %0d avail %b pull %b ", cycle, rst_n,
              wr_valid, wr_row, wr_inj, wr_ready, rd_valid, rd_row, rs_avail, rs_pull);
@@ -275,7 +278,9 @@ module rtb_bank_tb;
         fail("wr_ready low outside reset (base revision)");
       end
     end
-    if (!in_reset && wr_ready === 1'b1 && !first_ready_found) begin
+    if (in_reset) begin
+      first_ready_found = 1'b0;
+    end else if (wr_ready === 1'b1 && !first_ready_found) begin
       first_ready_found = 1'b1;
       first_ready_cycle = cycle;
     end
@@ -331,7 +336,8 @@ module rtb_bank_tb;
       end else if (rs_valid !== 1'b0) begin
         fail("rs_valid high without a pull two cycles before");
       end
-      if (rs_valid !== 1'b1) begin
+      // Outside reset only: a pull taken just before the reset may leave its data in the response register.
+      if (rs_valid !== 1'b1 && !in_reset) begin
         if (rs_data !== '0 || rs_corr !== 1'b0 || rs_err !== 1'b0) begin
           fail("rs_data, rs_corr or rs_err not zero while rs_valid is low");
         end
@@ -376,12 +382,13 @@ module rtb_bank_tb;
     // The top's input register shows wr_ready one cycle late.
     ready_seen = wr_ready_prev;
     wr_ready_prev = (wr_ready === 1'b1) && !in_reset;
-    rst_prev = !in_reset;
+    rst_n_q = (rst_n === 1'b1);
   endtask
 
   // DRIVE THE NEXT CYCLE
   task automatic drive();
     bit          next_rst;
+    bit          top_reset;
     bit          do_write;
     bit          do_read;
     bit          do_pull;
@@ -397,12 +404,15 @@ module rtb_bank_tb;
       next_rst = 1'b0;
       reset_hold--;
     end
-    if (next_rst && !rst_prev) begin
-      reset_end = cycle;
-      first_ready_found = 1'b0;
-    end
 
-    if (next_rst) begin
+    // The top's logic is in reset in the same cycles as the bank: from the cycle after rst_n is low.
+    top_reset = (rst_n !== 1'b1);
+    if (!top_reset && top_reset_prev) begin
+      reset_end = cycle;
+    end
+    top_reset_prev = top_reset;
+
+    if (!top_reset) begin
       // WRITE
       if (ready_seen) begin
         if (sched_write_cycle == cycle) begin
@@ -814,7 +824,8 @@ module rtb_bank_tb;
     write_port_prev = 1'b0;
     wr_ready_prev = 1'b0;
     ready_seen = 1'b0;
-    rst_prev = 1'b0;
+    rst_n_q = 1'b0;
+    top_reset_prev = 1'b1;
     reset_hold = 4;
     reset_end = 0;
     checking = 1'b0;

@@ -109,8 +109,13 @@ module calne_rtb_tb;
   localparam int REPLAY_SETTLE = 24;     // tx cycles from a replay's first flit until its slot surely left pin
   localparam int STALE_AGE = 80;         // tx cycles within which a stale ack must be reported
   localparam int CONFIG_SETTLE = 600;    // tx cycles in which old and new settings may both apply
-  localparam int OUT_RESET_CYCLES = 6;   // cycles into a tx reset after which outputs must be idle
-  localparam int ACK_RESET_RX_CYCLES = 6;
+  localparam int EVENT_RESET_CYCLES = 6; // cycles into a tx reset after which events must be idle
+  localparam int MIN_TX_RESET = 4;       // shortest tx_rst_n pulse
+  localparam int TX_RESET_TAIL = 5;      // cycles after tx_rst_n rises in which the tx logic is still in reset
+  // The tracker enters reset three tx cycles after tx_rst_n falls and asserts the rx side at once; four rx cycles
+  // cover that and one rx register.
+  localparam int ACK_RESET_RX_CYCLES = 4;
+  localparam int DISCARD_MIN = 30;       // data packets the ingress must take in 300 cycles while store_en is 0
   localparam int PRINT_LIMIT = 3;
   localparam int ERROR_LIMIT = 300;
 
@@ -227,7 +232,7 @@ module calne_rtb_tb;
   bit          in_presented;
   packet_c     config_queue [$];
   int unsigned data_packets_taken;
-  int unsigned held_flits;
+  int unsigned discarded_packets;
   int unsigned config_packets_taken;
 
   // TRAFFIC POLICY (set by the test thread at falling edges of tx_clk)
@@ -323,8 +328,9 @@ module calne_rtb_tb;
   endtask
 
   task automatic finish_run();
-    $display("packets: fresh %0d replayed %0d, flits %0d, data packets taken %0d, configuration packets %0d",
-             fresh_packets, replay_packets, link_flits, data_packets_taken, config_packets_taken);
+    $display("packets: fresh %0d replayed %0d, flits %0d, data packets taken %0d, discarded %0d, %s %0d",
+             fresh_packets, replay_packets, link_flits, data_packets_taken, discarded_packets, "configuration packets",
+             config_packets_taken);
     $display("events: drop %0d corrected %0d uncorrectable %0d stale %0d (expected %0d to %0d), acks sent %0d",
              drops_seen, corr_total, uncorr_total, stale_seen, stale_expected_low, stale_expected_high, acks_sent);
     if (error_count == 0) begin
@@ -461,21 +467,10 @@ module calne_rtb_tb;
       if (p.cfg) begin
         apply_config(p);
         config_packets_taken++;
+      end else if (!cfg_store_en) begin
+        // Taken and discarded: the packet is neither stored nor sent.
+        discarded_packets++;
       end else begin
-        if (!cfg_store_en) begin
-          // The ingress skid may take a flit, but the packet must be held there.
-          held_flits++;
-          if (held_flits > 2) begin
-            fail("ingress keeps taking data flits while store_en is 0", "data taken while store_en is 0");
-          end
-          in_index++;
-          in_presented = 1'b0;
-          if (in_index == p.flits) begin
-            in_packet = null;
-            in_index = 0;
-          end
-          return;
-        end
         p.inj = 2'(cfg_inject);
         p.epoch = epoch;
         fresh_expected.push_back(p);
@@ -999,14 +994,21 @@ module calne_rtb_tb;
     end
 
     // RESET
+    // in_ready and out_valid fall in the first cycle of tx_rst_n low; the rest of the logic follows three cycles
+    // later, so events may still come out in the first cycles.
     if (tx_in_reset) begin
       if (in_ready !== 1'b0) begin
-        fail("in_ready high during tx reset", "in_ready high during tx reset");
+        fail($sformatf("in_ready high in cycle %0d of tx reset", tx_cycle - tx_reset_start),
+             "in_ready high during tx reset");
       end
-      if (tx_cycle - tx_reset_start >= OUT_RESET_CYCLES) begin
-        if (out_valid !== 1'b0 || evt_drop_valid !== 1'b0 || evt_corr_valid !== 1'b0 ||
-            evt_uncorr_valid !== 1'b0 || evt_stale_count !== 3'd0) begin
-          fail("out_valid or an event active during tx reset", "output active during tx reset");
+      if (out_valid !== 1'b0) begin
+        fail($sformatf("out_valid high in cycle %0d of tx reset", tx_cycle - tx_reset_start),
+             "out_valid high during tx reset");
+      end
+      if (tx_cycle - tx_reset_start >= EVENT_RESET_CYCLES) begin
+        if (evt_drop_valid !== 1'b0 || evt_corr_valid !== 1'b0 || evt_uncorr_valid !== 1'b0 ||
+            evt_stale_count !== 3'd0) begin
+          fail("event active during tx reset", "event active during tx reset");
         end
       end
       out_valid_prev = 1'b0;
@@ -1161,7 +1163,9 @@ module calne_rtb_tb;
       if (in_reset && ack_ready !== 1'b0) begin
         fail("ack_ready high during rx reset", "ack_ready high during rx reset");
       end
-      if (tx_reset_active && rx_cycle - tx_reset_start_rx >= ACK_RESET_RX_CYCLES && ack_ready !== 1'b0) begin
+      // The tx logic stays in reset until five cycles after tx_rst_n rises.
+      if ((tx_reset_active || tx_cycle - tx_reset_end < TX_RESET_TAIL) &&
+          rx_cycle - tx_reset_start_rx >= ACK_RESET_RX_CYCLES && ack_ready !== 1'b0) begin
         fail("ack_ready high during tx reset", "ack_ready high during tx reset");
       end
     end
@@ -1395,6 +1399,9 @@ module calne_rtb_tb;
   endtask
 
   task automatic tx_reset_pulse(int length);
+    if (length < MIN_TX_RESET) begin
+      fail($sformatf("bench: tx reset pulse of %0d cycles, shorter than the minimum", length));
+    end
     tx_reset_hold = length;
     wait_cycles(length + 1);
   endtask
@@ -1555,9 +1562,11 @@ module calne_rtb_tb;
   endtask
 
   // Every slot full: acks are held, exactly SLOTS packets leave, and the ingress stops until acks return.
-  // Configuration packets of one and of several flits pass meanwhile; replays are disabled and then enabled.
+  // Configuration packets of one and of several flits pass meanwhile; replays are disabled and then enabled. Then
+  // store_en is cleared and set again.
   task automatic test_full();
     int start;
+    int discard_start;
     send_config(63, 255, 3, 1'b1, 1'b0, 0, 3);
     ack_hold = 1'b1;
     set_acks(0, 0, 5, 30, 0);
@@ -1580,21 +1589,25 @@ module calne_rtb_tb;
     wait_cycles(1000);
     drain();
 
-    // With store_en at 0 data packets wait at the ingress and none reaches the link. The ingress is one ordered
-    // stream, so a configuration packet cannot pass a held data packet; a tx reset ends the hold.
+    // With store_en at 0 data packets are taken and discarded, and none reaches the link. A configuration packet
+    // behind them in the same stream turns the store on again.
     send_config(2, 4, 3, 1'b0, 1'b1, 0);
     start = fresh_packets;
+    discard_start = discarded_packets;
     traffic(1, 4);
     wait_cycles(300);
     if (fresh_packets != start) begin
       fail("full: data packets reached the link while store_en is 0");
     end
-    send_data = 1'b0;
-    tx_reset_pulse(4);
-    wait_in_ready(400);
-    held_flits = 0;
-    traffic(1, 4);
+    if (discarded_packets - discard_start < DISCARD_MIN) begin
+      fail($sformatf("full: the ingress took %0d data packets in 300 cycles while store_en is 0",
+                     discarded_packets - discard_start), "data not taken while store_en is 0");
+    end
+    send_config(2, 4, 3, 1'b1, 1'b1, 0);
     wait_cycles(400);
+    if (fresh_packets == start) begin
+      fail("full: no data packet reached the link after store_en returned to 1");
+    end
     drain();
   endtask
 
@@ -1606,7 +1619,7 @@ module calne_rtb_tb;
     traffic(1, 4);
     for (int i = 0; i < 5; i++) begin
       wait_cycles(300 + pick(300));
-      tx_reset_pulse((i % 2 == 0) ? 2 : 2 + pick(20));
+      tx_reset_pulse((i % 2 == 0) ? MIN_TX_RESET : MIN_TX_RESET + pick(20));
       wait_in_ready(400);
       if (i == 2) begin
         send_config(4, 8, 3, 1'b1, 1'b1, 0);
@@ -1781,7 +1794,7 @@ module calne_rtb_tb;
     skip_packet = 1'b0;
     config_queue.delete();
     data_packets_taken = 0;
-    held_flits = 0;
+    discarded_packets = 0;
     config_packets_taken = 0;
     send_data = 1'b0;
     flits_min = 1;

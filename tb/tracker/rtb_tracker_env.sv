@@ -47,6 +47,10 @@ module rtb_tracker_env #(
   input  logic [7:0]  ev_stale_slot
 );
 
+  // Every delay and time in this bench is in picoseconds, whatever the build's default unit.
+  timeunit 1ps;
+  timeprecision 1ps;
+
   // STATUS OF AN ACKNOWLEDGMENT LANE
   localparam int ST_S = 1;   // stale
   localparam int ST_R = 2;   // releases its slot
@@ -68,6 +72,9 @@ module rtb_tracker_env #(
   localparam int RELEASE_AFTER_RPD_TX = 7;
   // Replay issue with a credit and a timed-out slot waiting, and allocation with a credit and a free slot.
   localparam int RP_STALL_MAX = 12;
+  // Replays read and not yet sent, and the bench's own room for replay requests taken from the tracker
+  localparam int READS_MAX = 12;
+  localparam int RQ_N = 16;
   localparam int AL_STALL_MAX = 1;
   localparam longint GS = 64'd1048576;
 
@@ -400,14 +407,17 @@ module rtb_tracker_env #(
   longint    link_free = 0;
   int        pend_rp_take = 0;
   int        rpd_q [$];
-  bit        rq_v [8] = '{default: 0};
-  int        rq_slot [8] = '{default: 0};
-  int        rq_gen [8] = '{default: 0};
-  int        rq_len [8] = '{default: 0};
-  int        rq_state [8] = '{default: 0};
-  longint    rq_t [8] = '{default: 0};
-  longint    rq_order [8] = '{default: 0};
+  bit        rq_v [RQ_N] = '{default: 0};
+  int        rq_slot [RQ_N] = '{default: 0};
+  int        rq_gen [RQ_N] = '{default: 0};
+  int        rq_len [RQ_N] = '{default: 0};
+  int        rq_state [RQ_N] = '{default: 0};
+  longint    rq_t [RQ_N] = '{default: 0};
+  longint    rq_order [RQ_N] = '{default: 0};
+  bit        rq_taken [RQ_N] = '{default: 0};
   longint    rq_count = 0;
+  int        rp_unsent = 0;
+  int        rp_unsent_max = 0;
 
   // RECEIVER
   ack_t      aq [$];
@@ -436,6 +446,7 @@ module rtb_tracker_env #(
   int        batch_pct;
   bit        rq_hold;
   bit        rpd_manual;
+  bit        early_take;
   int        rpd_dmin;
   int        rpd_dmax;
   int        rsend_dmin;
@@ -501,10 +512,11 @@ module rtb_tracker_env #(
     rpd_q.delete();
     aq.delete();
     force_q.delete();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < RQ_N; i++) begin
       rq_v[i] = 1'b0;
     end
     pend_rp_take = 0;
+    rp_unsent = 0;
     link_free = 0;
     cr_al = 8;
     cr_rp = 4;
@@ -606,10 +618,18 @@ module rtb_tracker_env #(
     end
   endtask
 
+  // The top's replay engine has taken the request from its queue, so the credit may come back before the send.
+  task automatic take_early(int i);
+    if (early_take) begin
+      rq_taken[i] = 1'b1;
+      pend_rp_take++;
+    end
+  endtask
+
   task automatic rq_push(int s, int g, int len);
     int slot_free;
     slot_free = -1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < RQ_N; i++) begin
       if (!rq_v[i] && slot_free < 0) begin
         slot_free = i;
       end
@@ -622,6 +642,7 @@ module rtb_tracker_env #(
     rq_gen[slot_free] = g;
     rq_len[slot_free] = len;
     rq_state[slot_free] = 0;
+    rq_taken[slot_free] = 1'b0;
     rq_t[slot_free] = cycle + longint'(urange(rpd_dmin, rpd_dmax));
     rq_order[slot_free] = rq_count;
     rq_count++;
@@ -630,7 +651,7 @@ module rtb_tracker_env #(
   function automatic int rq_size();
     int n;
     n = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < RQ_N; i++) begin
       if (rq_v[i]) begin
         n++;
       end
@@ -673,6 +694,13 @@ module rtb_tracker_env #(
     if ((8'(len) != m_len[s]) || (24'(seq) != m_seq[s]) || (16'(dest) != m_dest[s])) begin
       fail($sformatf("replay of slot %0d with header len %0h seq %0h dest %0h, expected %0h %0h %0h",
                      s, len, seq, dest, m_len[s], m_seq[s], m_dest[s]));
+    end
+    rp_unsent++;
+    if (rp_unsent > rp_unsent_max) begin
+      rp_unsent_max = rp_unsent;
+    end
+    if (rp_unsent > READS_MAX) begin
+      fail($sformatf("replay of slot %0d with %0d replays read and not yet sent", s, rp_unsent - 1));
     end
     m_retries[s]++;
     m_pin[s] = 1'b1;
@@ -1044,7 +1072,8 @@ module rtb_tracker_env #(
 
     // replay progress
     eff = cr_rp - int'(rp_take_hist[0]) - int'(rp_take_hist[1]) - int'(rp_take_hist[2]);
-    if (owed_n > 0 && eff > 0 && !issued) begin
+    // With twelve replays read and not yet sent the tracker waits for a send, one registered cycle late.
+    if (owed_n > 0 && eff > 0 && !issued && rp_unsent < READS_MAX - 1) begin
       rp_stall++;
     end else begin
       rp_stall = 0;
@@ -1156,19 +1185,20 @@ module rtb_tracker_env #(
     if (rpd_manual) begin
       if (rpd_q.size() > 0) begin
         s = rpd_q.pop_front();
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < RQ_N; i++) begin
           if (rq_v[i] && rq_slot[i] == s && rq_state[i] == 0 && !rpd_valid) begin
             rpd_valid = 1'b1;
             rpd_slot = 8'(s);
             rq_state[i] = 1;
             rq_t[i] = cycle + longint'(urange(rsend_dmin, rsend_dmax));
+            take_early(i);
           end
         end
       end
     end else if (!rq_hold) begin
       pick = -1;
       best = 0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < RQ_N; i++) begin
         if (rq_v[i] && rq_state[i] == 0 && rq_t[i] <= cycle && (pick < 0 || rq_order[i] < best)) begin
           pick = i;
           best = rq_order[i];
@@ -1179,6 +1209,7 @@ module rtb_tracker_env #(
         rpd_slot = 8'(rq_slot[pick]);
         rq_state[pick] = 1;
         rq_t[pick] = cycle + longint'(urange(rsend_dmin, rsend_dmax));
+        take_early(pick);
       end
     end
     if (rpd_valid) begin
@@ -1195,7 +1226,7 @@ module rtb_tracker_env #(
       pick = -1;
       best = 0;
       if (!rq_hold) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < RQ_N; i++) begin
           if (rq_v[i] && rq_state[i] == 1 && rq_t[i] <= cycle && (pick < 0 || rq_order[i] < best)) begin
             pick = i;
             best = rq_order[i];
@@ -1239,7 +1270,12 @@ module rtb_tracker_env #(
       receiver_on_sn(int'(p.slot), int'(p.gen));
       if (p.replay) begin
         rq_v[p.rq_index] = 1'b0;
-        pend_rp_take++;
+        if (!rq_taken[p.rq_index]) begin
+          pend_rp_take++;
+        end
+        if (rp_unsent > 0) begin
+          rp_unsent--;
+        end
       end
     end
 
@@ -1916,6 +1952,7 @@ module rtb_tracker_env #(
              n_entries, n_entries4, n_lanes, n_release_lanes, n_stale_ev, n_stale_lanes, n_bound_skip);
     $display("  link busy %0d of %0d cycles, %0d metadata writes, longest run of md_valid %0d, most replay requests held %0d",
              n_link_busy, cycle, n_md, md_run_max, max_rq);
+    $display("  most replays read and not yet sent %0d", rp_unsent_max);
     $display("  sweep_done rose %0d cycles after the last tx reset", sweep_at);
     $display("  longest wait for an offer %0d cycles, for a replay issue %0d cycles", al_stall_max, rp_stall_max);
     $display("  ack_ready rose at most %0.3f ns after the later reset release", real'(rdy_wait_max) / 1000.0);
@@ -1954,6 +1991,7 @@ module rtb_tracker_env #(
     batch_pct = 0;
     rq_hold = 1'b0;
     rpd_manual = 1'b0;
+    early_take = 1'b0;
     rpd_dmin = 2;
     rpd_dmax = 8;
     rsend_dmin = 0;
@@ -1999,7 +2037,7 @@ module rtb_tracker_env #(
     if (!m_live[s] || m_pin[s] || m_rel[s] != 0 || !m_sent[s]) begin
       return 1'b0;
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < RQ_N; i++) begin
       if (rq_v[i] && rq_slot[i] == s) begin
         return 1'b0;
       end
@@ -2028,6 +2066,14 @@ module rtb_tracker_env #(
         2: set_cfg(to_cur, tick_cur, sq_urange(1, 3), 1'b0);
         3: set_cfg(to_cur, tick_cur, lim_cur, 1'b1);
         5: set_cfg(sq_urange(2, 9), sq_urange(0, 6), sq_urange(0, 3), 1'b1);
+        6: begin
+          // replay credits back at once and slow sends, up to twelve replays read and not yet sent
+          set_cfg(3, 4, 7, 1'b1);
+          lost_pct = 50;
+          early_take = 1'b1;
+          rsend_dmin = 20;
+          rsend_dmax = 80;
+        end
         default: ;
       endcase
       if (phase == 2) begin
@@ -2035,6 +2081,10 @@ module rtb_tracker_env #(
         set_cfg(to_cur, tick_cur, lim_cur, 1'b1);
       end
     end
+    lost_pct = 10;
+    early_take = 1'b0;
+    rsend_dmin = 0;
+    rsend_dmax = 4;
     drain_and_check(1'b0);
   endtask
 
@@ -2325,7 +2375,7 @@ module rtb_tracker_env #(
   endtask
 
   function automatic bit rq_has(int s);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < RQ_N; i++) begin
       if (rq_v[i] && rq_slot[i] == s) begin
         return 1'b1;
       end
