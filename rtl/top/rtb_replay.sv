@@ -53,9 +53,12 @@ module rtb_replay
   output logic [DEST_W-1:0] replay_dest
 );
 
-  // A packet of four flits plus the eight cycles from a read issue to its capture.
+  // Buffer entries are taken at the pull, not at the read issue, so the buffer covers the loop from
+  // pull to send. Reservations count positions on a ring of twice the buffer, so reads can be issued
+  // and their responses held in the banks while the buffer drains.
   localparam int BUF_DEPTH = 12;
   localparam int BUF_W = $clog2(BUF_DEPTH);
+  localparam int SPAN = 2 * BUF_DEPTH;
   localparam int DESC_DEPTH = 8;
   localparam int DESC_W = $clog2(DESC_DEPTH);
   localparam int REQ_W = $clog2(REPLAY_REQ_DEPTH);
@@ -72,13 +75,17 @@ module rtb_replay
 
   // REQUEST INPUT REGISTERS
   logic    request_valid_q;
+  logic    request_early_q;    // its credit went back on arrival
+  logic    early_take;
   header_t request_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
+      request_early_q <= 1'b0;
     end else begin
       request_valid_q <= rp_valid;
+      request_early_q <= early_take;
     end
   end
 
@@ -87,11 +94,17 @@ module rtb_replay
   end
 
   // REQUEST QUEUE
-  // The tracker holds one credit for each free entry, so a request always finds room.
+  // The tracker holds one credit for each free entry, so a request always finds room, and the entry
+  // at the tail is free whenever a request arrives. A request that arrives at an empty queue can be
+  // reserved at once, which returns its credit a cycle earlier.
   header_t                queue_q [REPLAY_REQ_DEPTH];
   logic [REQ_W-1:0]       queue_head_q;
   logic [REQ_W-1:0]       queue_tail_q;
   logic [REQ_W:0]         queue_count_q;
+  logic                   queue_empty;
+  logic                   queue_any;
+  logic                   queue_push;
+  logic                   queue_pop;
   header_t                queue_first;
   logic [2:0]             queue_flits;
   logic                   reserve;
@@ -120,17 +133,25 @@ module rtb_replay
       queue_tail_q <= '0;
       queue_count_q <= '0;
     end else begin
-      if (request_valid_q) begin
+      if (queue_push) begin
         queue_tail_q <= queue_tail_q + REQ_W'(1);
       end
-      if (reserve) begin
+      if (queue_pop) begin
         queue_head_q <= queue_head_q + REQ_W'(1);
       end
-      queue_count_q <= queue_count_q + (REQ_W + 1)'(request_valid_q) - (REQ_W + 1)'(reserve);
+      queue_count_q <= queue_count_q + (REQ_W + 1)'(queue_push) - (REQ_W + 1)'(queue_pop);
     end
   end
 
-  assign queue_first = queue_q[queue_head_q];
+  assign queue_empty = queue_count_q == '0;
+
+  assign queue_any = !queue_empty || request_valid_q;
+
+  assign queue_push = request_valid_q && !(queue_empty && reserve);
+
+  assign queue_pop = reserve && !queue_empty;
+
+  assign queue_first = queue_empty ? request_q : queue_q[queue_head_q];
 
   assign queue_flits = {1'b0, queue_first.len[LEN_W-1:LEN_W-2]} + 3'd1;
 
@@ -164,12 +185,12 @@ module rtb_replay
   logic [DESC_DEPTH-1:0]  desc_valid_q;
   logic [DESC_DEPTH-1:0]  desc_pending_q;         // reads left to issue
   logic [1:0]             desc_issued_q [DESC_DEPTH];
-  logic [BUF_W-1:0]       desc_entry_q [DESC_DEPTH];  // buffer entry of the next read
+  logic [BUF_W:0]         desc_entry_q [DESC_DEPTH];  // ring position of the next read: lap, entry
   logic [2:0]             desc_left_q [DESC_DEPTH];
   logic [DESC_W-1:0]      desc_head_q;
   logic [DESC_W-1:0]      desc_tail_q;
-  logic [BUF_W-1:0]       buf_tail_q;
-  logic [BUF_W:0]         buf_free_q;
+  logic [BUF_W:0]         buf_tail_q;
+  logic [BUF_W:0]         buf_free_q;                 // ring positions not reserved
   logic [BUF_W:0]         buf_tail_sum;
 
   always_comb begin
@@ -181,9 +202,9 @@ module rtb_replay
     end
   end
 
-  assign reserve = queue_count_q != '0 && !desc_valid_q[desc_tail_q] && buf_free_q >= (BUF_W + 1)'(queue_flits) && !hazard;
+  assign reserve = queue_any && !desc_valid_q[desc_tail_q] && buf_free_q >= (BUF_W + 1)'(queue_flits) && !hazard;
 
-  assign buf_tail_sum = (BUF_W + 1)'(buf_tail_q) + (BUF_W + 1)'(queue_flits);
+  assign buf_tail_sum = (BUF_W + 1)'(buf_tail_q[BUF_W-1:0]) + (BUF_W + 1)'(queue_flits);
 
   for (genvar d = 0; d < DESC_DEPTH; d++) begin : g_desc
     logic             entry_clk;
@@ -203,16 +224,48 @@ module rtb_replay
     assign desc_header_q[d] = header;
   end
 
+  // EARLY CREDIT RETURN
+  // The four replay credits cover the loop through the tracker's metadata read, so the loop sets the
+  // replay rate. A request that arrives while the queue is empty, a descriptor is free for it and the
+  // ring has room for four flits more than the request ahead of it is sure to be reserved in the next
+  // cycle, so its credit goes back at once, a cycle before its reservation. Its slot is checked
+  // against the write queue here, and a write of a slot waiting for replay can only leave that
+  // queue. Any other request returns its credit when it is reserved; that never meets an early
+  // return, which needs an empty queue and an input register that is empty or early itself.
+  logic [DESC_W:0] desc_count_q;
+  logic            arrival_hazard;
+  logic            arrival_room;
+  logic [BUF_W:0]  arrival_need;
+
+  always_comb begin
+    arrival_hazard = 1'b0;
+    for (int e = 0; e < WRITE_DEPTH; e++) begin
+      if (queued_valid_q[e] && queued_slot_q[e*SLOT_W +: SLOT_W] == rp_slot) begin
+        arrival_hazard = 1'b1;
+      end
+    end
+  end
+
+  assign arrival_need = (BUF_W + 1)'(FLITS_MAX) + (request_valid_q ? (BUF_W + 1)'(queue_flits) : '0);
+
+  assign arrival_room = queue_empty && (!request_valid_q || request_early_q) && desc_count_q + (DESC_W + 1)'(request_valid_q) < (DESC_W + 1)'(DESC_DEPTH) && buf_free_q >= arrival_need;
+
+  assign early_take = rp_valid && arrival_room && !arrival_hazard;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rp_take <= 1'b0;
       desc_tail_q <= '0;
       buf_tail_q <= '0;
     end else begin
-      rp_take <= reserve;
+      rp_take <= early_take || (reserve && !(queue_empty && request_early_q));
       if (reserve) begin
         desc_tail_q <= desc_tail_q + DESC_W'(1);
-        buf_tail_q <= (buf_tail_sum >= (BUF_W + 1)'(BUF_DEPTH)) ? BUF_W'(buf_tail_sum - (BUF_W + 1)'(BUF_DEPTH)) : BUF_W'(buf_tail_sum);
+        if (buf_tail_sum >= (BUF_W + 1)'(BUF_DEPTH)) begin
+          buf_tail_q <= {!buf_tail_q[BUF_W], BUF_W'(buf_tail_sum - (BUF_W + 1)'(BUF_DEPTH))};
+        end else begin
+          buf_tail_q <= {buf_tail_q[BUF_W], BUF_W'(buf_tail_sum)};
+        end
       end
     end
   end
@@ -231,7 +284,7 @@ module rtb_replay
   logic [DESC_W-1:0]     issue_desc;
   logic [1:0]            issue_bank;
   logic [1:0]            issue_flit;
-  logic [BUF_W-1:0]      issue_entry;
+  logic [BUF_W:0]        issue_entry;
   logic                  issue_last;
   logic                  second_done;
 
@@ -254,8 +307,10 @@ module rtb_replay
 
   assign issue_desc = issue_second ? candidate[1] : candidate[0];
 
-  // The pointer skips the second descriptor when that one has already issued all its reads.
-  assign second_done = desc_valid_q[candidate[1]] && !desc_pending_q[candidate[1]];
+  // The pointer skips the second descriptor when that one has already issued all its reads. With
+  // every descriptor in use, the one after the youngest is the oldest, which is never skipped, or the
+  // pointer would pass the next descriptor reserved in its place.
+  assign second_done = desc_valid_q[candidate[1]] && !desc_pending_q[candidate[1]] && candidate[1] != desc_head_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,10 +345,11 @@ module rtb_replay
   end
 
   // OUTSTANDING READS PER BANK
-  // Each bank answers in request order, so a small queue per bank names the buffer entry of its
+  // Each bank answers in request order, so a small queue per bank names the ring position of its
   // next response.
-  logic [BUF_W-1:0]    pend_entry_q [BANKS][BANK_READS];
+  logic [BUF_W:0]      pend_entry_q [BANKS][BANK_READS];
   logic [DESC_W-1:0]   pend_desc_q [BANKS][BANK_READS];
+  logic                pend_last_q [BANKS][BANK_READS];   // last flit of its packet
   logic [PEND_W-1:0]   pend_head_q [BANKS];
   logic [PEND_W-1:0]   pend_tail_q [BANKS];
   logic [CREDIT_W-1:0] avail_q [BANKS];
@@ -304,6 +360,7 @@ module rtb_replay
     if (issue) begin
       pend_entry_q[issue_bank][pend_tail_q[issue_bank]] <= issue_entry;
       pend_desc_q[issue_bank][pend_tail_q[issue_bank]] <= issue_desc;
+      pend_last_q[issue_bank][pend_tail_q[issue_bank]] <= issue_last;
     end
   end
 
@@ -334,9 +391,11 @@ module rtb_replay
   end
 
   // PULL SCHEDULER
-  // One bank a cycle, so responses never meet on the merged bus. The response whose buffer entry
-  // is nearest the egress read point goes first.
-  logic [BUF_W-1:0]  buf_head_q;
+  // One bank a cycle, so responses never meet on the merged bus. A response is pulled only when its
+  // ring position is less than a buffer ahead of the egress read point, so that its entry has been
+  // sent. Of those, the nearest goes first. Each bank answers in ring order, so the response at the
+  // read point always heads its bank's queue and no bank can block it.
+  logic [BUF_W:0]    buf_head_q;
   logic [BUF_DEPTH-1:0] buf_select_q;
   logic [BUF_W-1:0]  distance [BANKS];
   logic [BANKS-1:0]  waiting;
@@ -349,10 +408,14 @@ module rtb_replay
     pull_bank = '0;
     best = '0;
     for (int b = 0; b < BANKS; b++) begin
+      logic [BUF_W:0]   position;
       logic [BUF_W-1:0] entry;
-      entry = pend_entry_q[b][pend_head_q[b]];
-      waiting[b] = avail_q[b] != '0 || avail_seen_q[b];
-      distance[b] = (entry >= buf_head_q) ? entry - buf_head_q : entry + BUF_W'(BUF_DEPTH) - buf_head_q;
+      logic             ahead;
+      position = pend_entry_q[b][pend_head_q[b]];
+      entry = position[BUF_W-1:0];
+      ahead = entry >= buf_head_q[BUF_W-1:0];
+      waiting[b] = (avail_q[b] != '0 || avail_seen_q[b]) && ((position[BUF_W] == buf_head_q[BUF_W]) == ahead);
+      distance[b] = ahead ? entry - buf_head_q[BUF_W-1:0] : entry + BUF_W'(BUF_DEPTH) - buf_head_q[BUF_W-1:0];
       if (waiting[b] && (!pull_any || distance[b] < best)) begin
         pull_any = 1'b1;
         pull_bank = 2'(b);
@@ -373,6 +436,7 @@ module rtb_replay
   logic              pipe_valid_q [3];
   logic [BUF_W-1:0]  pipe_entry_q [3];
   logic [DESC_W-1:0] pipe_desc_q [3];
+  logic              pipe_last_q [3];
   logic [SLOT_W-1:0] capture_slot;
   logic              capture;
 
@@ -391,8 +455,11 @@ module rtb_replay
   end
 
   always_ff @(posedge clk) begin
-    pipe_entry_q[0] <= pend_entry_q[pull_bank][pend_head_q[pull_bank]];
+    pipe_entry_q[0] <= pend_entry_q[pull_bank][pend_head_q[pull_bank]][BUF_W-1:0];
     pipe_desc_q[0] <= pend_desc_q[pull_bank][pend_head_q[pull_bank]];
+    pipe_last_q[0] <= pend_last_q[pull_bank][pend_head_q[pull_bank]];
+    pipe_last_q[1] <= pipe_last_q[0];
+    pipe_last_q[2] <= pipe_last_q[1];
     pipe_entry_q[1] <= pipe_entry_q[0];
     pipe_desc_q[1] <= pipe_desc_q[0];
     pipe_entry_q[2] <= pipe_entry_q[1];
@@ -459,6 +526,10 @@ module rtb_replay
   logic [2:0]            desc_left_next [DESC_DEPTH];
   logic [DESC_W-1:0]     desc_head_next;
   logic                  replay_ready_q;
+  logic [1:0]            next_len;
+  logic [BANKS-1:0]      bank_last;
+  logic [1:0]            stage_last;
+  logic                  last_in_time;
 
   assign head_header = desc_header_q[desc_head_q];
 
@@ -483,10 +554,38 @@ module rtb_replay
     end
   end
 
+  // EARLY START
+  // A packet's flits come from one bank in order, at most one a cycle, so once its last flit is
+  // pulled each earlier flit reaches the buffer at least a cycle per flit ahead of it. The egress
+  // takes at most one flit a cycle, so the packet may start as soon as its last flit will be in the
+  // buffer when it is needed, len - 1 cycles after the start, which keeps a replay that follows a
+  // shorter one from leaving a gap. A flit in capture stage j can be read 3 - j cycles later, and
+  // one pulled in this cycle 4 cycles later. The flags below look at the next cycle's stages.
+  assign next_len = desc_header_q[desc_head_next].len[LEN_W-1:LEN_W-2];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_last[b] = pull[b] && pend_last_q[b][pend_head_q[b]] && pend_desc_q[b][pend_head_q[b]] == desc_head_next;
+    end
+    for (int j = 0; j < 2; j++) begin
+      stage_last[j] = pipe_valid_q[j] && pipe_last_q[j] && pipe_desc_q[j] == desc_head_next;
+    end
+  end
+
+  always_comb begin
+    case (next_len)
+      2'd3:    last_in_time = |bank_last || stage_last[0] || stage_last[1];
+      2'd2:    last_in_time = stage_last[0] || stage_last[1];
+      2'd1:    last_in_time = stage_last[1];
+      default: last_in_time = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid_q <= '0;
       desc_head_q <= '0;
+      desc_count_q <= '0;
       replay_ready_q <= 1'b0;
       send_flit_q <= '0;
       desc_pending_q <= '0;
@@ -498,7 +597,8 @@ module rtb_replay
     end else begin
       desc_valid_q <= desc_valid_next;
       desc_head_q <= desc_head_next;
-      replay_ready_q <= desc_valid_next[desc_head_next] && desc_left_next[desc_head_next] == '0;
+      desc_count_q <= desc_count_q + (DESC_W + 1)'(reserve) - (DESC_W + 1)'(replay_take && send_last);
+      replay_ready_q <= desc_valid_next[desc_head_next] && (desc_left_next[desc_head_next] == '0 || last_in_time);
       for (int d = 0; d < DESC_DEPTH; d++) begin
         desc_left_q[d] <= desc_left_next[d];
       end
@@ -510,7 +610,11 @@ module rtb_replay
       if (issue) begin
         desc_pending_q[issue_desc] <= !issue_last;
         desc_issued_q[issue_desc] <= issue_flit + 2'd1;
-        desc_entry_q[issue_desc] <= (issue_entry == BUF_W'(BUF_DEPTH - 1)) ? '0 : issue_entry + BUF_W'(1);
+        if (issue_entry[BUF_W-1:0] == BUF_W'(BUF_DEPTH - 1)) begin
+          desc_entry_q[issue_desc] <= {!issue_entry[BUF_W], BUF_W'(0)};
+        end else begin
+          desc_entry_q[issue_desc] <= issue_entry + (BUF_W + 1)'(1);
+        end
       end
       if (replay_take) begin
         send_flit_q <= send_last ? 2'd0 : send_flit_q + 2'd1;
@@ -521,13 +625,17 @@ module rtb_replay
   // BUFFER SPACE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buf_free_q <= (BUF_W + 1)'(BUF_DEPTH);
+      buf_free_q <= (BUF_W + 1)'(SPAN);
       buf_head_q <= '0;
       buf_select_q <= BUF_DEPTH'(1);
     end else begin
       buf_free_q <= buf_free_q + (BUF_W + 1)'(replay_take) - (reserve ? (BUF_W + 1)'(queue_flits) : '0);
       if (replay_take) begin
-        buf_head_q <= (buf_head_q == BUF_W'(BUF_DEPTH - 1)) ? '0 : buf_head_q + BUF_W'(1);
+        if (buf_head_q[BUF_W-1:0] == BUF_W'(BUF_DEPTH - 1)) begin
+          buf_head_q <= {!buf_head_q[BUF_W], BUF_W'(0)};
+        end else begin
+          buf_head_q <= buf_head_q + (BUF_W + 1)'(1);
+        end
         buf_select_q <= {buf_select_q[BUF_DEPTH-2:0], buf_select_q[BUF_DEPTH-1]};
       end
     end

@@ -35,6 +35,7 @@ module rtb_replay_q #(
 
   localparam int CREDITS = rtb_pkg::REPLAY_REQ_DEPTH;
   localparam int READS_MAX = 12;          // replays read and not yet sent: the loop through the top
+  localparam int READS_W = $clog2(READS_MAX + 1) + 1;   // top bit marks an underflow
 
   // PICK
   logic [SLOTS-1:0] tmo;
@@ -58,7 +59,7 @@ module rtb_replay_q #(
     .rst_n         (rst_n),
     .request       (tmo & live & ~pin),
     .data          (gen),
-    .enable        (cf_replay_en & credit_ok & reads_ok & queue_low),
+    .enable        (cf_replay_en & (credit_ok | take) & reads_ok & queue_low),
     .advance       (issue_valid),
     .advance_index (issue_slot),
     .grant         (pick),
@@ -115,23 +116,25 @@ module rtb_replay_q #(
   // CREDITS AND READS IN FLIGHT
   // A pick reserves a replay credit and a read; a drop or a cancelled pick gives both
   // back one cycle later. The pick arrives late, so it only selects between two
-  // counts prepared from registers.
+  // counts prepared from registers. credit_ok leaves out the credit that take returns
+  // in the same cycle, so the pick uses that credit at once; this shortens the loop
+  // through the top, whose four credits set the replay rate.
   logic issue_valid_q;
   logic refund;
   logic [3:0] credit;
   logic [3:0] credit_base;
   logic [3:0] credit_next;
-  logic [3:0] reads;
-  logic [3:0] reads_sum;
-  logic [3:0] reads_base;
-  logic [3:0] reads_next;
+  logic [READS_W-1:0] reads;
+  logic [READS_W-1:0] reads_sum;
+  logic [READS_W-1:0] reads_base;
+  logic [READS_W-1:0] reads_next;
 
   assign refund = issue_valid_q & ~read_valid;
   assign credit_base = credit + {3'b0, refund} + {3'b0, take};
-  assign reads_sum = reads - {3'b0, refund} - {3'b0, replay_sent};
-  assign reads_base = reads_sum[3] ? 4'd0 : reads_sum;
+  assign reads_sum = reads - READS_W'(refund) - READS_W'(replay_sent);
+  assign reads_base = reads_sum[READS_W-1] ? '0 : reads_sum;
   assign credit_next = found ? credit_base - 4'd1 : credit_base;
-  assign reads_next = found ? reads_base + 4'd1 : reads_base;
+  assign reads_next = found ? reads_base + READS_W'(1) : reads_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +147,7 @@ module rtb_replay_q #(
       credit <= credit_next;
       credit_ok <= found ? credit_base > 4'd1 : credit_base != 4'd0;
       reads <= reads_next;
-      reads_ok <= found ? reads_base < 4'(READS_MAX - 1) : reads_base < 4'(READS_MAX);
+      reads_ok <= found ? reads_base < READS_W'(READS_MAX - 1) : reads_base < READS_W'(READS_MAX);
       issue_valid_q <= issue_valid;
     end
   end
