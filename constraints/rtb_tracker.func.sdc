@@ -91,3 +91,11 @@ set_false_path -hold -from $tx_sources -to $rx_first_stages
 set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_words -to $fifo_reads
 # FIFO words have no hold check, as above.
 set_false_path -hold -from $fifo_words -to $fifo_reads
+
+# The tracker's registered tx reset clears the rx_clk reset synchronizer that
+# gates ack_ready, asynchronously; the synchronizer releases it on rx_clk.
+set tx_reset [get_cells {rst_q*}]
+set rx_reset_stages [get_cells {u_tx_reset_rx.stage*}]
+set_max_delay -ignore_clock_latency $crossing_bound -from $tx_reset -to $rx_reset_stages
+# The asynchronous clear has no hold or removal check against tx_clk, as above.
+set_false_path -hold -from $tx_reset -to $rx_reset_stages

@@ -91,3 +91,4 @@ set_false_path -hold -from $tx_sources -to $rx_first_stages
 set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_words -to $fifo_reads
 # FIFO words have no hold check, as above.
 set_false_path -hold -from $fifo_words -to $fifo_reads
+
