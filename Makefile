@@ -53,7 +53,8 @@ signoff:
 	$(MAKE) final-rtb_bank final-rtb_tracker
 	$(MAKE) final-calne_rtb
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
-	$(MAKE) check-xreset flat-timing
+	$(MAKE) check-xreset flat-timing scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb
+	$(MAKE) measure-rtb_bank measure-rtb_tracker measure-calne_rtb
 
 clean:
 	rm -rf $(BUILD)/*

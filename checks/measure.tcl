@@ -1,0 +1,362 @@
+set level $::env(LEVEL)
+set def_file $::env(DEF)
+set platform $::env(PLATFORM_DIR)
+set out_file $::env(OUT)
+set_thread_count $::env(THREADS)
+source flow/$level/settings.tcl
+
+# TARGETS
+# From the statement of work, Requirements: 56% utilization in both partitions (held within
+# three points), channels between partitions at most 12 um, SLVT at most 28% of the cells.
+# The cell plan is the plan's estimate per level; the ceilings are the locked limits.
+set utilization_range {0.53 0.59}
+set channel_max 12.0
+set slvt_max 0.28
+set plan [dict create rtb_bank 20000 rtb_tracker 22000 calne_rtb 11000]
+set plan_total 113000
+set instances [dict create rtb_bank 4 rtb_tracker 1 calne_rtb 1]
+set aspect_targets [dict create rtb_bank "about 2:1" rtb_tracker "near square" calne_rtb "near square"]
+
+set lines {}
+set misses 0
+
+proc say {text} {
+  global lines
+  puts $text
+  lappend lines $text
+}
+
+proc judge {name value target ok} {
+  global misses
+  if {$ok} {
+    say [format "MEASURE %-34s %-40s %-22s ok" $name $value $target]
+  } else {
+    say [format "MEASURE %-34s %-40s %-22s MISS" $name $value $target]
+    incr misses
+  }
+}
+
+proc report {name value {target ""}} {
+  say [format "MEASURE %-34s %-40s %s" $name $value $target]
+}
+
+# Cells that only fill rows or feed the grid are no logic.
+proc physical_only {master} {
+  set name [$master getName]
+  expr {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]}
+}
+
+proc locked_ceiling {level} {
+  set file [open signoff/$level.limits.toml]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^cells\s*=\s*(\d+)} $text -> ceiling]} {
+    error "no cells ceiling in signoff/$level.limits.toml"
+  }
+  return $ceiling
+}
+
+# Standard cells of a netlist, counted by instance lines whose cell is a library master.
+proc netlist_cells {file} {
+  set db [ord::get_db]
+  set channel [open $file]
+  set count 0
+  set known [dict create]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][^\s(]*)\s*\(} $line -> cell]} {
+      continue
+    }
+    if {![dict exists $known $cell]} {
+      set master [$db findMaster $cell]
+      dict set known $cell [expr {$master ne "NULL" && ![$master isBlock] && ![physical_only $master]}]
+    }
+    if {[dict get $known $cell]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach ram $sram_masters {
+  read_lef $platform/lef/$ram.lef
+}
+foreach partition $partitions {
+  read_lef $::env(BUILD)/$partition/views/$partition.lef
+}
+
+# A tree is timed at each corner, so the libraries come before the layout.
+set corners [split $::env(CORNERS)]
+define_corners {*}$corners
+foreach corner $corners {
+  set upper [string toupper $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${upper}_nldm_${date}.lib*] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach ram $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$ram.lib
+  }
+  foreach partition $partitions {
+    read_liberty -corner $corner $::env(BUILD)/$partition/views/${partition}_$corner.lib
+  }
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+say "MEASURE $level"
+say "MEASURE layout $def_file"
+say "MEASURE netlist $::env(NETLIST)"
+
+# A bad input for the check's own test changes the database here, in a scope of its own.
+proc apply_fault {file} {
+  source $file
+}
+if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
+  say "MEASURE bad input $::env(FAULT)"
+  apply_fault $::env(FAULT)
+}
+
+# CELLS AND AREA
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend blocks $inst
+    continue
+  }
+  if {![$master isCore]} {
+    continue
+  }
+  if {[physical_only $master]} {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+
+# OUTLINE AND UTILIZATION
+# Taps are counted with the cells, as the floorplan counts them; fill and decap are not.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+report "die" [format "%.3f x %.3f um" $die_width $die_height]
+report "aspect height/width" [format "%.2f" [expr {$die_height / $die_width}]] [dict get $aspect_targets $level]
+
+set free_area [expr {[$core dx] / $dbu * [$core dy] / $dbu - $macro_area}]
+set utilization [expr {($cell_area + $tap_area) / $free_area}]
+set value [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $utilization}] [expr {$cell_area + $tap_area}] $free_area]
+if {$level in {rtb_bank rtb_tracker}} {
+  lassign $utilization_range low high
+  judge "utilization" $value [format "56%%, %.0f to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]] \
+    [expr {$utilization >= $low && $utilization <= $high}]
+} else {
+  # The statement sets the 56% for the partitions; the top's spine is reported only.
+  report "utilization (spine)" $value
+}
+report "taps in the cell area" [format "%.1f%% of the free core" [expr {100 * $tap_area / $free_area}]]
+
+# CHANNELS BETWEEN PARTITIONS
+# Two partitions face each other across a channel where their spans overlap and no third
+# partition stands between them; the spine beyond the tracker is the top's logic, not a
+# channel.
+proc between {a b c side} {
+  if {$side eq "east"} {
+    set low [expr {max([$a yMin], [$b yMin])}]
+    set high [expr {min([$a yMax], [$b yMax])}]
+    expr {[$c xMin] >= [$a xMax] && [$c xMax] <= [$b xMin] && [$c yMin] < $high && $low < [$c yMax]}
+  } else {
+    set low [expr {max([$a xMin], [$b xMin])}]
+    set high [expr {min([$a xMax], [$b xMax])}]
+    expr {[$c yMin] >= [$a yMax] && [$c yMax] <= [$b yMin] && [$c xMin] < $high && $low < [$c xMax]}
+  }
+}
+
+if {[llength $partitions] > 0} {
+  set placed [lmap inst $blocks {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set inst
+  }]
+  foreach inst $placed {
+    set box [$inst getBBox]
+    foreach other $placed {
+      set obox [$other getBBox]
+      if {[$obox xMin] >= [$box xMax] && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
+        set side east
+        set gap [expr {[$obox xMin] - [$box xMax]}]
+      } elseif {[$obox yMin] >= [$box yMax] && [$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]} {
+        set side north
+        set gap [expr {[$obox yMin] - [$box yMax]}]
+      } else {
+        continue
+      }
+      set blocked 0
+      foreach third $placed {
+        if {$third ne $inst && $third ne $other && [between $box $obox [$third getBBox] $side]} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set width [expr {$gap / $dbu}]
+      judge "channel [$inst getName]-[$other getName]" [format "%.3f um" $width] "at most $channel_max um" \
+        [expr {$width <= $channel_max + 1e-6}]
+    }
+  }
+  if {[llength $placed] < 2} {
+    judge "channels" "[llength $placed] partitions placed" "at least 2" 0
+  }
+}
+
+# VT
+judge "SLVT share" [format "%.1f%% (%d of %d cells)" [expr {100.0 * $slvt / max($cells, 1)}] $slvt $cells] \
+  [format "at most %.0f%%" [expr {100 * $slvt_max}]] [expr {$cells > 0 && $slvt <= $slvt_max * $cells}]
+
+# CELL COUNT
+# The synthesized netlist is the count that the plan and the ceiling speak of; the placed
+# count adds the buffers and resized cells of the layout.
+set synthesized [netlist_cells $::env(NETLIST)]
+set ceiling [locked_ceiling $level]
+set level_plan [dict get $plan $level]
+report "cells synthesized" [format "%d, %.2f of the plan" $synthesized [expr {double($synthesized) / $level_plan}]] \
+  "plan $level_plan"
+report "cells synthesized to ceiling" [format "%d of %d (%.0f%%)" $synthesized $ceiling [expr {100.0 * $synthesized / $ceiling}]] \
+  "locked cells"
+report "cells placed" [format "%d, %.2f of the plan" $cells [expr {double($cells) / $level_plan}]] "plan $level_plan"
+
+if {$level eq "calne_rtb"} {
+  set total $synthesized
+  set counted {}
+  foreach partition $partitions {
+    set file [string map [list $level $partition] $::env(NETLIST)]
+    if {![file exists $file]} {
+      error "no synthesized netlist $file for the total"
+    }
+    set count [netlist_cells $file]
+    set copies [llength [lmap inst $blocks {
+      if {[[$inst getMaster] getName] ne $partition} continue
+      set inst
+    }]]
+    set total [expr {$total + $copies * $count}]
+    lappend counted "$copies x $count"
+  }
+  report "cells synthesized, all levels" [format "%d (%d + %s), %.2f of the plan" $total $synthesized \
+    [join $counted " + "] [expr {double($total) / $plan_total}]] "plan $plan_total"
+}
+
+# CLOCK TREE
+# A tree exists once no clock port drives registers directly (a clock gate or a partition may
+# hang on the port); until then there is no skew or insertion delay to measure.
+proc clock_sinks_on_port {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return -1
+  }
+  set count 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set clock_ports [lmap port {tx_clk rx_clk} {
+  if {[$block findBTerm $port] eq "NULL"} continue
+  set port
+}]
+set tree 1
+foreach port $clock_ports {
+  set direct [clock_sinks_on_port $port]
+  if {$direct != 0} {
+    set tree 0
+    report "clock tree $port" "none ($direct sinks on the port)"
+  }
+}
+
+if {$tree} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  set_wire_rc -signal -layers $wire_layers_signal
+  set_wire_rc -clock -layer $wire_layer_clock
+  # The layout's extracted parasitics where the flow wrote them (CORNER in the name stands
+  # for the corner), else estimates from the placement.
+  set spef_files [lmap corner $corners {string map [list CORNER $corner] $::env(SPEF)}]
+  if {[llength [lmap file $spef_files {if {![file exists $file]} continue; set file}]] == [llength $corners]} {
+    foreach corner $corners file $spef_files {
+      read_spef -corner $corner $file
+    }
+    report "parasitics" [join $spef_files ", "]
+  } else {
+    estimate_parasitics -placement
+    report "parasitics" "estimated from placement"
+  }
+  foreach corner $corners {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      with_output_to_variable text {report_clock_skew -clock $clock -corner $corner -digits 1}
+      set skew ""
+      set uncertainty 0.0
+      set crpr 0.0
+      foreach row [split $text \n] {
+        regexp {^\s*(-?[0-9.]+)\s+setup skew} $row -> skew
+        regexp {^\s*(-?[0-9.]+)\s+clock uncertainty} $row -> uncertainty
+        regexp {^\s*(-?[0-9.]+)\s+CRPR} $row -> crpr
+      }
+      with_output_to_variable text {report_clock_latency -clock $clock -corner $corner -digits 1}
+      set latency ""
+      foreach row [split $text \n] {
+        if {$latency eq "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $row -> early late]} {
+          set latency [format "%s to %s ps, spread %.1f ps" $early $late [expr {$late - $early}]]
+        }
+      }
+      set upper [string toupper $corner]
+      if {$skew eq "" || $latency eq ""} {
+        judge "clock $name $upper" "no skew or latency reported" "a tree to measure" 0
+        continue
+      }
+      report "clock $name $upper skew" [format "%.1f ps" [expr {$skew - $uncertainty - $crpr}]] \
+        "launch less capture latency"
+      report "clock $name $upper insertion delay" $latency "registers, rise"
+    }
+  }
+}
+
+# RESULT
+if {$misses == 0} {
+  say "MEASURE PASS $level"
+} else {
+  say "MEASURE FAIL $level: $misses misses"
+}
+set channel [open $out_file w]
+puts $channel [join $lines \n]
+close $channel
+exit [expr {$misses == 0 ? 0 : 1}]
