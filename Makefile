@@ -52,9 +52,11 @@ ci-early: $(BUILD)/$(CI_MAIN)/place.odb synth-rtb_tracker synth-calne_rtb
 signoff:
 	$(MAKE) final-rtb_bank final-rtb_tracker
 	$(MAKE) final-calne_rtb
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
-	$(MAKE) check-xreset flat-timing scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb
-	$(MAKE) measure-rtb_bank measure-rtb_tracker measure-calne_rtb
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k check-xreset flat-timing scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
+	  measure-rtb_bank measure-rtb_tracker measure-calne_rtb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
