@@ -182,21 +182,25 @@ Second review
      - serious
      - Each bank keeps its responses in its own queue and signals ``rs_avail``. The top pulls with ``rs_pull`` from
        one bank a cycle, so responses never meet.
-     - ``rtb_bank_tb +test=order``, ``rtb_bank_tb +test=credits``, ``calne_rtb_tb +test=replay``
+     - ``rtb_bank_tb +test=order``, ``rtb_bank_tb +test=credits``, ``calne_rtb_tb +test=replay``; assertion
+       ``response_collision`` in ``calne_rtb`` (one bank's response a cycle) in every top bench run
    * - S2
      - ``rd_ready`` as "request queue not full" is registered and seen a cycle late. The top issues to a bank whose
        queue filled in the meantime, and the read is lost.
      - serious
      - Per-bank credits of 4, counted by the top from ``rd_valid`` to ``rs_pull``.
-     - ``rtb_bank_tb +test=credits``
+     - ``rtb_bank_tb +test=credits``; assertion ``read_queue_overflow`` in ``rtb_bank_read_queue`` in every bank and
+       top bench run
    * - S3
      - 1-flit packets every cycle write the metadata SRAM in every cycle. If writes win, replays never read their
        metadata and timed-out packets are never sent.
      - serious
-     - Metadata writes are queued and replay reads win, with at most four replays read and not yet sent. The protocol
+     - Metadata writes are queued and replay reads win; a replay is picked only while at most four writes are queued,
+       and at most twelve replays are read and not yet sent. The protocol
        model then found a write starved until its own packet timed out, so a replay read also takes the data of the
        youngest queued write to its slot.
      - ``rtb_tracker_tb +test=meta``, ``calne_rtb_tb +test=oneflit``, ``make model`` run ``pipeline_no_forwarding``,
+       assertion ``write_queue_overflow`` in ``rtb_meta``,
        planned: a tracker testbench run of the case in ``tests/cases/pipeline_metadata_write_starved.txt``
    * - S4
      - ``rx_rst_n`` alone clears the FIFO's write pointer while the read side still runs. The read side sees the

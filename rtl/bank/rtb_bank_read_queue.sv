@@ -47,4 +47,7 @@ module rtb_bank_read_queue (
     end
   end
 
+  // The top keeps at most four reads outstanding, so a full queue never takes another.
+  read_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'd4));
+
 endmodule

@@ -397,6 +397,9 @@ module calne_rtb
   // The link sees no flit from the first cycle of tx_rst_n, ahead of the reset pipeline.
   assign out_valid = egress_valid & tx_rst_sync_n;
 
+  // The pull scheduler pulls one bank a cycle, so responses never meet in the merge.
+  response_collision: assert property (@(posedge tx_clk) disable iff (!rst_n) $onehot0(rs_valid));
+
   // TRACKER EVENTS
   always_ff @(posedge tx_clk) begin
     if (!rst_n) begin

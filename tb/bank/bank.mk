@@ -30,7 +30,7 @@ test-bank: $(BANK_TB_DIR)/rtb_bank_tb
 
 $(BANK_TB_DIR)/rtb_bank_tb: $(BANK_TB_FILES) tb/bank/bank.mk
 	mkdir -p $(BANK_TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module rtb_bank_tb \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --top-module rtb_bank_tb \
 	  -Mdir $(BANK_TB_DIR)/obj -o rtb_bank_tb $(BANK_TB_FILES) > $(BANK_TB_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BANK_TB_DIR)/build.log; exit 1; }
 	cp $(BANK_TB_DIR)/obj/rtb_bank_tb $@

@@ -32,7 +32,7 @@ test-top: $(TOP_TB_DIR)/calne_rtb_tb
 
 $(TOP_TB_DIR)/calne_rtb_tb: $(TOP_TB_FILES) tb/top/top.mk
 	mkdir -p $(TOP_TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module calne_rtb_tb \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --top-module calne_rtb_tb \
 	  -Mdir $(TOP_TB_DIR)/obj -o calne_rtb_tb $(TOP_TB_FILES) > $(TOP_TB_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_DIR)/build.log; exit 1; }
 	cp $(TOP_TB_DIR)/obj/calne_rtb_tb $@

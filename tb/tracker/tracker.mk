@@ -22,7 +22,7 @@ TRACKER_192_BIN := $(TRACKER_DIR)/rtb_tracker_192_tb/rtb_tracker_192_tb
 define tracker_build
 $(TRACKER_DIR)/$(1)/$(1): $(TRACKER_SOURCES) tb/tracker/$(1).sv
 	mkdir -p $(TRACKER_DIR)/$(1)
-	$(TRACKER_VERILATOR) --binary --timing --timescale 1ns/1ps -j 2 --top-module $(1) \
+	$(TRACKER_VERILATOR) --binary --timing --assert --timescale 1ns/1ps -j 2 --top-module $(1) \
 	  -Mdir $(TRACKER_DIR)/$(1) -o $(1) $(TRACKER_SOURCES) tb/tracker/$(1).sv > $(TRACKER_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -20 $(TRACKER_DIR)/$(1)/build.log; exit 1; }
 endef
