@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $results/place.odb
+read_db $results/$::env(VIEW_STAGE).odb
 
 # ABSTRACT
 # Every layer that the partition uses is blocked over its outline, so the top routes over it
@@ -31,3 +31,6 @@ foreach line $lines {
   }
 }
 close $lef_out
+
+# NETLIST
+write_verilog $results/views/$level.v

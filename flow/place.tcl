@@ -12,6 +12,46 @@ set_wire_rc -signal -layers $wire_layers_signal
 set_wire_rc -clock -layer $wire_layer_clock
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
+# PORT BUFFERS
+# Every switching port meets a buffer or an inverter rather than logic. A port whose net
+# has neither gets a buffer, which is kept from later repairs. Clock ports get the root of
+# their tree, and scan inputs their buffers when the chains are stitched.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports ||
+      [string match scan_in* $name] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set port [get_ports [string map {\[ \\[ \] \\]} $name]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port \
+      -buffer_name port_buffer -net_name port_net]
+  }
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "PORT BUFFERS $port_buffers added"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 puts "TIME global placement [expr {[clock seconds] - $start}] s"

@@ -36,8 +36,11 @@ set column_x [dict create \
   middle [expr {$core_margin + $ram_width + $channel_width}] \
   east [expr {$core_margin + 2 * $ram_width + $channel_width}]]
 set column_orient [dict create west MY middle R0 east MY]
+# place_macro moves an SRAM up onto the 0.048 um grid of its M4 pins, so the top row is
+# set on that grid below the core's top edge.
+set pin_grid 0.048
 set row_y [list $core_margin [expr {$core_margin + $ram_height + $corridor}] \
-  [expr {$core_margin + $core_height - $ram_height}]]
+  [expr {floor(($core_margin + $core_height - $ram_height) / $pin_grid) * $pin_grid}]]
 set ram_places {
   0 west 2    3 middle 2    6 east 2
   1 west 1    4 middle 1    8 east 1

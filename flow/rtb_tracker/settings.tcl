@@ -23,6 +23,9 @@ set ir_budget 2.0
 
 # SCAN
 set scan_keep_patterns {*.stage1*}      ;# synchronizer first stages
+# Chain 0 shifts on tx_clk and chain 1 on rx_clk
+set scan_chains {0 tx_clk 1 rx_clk} ;# chain number and clock port
+set scan_band_height 2.16               ;# rows of one pass of the chain order, 8 rows
 
 # PLACEMENT
 # The tracker routes on M2 to M5 and leaves M6 above it, but for its supply straps, to the
@@ -33,3 +36,19 @@ set abstract_open_layers {M6}
 set wire_layers_signal {M3 M4}
 set wire_layer_clock M5
 set place_density 0.70
+
+# CLOCK TREE
+# LVT buffers from a BUFx12 root, routed on M4 to M5; skew bounded to 25 ps, within the
+# 30 ps that port registers may lie from the mean arrival.
+set clock_routing_layers M4-M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set setup_margin 5                      ;# ps kept in hand for routing
+set hold_margin 10                      ;# ps, for extraction and the flat top
+
+# ROUTING
+# Global-route capacity held back on each layer, as {layers share}. On the bank 0.25 left
+# 9 gcell edges over the adjusted capacity and 0.15 one, each with free tracks.
+set route_adjustments {M2-M5 0.15}
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} ;# every Vt, so each gap takes the implant of its neighbours

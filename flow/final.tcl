@@ -1,0 +1,81 @@
+source flow/setup.tcl
+read_db $results/fill.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+set_flow_wires
+
+# PARASITICS OF THE ROUTED LAYOUT
+# Extracted from the filled layout in a session of its own (fill.spef), for all corners.
+read_spef $results/fill.spef
+
+# LAST VIOLATIONS
+proc worst_slack {delay} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
+  expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 0.0}
+}
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
+if {$setup_before < 0 || $hold_before < 0} {
+  # Places and masters before the repair, to find the nets whose pins change or move.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # REPAIR ON THE ROUTED DATABASE
+  # Fillers leave the rows for the repair, and the router later reroutes only the nets
+  # that the repair touched.
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 50
+  detailed_placement
+
+  # Wires of every net on a new, resized or moved cell are destroyed, so that the router
+  # reaches the new pins.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO [dict size $touched] nets rerouted"
+  global_route -end_incremental
+
+  set bottom_layer [lindex [split $routing_layers -] 0]
+  set top_layer [lindex [split $routing_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/final_drc.rpt -verbose 1
+  filler_placement $filler_masters
+  global_connect
+  check_placement
+  set report [open $results/final_drc.rpt]
+  puts "ROUTE [regexp -all -line {^\s*violation type} [read $report]] violations left by the router"
+  close $report
+} else {
+  puts "ECO nothing to repair"
+}
+puts "TIME eco [expr {[clock seconds] - $start}] s"
+
+write_db $results/final.odb
+write_def $results/final.def
