@@ -37,7 +37,7 @@ ci-sources:
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
 	done
 
-ci-flow: $(BUILD)/$(CI_MAIN)/place.v
+ci-flow: $(BUILD)/$(CI_MAIN)/place.v $(BUILD)/$(CI_MAIN)/stitch.odb
 	$(MAKE) eqcheck-$(CI_MAIN) EQCHECK_NETLIST_$(CI_MAIN)=$(BUILD)/$(CI_MAIN)/place.v
 	$(MAKE) check-floorplan-$(CI_MAIN)
 

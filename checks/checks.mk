@@ -41,12 +41,12 @@ check-xreset: $(addprefix check-xreset-,$(LEVELS))
 $(eval $(call xreset_run,calne_rtb,check-xreset-fault,tests/cases/xreset_rst_sync_no_clear.sv,fault))
 
 # FLOORPLAN AND SCAN TARGETS
-# The check reads the placed DEF that the flow writes beside its placement checkpoint.
+# The check reads the DEF of the stitch stage: placed, with the scan chains, before the clock tree and repairs.
 OPENROAD ?= openroad
 FLOORPLAN_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-FLOORPLAN_DEF_rtb_bank ?= $(BUILD)/rtb_bank/place.def
-FLOORPLAN_DEF_rtb_tracker ?= $(BUILD)/rtb_tracker/place.def
-FLOORPLAN_DEF_calne_rtb ?= $(BUILD)/calne_rtb/place.def
+FLOORPLAN_DEF_rtb_bank ?= $(BUILD)/rtb_bank/stitch.def
+FLOORPLAN_DEF_rtb_tracker ?= $(BUILD)/rtb_tracker/stitch.def
+FLOORPLAN_DEF_calne_rtb ?= $(BUILD)/calne_rtb/stitch.def
 
 # Targets that each bad input must miss
 FLOORPLAN_MISSES_rtb_tracker := utilization|pin edge|cells in macro halos|port edges|wire layers|scan flops|scan chains
