@@ -53,6 +53,32 @@ proc input_register {net} {
   return ""
 }
 
+# A register behind a clock gate stands for the net that feeds the gate: the SRAM must
+# see every edge, whatever the gate's enable.
+proc ungated_net {net} {
+  set start $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $start
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return $start
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $start
+}
+
 set db [ord::get_db]
 foreach item $rams {
   lassign $item ram root_net
@@ -69,6 +95,7 @@ foreach item $rams {
     if {$register ne ""} {
       set leaf [[$register findITerm CLK] getNet]
       if {$leaf ne "NULL"} {
+        set leaf [ungated_net $leaf]
         dict incr leaves [$leaf getName]
       }
     }
