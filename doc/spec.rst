@@ -74,9 +74,16 @@ The write path is the input registers, the SEC-DED encoder, the write registers 
 SRAMs, read registers next to the macros, syndrome decode and correction, and a response queue. ``rtb_bank_arb`` grants
 the single SRAM port in each cycle. In the base revision a fresh write always wins. In the ECO revision a replay read
 that has waited eight cycles wins and ``wr_ready`` drops for that cycle. Because the write lead ``L`` is 5 cycles, the
-ready register drops when the oldest queued read reaches age 3, so no write arrives in the cycle where that read
-reaches age 8. The arbiter is kept in one small module, and space beside it is reserved, so that the ECO fits in 150
-cells.
+ready register drops for one cycle for each queued read, when that read reaches age 3, so no write arrives in the
+cycle where that read reaches age 8. Dropping it only for the oldest read is not enough: with two reads queued, the
+second waits for the first's grant before its own drop starts and can wait 14 cycles. The arbiter is kept in one small
+module, and space beside it is reserved, so that the ECO fits in 150 cells.
+
+Each refused write waits in the top's write queue, which drains only in link cycles that carry replayed flits. The
+top stays fixed in the ECO, so the base revision's write queue has to hold every refusal that can come before the
+replayed flits free link cycles. That depth is not settled yet; the write queue now holds four flits. The ECO revision's
+bank bench must show no read waiting more than nine cycles with four reads queued, and the top bench's starvation run
+must show that the link does not idle while the write queue is full.
 
 Tracker
 ~~~~~~~
