@@ -49,6 +49,12 @@ modes = ["func"]
 reason = "the raw rx reset pin, asserted asynchronously and released by rtb_rst_sync on rx_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_q"]
+modes = ["func"]
+reason = "the tracker's registered tx reset clears the rx_clk reset synchronizer of ack_ready at once; rtb_rst_sync releases it on rx_clk"
+
+[[crossing]]
 scheme = "other"
 from = ["rx_rst_n"]
 modes = ["shift"]

@@ -48,6 +48,7 @@ module rtb_bank_read_queue (
   end
 
   // The top keeps at most four reads outstanding, so a full queue never takes another.
-  read_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'd4));
+  // The check waits for the first reset, before which the count is unknown.
+  read_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(count)) !(push && !pop && count == 3'd4));
 
 endmodule

@@ -398,7 +398,7 @@ module calne_rtb
   assign out_valid = egress_valid & tx_rst_sync_n;
 
   // The pull scheduler pulls one bank a cycle, so responses never meet in the merge.
-  response_collision: assert property (@(posedge tx_clk) disable iff (!rst_n) $onehot0(rs_valid));
+  response_collision: assert property (@(posedge tx_clk) disable iff (rst_n !== 1'b1 || $isunknown(rs_valid)) $onehot0(rs_valid));
 
   // TRACKER EVENTS
   always_ff @(posedge tx_clk) begin

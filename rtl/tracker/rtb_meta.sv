@@ -87,7 +87,7 @@ module rtb_meta #(
   assign pop = (count != 4'd0) & ~read_valid;
   assign count_next = count + {3'b0, md_valid} - {3'b0, pop};
 
-  write_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
+  write_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(count)) count_next <= 4'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,5 +1,7 @@
 module rtb_bank_tb;
 
+  import rtb_sram_fault_pkg::*;
+
   // RUN CONTROL
   string       test_name;
   int unsigned seed;
@@ -63,6 +65,7 @@ module rtb_bank_tb;
   localparam int READY_RISE_LIMIT = 1;   // cycles after the bank's reset in which wr_ready may still be low
   localparam int ERROR_LIMIT = 500;
   localparam int PRINT_LIMIT = 3;       // messages printed for each class of failure
+  localparam int FAULT_ROWS = 152;      // rows with stored-bit faults in the ECC test
 
   // MODEL TYPES
   typedef struct {
@@ -98,6 +101,11 @@ module rtb_bank_tb;
   response_t    responses_pulled [$];
   write_t       directed_writes [$];
   logic [7:0]   directed_reads [$];
+
+  // STORED-BIT FAULTS, as the SRAM model flips them on reads
+  bit           fault_active [256];
+  logic [63:0]  fault_data [256][8];    // data bits flipped in lane i
+  logic [7:0]   fault_check [256][8];   // check bits flipped in lane i
 
   int unsigned cycle;
   int unsigned outstanding;
@@ -215,6 +223,10 @@ module rtb_bank_tb;
     if (!expected.known) begin
       return;
     end
+    if (fault_active[expected.row] && expected.inj == 2'd0) begin
+      check_fault_response(expected);
+      return;
+    end
     mask = '1;
     want_corr = (expected.inj == 2'd1) || (expected.inj == 2'd3);
     want_err = (expected.inj == 2'd2);
@@ -233,6 +245,42 @@ module rtb_bank_tb;
     if (rs_err !== want_err) begin
       fail($sformatf("read %0d of row %0d: rs_err %b, expected %b (injection %0d)", expected.id, expected.row,
                      rs_err, want_err, expected.inj), "rs_err differs");
+    end
+    data_checked++;
+    if (rs_corr === 1'b1) begin
+      corr_seen++;
+    end
+    if (rs_err === 1'b1) begin
+      err_seen++;
+    end
+  endtask
+
+  // Each lane is a SEC-DED code of its own: one flipped bit is corrected, two are reported and the lane's data is
+  // passed on as read.
+  task automatic check_fault_response(response_t expected);
+    logic [511:0] want;
+    bit           want_corr;
+    bit           want_err;
+    int unsigned  flipped;
+    want = expected.data;
+    want_corr = 1'b0;
+    want_err = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      flipped = $countones(fault_data[expected.row][i]) + $countones(fault_check[expected.row][i]);
+      if (flipped == 1) begin
+        want_corr = 1'b1;
+      end else if (flipped == 2) begin
+        want_err = 1'b1;
+        want[64*i +: 64] = expected.data[64*i +: 64] ^ fault_data[expected.row][i];
+      end
+    end
+    if (rs_data !== want) begin
+      fail($sformatf("read %0d of row %0d with stored-bit faults: data differs, lanes %b", expected.id, expected.row,
+                     lane_mismatch(rs_data, want, '1)), "response data differs with stored-bit faults");
+    end
+    if (rs_corr !== want_corr || rs_err !== want_err) begin
+      fail($sformatf("read %0d of row %0d with stored-bit faults: rs_corr %b rs_err %b, expected %b %b", expected.id,
+                     expected.row, rs_corr, rs_err, want_corr, want_err), "flags differ with stored-bit faults");
     end
     data_checked++;
     if (rs_corr === 1'b1) begin
@@ -693,6 +741,101 @@ module rtb_bank_tb;
     if (corr_seen == 0 || err_seen == 0) begin
       fail($sformatf("ecc: %0d corrected and %0d uncorrectable responses seen", corr_seen, err_seen));
     end
+    ecc_stored_faults();
+  endtask
+
+  // The injection codes reach bit 0 of the lanes only, so the SRAM model flips stored bits on reads instead: every
+  // data and check bit of every lane alone, then pairs, then lanes of zero, one and two errors in one flit.
+  task automatic ecc_stored_faults();
+    write_t       w;
+    logic [63:0]  data_flip [8];
+    logic [7:0]   check_flip [8];
+    int unsigned  position;
+    int unsigned  other;
+    int unsigned  count;
+    int unsigned  corr_before;
+    int unsigned  err_before;
+    bit           distinct;
+
+    quiet();
+    inj_percent = 0;
+    // Lane words of a row differ, since the model tells the SRAMs apart by the word it reads.
+    for (int unsigned r = 0; r < FAULT_ROWS; r++) begin
+      w.row = 8'(r);
+      distinct = 1'b0;
+      while (!distinct) begin
+        w.data = random_flit();
+        distinct = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          for (int k = 0; k < i; k++) begin
+            if (w.data[64*i +: 64] == w.data[64*k +: 64]) begin
+              distinct = 1'b0;
+            end
+          end
+        end
+      end
+      w.inj = 2'd0;
+      w.port_cycle = 0;
+      directed_writes.push_back(w);
+    end
+    drain();
+
+    for (int unsigned r = 0; r < FAULT_ROWS; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        data_flip[i] = '0;
+        check_flip[i] = '0;
+        if (r < 64) begin
+          data_flip[i][(r + 9 * i) % 64] = 1'b1;
+        end else if (r < 72) begin
+          check_flip[i][(r + i) % 8] = 1'b1;
+        end else begin
+          // Positions 0 to 63 are data bits, 64 to 71 check bits.
+          count = (r < 136) ? 2 : pick(3);
+          position = pick(72);
+          other = (position + 1 + pick(71)) % 72;
+          for (int e = 0; e < int'(count); e++) begin
+            if (e == 1) begin
+              position = other;
+            end
+            if (position < 64) begin
+              data_flip[i][position] = 1'b1;
+            end else begin
+              check_flip[i][position - 64] = 1'b1;
+            end
+          end
+        end
+      end
+      fault_active[r] = 1'b1;
+      fault_row[r] = 1'b1;
+      fault_other[r] = '0;
+      for (int i = 0; i < 8; i++) begin
+        fault_data[r][i] = data_flip[i];
+        fault_check[r][i] = check_flip[i];
+        fault_word[r][i] = model_data[r][64*i +: 64];
+        fault_flip[r][i] = data_flip[i];
+        fault_other[r][8*i +: 8] = check_flip[i];
+      end
+    end
+    fault_on = 1'b1;
+
+    corr_before = corr_seen;
+    err_before = err_seen;
+    pull_extra_max = 2;
+    for (int unsigned r = 0; r < FAULT_ROWS; r++) begin
+      directed_reads.push_back(8'(r));
+    end
+    drain();
+    $display("ecc: rows with stored-bit faults: %0d responses corrected, %0d uncorrectable", corr_seen - corr_before,
+             err_seen - err_before);
+    if (corr_seen - corr_before < 72 || err_seen - err_before < 64) begin
+      fail($sformatf("ecc: stored-bit faults gave %0d corrected and %0d uncorrectable responses",
+                     corr_seen - corr_before, err_seen - err_before));
+    end
+
+    clear_faults();
+    for (int unsigned r = 0; r < 256; r++) begin
+      fault_active[r] = 1'b0;
+    end
   endtask
 
   // Reads and writes of the same four rows, so the data a read returns depends on the exact port order.
@@ -812,6 +955,14 @@ module rtb_bank_tb;
     rd_row = 8'd0;
     rs_pull = 1'b0;
 
+    clear_faults();
+    for (int i = 0; i < 256; i++) begin
+      fault_active[i] = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        fault_data[i][k] = '0;
+        fault_check[i][k] = '0;
+      end
+    end
     for (int i = 0; i < 256; i++) begin
       model_data[i] = '0;
       model_inj[i] = 2'd0;

@@ -108,6 +108,9 @@ module calne_rtb_tb;
   localparam int ACK_SETTLE = 32;        // tx cycles from an ack transfer until its release has surely happened
   localparam int REPLAY_SETTLE = 24;     // tx cycles from a replay's first flit until its slot surely left pin
   localparam int STALE_AGE = 80;         // tx cycles within which a stale ack must be reported
+  // With the link idle and no other replay waiting, a copy that left in cycle c is replayed by cycle
+  // c + timeout * tick + REPLAY_LATENCY: the tick that fires it, then the tracker, the bank reads and the egress.
+  localparam int REPLAY_LATENCY = 32;
   localparam int CONFIG_SETTLE = 600;    // tx cycles in which old and new settings may both apply
   localparam int EVENT_RESET_CYCLES = 6; // cycles into a tx reset after which events must be idle
   localparam int MIN_TX_RESET = 4;       // shortest tx_rst_n pulse
@@ -147,6 +150,9 @@ module calne_rtb_tb;
     int           last_send;
     int           timeout_low;
     int           tick_low;
+    bit           timed;              // replays are also held to the upper bound of the timeout
+    int           timeout_high;
+    int           tick_high;
     bit           acked;
     bit           ack_uncertain;
     int           ack_cycle;
@@ -250,6 +256,9 @@ module calne_rtb_tb;
   bit          ack_hold;
   int unsigned replay_window;         // out_ready cycles after an ack in which an issued replay may still appear
   bit          first_access_after_reset;
+  bit          timed_packets;         // new data packets get the upper bound check of their timeout
+  int          data_budget;           // data packets still to send, or -1 for no limit
+  packet_c     last_data_packet;
 
   // ACK DRIVER
   bit          ack_presented;
@@ -370,6 +379,24 @@ module calne_rtb_tb;
     return value;
   endfunction
 
+  function automatic int timeout_high();
+    int value;
+    value = cfg_timeout;
+    if (config_recent() && old_timeout > value) begin
+      value = old_timeout;
+    end
+    return value;
+  endfunction
+
+  function automatic int tick_high();
+    int value;
+    value = cfg_tick;
+    if (config_recent() && old_tick > value) begin
+      value = old_tick;
+    end
+    return value;
+  endfunction
+
   function automatic int retry_low();
     int value;
     value = cfg_retry;
@@ -414,6 +441,13 @@ module calne_rtb_tb;
       return 1'b0;
     end
     return gen < 0 || p.gen == gen;
+  endfunction
+
+  function automatic bit copy_sent(packet_c p);
+    if (p == null) begin
+      return 1'b0;
+    end
+    return p.copies > 0;
   endfunction
 
   function automatic bit config_at_ingress();
@@ -608,6 +642,8 @@ module calne_rtb_tb;
       p.last_send = tx_cycle;
       p.timeout_low = timeout_low();
       p.tick_low = tick_low();
+      p.timeout_high = timeout_high();
+      p.tick_high = tick_high();
       schedule_ack(p);
       link_packet = null;
     end else begin
@@ -652,6 +688,11 @@ module calne_rtb_tb;
     if (tx_cycle <= earliest_timeout(p)) begin
       fail($sformatf("packet %0d in slot %0d replayed %0d cycles after it was sent, timeout at least %0d", p.id,
                      p.slot, tx_cycle - p.last_send, (p.timeout_low - 1) * p.tick_low), "replay before its timeout");
+    end
+    if (p.timed && tx_cycle > p.last_send + p.timeout_high * p.tick_high + REPLAY_LATENCY) begin
+      fail($sformatf("packet %0d in slot %0d replayed %0d cycles after it was sent, timeout at most %0d and %0d more",
+                     p.id, p.slot, tx_cycle - p.last_send, p.timeout_high * p.tick_high, REPLAY_LATENCY),
+           "replay later than its timeout");
     end
     if (p.replays >= retry_high()) begin
       fail($sformatf("packet %0d in slot %0d replayed a %0d. time with retry limit %0d", p.id, p.slot,
@@ -1131,8 +1172,11 @@ module calne_rtb_tb;
     if (config_queue.size() > 0) begin
       return config_queue.pop_front();
     end
-    if (!send_data) begin
+    if (!send_data || data_budget == 0) begin
       return null;
+    end
+    if (data_budget > 0) begin
+      data_budget--;
     end
     p = new();
     p.id = next_packet_id;
@@ -1148,6 +1192,8 @@ module calne_rtb_tb;
     p.lose_all = chance(lose_all_percent);
     p.epoch = epoch;
     p.release_sure = 32'h7fff_ffff;
+    p.timed = timed_packets;
+    last_data_packet = p;
     return p;
   endfunction
 
@@ -1609,6 +1655,62 @@ module calne_rtb_tb;
       fail("full: no data packet reached the link after store_en returned to 1");
     end
     drain();
+    reuse_before_replay_sent();
+  endtask
+
+  // A slot whose replay copy still waits for the link is acknowledged, released and allocated again at once,
+  // because it is the only free slot. The late copy then leaves with the old generation, which must not arm the
+  // slot's new generation: nothing was sent in it, so nothing may be replayed from it.
+  task automatic reuse_before_replay_sent();
+    int      start;
+    int      tick;
+    packet_c first;
+    tick = 32;
+    send_config(63, tick, 3, 1'b1, 1'b1, 0);
+    ack_hold = 1'b1;
+    set_acks(0, 0, 5, 15, 0);
+    start = fresh_packets;
+    data_budget = SLOTS - 1;
+    traffic(1, 1);
+    while (fresh_packets - start < SLOTS - 1) begin
+      wait_cycles(1);
+    end
+
+    // One slot is left. Its packet times out after two ticks, and the link is stopped before the replay leaves.
+    send_config(2, tick, 3, 1'b1, 1'b1, 0);
+    wait_cycles(3 * tick);
+    last_data_packet = null;
+    data_budget = 1;
+    while (!copy_sent(last_data_packet)) begin
+      wait_cycles(1);
+    end
+    first = last_data_packet;
+    out_ready_percent = 0;
+    wait_cycles(3 * tick + 60);
+    if (first.replays != 0) begin
+      fail("full: a replay left the link while out_ready was low");
+    end
+
+    // Its acknowledgment alone releases the slot, which is allocated again with the next generation.
+    for (int i = 0; i < pending_acks.size(); i++) begin
+      pending_acks[i].due = (pending_acks[i].packet == first) ? rx_cycle : 32'h7fff_ffff;
+    end
+    ack_hold = 1'b0;
+    wait_cycles(60);
+    out_ready_percent = 100;
+    wait_cycles(4 * tick + 80);
+    if (first.replays != 1) begin
+      fail($sformatf("full: slot %0d sent %0d replays after its acknowledgment, expected the one that waited",
+                     first.slot, first.replays));
+    end
+
+    data_budget = -1;
+    for (int i = 0; i < pending_acks.size(); i++) begin
+      if (pending_acks[i].due == 32'h7fff_ffff) begin
+        pending_acks[i].due = rx_cycle + pick(40);
+      end
+    end
+    drain();
   endtask
 
   // tx_rst_n alone in mid-traffic, with short pulses, and a flit offered in the first cycle after each reset.
@@ -1668,10 +1770,12 @@ module calne_rtb_tb;
     wait_cycles(200);
     replay_window = 100000;
 
-    // CALM: single bank-0 packets whose first ack is lost, with no other traffic
+    // CALM: single bank-0 packets whose first ack is lost, with no other traffic. Their replays are held to both
+    // bounds of the timeout.
     send_config(2, 64, 3, 1'b1, 1'b1, 0);
     max_replay_delay = 0;
     delay_min_id = next_packet_id;
+    timed_packets = 1'b1;
     for (int i = 0; i < 6; i++) begin
       lose_all_percent = 100;
       traffic(1, 1);
@@ -1688,6 +1792,7 @@ module calne_rtb_tb;
       end
       wait_cycles(160);
     end
+    timed_packets = 1'b0;
     calm_delay = max_replay_delay;
     $display("starve: replay delay beyond the timeout without write traffic up to %0d cycles", calm_delay);
 
@@ -1724,6 +1829,40 @@ module calne_rtb_tb;
       wait_cycles(700);
     end
     in_gap_percent = 0;
+    drain();
+    stopped_link_replays();
+  endtask
+
+  // Four-flit packets whose acks are lost time out while the link is stopped, so their replays reserve more flits
+  // than the replay buffer holds. The replays must still leave with their own data once the link runs again.
+  task automatic stopped_link_replays();
+    int start;
+    send_config(2, 8, 3, 1'b1, 1'b1, 0);
+    set_acks(0, 0, 5, 15, 0);
+    wait_cycles(50);
+    start = fresh_packets;
+    lose_all_percent = 100;
+    data_budget = 8;
+    traffic(4, 4);
+    while (fresh_packets - start < 8) begin
+      wait_cycles(1);
+    end
+    out_ready_percent = 0;
+    wait_cycles(300);
+    lose_all_percent = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_owner[s] != null) begin
+        slot_owner[s].lose_all = 1'b0;
+      end
+    end
+    start = replay_packets;
+    out_ready_percent = 100;
+    wait_cycles(200);
+    $display("stopped link: %0d replays after the link ran again", replay_packets - start);
+    if (replay_packets - start < 8) begin
+      fail($sformatf("stopped link: %0d replays of 8 packets whose acks were lost", replay_packets - start));
+    end
+    data_budget = -1;
     drain();
   endtask
 
@@ -1810,6 +1949,9 @@ module calne_rtb_tb;
     ack_hold = 1'b0;
     replay_window = 400;
     first_access_after_reset = 1'b0;
+    timed_packets = 1'b0;
+    data_budget = -1;
+    last_data_packet = null;
     ack_presented = 1'b0;
     rx_first_access = 1'b0;
     for (int i = 0; i < 4; i++) begin
