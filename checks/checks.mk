@@ -55,7 +55,7 @@ FLOORPLAN_MISSES_calne_rtb := channel
 # $(1) level, $(2) run name, $(3) bad input or nothing
 define floorplan_run
 .PHONY: $(2)
-$(2): $(BUILD)/$(1)/place.odb checks/floorplan.tcl flow/$(1)/settings.tcl $(3)
+$(2): $(BUILD)/$(1)/stitch.odb checks/floorplan.tcl flow/$(1)/settings.tcl $(3)
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@test -f $(FLOORPLAN_DEF_$(1)) || { echo "FLOORPLAN $(1): no placed DEF $(FLOORPLAN_DEF_$(1))"; exit 1; }
 	@LEVEL=$(1) DEF=$(FLOORPLAN_DEF_$(1)) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) BUILD=$(BUILD) FAULT=$(3) \
