@@ -64,8 +64,9 @@ if {$setup_before < 0 || $hold_before < 0} {
 
   set bottom_layer [lindex [split $routing_layers -] 0]
   set top_layer [lindex [split $routing_layers -] 1]
+  set time_limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $results/final_drc.rpt -verbose 1
+    -output_drc $results/final_drc.rpt -verbose 1 {*}$time_limit
   filler_placement $filler_masters
   global_connect
   check_placement

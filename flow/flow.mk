@@ -83,13 +83,17 @@ $(BUILD)/$(1)/ir_power.txt: $(BUILD)/$(1)/place.odb flow/ir.tcl $(3)
 ir-$(1): $(BUILD)/$(1)/ir_power.txt
 .PHONY: ir-$(1)
 
-runs/$(1)_place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
+# Pictures of the placed and of the routed, filled layout
+$(foreach stage,place route,
+runs/$(1)_$(stage).png: $(BUILD)/$(1)/$(if $(filter route,$(stage)),final,place).odb flow/picture.tcl
 	rm -f $$@
-	$(call layout_env,$(1)) PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) flow/picture.tcl \
-	  > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
-	@test -s $$@ || { echo "no picture written, see $(BUILD)/$(1)/logs/picture.log"; exit 1; }
+	$(call layout_env,$(1)) PICTURE=$$@ PICTURE_STAGE=$(if $(filter route,$(stage)),final,place) QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEW) flow/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture_$(stage).log; exit 1; }
+	@test -s $$@ || { echo "no picture written, see $(BUILD)/$(1)/logs/picture_$(stage).log"; exit 1; })
 picture-$(1): runs/$(1)_place.png
-.PHONY: picture-$(1)
+picture-route-$(1): runs/$(1)_route.png
+.PHONY: picture-$(1) picture-route-$(1)
 endef
 
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -19,17 +19,23 @@ puts "TIME global route [expr {[clock seconds] - $start}] s"
 
 # REPAIR ON GLOBAL ROUTES
 # Wires now follow their routes, so setup and hold are repaired once more and the routes
-# of the changed nets are updated.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $results/grt_congestion.rpt
-check_placement
-global_connect
-puts "TIME repair on global routes [expr {[clock seconds] - $start}] s"
+# of the changed nets are updated. A level may ask for a lighter repair (grt_repair in its
+# settings): "setup" leaves slew and load alone.
+set grt_repair_kind [expr {[info exists grt_repair] ? $grt_repair : "full"}]
+if {$grt_repair_kind in {full setup}} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {$grt_repair_kind eq "full"} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $results/grt_congestion.rpt
+  check_placement
+  global_connect
+  puts "TIME repair on global routes [expr {[clock seconds] - $start}] s"
+}
 
 # ANTENNAS
 # ASAP7's technology has no antenna rules, so the check must find nothing.

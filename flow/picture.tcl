@@ -2,7 +2,7 @@ source flow/setup.tcl
 foreach lef $lef_files {
   read_lef $lef
 }
-read_def $results/place.def
+read_def $results/$::env(PICTURE_STAGE).def
 
 # PICTURE
 # Cells, macros, pins and the straps on M6 and M7; the rails and the M5 straps would hide

@@ -15,7 +15,12 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # PORT BUFFERS
 # Every switching port meets a buffer or an inverter rather than logic. A port whose net
 # has neither gets a buffer, which is kept from later repairs. Clock ports get the root of
-# their tree, and scan inputs their buffers when the chains are stitched.
+# their tree, and the scan inputs of the level's own chains their buffers when the chains
+# are stitched; the scan ports of the partitions' chains get theirs here.
+set stitched_ports {}
+foreach {chain clock} $scan_chains {
+  lappend stitched_ports "scan_in\[$chain\]"
+}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -23,11 +28,12 @@ foreach clock [all_clocks] {
   }
 }
 set port_buffers 0
+set port_buffer_insts [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports ||
-      [string match scan_in* $name] || [llength [$net getITerms]] == 0} {
+      $name in $stitched_ports || [llength [$net getITerms]] == 0} {
     continue
   }
   set buffered 0
@@ -49,12 +55,27 @@ foreach bterm [$block getBTerms] {
   }
   set_dont_touch $buffer
   incr port_buffers
+  dict set port_buffer_insts $name [$block findInst [get_full_name $buffer]]
 }
 puts "PORT BUFFERS $port_buffers added"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 puts "TIME global placement [expr {[clock seconds] - $start}] s"
+
+# PORT BUFFERS AT THEIR PINS
+# Where the settings ask for it, each port buffer is moved onto its pin, within the core,
+# and legalized there by the next detailed placement.
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+  set core [$block getCoreArea]
+  dict for {name buffer_inst} $port_buffer_insts {
+    set pin [[$block findBTerm $name] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer_inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer_inst getMaster] getHeight])}]
+    $buffer_inst setLocation $x $y
+  }
+  puts "PORT BUFFERS [dict size $port_buffer_insts] moved to their pins"
+}
 
 # DESIGN REPAIR
 estimate_parasitics -placement

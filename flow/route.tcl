@@ -16,13 +16,17 @@ proc route_violations {file} {
   close $report
   return $count
 }
+# A level may bound each call's wall time (route_time_limit, seconds); the router then stops
+# with its violations left.
+set time_limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $results/route_drc.rpt -verbose 1
+  -output_drc $results/route_drc.rpt -verbose 1 {*}$time_limit
 puts "TIME detailed route [expr {[clock seconds] - $start}] s"
 
 # A call that ends with violations leaves its wires, and a further call goes on from them,
 # which closed the last few knots beside the SRAM pins.
-for {set call 2} {$call <= 3 && [route_violations $results/route_drc.rpt] > 0} {incr call} {
+# Under a time limit the first call has already used its time.
+for {set call 2} {$call <= 3 && [route_violations $results/route_drc.rpt] > 0 && $time_limit eq ""} {incr call} {
   puts "ROUTE call $call, from [route_violations $results/route_drc.rpt] violations"
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $results/route_drc.rpt -verbose 1

@@ -17,7 +17,7 @@ Figure                                          First netlist         Current ne
 =============================================== ===================== ======================
 Setup WNS ``tx_clk`` / ``rx_clk``, flow         +7.3 / +61.8 ps       +13.1 / +76.8 ps
 Hold WNS ``tx_clk`` / ``rx_clk``, flow          +10.0 / +10.5 ps      +9.4 / +10.9 ps
-Setup / hold WNS, sign-off timing               +6.4 / +9.9 ps        not run
+Setup / hold WNS, sign-off timing               +6.4 / +9.9 ps        +11.5 / +9.6 ps
 Clock insertion ``tx_clk``, SS / FF                                   198.2 / 112.3 ps
 Clock insertion ``rx_clk``, SS / FF                                   89.9 / 51.0 ps
 Global route overflow                           0                     0
@@ -48,8 +48,25 @@ edge, where the SRAMs' hold buffers crowd::
 The extraction of that layout then refused the shorted nets. The route stage now calls the router again from its own
 wires while violations are left, up to three calls; the second call closed both, in 37 s.
 
+Sign-off timing on the current netlist
+--------------------------------------
+
+The constraints of the current netlist bound the registered tx reset into the rx_clk reset synchronizer
+(``u_tx_reset_rx``) by a maximum delay that ignores clock latency, with no hold check. We ran
+``signoff run signoff/rtb_tracker.toml --only slack,electrical,clocks`` on the layout of ``make final-rtb_tracker``,
+with 4 cores, in 12 min 21 s. It passed its three groups, so the flow needed no change::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed, 739 s
+   figures: period_ns=0.909 setup_slack_ns=0.011457 hold_slack_ns=0.009631
+
+Setup binds at SS in the functional mode (+11.5 ps) and hold at FF (+9.6 ps). The mean clock arrival at the
+registers is 183.4 ps for ``tx_clk`` and 81.7 ps for ``rx_clk`` at SS, the skew 10.6 ps, the port skew 6.4 ps and the
+clock slew 27.9 ps. Paths through the SRAMs rest on their typical-only views and are estimates. The picture of the
+routed and filled layout is ``runs/rtb_tracker_route.png``.
+
 Open and unchecked
 ------------------
 
-- Sign-off timing was not run on the layout of the current netlist.
 - No DRC, LVS, power or drop check was run on either layout.

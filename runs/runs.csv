@@ -8,3 +8,21 @@ rtb_tracker,place,49.4,0,,0,,5386,7f9c2cf + flow to GDS and tracker RTL (uncommi
 rtb_tracker,cts,28.8,0,10.0,,,5496,7f9c2cf + flow to GDS and tracker RTL (uncommitted)
 rtb_tracker,grt,14.5,0,10.1,0,,5525,7f9c2cf + flow to GDS and tracker RTL (uncommitted)
 rtb_tracker,final (flow),13.1,0,9.4,0,0,5525,7f9c2cf + flow to GDS and tracker RTL (uncommitted)
+rtb_tracker,final (sign-off timing),11.5,0,9.6,,,5525,7f9c2cf + flow to GDS and tracker RTL (uncommitted)
+calne_rtb,place (free; final partition views),53.0,0,,4,,8289,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,place (spine halves as regions),63.1,0,,45452,,8749,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,cts (free),-62.4,-62.4,10.0,,,9612,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,grt (free; 0.15 held back),,,,52793,,9612,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,place (edge regions; port buffers at pins),50.4,0,,5,,8416,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,cts (edge regions),28.4,0,10.0,,,9056,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,grt (edge regions; full repair),-1351.5,-1153769.5,-323.9,9406,,12304,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,grt (edge regions; no repair),-581.1,-127682.8,-16.1,9,,9056,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,grt (edge regions; M5 pins; setup repair),-179.6,-9863.1,8.8,52,,10143,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,route (edge regions; stopped at 12 min),,,,,26960,10143,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,place (free; port buffers at pins; M5 pins),55.5,0,,3,,8424,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,cts (free; port buffers at pins; M5 pins),15.2,0,9.8,,,9249,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,grt (free; port buffers at pins; M5 pins; setup repair),-574.5,-46602.8,10.3,14,,10964,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,route (free; 9 min bound),,,,,21553,10964,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,place (flow as it stands),52.7,0,,4,,8358,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,cts (flow as it stands),24.4,0,10.0,,,9100,5cb1971 + flow of the work tree (uncommitted)
+calne_rtb,grt (flow as it stands; setup repair),-407.0,-14446.3,10.3,36,,10368,5cb1971 + flow of the work tree (uncommitted)

@@ -42,8 +42,18 @@ set bank_places [list \
   [lindex $banks 1] $west_x $south_y R0 \
   [lindex $banks 2] $east_x $north_y MY \
   [lindex $banks 3] $east_x $south_y MY]
+# place_macro moves a bank onto the grid of its pins, which took the south banks 0.048 um below
+# the core; a bank that ends up below the core is placed again above the core's edge (the south
+# banks then stand 0.144 um inside it).
+set pin_grid 0.048
 foreach {name x y orient} $bank_places {
   place_macro -macro_name $name -location "$x $y" -orientation $orient
+  set inst [$block findInst $name]
+  set below [expr {$core_margin - [[$inst getBBox] yMin] / double($dbu)}]
+  if {$below > 0} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location "$x [expr {$y + $below + $pin_grid}]" -orientation $orient
+  }
 }
 set spine_x0 [expr {$core_margin + $bank_width}]
 set spine_x1 [expr {$core_margin + $core_width - $bank_width}]

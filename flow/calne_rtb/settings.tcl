@@ -12,7 +12,9 @@ set north_ports {in_* tx_rst_n scan_en scan_mode scan_in*}
 set south_ports {out_* evt_* scan_out*}
 set east_ports {ack_* rx_clk rx_rst_n}
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+# North and south pins stay on M5: the M7 supply straps run to the die's edge, and M7 pins
+# beside them had no access point for the router.
+set pin_layers_vertical {M5}
 
 # POWER GRID
 # The top's share of the static drop is 1.0% of 0.70 V, 7 mV, from its M7 straps to its cells
@@ -41,6 +43,10 @@ set abstract_open_layers {}
 set wire_layers_signal {M4 M5}
 set wire_layer_clock M5
 set place_density 0.60
+# The top's pins lie up to 100 um from the logic behind them (the acknowledgment port from the
+# tracker), so each port buffer is moved to its pin after global placement and the wire
+# behind it is repaired like any other.
+set port_buffers_at_pins 1
 
 # CLOCK TREE
 # LVT buffers from a BUFx12 root, routed on M4 to M7; skew bounded to 25 ps, within the
@@ -53,7 +59,17 @@ set setup_margin 5                      ;# ps kept in hand for routing
 set hold_margin 10                      ;# ps, for extraction and the flat top
 
 # ROUTING
-# Global-route capacity held back on each layer, as {layers share}. On the bank 0.25 left
-# 9 gcell edges over the adjusted capacity and 0.15 one, each with free tracks.
-set route_adjustments {M2-M7 0.15}
+# Global-route capacity held back on each layer, as {layers share}. The bank pins that face
+# the channels beside the tracker fill those channels' vertical tracks: on the first top
+# layout with a clock tree, 0.15 left 52,793 tracks of overflow there and none left 10 gcell
+# edges over.
+set route_adjustments {M2-M7 0.0}
+# On the top the full repair on global routes added 34,500 cells, took the worst setup slack
+# from -581.1 to -1,351.5 ps and left the incremental route with 9,406 gcell edges over;
+# without the slew and load repair the same layout came to -282.9 ps and 24 edges.
+set grt_repair setup
+# The top's detailed route does not converge (35,490 violations after its first iteration,
+# about 15,000 after nine minutes, most of them on M6 and M7 over the tracker's band), so
+# each call is bounded to nine minutes; extraction then refuses the shorted nets.
+set route_time_limit 540
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} ;# every Vt, so each gap takes the implant of its neighbours

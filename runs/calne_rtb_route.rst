@@ -1,0 +1,191 @@
+Top from placement to routing
+=============================
+
+We took ``calne_rtb`` from its placement towards GDS on the partitions' final views (abstracts, timing views and
+GDS of ``make final-rtb_bank`` and ``make final-rtb_tracker``). The stages are those of the partitions: scan stitching,
+clock tree and repair, global route and repair, detailed route, fill, the last repair on the routed database, the GDS
+merge and the hand-off views. Each idea was judged at placement or at global route first. Runs used 4 or 8 threads,
+with at most 8 in all.
+
+Port buffers of the partitions' chains
+--------------------------------------
+
+The placement stage skipped every ``scan_in`` port, since the stitch stage buffers the inputs of the level's own
+chains. At the top the ports of chains 0 to 9 go straight to the partitions' pins, so the sign-off electrical check
+would have found them without a buffer. The placement stage now skips only the scan inputs of the level's own chains
+(10 and 11 at the top) and gives the others a buffer with ``insert_buffer``, like every other port: 634 port buffers.
+
+Register arrays split between the spine's halves
+------------------------------------------------
+
+The placer splits each 512-bit register array of the top between the north and south halves of the spine. We
+counted the registers on each side of the tracker's band on the placement with the partitions' final views:
+
+=========================== ============== ==============
+Array                        North          South
+=========================== ============== ==============
+``u_in_stage.pin_q``         357            205
+``u_in_stage.hold_q``        319            243
+``u_steer.u_write_queue``    1,495          1,144
+``u_replay.u_buffer``        3,480          2,688
+``u_egress.skid_q``          286            287
+``u_egress.out_q``           284            289
+=========================== ============== ==============
+
+The split is the same without timing weights (plain global placement) and with register spreading turned off, so it
+follows the wires: every bit of the data path ties the ingress pins, the write queue, all four banks' write and read
+pins, the replay buffer and the egress pins together, and the banks' pins lie in three bands along their edges. Each
+bit's registers go where its own bank pins are, north or south.
+
+We tried three ways of holding the arrays to one half, each judged by the nets that cross the tracker's band, the
+global route's wire length and the probe route of the placement stage (no capacity held back):
+
+=================================================== =========== ============= ================= ==========
+Placement                                           Band nets   Wire (um)     Probe overflow    Cells
+=================================================== =========== ============= ================= ==========
+Free (the flow as it stood)                          1,272       1,185,232     4                 47,519
+Two regions, one a half, during global placement     1,512       1,525,795     45,452            51,047
+Ingress and egress regions at the edges              1,865       1,378,156     5                 46,942
+Egress region at the south edge, M5 pins                         1,917,570 *   17                47,716
+Free, port buffers at their pins, M5 pins                        1,790,292 *   3                 47,492
+=================================================== =========== ============= ================= ==========
+
+(*) The probe route's demand in tracks (of 7.81 million), not the wire length, which these two runs did not keep; the
+first free placement's demand was 1,837,817. Holding the arrays to one half lengthens the wires and sends more nets
+across the band, since each bit's cluster then has to reach the pins on the other side. The halves as regions
+crowded the rows along the tracker's edges and overflowed 45,452 tracks. The free placement stays.
+
+Two misses after the clock tree
+-------------------------------
+
+On the free placement the clock tree (418.1 ps at SS, 248.7 ps at FF, balanced to the partitions' insertion delay
+from their views) left two setup misses::
+
+   u_egress.u_skid_gate.u_cell/ENA (ICGx8DC_ASAP7_75t_SL) 1010.17 1072.58  -62.42 (VIOLATED)
+   ack_ready (output)                                      473.00  502.31  -29.31 (VIOLATED)
+
+Both ran through a port buffer that global placement had put far from its pin: ``port_buffer9`` of ``ack_ready`` sat
+beside the tracker and drove 34 fF of wire to the east pin (slew 278 ps), and the ``out_ready`` buffer drove the clock
+gate's enable logic from the middle of the spine. Port buffers are kept from the repairs, so nothing mended them. The
+top now moves each port buffer onto its pin after global placement (``port_buffers_at_pins``), and the wire behind it
+is repaired like any other. After the tree the gate enable has +15.2 ps and ``ack_ready`` +22.6 ps; the tree is
+392.3 ps at SS and 232.2 ps at FF, setup +15.2 ps and hold +9.8 ps over both clocks, 60,399 cells.
+
+Pins on M7
+----------
+
+The first detailed route stopped at once::
+
+   [ERROR DRT-0073] No access point for PIN/in_data[113]. 37 pins have none.
+
+The north and south pins alternated between M5 and M7, and the M7 supply straps run to the die's edge. The pins now
+stay on M5 (580 north, 625 south, about 0.2 um apart).
+
+Global route and its repair
+---------------------------
+
+With 0.15 of each layer's capacity held back, as in the partitions, the first global route after the tree overflowed
+52,793 tracks, on M3, M5 and M7 in the two channels beside the tracker. These channels hold the pins of the bank bands
+that face the tracker's band (the bottom band of each north bank and the top band of each south bank, 768 pins a
+channel) besides the nets that cross the band. With nothing held back the same layout left 10 gcell edges over.
+
+The full repair on global routes then went wrong: on the layout with edge regions it added 34,500 cells, took the
+worst setup slack from -581.1 to -1,351.5 ps and left 9,406 gcell edges over. Without the slew and load repair (the
+setting ``grt_repair setup``) that layout came to -282.9 ps and 24 edges; with its hold repair held to a tenth of the
+cells, the free placement stopped at that limit (RSZ-0060), so hold may take half as in the other stages.
+
+=============================================== ============ ============ ============ ============ ==========
+Layout                                          Setup WNS    Setup TNS    Hold WNS     Overflow     Cells
+=============================================== ============ ============ ============ ============ ==========
+Edge regions, M5 pins, after the tree           +11.4 ps     0            +10.0 ps                  60,597
+same, global route repaired (setup)             -179.6 ps    -9,863 ps    +8.8 ps      52 edges     70,085
+Free, pins at M5, after the tree                +15.2 ps     0            +9.8 ps                   60,399
+same, global route repaired (setup)             -574.5 ps    -46,603 ps   +10.3 ps     14 edges     78,711
+=============================================== ============ ============ ============ ============ ==========
+
+The worst paths of both run from the banks' read data and from the replay buffer's read mux to the egress across
+the spine, through 70 to 90 fF of routed wire that the repair on global routes did not buffer::
+
+   rebuffer18025/Y (BUFx12f_ASAP7_75t_SL)   86.7 fF   slew 1188.0 ps   wire 395.2 ps
+
+Detailed route
+--------------
+
+The layout with edge regions was routed first, with 8 threads. Its violations fell from 70,701 to 49,725 in three
+iterations and then stayed between 26,000 and 33,000 for another eight minutes, mostly on M7 over the tracker and in
+the east channel; we stopped it after 12 minutes. The free placement's first iteration left 35,490.
+Its violations went 35,490, 20,952, 17,818, 16,575, 18,013 over the first five iterations and stayed near 15,000,
+so the route of the top is now bounded to nine minutes a call (``route_time_limit``). It ended with 21,553::
+
+   3458 Short            M7          2702 Cut Spacing  V6
+   2209 DeadEnd          M6          1044 EolKeepOut   M5
+   1010 DeadEnd          M3           972 EolKeepOut   M7
+
+Most lie in the east channel (x 200 to 212 um, the whole height of the band) and along the tracker's north and south
+edges, where the nets that cross the band climb to M7. The picture of the routed layout
+(``runs/calne_rtb_route.png``, drawn from ``build/calne_rtb/route.def`` with M1 to M5 hidden) shows M6 and M7 over
+the tracker filled, and M7 wires run on over the east banks. The extraction of the filled layout then refused it::
+
+   [ERROR RCX-0577] 2796 faults of the layout; no parasitics are kept.
+
+so ``make final-calne_rtb`` stops there, after about 12 minutes from the global route.
+
+Cause
+-----
+
+The band of the tracker is the one crossing between the spine's halves. Across it the top has M3 and M5 in the two
+11.6 um channels and M7 over the whole band (M6 runs east to west). The channels also carry the nets of the 768 bank
+pins that face each of them, and the 1,272 nets that cross the band on the free placement, with their repeaters and
+hold buffers, fill what is left. The checks of the flow see it first at the global route with 0.15 of the capacity
+held back (52,793 tracks over); held back by nothing, the global route reports 10 to 14 gcell edges and hides it. A
+layout of this floorplan needs fewer nets across the band or fewer bank pins beside it: for example the banks' pin
+bands kept off the third of the edge that faces the tracker's band (the south banks mirrored top to bottom, so that
+one master serves both rows), or the write queue and replay buffer placed so that only the one flit bus and the one
+merged response bus cross, as the plan counts.
+
+A GDS merge of the filled (shorted) layout with both partitions' GDS, outside the flow, ran clean
+(``build/top_route/gds/calne_rtb_fill.gds``, 304 cells, black boxes only for the two SRAM masters).
+
+Floorplan check
+---------------
+
+The project's floorplan check of the stitched top (``check-floorplan-calne_rtb`` on ``stitch.def``) found the two
+south banks 0.048 um below the core::
+
+   FLOORPLAN macro u_bank1   R0 FIRM, 0.048 um out of the core   MISS (fixed, inside the core, no overlap)
+
+``place_macro`` moves a bank onto the grid of its pins, here downwards. The floorplan now places such a bank again
+above the core's edge: the south banks stand at y = 2.304 um, the channel between the banks of a column is 11.448 um.
+The layouts above were made before this change; the last run through global route (below) was made after it.
+
+Last run, through global route
+------------------------------
+
+With the flow as it now stands (free placement, port buffers at their pins, M5 pins, the south banks inside the
+core, nothing held back at global route, the setup repair on global routes), ``make grt-calne_rtb`` from the
+floorplan took 2 min 46 s with 8 threads:
+
+=============================== ============ ============ ============ ============ ========== ==========
+Stage                           Setup WNS    Setup TNS    Hold WNS     Overflow     Cells      Area (um2)
+=============================== ============ ============ ============ ============ ========== ==========
+Placement                       +52.7 ps     0                         4            47,586     8,358
+Clock tree (413.6 / 251.2 ps)   +24.4 ps     0            +10.0 ps                  58,353     9,100
+Global route, before repair                                            3 edges
+Global route, repaired          -407.0 ps    -14,446 ps   +10.3 ps     36 edges     72,375     10,368
+=============================== ============ ============ ============ ============ ========== ==========
+
+::
+
+   u_replay.u_buffer.g_entry[5].data[87]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1402.28 1809.26 -406.99 (VIOLATED)
+   ack_ready (output)                    473.00  426.52   46.48 (MET)
+
+Open and unchecked
+------------------
+
+- The top has no routed layout without violations, no extraction, no GDS from the flow and no views.
+- ``signoff run signoff/calne_rtb.toml --only slack,electrical,clocks`` and ``make flat-timing`` were not run, since
+  both need the top's final layout and its extracted parasitics.
+- On global routes the top misses setup by 179.6 to 574.5 ps (407.0 ps in the last run) on the paths from the banks'
+  read data and the replay buffer to the egress, and from the write queue to the south banks.
+- The repairs on global routes add 10,000 to 18,000 cells; the top places 47,500 cells, of which about 21,000 are
+  repeaters and port buffers.
