@@ -12,3 +12,17 @@ rtb_bank,setup_slack_ns,0.009274
 rtb_bank,synth_cells,13586
 rtb_bank,timed_endpoints,23333
 rtb_bank,wire_length_um,145876
+rtb_tracker,bench_cycles,17065
+rtb_tracker,cell_area_um2,5524.61
+rtb_tracker,core_area_um2,11541.8
+rtb_tracker,die_area_um2,11775.1
+rtb_tracker,excepted_endpoints,232
+rtb_tracker,exceptions,22
+rtb_tracker,hold_slack_ns,0.009631
+rtb_tracker,max_delays_ns,5.909
+rtb_tracker,period_ns,0.909
+rtb_tracker,power_mw,28.0197
+rtb_tracker,setup_slack_ns,0.011457
+rtb_tracker,synth_cells,35915
+rtb_tracker,timed_endpoints,26772
+rtb_tracker,wire_length_um,250807
