@@ -23,11 +23,11 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.odb flow/write_netlist.tcl
 	  || { tail -20 $(BUILD)/$*/logs/write_netlist.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
-# Sources and benches at every level, the flow of the bank (the partition placed four times)
+# Sources, benches, coverage and mutants at every level, the flow of the bank (the partition placed four times)
 # through placement with its netlist proved equal to the RTL, and the early constraint
 # check on every level.
 CI_MAIN := rtb_bank
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci: ci-sources ci-flow ci-early check-xreset
 
