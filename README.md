@@ -72,5 +72,6 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 - `doc/spec.rst`: the specification (pipeline, floorplan, clocking, resets).
 - `doc/interface.rst`: ports and interfaces of every level, cycle by cycle.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and the tests that cover them.
+- `doc/integration.rst`: hand-off views, clocks, resets, port budgets, test and power for chip integration.
 - `runs/`: the records of the runs that decided something.
 - `tools/README.rst`: the tools and which one runs each step.
