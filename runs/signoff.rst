@@ -73,3 +73,12 @@ the reasoning below, and were not proved by the tool within its time:
 
 The sixth, ``u_tracker.u_meta.arm_set`` with the generation compare stuck at 1, changes the outcome only for slot 22;
 the top bench's phase that reuses a slot while its replay waits takes whichever slot is free, and did not take 22.
+
+Early checks on the placed layouts
+----------------------------------
+
+``signoff run signoff/LEVEL.toml --early`` on the stitched placement of each level (commit ``36cd728``) judged lock,
+taps, sdc, constrained and exceptions with ideal clocks: SIGNOFF PARTIAL with every judged check passing, for
+``rtb_tracker`` (26,772 timed endpoints, 22 exceptions) and ``calne_rtb`` (55,850 endpoints, 8 exceptions, the
+partitions by their final views). CI runs the same check on the bank's placement and on the tracker's and top's
+synthesized netlists.
