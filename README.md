@@ -15,8 +15,8 @@ tracker in the middle band, the top's own logic in the spine.
 
 The design is not signed off. Both partitions pass their whole sign-off runs (SIGNOFF PASS for `rtb_bank` and
 `rtb_tracker`, commit 5c5633b); the top `calne_rtb` is placed, has its clock tree and global routes, but does not route
-in detail. The RTL is frozen at commit 5c5633b: later RTL changes
-need a reason from a report, a review or a failing test. The table gives each target against its measured figure and
+in detail. The RTL is frozen at commit 5c5633b: later RTL changes need a reason from a report, a review or a failing
+test. The table gives each target against its measured figure and
 the run that gave it.
 
 | Target | Limit | Measured | Run |
@@ -59,9 +59,9 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 | Command | What it does |
 |---|---|
 | `make test` | the three testbenches on the RTL |
-| `make ci` | sign-off's lock, design and bench checks at every level; the bank's flow through placement, its netlist proved equal to the RTL; early constraint checks; the four-state reset check |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks at every level; the bank's flow through its stitched placement, with its netlist proved equal to the RTL and the floorplan targets checked; early constraint checks; the four-state reset check |
 | `make synth` | synthesis of the three levels |
-| `make layout` | floorplan to placement of the three levels, with pictures |
+| `make final-LEVEL` | one level from its netlist to GDS and hand-off views (the top on the partitions' views) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
 | `make model` | the two protocol models (outside CI) |
 
