@@ -26,6 +26,7 @@ the run that gave it.
 | Sign-off, `calne_rtb` | SIGNOFF PASS | not run whole: no routed layout | runs/calne_rtb_route.rst |
 | Link flits per 1000 cycles, workload | >= 1000 | 1000 | top bench `+test=workload`, 5c5633b |
 | Replay-only link rate (design review R1) | 1000 | 1000 (seed 1; 986 to 1000 over 16 seeds) | top bench `+test=replay`, 5c5633b |
+| Longest replay-read wait in a bank, starvation case | <= 9 cycles in the ECO revision | 401 (bank bench), 351 (top bench): the base revision lets writes win, as specified | `+test=starve`, 5c5633b |
 | Setup / hold slack, `rtb_bank` (sign-off, SS / FF) | >= 0 | +9.3 / +5.8 ps | sign-off run, 5c5633b |
 | Setup / hold slack, `rtb_tracker` (sign-off) | >= 0 | +11.5 / +9.6 ps | runs/rtb_tracker_route.rst |
 | Setup / hold slack, `calne_rtb` at global route | >= 0 | -407 / +10.3 ps | runs/calne_rtb_route.rst |
