@@ -40,6 +40,20 @@ puts [format "AREA cells %.1f um2, scan twins of %d flops %.1f um2, placed %.1f 
 # OUTLINE, MACROS AND KEEP-OUTS
 set site_width 0.054
 set row_height 0.27
+
+# M6 TRACKS
+# A level calls this after the kit's tracks. The kit puts M4 at 0.012 on a 0.048 um pitch and
+# M6 at 0.016 on 0.064: modulo their common 0.016 um the two grids differ by 0.004 um, so a
+# partition with pins on both layers that is mirrored top to bottom lands one of them off
+# the parent's tracks, whatever its place. With M6 at 0.012 in both the partition and its
+# parent, the bank's M4 and M6 pins lie on the top's tracks upright and mirrored alike.
+set m6_track_offset 0.012
+proc set_m6_tracks {} {
+  global block m6_track_offset
+  set layer [[ord::get_db_tech] findLayer M6]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_track_offset -y_pitch 0.064
+}
 source flow/$level/floorplan.tcl
 
 # TAPS

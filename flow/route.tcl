@@ -25,11 +25,12 @@ puts "TIME detailed route [expr {[clock seconds] - $start}] s"
 
 # A call that ends with violations leaves its wires, and a further call goes on from them,
 # which closed the last few knots beside the SRAM pins.
-# Under a time limit the first call has already used its time.
-for {set call 2} {$call <= 3 && [route_violations $results/route_drc.rpt] > 0 && $time_limit eq ""} {incr call} {
+# Under a time limit each further call has the same bound: on the top the first call stopped
+# at 2,963 violations and the two further calls came down to 28 to 73 on signal nets.
+for {set call 2} {$call <= 3 && [route_violations $results/route_drc.rpt] > 0} {incr call} {
   puts "ROUTE call $call, from [route_violations $results/route_drc.rpt] violations"
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $results/route_drc.rpt -verbose 1
+    -output_drc $results/route_drc.rpt -verbose 1 {*}$time_limit
 }
 puts "TIME detailed route [expr {[clock seconds] - $start}] s"
 

@@ -179,13 +179,114 @@ Global route, repaired          -407.0 ps    -14,446 ps   +10.3 ps     36 edges 
    u_replay.u_buffer.g_entry[5].data[87]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1402.28 1809.26 -406.99 (VIOLATED)
    ack_ready (output)                    473.00  426.52   46.48 (MET)
 
+Bank pins away from the tracker's band
+--------------------------------------
+
+To take the bank pins out of the channels beside the tracker, every bank signal pin now lies in the upper 60 um of
+the bank's 146 um east edge (``pin_zone_height`` in the bank's settings), and the south banks are mirrored top to
+bottom (``u_bank1`` MX, ``u_bank3`` R180; ``u_bank0`` R0, ``u_bank2`` MY as before). Every bank's pins then face the
+spine between 37 and 97 um from the tracker's band, and the two channels carry only the nets that cross it. In the
+zone the lanes follow their SRAM rows from the top, each row's write data first, then its read data; the controls and
+the clock close the zone at its lower end, and the arbiter's fence moved from the middle of the strip to just below
+the zone, beside them. The 1,058 pins lie 0.057 um apart, alternately on M4 and M6.
+
+The first floorplan with the mirrored banks stopped at once::
+
+   [ERROR MPL-0005] Couldn't align pin u_bank1/wr_data[1] from the RightWayOnGridOnly layer M6 with the track-grid.
+
+The kit's M4 tracks lie at 0.012 um on a 0.048 um pitch and its M6 tracks at 0.016 um on 0.064 um; modulo their
+common 0.016 um the two grids differ by 0.004 um, so a partition mirrored top to bottom lands its M4 or its M6 pins
+off the parent's tracks wherever it is placed. The floorplan of the bank and of the top now lays the M6 tracks at
+0.012 um (``set_m6_tracks`` in the common floorplan script), and the bank's pin script takes each layer's offset and
+pitch from the tracks the floorplan set. The tracker has no M6 pins and keeps the kit's tracks.
+
+All runs below are in a separate build folder from the same netlists, 4 or 8 threads for the partitions and 7 or 8
+for the top. After the change of the route stage (further calls under a time limit too) and of comments in the top's
+settings, make was told to take those two files as old (``-o``), so that the finished partitions and the top's
+global route were not made again; neither change alters what those stages ran.
+
+The bank with its pins moved (``make final-rtb_bank``, 1 min 28 s with 8 threads):
+
+=============================== ================== ==================
+Figure                          Pins over the edge Pins in the zone
+=============================== ================== ==================
+Setup WNS, placement            +58.0 ps           +58.0 ps
+Setup / hold WNS, clock tree    +20.8 / +9.8 ps    +11.2 / +9.8 ps
+Setup / hold WNS, global route  +17.2 / +10.0 ps   +1.2 / +10.1 ps
+Setup / hold WNS, final (flow)  +21.0 / +8.1 ps    +1.2 / +8.7 ps
+Global route, gcell edges over  1                  2
+Router violations               0                  0
+Cells, area                     19,512, 3,227 um2  19,229, 3,198 um2
+=============================== ================== ==================
+
+The bank still closes in the flow, with little setup margin. Its worst paths are the input ports into their port
+registers (``write_row_q[1]``, ``write_data_q[173]``), whose budget is a quarter of the period; they were the worst
+paths before the move too (+5.9 ps on the extracted layout before its last repair). The strip and the SRAM channel
+place and route as before: placement density 57.9%, no gcell over at the placement's probe route, 0 violations.
+The bank's sign-off timing was not run on this layout.
+
+The top on these views (``make grt-calne_rtb``, then ``make route-calne_rtb``):
+
+=============================== ============ ============ ============ ================== ==========
+Stage                           Setup WNS    Setup TNS    Hold WNS     Overflow           Cells
+=============================== ============ ============ ============ ================== ==========
+Placement                       +60.6 ps     0                         2 (probe)          51,105
+Clock tree (393.4 / 232.9 ps)   -1.1 ps      -1.1 ps      +10.0 ps                        60,531
+Global route, 0.15 held back                                           19,579 tracks
+Global route, repaired (setup)  -531.0 ps    -30,322 ps   +10.1 ps                        71,394
+=============================== ============ ============ ============ ================== ==========
+
+With 0.15 of each layer held back the global route left 19,579 tracks over (M7 10,030, M3 7,479, M5 1,834),
+against 52,793 with the pins over the whole edge. In the congestion report of the repaired route, 20,118 of the
+20,284 tracks over are vertical, in the two channels (x 80 to 92 and 200 to 212 um, most in the east one) and on M7
+over the tracker, most along its south half. By our count of nets with pins on both sides of the band (the
+tracker's own excluded), 1,072 nets cross it on the placement; the earlier record counted 1,272.
+
+The detailed route, three calls of at most nine minutes, 8 threads (violations after each iteration, then the
+router's closing check when the time ran out)::
+
+   call 1: 18,260  14,640  13,921  8,820  3,862  1,493; closing 2,963
+   call 2: 785  1,170  796  647  568  62  73; closing 1,367
+   call 3: 50  285  456  249  215  55  28  190  28  28  28  28  28  107  64  46; closing 1,279
+
+With the pins over the whole edge the first call had gone 35,490, 20,952, 17,818, 16,575, 18,013 and stayed near
+15,000. The last 28 to 73 signal violations sat at the mouth of the channel between the east banks
+(x 200 to 220, y 140 to 160 um), where the acknowledgment nets turn towards the tracker, and along the tracker's north
+edge. The router's closing check of each call also counts the power grid, so the stage reported
+``ROUTE 1279 violations left``: 1,240 of them are V6 cut spacing between the VSS and VDD via arrays that join the
+tracker's M6 straps to the top's M7 straps, which the router cannot move, and 39 are on signal nets. Each closing
+count above holds the same 1,240; the 21,553 of the earlier run were 1,240 on the power vias and 20,313 on signal
+nets.
+
+A fourth call of seven minutes from the stage's wires, outside the flow, went 28, 175, 149, 117, 22, 46, 62, 22 and
+ended with the same 1,240 on the power vias and 33 on signal nets, in two knots:
+
+- along the tracker's north edge (y 208.0 um, x 127 to 170 um), M6 shorts and spacing of the wires to the tracker's
+  north pins against VSS and VDD. The top's M6 strap pair nearest that edge runs across it (VSS at y 207.73 to
+  208.02 um, VDD at 208.11 to 208.40 um, the tracker's edge at 208.04 um), over the mouths of its north pins;
+- at the corner of the east channel and the channel between the east banks (x 210 to 212 um, y 144 to 148 um),
+  where the acknowledgment nets turn towards the tracker: M5 and M7 shorts and V5/V6 spacing.
+
+Neither was changed or tested here.
+
 Open and unchecked
 ------------------
 
-- The top has no routed layout without violations, no extraction, no GDS from the flow and no views.
-- ``signoff run signoff/calne_rtb.toml --only slack,electrical,clocks`` and ``make flat-timing`` were not run, since
-  both need the top's final layout and its extracted parasitics.
-- On global routes the top misses setup by 179.6 to 574.5 ps (407.0 ps in the last run) on the paths from the banks'
-  read data and the replay buffer to the egress, and from the write queue to the south banks.
-- The repairs on global routes add 10,000 to 18,000 cells; the top places 47,500 cells, of which about 21,000 are
-  repeaters and port buffers.
+- The flow's route of the top ends with 39 violations on signal nets and 1,240 V6 cut-spacing violations between
+  the power via arrays over the tracker. ``make final-calne_rtb`` then stopped at the extraction::
+
+     [ERROR RCX-0577] 28 faults of the layout; no parasitics are kept.
+
+  (2,796 in the earlier run), so the top has no extracted timing, GDS or views from the flow.
+- The project's floorplan check of the bank's stitched layout (``check-floorplan-rtb_bank``) misses on utilization
+  with the pins in the zone: 59.2% (2,869 of 4,847 um2) against 53 to 59%; it was 58.9% before. A slightly lower
+  utilization target in the bank's settings would add a row pair; it was not run.
+- The V6 via arrays that join the tracker's M6 straps to the top's M7 straps break V6 spacing at 1,240 places (also in
+  the earlier run); the power grid script needs a change there.
+- On global routes the top misses setup by 531.0 ps (``out_data[235]``; ``u_bank0/wr_data[302]`` -448.9 ps), as in
+  the earlier runs (179.6 to 574.5 ps).
+- The bank's record (``runs/rtb_bank_route.rst``) still describes the three pin bands over the whole edge; its
+  sign-off timing was not run with the pins in the zone.
+- The tracker keeps its 108 x 108 um outline: its 5,194 um2 of placed cells and 2,258 um2 of SRAMs need 7,452 um2,
+  98% of the plan's 92 x 83 um (7,636 um2), so that outline cannot hold it.
+- The repairs on global routes add 10,000 to 18,000 cells; the top places about 51,000 cells.

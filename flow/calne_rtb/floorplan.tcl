@@ -28,23 +28,30 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die_width $die_height" \
   -core_area "$core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]"
 source $platform/openRoad/make_tracks.tcl
+set_m6_tracks
 
 # PARTITION PLACES
-# The west banks keep the master's orientation and the east banks are mirrored, so every
-# bank's pin edge faces the spine. The tracker sits in the middle band with its
-# acknowledgment pins facing the channel between the two east banks.
+# The west banks keep the master's orientation and the east banks are mirrored left to
+# right, so every bank's pin edge faces the spine. The bank's pins lie in the upper part of
+# its edge, so the south banks are also mirrored top to bottom (MX west, R180 east): every
+# bank's pins then face the spine away from the tracker's band, whose two channels carry
+# only the nets that cross it. With the pins spread over the whole edge, a third of each
+# bank's pins faced those channels and the detailed route never converged there (M7 shorts
+# and V6 spacing in the channels and along the tracker's north and south edges). The tracker
+# sits in the middle band with its acknowledgment pins facing the channel between the two
+# east banks.
 set west_x $core_margin
 set east_x [expr {$core_margin + $core_width - $bank_width}]
 set north_y [expr {$core_margin + $core_height - $bank_height}]
 set south_y $core_margin
 set bank_places [list \
   [lindex $banks 0] $west_x $north_y R0 \
-  [lindex $banks 1] $west_x $south_y R0 \
+  [lindex $banks 1] $west_x $south_y MX \
   [lindex $banks 2] $east_x $north_y MY \
-  [lindex $banks 3] $east_x $south_y MY]
+  [lindex $banks 3] $east_x $south_y R180]
 # place_macro moves a bank onto the grid of its pins, which took the south banks 0.048 um below
 # the core; a bank that ends up below the core is placed again above the core's edge (the south
-# banks then stand 0.144 um inside it).
+# banks then stood 0.144 um inside it, and stand 0.096 um inside it mirrored top to bottom).
 set pin_grid 0.048
 foreach {name x y orient} $bank_places {
   place_macro -macro_name $name -location "$x $y" -orientation $orient

@@ -59,17 +59,21 @@ set setup_margin 5                      ;# ps kept in hand for routing
 set hold_margin 10                      ;# ps, for extraction and the flat top
 
 # ROUTING
-# Global-route capacity held back on each layer, as {layers share}. The bank pins that face
-# the channels beside the tracker fill those channels' vertical tracks: on the first top
-# layout with a clock tree, 0.15 left 52,793 tracks of overflow there and none left 10 gcell
-# edges over.
-set route_adjustments {M2-M7 0.0}
+# Global-route capacity held back on each layer, as {layers share}. With the bank pins
+# spread over the whole edge, a third of them faced the channels beside the tracker and
+# filled their vertical tracks: 0.15 then left 52,793 tracks of overflow there, and none
+# left 10 gcell edges over but a detailed route that stalled near 15,000 violations. With
+# the pins in the upper part of the bank's edge, away from the band, 0.15 leaves 19,579,
+# still in the two channels and on M7 over the tracker, and is kept as in the partitions.
+set route_adjustments {M2-M7 0.15}
 # On the top the full repair on global routes added 34,500 cells, took the worst setup slack
 # from -581.1 to -1,351.5 ps and left the incremental route with 9,406 gcell edges over;
 # without the slew and load repair the same layout came to -282.9 ps and 24 edges.
 set grt_repair setup
-# The top's detailed route does not converge (35,490 violations after its first iteration,
-# about 15,000 after nine minutes, most of them on M6 and M7 over the tracker's band), so
-# each call is bounded to nine minutes; extraction then refuses the shorted nets.
+# Each call of the top's detailed route is bounded to nine minutes. With the bank pins over
+# the whole edge the router stalled near 15,000 violations; with the pins away from the
+# tracker's band the first call went from 18,260 to 1,493 in six iterations and was stopped
+# at 2,963, and two further calls from its wires ended with 39 on signal nets (and 1,240 on
+# the power via arrays over the tracker, which the router cannot move).
 set route_time_limit 540
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} ;# every Vt, so each gap takes the implant of its neighbours

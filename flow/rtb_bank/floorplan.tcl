@@ -25,6 +25,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die_width $die_height" \
   -core_area "$core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]"
 source $platform/openRoad/make_tracks.tcl
+set_m6_tracks
 
 # SRAM PLACES
 # Pin edges face the channel (west and middle columns) and the strip (east column).
@@ -52,10 +53,10 @@ foreach {lane column row} $ram_places {
 }
 
 # ECO WHITESPACE
-# The arbiter and its read queue are fenced along the pin edge in the middle of the strip,
-# beside the control pins, in a region that keeps eco_area um2 free for the revised
-# arbitration rule. The fence takes the outer half of the strip, so the check-bit SRAM's
-# registers keep the inner half in front of its pins.
+# The arbiter and its read queue are fenced along the pin edge just below the pin zone,
+# beside the control pins at its lower end, in a region that keeps eco_area um2 free for the
+# revised arbitration rule. The fence takes the outer half of the strip, so the check-bit
+# SRAM's registers keep the inner half in front of its pins.
 set arb_insts {}
 set arb_area 0.0
 foreach inst [$block getInsts] {
@@ -76,7 +77,8 @@ set fence_x1 [expr {$core_margin + $core_width}]
 set fence_x0 [expr {$fence_x1 - floor($strip_width / 2 / $site_width) * $site_width}]
 set fence_width [expr {$fence_x1 - $fence_x0}]
 set fence_height [expr {ceil(($arb_area / $utilization + $eco_area) / $fence_width / $row_height) * $row_height}]
-set fence_y0 [expr {$core_margin + round(($core_height - $fence_height) / 2 / $row_height) * $row_height}]
+set fence_y1 [expr {$core_margin + floor(($core_height - $pin_zone_height) / $row_height) * $row_height}]
+set fence_y0 [expr {$fence_y1 - $fence_height}]
 set fence_box [list $fence_x0 $fence_y0 $fence_x1 [expr {$fence_y0 + $fence_height}]]
 if {[llength $arb_insts] > 0} {
   set region [odb::dbRegion_create $block arb_eco]

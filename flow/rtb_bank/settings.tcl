@@ -3,7 +3,7 @@ set sram_masters {fakeram_256x64}
 set partitions {}
 
 # FLOORPLAN
-set utilization 0.56
+set utilization 0.555                  ;# placement adds about 3 points of port buffers and repairs
 set core_margin 0.54                     ;# die edge to core, two rows
 set channel_width 12.0                  ;# between the west and middle SRAM columns
 set strip_width 15.0                    ;# logic along the east (pin) edge
@@ -13,6 +13,12 @@ set eco_area 300.0                      ;# um2 of whitespace kept beside them
 
 # PINS
 set pin_layers_horizontal {M4 M6}
+# All signal pins lie in the upper 60 um of the 146 um east edge. At the top the tracker's
+# band (108 um, centred on the die) faces the lower 48 um of each north bank and, mirrored,
+# of each south bank; the zone keeps 37 um clear of it, so the channels beside the tracker
+# carry only the nets that cross the band. 1,058 pins in 60 um, alternately on M4 and M6,
+# take one M4 track in 2.4 and one M6 track in 1.8.
+set pin_zone_height 60.0
 
 # POWER GRID
 # The bank's share of the static drop is 2.0% of 0.70 V, 14 mV. Nine SRAMs at 4 mW and about
