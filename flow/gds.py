@@ -108,5 +108,8 @@ boxes = sorted({cell.name for cell in result.each_cell() if cell.name in black_b
 print(f"GDS {result.cells()} cells, black boxes: {' '.join(boxes) or 'none'}")
 if empty:
     sys.exit(f"GDS cells without layout: {' '.join(empty)}")
-result.write(out_file)
+# No time stamps in the library header, so that a rebuild gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"GDS wrote {out_file}")
