@@ -117,3 +117,14 @@ Open and unchecked
 - Hold at sign-off is +1.5 ps at FF on an input port path; flat timing at the top was not run.
 - No DRC, LVS, power or drop check was run on this layout.
 - Utilization at the end is 66.6%, against 56% at the floorplan; the floorplan check reads the placement.
+
+Pins away from the tracker's band
+---------------------------------
+
+The top did not route while a third of each bank's pins faced the channels beside the tracker
+(``runs/calne_rtb_route.rst``). All 1,058 signal pins now lie in the upper 60 um of the east edge, by bus in data-flow
+order, and the arbiter's fence sits next to the control pins at the lower end of that zone. With the pins gathered, the
+stitched placement read 59.2% against the floorplan check's 59%, so the floorplan's target is 55.5%: placement adds
+about three points of port buffers and repairs. After the move the bank routes with no violation, with setup +4.6 ps
+and hold +10.0 ps in the flow (commit ``b2ceaff``), against +9.3 and +5.8 ps before; the stitched utilization is
+58.6%.

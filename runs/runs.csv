@@ -26,3 +26,9 @@ calne_rtb,route (free; 9 min bound),,,,,21553,10964,5cb1971 + flow of the work t
 calne_rtb,place (flow as it stands),52.7,0,,4,,8358,5cb1971 + flow of the work tree (uncommitted)
 calne_rtb,cts (flow as it stands),24.4,0,10.0,,,9100,5cb1971 + flow of the work tree (uncommitted)
 calne_rtb,grt (flow as it stands; setup repair),-407.0,-14446.3,10.3,36,,10368,5cb1971 + flow of the work tree (uncommitted)
+rtb_bank,final (SRAM clocks ahead of the clock gates),9.3,0,5.8,0,0,3142,5c09ec4
+rtb_bank,final (pins in the upper 60 um; 55.5% target),4.6,0,10.0,0,0,,b2ceaff
+calne_rtb,place (bank pins away from the band; south banks mirrored),60.6,0,,,,,b2ceaff
+calne_rtb,cts (bank pins away from the band),-1.1,-1.1,10.0,,,,b2ceaff
+calne_rtb,grt (bank pins away from the band; setup repair),-531.0,,10.1,19579,,,b2ceaff
+calne_rtb,route (bank pins away from the band),,,,,1279,,b2ceaff
