@@ -14,7 +14,11 @@ Commit           Time      Verdict                                              
                                                                                  power, ir, record
 ``5c09ec4``      9.5 min   SIGNOFF FAIL, 26 passed                               mutants (bench being edited)
 ``5c5633b``      9.5 min   SIGNOFF PASS, 27 passed                               none
+``ab9f8b8``      11.0 min  SIGNOFF PASS, 27 passed                               none
 ================ ========= ===================================================== ===============
+
+The last run is on the layout with every pin in the upper 60 um of the east edge (commit ``b2ceaff``) and the GDS
+written without time stamps: setup +15.9 ps, hold +5.6 ps, power 73.6 mW.
 
 The first run failed the gate-level benches on the final netlist and both equivalence checks at the SRAMs' clock
 pins::
@@ -45,6 +49,7 @@ Commit           Time      Verdict                                              
 ================ ========= ===================================================== ===============
 ``5c09ec4``      22.3 min  SIGNOFF FAIL, 26 passed                               crossings, record
 ``5c5633b``      17.3 min  SIGNOFF PASS, 27 passed                               none
+``ab9f8b8``      19.0 min  SIGNOFF PASS, 27 passed                               none
 ================ ========= ===================================================== ===============
 
 The crossings check found one crossing with no entry::
@@ -54,7 +59,8 @@ The crossings check found one crossing with no entry::
 
 This is the tracker's registered tx reset, which clears the rx_clk reset synchronizer of ``ack_ready`` at once. It
 is a reset crossing by design and is now listed as one (commit ``5c5633b``). The next run passed every check, with
-mutants, gate-level runs, power and DRC included.
+mutants, gate-level runs, power and DRC included. The last run, on the same layout with the GDS written without time
+stamps, gave setup +11.5 ps, hold +9.6 ps and 28.0 mW.
 
 calne_rtb
 ---------

@@ -14,26 +14,27 @@ tracker in the middle band, the top's own logic in the spine.
 ## Status
 
 The design is not signed off. Both partitions pass their whole sign-off runs (SIGNOFF PASS for `rtb_bank` and
-`rtb_tracker`, commit 5c5633b); the top `calne_rtb` is placed, has its clock tree and global routes, but does not route
-in detail. The RTL is frozen at commit 5c5633b: later RTL changes need a reason from a report, a review or a failing
+`rtb_tracker`); the top `calne_rtb` is placed, has its clock tree and global routes, but does not yet route in detail:
+1,279 router violations are left, most of them power vias over the tracker. The RTL is frozen at commit 5c5633b: later RTL changes need a reason from a report, a review or a failing
 test. The table gives each target against its measured figure and
 the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_bank.toml`, 5c5633b, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_tracker.toml`, 5c5633b, runs/signoff.rst |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_bank.toml`, ab9f8b8, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_tracker.toml`, ab9f8b8, runs/signoff.rst |
 | Sign-off, `calne_rtb` | SIGNOFF PASS | not run whole: no routed layout | runs/calne_rtb_route.rst |
 | Link flits per 1000 cycles, workload | >= 1000 | 1000 | top bench `+test=workload`, 5c5633b |
 | Replay-only link rate (design review R1) | 1000 | 1000 (seed 1; 986 to 1000 over 16 seeds) | top bench `+test=replay`, 5c5633b |
 | Longest replay-read wait in a bank, starvation case | <= 9 cycles in the ECO revision | 401 (bank bench), 351 (top bench): the base revision lets writes win, as specified | `+test=starve`, 5c5633b |
-| Setup / hold slack, `rtb_bank` (sign-off, SS / FF) | >= 0 | +9.3 / +5.8 ps | sign-off run, 5c5633b |
-| Setup / hold slack, `rtb_tracker` (sign-off) | >= 0 | +11.5 / +9.6 ps | runs/rtb_tracker_route.rst |
-| Setup / hold slack, `calne_rtb` at global route | >= 0 | -407 / +10.3 ps | runs/calne_rtb_route.rst |
-| Placed WNS at SS, tx_clk | >= -45 ps | +58.4 bank, +89.4 tracker, +52.7 top | runs/placement.rst, runs/calne_rtb_route.rst |
-| Utilization, partitions | 56% | 58.9% / 58.5% placed; 66.1% / 60.3% routed (open) | `make check-floorplan-LEVEL`, `make measure-LEVEL` |
+| Setup / hold slack, `rtb_bank` (sign-off, SS / FF) | >= 0 | +15.9 / +5.6 ps | sign-off run, ab9f8b8 |
+| Setup / hold slack, `rtb_tracker` (sign-off, SS / FF) | >= 0 | +11.5 / +9.6 ps | sign-off run, ab9f8b8 |
+| Setup / hold slack, `calne_rtb` at global route | >= 0 | -531 / +10.1 ps | runs/calne_rtb_route.rst, b2ceaff |
+| Router violations, `calne_rtb` | 0 | 1,279 (39 signal, 1,240 power vias) | runs/calne_rtb_route.rst, b2ceaff |
+| Placed WNS at SS, tx_clk | >= -45 ps | +58.4 bank, +89.4 tracker, +60.6 top | runs/placement.rst, runs/calne_rtb_route.rst |
+| Utilization, partitions | 56% | 58.6% / 58.5% placed; 65.0% / 60.3% routed (open) | `make check-floorplan-LEVEL`, `make measure-LEVEL`, b2ceaff |
 | Channels between partitions | <= 12 um | 11.45 to 11.64 um | runs/calne_rtb_measure.txt |
-| Static IR drop | 2.0% partition, 1.0% top | bank passes sign-off's ir check; flow estimates 0.57%, 0.69%, 0.39% | sign-off run; runs/placement.rst |
+| Static IR drop | 2.0% partition, 1.0% top | both partitions pass sign-off's ir check (power 73.6 and 28.0 mW); top 0.39%, a flow estimate before routing | sign-off runs, ab9f8b8; runs/placement.rst |
 | SLVT share | <= 28% | 0.3% bank, 7.3% tracker, 4.0% top | runs/*_measure.txt |
 | Cells, total (4 banks, tracker, top) | about 113,000 | 115,851 synthesized | runs/synthesis.rst, af754d0 |
 | Coverage, lines and branches | 90% | passes at every level | sign-off coverage check |
@@ -45,9 +46,10 @@ fixes moved the total to 115,851.
 
 Open, with their figures in `signoff/pending`:
 
-- The top does not route: detailed routing stalls at 15,000 to 35,000 violations in the two channels beside the
-  tracker, where the banks' pins and about 1,270 nets crossing the tracker's band share M3, M5 and M7
-  (runs/calne_rtb_route.rst). At global route it misses setup by 407 ps.
+- The top does not route yet. With every bank's pins moved away from the tracker's band the router's violations fell
+  from about 21,500 to 1,279: 39 on signal nets and 1,240 vias where the tracker's M6 straps meet the top's M7
+  straps, which the power grid script must space (runs/calne_rtb_route.rst). At global route it misses setup by
+  531 ps on the wide buses across the spine.
 - Utilization of the routed partitions is over 56% because of hold and port buffers.
 - The top's mutants check catches 24 of 30; five survivors change nothing at the ports (runs/signoff.rst).
 - The ECO revision is not built; design review case S5 (write-queue depth for the ECO's refusals) stays open.
