@@ -8,8 +8,9 @@ tracker partition `rtb_tracker` (slot state, allocation, acknowledgments, timeou
 
 <img src="runs/calne_rtb_place.png" width="280" alt="calne_rtb after placement">
 
-The top after placement (`runs/calne_rtb_place.png`): banks 0 and 1 on the west, 2 and 3 mirrored on the east, the
-tracker in the middle band, the top's own logic in the spine.
+The top after placement (`runs/calne_rtb_place.png`, flow of commit b2ceaff): banks 0 and 1 on the west and 2 and 3
+mirrored on the east, the south banks also mirrored top to bottom so that every bank's pins face the spine away from
+the tracker in the middle band; the top's own logic fills the spine north and south of the tracker.
 
 ## Status
 
