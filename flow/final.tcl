@@ -20,59 +20,77 @@ set hold_before [worst_slack min]
 puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
 if {$setup_before < 0 || $hold_before < 0} {
-  # Places and masters before the repair, to find the nets whose pins change or move.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
-  # REPAIR ON THE ROUTED DATABASE
-  # Fillers leave the rows for the repair, and the router later reroutes only the nets
-  # that the repair touched.
-  remove_fillers
-  global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0
-  }
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 50
-  detailed_placement
-
-  # Wires of every net on a new, resized or moved cell are destroyed, so that the router
-  # reaches the new pins.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO [dict size $touched] nets rerouted"
-  global_route -end_incremental
-
   set bottom_layer [lindex [split $routing_layers -] 0]
   set top_layer [lindex [split $routing_layers -] 1]
   set time_limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $results/final_drc.rpt -verbose 1 {*}$time_limit
-  filler_placement $filler_masters
-  global_connect
-  check_placement
-  set report [open $results/final_drc.rpt]
-  puts "ROUTE [regexp -all -line {^\s*violation type} [read $report]] violations left by the router"
-  close $report
+  if {[info exists final_repair] && $final_repair eq "routed"} {
+    # REPAIR ON EXTRACTED WIRES, ROUTED AGAIN BY ROUNDS
+    # A level whose routed layout misses by far (final_repair in its settings) is repaired by
+    # rounds, each extracted, repaired, routed again and kept only if it gained.
+    # The router's time limit holds for all rounds together (final_route_time_limit).
+    remove_fillers
+    repair_routed_timing -rounds $final_repair_rounds -setup_margin 0 -hold_margin 0 \
+      -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+      -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $results/final_drc.rpt -droute_time_limit $final_route_time_limit]
+    filler_placement $filler_masters
+    global_connect
+    check_placement
+    set report [open $results/final_drc.rpt]
+    puts "ROUTE [regexp -all -line {^\s*violation type} [read $report]] violations left by the router"
+    close $report
+  } else {
+    # Places and masters before the repair, to find the nets whose pins change or move.
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    # REPAIR ON THE ROUTED DATABASE
+    # Fillers leave the rows for the repair, and the router later reroutes only the nets
+    # that the repair touched.
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_before < 0} {
+      repair_timing -setup -setup_margin 0
+    }
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 50
+    detailed_placement
+
+    # Wires of every net on a new, resized or moved cell are destroyed, so that the router
+    # reaches the new pins.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $results/final_drc.rpt -verbose 1 {*}$time_limit
+    filler_placement $filler_masters
+    global_connect
+    check_placement
+    set report [open $results/final_drc.rpt]
+    puts "ROUTE [regexp -all -line {^\s*violation type} [read $report]] violations left by the router"
+    close $report
+  }
 } else {
   puts "ECO nothing to repair"
 }

@@ -1,5 +1,8 @@
 source flow/setup.tcl
 read_db $results/pins.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -42,7 +45,31 @@ foreach partition $partitions {
   add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
+# The core grid's M5 and M6 straps stay off the partitions, which have their own straps on
+# those layers: over the tracker, whose M6 is left to the top's signal wires, the core grid's
+# M6 straps and the partition grid each put V6 arrays on the same crossings with M7, which
+# broke V6 spacing at 1,240 places. Blockages on M5 and M6 over each partition and its halo
+# keep the core grid's straps out while the grid is built, and are taken away after it.
+set grid_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+  set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
+  foreach layer {M5 M6} {
+    lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+
 pdngen
+
+foreach blockage $grid_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

@@ -51,6 +51,15 @@ set box_options {}
 foreach box $boxes {
   lappend box_options -blackbox $box
 }
+# The top keeps each response merge as a module of its own, so that the OR of the two north
+# banks' responses stays a gate of its own that the layout can place north of the tracker:
+# flattened, the four banks' responses met in one OR4 a bit, and both north or both south
+# banks' responses crossed the tracker's band to reach it.
+set netlist_options {}
+if {$level eq "calne_rtb"} {
+  set_keep_hierarchy rtb_response_merge
+  set netlist_options {-flat -paths}
+}
 read_rtl -top $level {*}$box_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -62,7 +71,7 @@ set_clock_latency 0 [all_clocks]
 synthesize -stages $out_dir/stages
 
 # OUTPUTS
-write_netlist $out_dir/$level.v
+write_netlist {*}$netlist_options $out_dir/$level.v
 file copy -force $sdc $out_dir/$level.sdc
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt

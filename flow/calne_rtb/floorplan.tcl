@@ -1,3 +1,9 @@
+# REPAIR SETTINGS
+# The layout's repairs add no repeaters against switching neighbours: no limit of the sign-off
+# asks for them, and at this level they added about 14,000 buffers to nets over and into the
+# partitions (51,105 placed cells with them, 36,735 without).
+set_signoff_parts -noise_cures 0
+
 # PARTITIONS
 set banks [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rtb_bank"} continue
@@ -69,21 +75,55 @@ set tracker_y [expr {$core_margin + ($core_height - $tracker_height) / 2}]
 place_macro -macro_name $tracker -location "$tracker_x $tracker_y" -orientation R0
 
 # CHANNELS
-# The channels beside the tracker and between the banks of a column are kept for wires:
-# the flit bus and the merged response bus pass the tracker there, the bank pins beside the
-# tracker's band are reached there, and the acknowledgments cross between the east banks.
-# Soft blockages keep the placer's logic out of them but let the repairs put the repeaters
-# of those wires there; with hard ones the repeaters crowd the channel mouths, where global
-# routing overflows.
+# The channels beside the tracker and between the banks of a column are kept for wires: the
+# three buses that cross the tracker's band pass it there and over it on M7, and the
+# acknowledgments cross between the east banks. They hold no rows, so that no cell stands in
+# the band: a repeater there takes a net that crosses the band off its straight way. With
+# soft blockages the repairs put 1,245 repeaters into these channels, and 2,510 nets crossed
+# the band where 1,071 had pins on both sides of it; the global route then overflowed there
+# and sent nets round by up to 500 um. The rows of the channel between the east banks are
+# kept at its east end only, for the acknowledgment ports' buffers.
 set tracker_box [[$block findInst $tracker] getBBox]
 set band_y0 [expr {[$tracker_box yMin] / double($dbu)}]
 set band_y1 [expr {[$tracker_box yMax] / double($dbu)}]
-set south_top [expr {[[[$block findInst [lindex $banks 1]] getBBox] yMax] / double($dbu)}]
-set north_bottom [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMin] / double($dbu)}]
-create_blockage -region "$spine_x0 $band_y0 [expr {[$tracker_box xMin] / double($dbu)}] $band_y1" -soft
-create_blockage -region "[expr {[$tracker_box xMax] / double($dbu)}] $band_y0 $spine_x1 $band_y1" -soft
-create_blockage -region "$core_margin $south_top $spine_x0 $north_bottom" -soft
-create_blockage -region "$spine_x1 $south_top [expr {$core_margin + $core_width}] $north_bottom" -soft
+set port_buffer_room 8.0
+set channels [list \
+  [list $core_margin $band_y0 [expr {[$tracker_box xMin] / double($dbu)}] $band_y1] \
+  [list [expr {[$tracker_box xMax] / double($dbu)}] $band_y0 \
+    [expr {$core_margin + $core_width - $port_buffer_room}] $band_y1]]
+proc cut_rows_in {box} {
+  global block dbu
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set cut 0
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] < $y0 || [$bounds yMax] > $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$bounds xMin]
+    set row_x1 [$bounds xMax]
+    set row_y [$bounds yMin]
+    odb::dbRow_destroy $row
+    incr cut
+    set left_sites [expr {($x0 - $row_x0) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x0 + (($x1 - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_x1 - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+  return $cut
+}
+foreach channel $channels {
+  puts [format "ROWS %d cut in the channel %s" [cut_rows_in $channel] [lmap value $channel {format %.2f $value}]]
+}
 
 # MEASURED PLACES
 foreach name [concat $banks $tracker] {

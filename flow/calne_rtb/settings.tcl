@@ -47,6 +47,25 @@ set place_density 0.60
 # tracker), so each port buffer is moved to its pin after global placement and the wire
 # behind it is repaired like any other.
 set port_buffers_at_pins 1
+# The tracker spans the spine between its two channels, and every net that crosses its band
+# takes one of about 2,500 vertical tracks there (M7 over the tracker, M3, M5 and M7 in the
+# channels). The units are placed by the data flow so that only three buses cross: the flit
+# bus from the steering to the egress, the write data to the two south banks, and the merged
+# response of the two north banks. The ingress, the steering with the write queue and the
+# north banks' merge stay north of the tracker; the south banks' merge, the replay buffer and
+# the egress south of it. Free, the placer split every array between the halves by bit, and
+# about 2,000 nets crossed.
+set band_partition rtb_tracker
+# Each net that crosses the band gets a repeater 1.08 um (four rows) off each of its edges and
+# runs straight across between the two (see the placement stage).
+set band_repeater_cell BUFx4_ASAP7_75t_L
+set band_repeater_gap 1.08
+set band_pitch_over 0.08                ;# M7 at 0.064 um, less the straps and a fifth in hand
+set band_pitch_channel 0.025            ;# M3, M5 and M7 together at about 55 tracks an um
+set place_regions {
+  north {u_in_stage.* u_cfg_decode.* u_steer.* u_merge_north.*}
+  south {u_replay.* u_egress.* u_merge_south.*}
+}
 
 # CLOCK TREE
 # LVT buffers from a BUFx12 root, routed on M4 to M7; skew bounded to 25 ps, within the
@@ -66,9 +85,13 @@ set hold_margin 10                      ;# ps, for extraction and the flat top
 # the pins in the upper part of the bank's edge, away from the band, 0.15 leaves 19,579,
 # still in the two channels and on M7 over the tracker, and is kept as in the partitions.
 set route_adjustments {M2-M7 0.15}
-# On the top the full repair on global routes added 34,500 cells, took the worst setup slack
-# from -581.1 to -1,351.5 ps and left the incremental route with 9,406 gcell edges over;
-# without the slew and load repair the same layout came to -282.9 ps and 24 edges.
+# Setup repair on global routes, without the slew and load repair. With the units placed
+# by the data flow, no cell in the band and a repeater pair on each net that crosses it, the
+# global route overflows little and the repair gains (the first layout on these settings:
+# -11.1 ps after the tree, -11.4 ps after this repair). Before, about 2,000 nets crossed the
+# band against about 2,500 vertical tracks there, and each repair on global routes added
+# repeaters and hold buffers that the incremental route sent round the band, by up to 500 um
+# a net: the setup repair took the worst slack from -313.2 to -531.0 ps.
 set grt_repair setup
 # Each call of the top's detailed route is bounded to nine minutes. With the bank pins over
 # the whole edge the router stalled near 15,000 violations; with the pins away from the
@@ -76,4 +99,10 @@ set grt_repair setup
 # at 2,963, and two further calls from its wires ended with 39 on signal nets (and 1,240 on
 # the power via arrays over the tracker, which the router cannot move).
 set route_time_limit 540
+# The last stage repairs the routed layout with repair_routed_timing: it extracts, repairs,
+# routes again and keeps a round only if it gained, and routes late long nets again on faster
+# layers first.
+set final_repair routed
+set final_repair_rounds 4
+set final_route_time_limit 3000
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} ;# every Vt, so each gap takes the implant of its neighbours
