@@ -48,21 +48,23 @@ foreach partition $partitions {
 # The core grid's M5 and M6 straps stay off the partitions, which have their own straps on
 # those layers: over the tracker, whose M6 is left to the top's signal wires, the core grid's
 # M6 straps and the partition grid each put V6 arrays on the same crossings with M7, which
-# broke V6 spacing at 1,240 places. Blockages on M5 and M6 over each partition and its halo
-# keep the core grid's straps out while the grid is built, and are taken away after it.
+# broke V6 spacing at 1,240 places. Blockages over each partition keep the core grid's
+# straps out while the grid is built, and are taken away after it. They reach past the
+# partition by the halo across each layer's straps only (x for the vertical M5, y for the
+# horizontal M6): a strap then runs neither along a partition's edge nor over the mouths of
+# its pins, and the M5 straps still reach the rails of the last row beside it.
 set grid_blockages {}
+set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $partitions} {
     continue
   }
   set box [$inst getBBox]
-  set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
-  set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
-  foreach layer {M5 M6} {
-    lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  }
+  lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer M5] \
+    [expr {[$box xMin] - $halo_x}] [$box yMin] [expr {[$box xMax] + $halo_x}] [$box yMax]]
+  lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer M6] \
+    [$box xMin] [expr {[$box yMin] - $halo_y}] [$box xMax] [expr {[$box yMax] + $halo_y}]]
 }
 
 pdngen
