@@ -102,7 +102,13 @@ judge "placed cells" "[llength $cells], $unplaced unplaced" "every cell placed" 
 
 # OUTLINE AND UTILIZATION
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# The core is the die less the floorplan's core margin (settings): the DEF holds no core
+# outline, and the bounding box of the rows is smaller where the floorplan leaves a channel
+# without rows at the core's edge.
+set margin [expr {round($core_margin * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_height / $die_width}]

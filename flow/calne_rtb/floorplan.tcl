@@ -56,16 +56,25 @@ set bank_places [list \
   [lindex $banks 2] $east_x $north_y MY \
   [lindex $banks 3] $east_x $south_y R180]
 # place_macro moves a bank onto the grid of its pins, which took the south banks 0.048 um below
-# the core; a bank that ends up below the core is placed again above the core's edge (the south
-# banks then stood 0.144 um inside it, and stand 0.096 um inside it mirrored top to bottom).
+# the core and the north banks 0.018 um above it; a bank that ends up outside the core is placed
+# again inside the core's edge (the south banks then stood 0.144 um inside it, and stand 0.096 um
+# inside it mirrored top to bottom).
 set pin_grid 0.048
+set core_top [expr {$core_margin + $core_height}]
 foreach {name x y orient} $bank_places {
   place_macro -macro_name $name -location "$x $y" -orientation $orient
   set inst [$block findInst $name]
   set below [expr {$core_margin - [[$inst getBBox] yMin] / double($dbu)}]
+  set above [expr {[[$inst getBBox] yMax] / double($dbu) - $core_top}]
   if {$below > 0} {
     $inst setPlacementStatus PLACED
     place_macro -macro_name $name -location "$x [expr {$y + $below + $pin_grid}]" -orientation $orient
+  }
+  # A bank above the core is moved down one pin grid step at a time, since place_macro takes
+  # it back up to the nearest place where all its pins lie on tracks.
+  for {set step 1} {$step <= 10 && [[$inst getBBox] yMax] / double($dbu) > $core_top + 1e-6} {incr step} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location "$x [expr {$y - $above - $step * $pin_grid}]" -orientation $orient
   }
 }
 set spine_x0 [expr {$core_margin + $bank_width}]
