@@ -90,14 +90,20 @@ First review, serious faults
        12 um.
      - serious
      - Tracker 92 x 83 um, die 274 x 308 um, channels 12 um, bank 77 x 146 um with a 12 um macro channel.
-     - planned: the floorplan check in CI (outlines, channel widths, utilization)
+     - ``make check-floorplan-rtb_bank`` in CI and ``make check-floorplan-calne_rtb`` (outlines, channel widths,
+       utilization); the tracker was laid out at 108 x 108 um, since its cells and SRAMs need 98% of 92 x 83 um
+       (``runs/calne_rtb_route.rst``)
    * - R11
      - About 2,680 nets (writes to the south banks, fresh flits, responses of the north banks) cross the tracker's
        band, where about 2,100 vertical tracks remain (128%).
      - serious
      - One flit bus serves the fresh path and every bank write. The north banks' responses merge before the band.
-       About 1,150 nets cross.
-     - planned: the global-route congestion report of ``calne_rtb``
+       About 1,150 nets cross. The layout found the count short by one bus: the write data reach the other half's
+       banks from the write queue, not from the flit bus, and 1,531 nets cross. The units are placed by the data
+       flow on the two sides of the band, the merges stay modules of their own, and each crossing net has a
+       repeater at each edge of the tracker.
+     - The placement stage's count of crossing nets and the global route of ``calne_rtb``
+       (``runs/calne_rtb_route.rst``, section "Crossings of the tracker's band")
 
 First review, minor faults
 --------------------------
@@ -153,11 +159,11 @@ First review, minor faults
    * - Partition budgets taken from the clock pin instead of the port registers.
      - minor
      - Budgets are measured from the mean clock arrival at the port registers.
-     - planned: sign-off port budgets of each partition
+     - The sign-off runs of ``rtb_bank`` and ``rtb_tracker`` (checks sdc, slack and clocks), ``runs/signoff.rst``
    * - The clock-path derate was left out of the budget.
      - minor
      - About 675 ps remain for logic and wire, not 700.
-     - planned: placed timing at SS within 5% of the period before routing
+     - Placed timing at SS of every level, ``runs/placement.rst`` and ``runs/calne_rtb_route.rst``
    * - ``ack_*`` registered in the tracker, about 90 um from the pins.
      - minor
      - None needed, because the wire fits in the 500 ps budget.

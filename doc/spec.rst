@@ -206,9 +206,23 @@ with the ingress, configuration and steering north of it and the replay, merge a
                   south: out_*, evt_*, scan_out
 
 Channels between partitions are 12 um at most. The spine is the top's own placement area, not a channel, and its
-density is low because the tracker sets its width. Across the tracker's band only the flit bus (about 570 nets), the
-merged response bus (about 515) and control cross, in the two channels and on M7 over the tracker. Partitions route up
-to M6. The top routes up to M7 and uses only vertical M7 over the partitions.
+density is low because the tracker sets its width. Across the tracker's band three buses cross: the flit bus from the
+steering to the egress (about 575 nets), the write data to the two banks of the other half (about 525) and the merged
+response of the two north banks (515), with control; 1,531 nets at the first placement of this plan. They cross on M7
+over the tracker and in its two channels, which together hold about 2,500 vertical tracks. The layout keeps to this:
+
+- the ingress, configuration, steering with its write queue and the north banks' response merge are placed north of
+  the tracker, and the south banks' merge, the replay buffer and the egress south of it; every other cell goes to the
+  side of the loads that it drives;
+- the response merges stay modules of their own in synthesis, so that the OR of the two north banks stands north of
+  the tracker;
+- every net that crosses the band has a repeater just outside each of the tracker's edges, and its crossings are spread
+  over the band's width;
+- the channels beside the tracker hold no rows, so no cell stands in the band.
+
+Placed freely, the units split every 512-bit array between the halves by bit, and about 2,000 nets crossed; the global
+route then sent nets round the band by up to 500 um (``runs/calne_rtb_route.rst``). Partitions route up to M6. The top
+routes up to M7 and uses only vertical M7 over the partitions.
 
 Clock plan
 ----------

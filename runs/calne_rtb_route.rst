@@ -269,6 +269,86 @@ ended with the same 1,240 on the power vias and 33 on signal nets, in two knots:
 
 Neither was changed or tested here.
 
+Crossings of the tracker's band
+-------------------------------
+
+The trial runs below were made in build folders of their own on the partitions' views of the layout above (commit
+``b2ceaff``), from the floorplan through the repair on global routes, with 3 to 8 threads. The last two lines are the
+top in the main build on the partitions that passed sign-off (commit ``ab9f8b8``).
+
+The power grid first. The top's core grid laid its M6 straps over the tracker, whose own M6 carries only its supply
+straps, and the partition grid put V6 arrays on the same crossings with the top's M7 straps as the core grid did: on
+the earlier routed layout each such crossing had a 3 x 2 array and two 1 x 2 arrays 8 nm from it, the 1,240 V6
+cut-spacing faults. The core grid's M5 and M6 straps now keep off every partition while the grid is built (placement
+blockages on those layers, taken away after it), and the top's pdn.def has no 1 x 2 array left (621 before). The M6
+strap pair on the tracker's north edge is gone with them.
+
+Where the timing went. On the global routes of the layout above, the worst paths each had one net with 420 to 570 ps
+of wire between two repeaters about 110 um apart, one on each side of the tracker: 84 to 94 fF of wire, about 600 um,
+for a straight distance of 110 um::
+
+   rebuffer31766/Y (BUFx8_ASAP7_75t_SL)   94.2 fF   slew 1520.7 ps   wire 506.5 ps   (u_bank0/wr_data[302])
+
+A cut across the band at y = 150 um on the global routes counted the nets that cross it, by layer and place:
+
+=================================== =========== =========== =========== =========== ===========
+Layout (global routes)              Nets         M7 over     Channel M3  Channel M5  Channel M7
+                                                 tracker     W / E       W / E       W / E
+=================================== =========== =========== =========== =========== ===========
+Layout above (trial 2)               2,510       1,335       265 / 286   172 / 201   124 / 150
+Units by side (trial 9)              2,369     1,164       242 / 316   160 / 217   126 / 156
+=================================== =========== =========== =========== =========== ===========
+
+Trial 11 was not cut this way. Over the tracker M7 is the only
+vertical layer, about 1,490 free tracks less the 0.15 held back; the channels add M3, M5 and M7, about 1,260 more. Of
+the 2,510 nets, 1,245 had a repeater that the slew repair had put into a channel (the channels had soft blockages,
+which repairs may use), and 1,071 had pins only outside the band. By the cells behind them, the nets that crossed on
+the placement of trial 5 were the write data to the banks of the other half (473), the out_q registers to the south ports (263:
+the egress registers stood north of the tracker), every bank's read data (806: the four banks' responses met in one
+OR4 a bit, so two of them crossed for each bit) and in_data from the north ports (181).
+
+Trials, each judged at the global route after its repair:
+
+==== ================================================================ ========== ========= =========== ========
+No.  Change from the layout above                                      Crossing   Setup WNS Hold WNS    Cells
+                                                                       nets       (ps)      (ps)
+==== ================================================================ ========== ========= =========== ========
+1    full repair on global routes, a second round                                 -511.9    -34.8
+2    setup repair, a second round with the slew and load repair                    -461.7    -13.5
+4    no rows in the channels (hard blockages fail: taps under them)                -577.5    +10.1       69,392
+5    4 and a repeater pair on each crossing net, clamped to the tracker 1,998      -504.6    +10.0       65,040
+6    5 with the crossings spread over the band by track count           1,998      -560.5    -6.9        80,640
+7    no repeaters against switching neighbours                                     -570.7    +10.0       60,042
+8    7 with the full repair                                                        -612.8    -15.8       58,349
+9    7, merges kept, units placed by side (cells by all their pins)                -400.4    +7.8        49,440
+11   6, 7, merges kept, units by side (other cells by their loads)      1,531      -11.4     +10.2       52,392
+==== ================================================================ ========== ========= =========== ========
+
+The layout above gave -531.0 ps. Trials 1 to 8 left the crossing count near 2,000 and stayed between -400 and -613 ps:
+repeaters in the channels, or repeaters legalized to alternate sides of a band without rows (trial 4: 2,301 nets
+crossed at y = 150 um with no pin in the band), or too many nets for the tracks (trials 5 and 6: the crossings
+clamped to the tracker piled up at its east end). Trial 7 took the placement from 51,105 to 36,735 cells: the layout
+tool's repair adds repeaters against switching neighbours on nets into and over hardened blocks, which no sign-off
+limit asks for. Trial 9 showed that a region closes its rows to every cell outside it (GPL-0303 until every movable
+cell had a side, and eight rows at the core's north and south edges stay outside both regions), and that giving
+unnamed cells the side of most of their pins still left 2,043 nets crossing, 888 of them from one unnamed gate to
+another (810 from AND4 and AO32 gates). Trial 11 gives each such cell the side of the loads it drives, so a net crosses at a
+register's output: 1,531 nets, the count of the three buses (flit bus, write data to the other half, north banks'
+merged response) and control. Its first global route overflowed 40,114 tracks against 89,454 on the layout above,
+and the setup repair on it ended at -5.1 ps on tx_clk and -11.4 ps on rx_clk (``ack_ready``).
+
+Trial 11 is the flow of commit ``2d21c21``: the settings ``band_partition``, ``place_regions``,
+``band_repeater_cell`` and the row cut of the top's floorplan, ``set_signoff_parts -noise_cures 0`` at the top,
+``set_keep_hierarchy rtb_response_merge`` in the top's synthesis, the setup repair on global routes, and the last
+stage's rounds of repair on extracted wires (``repair_routed_timing``, ``final_repair`` in the settings).
+
+Before that change, the layout above with only the power grid fixed and no repair on global routes was taken through
+the whole flow in the main build (8 threads, 15 minutes from the power grid to the GDS; detailed route 148 s): the detailed route ended with no violation, the
+extracted layout missed setup by 79.5 ps (212 endpoints, hold +0.1 ps), and the rounds of repair on extracted wires
+kept two of six rounds and ended at -24.1 ps, hold +0.13 ps, 6 pins over the slew limit, no router violation. Its
+logs are kept outside the repository; it was not signed off. The global route had overstated its setup miss by
+about 450 ps: the detailed router did not follow the global routes' detours.
+
 Open and unchecked
 ------------------
 

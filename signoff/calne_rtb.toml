@@ -1,5 +1,8 @@
 include = "signoff/calne_rtb.limits.toml"
 design = "design.json"
+# The top holds 113,000 cells: every tool's time-out is four times the default, so that the
+# mutant proofs and the deck runs of this size can finish.
+patience = 4
 
 [files]
 synth = "build/calne_rtb/synth/calne_rtb.v"

@@ -1660,7 +1660,11 @@ module calne_rtb_tb;
 
   // A slot whose replay copy still waits for the link is acknowledged, released and allocated again at once,
   // because it is the only free slot. The late copy then leaves with the old generation, which must not arm the
-  // slot's new generation: nothing was sent in it, so nothing may be replayed from it.
+  // slot's new generation: nothing was sent in it, so nothing may be replayed from it. The generation compare is
+  // made for each slot on its own, so the phase fills the store and frees one chosen slot (REUSE_SLOT), on which the
+  // reuse then falls; the mutants check left a stuck compare on slot 22 uncaught when the reuse fell elsewhere.
+  localparam int REUSE_SLOT = 22;
+
   task automatic reuse_before_replay_sent();
     int      start;
     int      tick;
@@ -1670,11 +1674,19 @@ module calne_rtb_tb;
     ack_hold = 1'b1;
     set_acks(0, 0, 5, 15, 0);
     start = fresh_packets;
-    data_budget = SLOTS - 1;
+    data_budget = SLOTS;
     traffic(1, 1);
-    while (fresh_packets - start < SLOTS - 1) begin
+    while (fresh_packets - start < SLOTS) begin
       wait_cycles(1);
     end
+
+    // Only the packet in REUSE_SLOT is acknowledged, which leaves that slot the only free one.
+    for (int i = 0; i < pending_acks.size(); i++) begin
+      pending_acks[i].due = (pending_acks[i].packet.slot == REUSE_SLOT) ? rx_cycle : 32'h7fff_ffff;
+    end
+    ack_hold = 1'b0;
+    wait_cycles(60);
+    ack_hold = 1'b1;
 
     // One slot is left. Its packet times out after two ticks, and the link is stopped before the replay leaves.
     send_config(2, tick, 3, 1'b1, 1'b1, 0);
@@ -1685,6 +1697,9 @@ module calne_rtb_tb;
       wait_cycles(1);
     end
     first = last_data_packet;
+    if (first.slot != REUSE_SLOT) begin
+      fail($sformatf("full: the packet after the release of slot %0d took slot %0d", REUSE_SLOT, first.slot));
+    end
     out_ready_percent = 0;
     wait_cycles(3 * tick + 60);
     if (first.replays != 0) begin
