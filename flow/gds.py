@@ -85,16 +85,46 @@ def copy_tree(source, target, prefix, done):
         target.insert(array)
 
 
+partition_tops = []
 for gds in partition_gds_files:
     part = db.Layout()
     part.read(gds)
     part_top = part.top_cell()
+    partition_tops.append(part_top.name)
     target = layout.cell(part_top.name)
     if target is None:
         sys.exit(f"GDS the top has no instance of {part_top.name}")
     target.clear()
     copy_tree(part_top, target, part_top.name, {})
     print(f"GDS merged {part_top.name} from {gds}")
+
+# PLACES OF TURNED PARTITIONS
+# A DEF place is the lower-left corner of the instance's outline after its turn. The reader
+# left the turned partition instances with their origin on that point, so that a bank
+# mirrored about the y axis lay one bank width west of its place. Each partition instance
+# whose outline does not start at a DEF place of its master, while its origin does, is moved
+# by the difference; any other instance off its place stops the merge.
+def_text = open(def_file).read()
+def_units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+components = def_text[def_text.index("\nCOMPONENTS"):def_text.index("\nEND COMPONENTS")]
+places = set()
+for master, x, y in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
+    if master in partition_tops:
+        places.add((master, round(int(x) / def_units / layout.dbu), round(int(y) / def_units / layout.dbu)))
+moved = 0
+for instance in list(top.each_inst()):
+    master = layout.cell(instance.cell_index).name
+    if master not in partition_tops:
+        continue
+    box = instance.bbox()
+    origin = instance.trans.disp
+    if (master, box.left, box.bottom) in places:
+        continue
+    if (master, origin.x, origin.y) not in places:
+        sys.exit(f"GDS an instance of {master} at {box.to_dtype(layout.dbu)} is on no DEF place")
+    instance.transform(db.Trans(db.Vector(origin.x - box.left, origin.y - box.bottom)))
+    moved += 1
+print(f"GDS {moved} turned partition instances moved onto their DEF places")
 
 # CHECK AND WRITE
 # Only the top's tree is written. Each of its cells must have a layout, except the black

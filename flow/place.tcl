@@ -27,6 +27,8 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# The level's settings may name the port buffer's cell (port_buffer_cell); BUFx2 otherwise.
+set port_cell [expr {[info exists port_buffer_cell] ? $port_buffer_cell : "BUFx2_ASAP7_75t_R"}]
 set port_buffers 0
 set port_buffer_insts [dict create]
 foreach bterm [$block getBTerms] {
@@ -47,10 +49,10 @@ foreach bterm [$block getBTerms] {
   }
   set port [get_ports [string map {\[ \\[ \] \\]} $name]]
   if {[$bterm getIoType] eq "INPUT"} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+    set buffer [insert_buffer -buffer_cell $port_cell -net [get_nets -of_objects $port] \
       -buffer_name port_buffer -net_name port_net]
   } else {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port \
+    set buffer [insert_buffer -buffer_cell $port_cell -load_pins $port \
       -buffer_name port_buffer -net_name port_net]
   }
   set_dont_touch $buffer

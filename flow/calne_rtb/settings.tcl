@@ -47,6 +47,10 @@ set place_density 0.60
 # tracker), so each port buffer is moved to its pin after global placement and the wire
 # behind it is repaired like any other.
 set port_buffers_at_pins 1
+# Each output drives 10 fF outside the die through its port buffer, which the repairs keep as
+# it is: a BUFx2 took 106 ps there, and ack_ready missed its 500 ps budget by 2.7 ps at SS in
+# sign-off.
+set port_buffer_cell BUFx4_ASAP7_75t_R
 # The tracker spans the spine between its two channels, and every net that crosses its band
 # takes one of about 2,500 vertical tracks there (M7 over the tracker, M3, M5 and M7 in the
 # channels). The units are placed by the data flow so that only three buses cross: the flit

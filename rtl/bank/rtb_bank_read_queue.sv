@@ -47,8 +47,19 @@ module rtb_bank_read_queue (
     end
   end
 
+  // ASSERTION QUALIFIER
+  // The assertion judges nothing before the reset has been low once: from a random start of the
+  // registers, as in the gate-level runs, the first cycles hold no state of the design.
+  // Synthesis drops this register, which only the assertion reads.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top keeps at most four reads outstanding, so a full queue never takes another.
-  // The check waits for the first reset, before which the count is unknown.
-  read_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(count)) !(push && !pop && count == 3'd4));
+  read_queue_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(count)) !(push && !pop && count == 3'd4));
 
 endmodule

@@ -397,8 +397,20 @@ module calne_rtb
   // The link sees no flit from the first cycle of tx_rst_n, ahead of the reset pipeline.
   assign out_valid = egress_valid & tx_rst_sync_n;
 
+  // ASSERTION QUALIFIER
+  // The assertion judges nothing before the reset has been low once: from a random start of the
+  // registers, as in the gate-level runs, the first cycles hold no state of the design.
+  // Synthesis drops this register, which only the assertion reads.
+  bit reset_seen = 1'b0;
+
+  always @(posedge tx_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The pull scheduler pulls one bank a cycle, so responses never meet in the merge.
-  response_collision: assert property (@(posedge tx_clk) disable iff (rst_n !== 1'b1 || $isunknown(rs_valid)) $onehot0(rs_valid));
+  response_collision: assert property (@(posedge tx_clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(rs_valid)) $onehot0(rs_valid));
 
   // TRACKER EVENTS
   always_ff @(posedge tx_clk) begin

@@ -87,7 +87,19 @@ module rtb_meta #(
   assign pop = (count != 4'd0) & ~read_valid;
   assign count_next = count + {3'b0, md_valid} - {3'b0, pop};
 
-  write_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(count)) count_next <= 4'(DEPTH));
+  // ASSERTION QUALIFIER
+  // The assertion judges nothing before the reset has been low once: from a random start of the
+  // registers, as in the gate-level runs, the first cycles hold no state of the design.
+  // Synthesis drops this register, which only the assertion reads.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_queue_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(count)) count_next <= 4'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
