@@ -161,7 +161,13 @@ foreach inst [$block getInsts] {
 # OUTLINE AND UTILIZATION
 # Taps are counted with the cells, as the floorplan counts them; fill and decap are not.
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# The core is the die less the floorplan's core margin (settings): the DEF holds no core
+# outline, and the bounding box of the rows is smaller where the floorplan leaves a channel
+# without rows at the core's edge.
+set margin [expr {round($core_margin * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 report "die" [format "%.3f x %.3f um" $die_width $die_height]
@@ -339,6 +345,18 @@ if {$tree} {
         }
       }
       set upper [string toupper $corner]
+      # A clock that reaches no register of this level (the top's rx_clk, which drives the
+      # tracker alone) has no tree of the level's own to measure.
+      set own_registers 0
+      foreach register [all_registers -clock $clock -cells] {
+        if {![[[$block findInst [get_full_name $register]] getMaster] isBlock]} {
+          incr own_registers
+        }
+      }
+      if {$own_registers == 0} {
+        report "clock $name $upper" "reaches no register of this level" "nothing to measure"
+        continue
+      }
       if {$skew eq "" || $latency eq ""} {
         judge "clock $name $upper" "no skew or latency reported" "a tree to measure" 0
         continue

@@ -1,7 +1,7 @@
 Flat timing of calne_rtb
 ========================
 
-Not every level has its final netlist and extracted parasitics yet. The top was linked with the placed netlists of every level, with wires estimated from each level's placement and ideal clocks, and timed in every mode at the slow and fast corners with the top's constraints and each partition's own exceptions. This is not sign-off.
+The top was linked with the final netlists of every level, each read with the parasitics extracted for its views (a partition's once for each of its instances), and timed in every mode at the slow and fast corners with propagated clocks, the top's constraints and each partition's own exceptions.
 
 Results
 -------
@@ -9,13 +9,13 @@ Results
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup WNS (ps) Setup TNS (ps) Hold WNS (ps)  Hold TNS (ps)
 ====== ====== ============== ============== ============== ==============
-func   FF     -51.6          -100.6         -12.9          -19300.1
-func   SS     -70.3          -134.4         9.1            0.0
-shift  FF     760.6          0.0            -12.9          -19300.1
-shift  SS     595.2          0.0            13.9           0.0
+func   FF     208.9          0.0            7.8            0.0
+func   SS     -26.3          -62.0          27.9           0.0
+shift  FF     763.7          0.0            7.8            0.0
+shift  SS     603.1          0.0            27.9           0.0
 ====== ====== ============== ============== ============== ==============
 
-Drivers without parasitics: 6100 in func ss, 6100 in func ff, 6100 in shift ss, 6100 in shift ff.
+Drivers without parasitics: 3151 in func ss, 3151 in func ff, 3151 in shift ss, 3151 in shift ff.
 
 Worst paths across partition boundaries
 ---------------------------------------
@@ -25,105 +25,105 @@ The worst endpoints whose path starts in one level and ends in another.
 Setup, func, FF
 ~~~~~~~~~~~~~~~
 
-========== ================ =============================================
-Slack (ps) Startpoint       Endpoint
-========== ================ =============================================
-314.4      ``ack_slot[0]``  ``u_tracker/u_ack_cdc.in_slot[0]$_DFF_P_/D``
-315.4      ``ack_slot[24]`` ``u_tracker/u_ack_cdc.in_slot[24]$_DFF_P_/D``
-320.1      ``ack_gen[1]``   ``u_tracker/u_ack_cdc.in_gen[1]$_DFF_P_/D``
-322.6      ``ack_valid[2]`` ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
-325.9      ``ack_slot[26]`` ``u_tracker/u_ack_cdc.in_slot[26]$_DFF_P_/D``
-========== ================ =============================================
+========== ================================================= =================================================
+Slack (ps) Startpoint                                        Endpoint
+========== ================================================= =================================================
+208.9      ``u_bank0/u_read_queue.row_q[0][3]$_DFFE_PP_/QN`` ``scan_out[0]``
+211.6      ``u_bank2/u_read_queue.row_q[0][3]$_DFFE_PP_/QN`` ``scan_out[4]``
+217.5      ``scan_in[6]``                                    ``u_bank3/u_read_queue.row_q[0][2]$_DFFE_PP_/SI``
+218.1      ``ack_slot[10]``                                  ``u_tracker/u_ack_cdc.in_slot[10]$_DFF_P_/D``
+220.5      ``ack_valid[2]``                                  ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
+========== ================================================= =================================================
 
 Hold, func, FF
 ~~~~~~~~~~~~~~
 
-========== ================================================= ====================================
-Slack (ps) Startpoint                                        Endpoint
-========== ================================================= ====================================
-24.3       ``u_tracker/u_replay_q.rp_seq[12]$_DFFE_PP_/QN``  ``u_replay.request_q[28]$_DFF_P_/D``
-24.5       ``u_tracker/u_alloc.al_gen[0]$_DFF_P_/QN``        ``u_steer.al_gen_q[0]$_DFF_P_/D``
-24.8       ``u_tracker/u_replay_q.rp_dest[13]$_DFFE_PP_/QN`` ``u_replay.request_q[13]$_DFF_P_/D``
-24.8       ``u_tracker/u_replay_q.rp_gen[0]$_DFFE_PP_/QN``   ``u_replay.request_q[48]$_DFF_P_/D``
-24.9       ``u_tracker/u_replay_q.rp_dest[12]$_DFFE_PP_/QN`` ``u_replay.request_q[12]$_DFF_P_/D``
-========== ================================================= ====================================
+========== =================================================== =============================================
+Slack (ps) Startpoint                                          Endpoint
+========== =================================================== =============================================
+88.8       ``u_tracker/u_ack_cdc.entry_slot[32]$_DFFE_PP_/QN`` ``scan_out[9]``
+107.4      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+127.6      ``ack_slot[25]``                                    ``u_tracker/u_ack_cdc.in_slot[25]$_DFF_P_/D``
+128.4      ``ack_slot[2]``                                     ``u_tracker/u_ack_cdc.in_slot[2]$_DFF_P_/D``
+132.8      ``ack_slot[8]``                                     ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/D``
+========== =================================================== =============================================
 
 Setup, func, SS
 ~~~~~~~~~~~~~~~
 
-========== ====================================================== ===================================================
-Slack (ps) Startpoint                                             Endpoint
-========== ====================================================== ===================================================
-152.0      ``ack_slot[0]``                                        ``u_tracker/u_ack_cdc.in_slot[0]$_DFF_P_/D``
-155.0      ``ack_gen[1]``                                         ``u_tracker/u_ack_cdc.in_gen[1]$_DFF_P_/D``
-158.0      ``ack_slot[24]``                                       ``u_tracker/u_ack_cdc.in_slot[24]$_DFF_P_/D``
-163.4      ``u_steer.u_write_queue.wr_data[127]$_DFF_P_/QN``      ``u_bank1/write_data_q[127]$_DFF_P_/D``
-166.0      ``u_bank1/u_response_queue.rs_data[98]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[6].data[98]$_DFF_P_/D``
-========== ====================================================== ===================================================
+========== ================ ====================================================
+Slack (ps) Startpoint       Endpoint
+========== ================ ====================================================
+-26.3      ``ack_gen[5]``   ``u_tracker/u_ack_cdc.in_gen[5]$_DFF_P_/D``
+-16.0      ``ack_slot[10]`` ``u_tracker/u_ack_cdc.in_slot[10]$_DFF_P_/D``
+-7.8       ``ack_slot[4]``  ``u_tracker/u_ack_cdc.in_slot[4]$_DFF_P_/D``
+-7.7       ``ack_valid[2]`` ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
+-4.3       ``scan_in[9]``   ``u_tracker/u_ack_cdc.read_binary_rx[2]$_DFF_P_/SI``
+========== ================ ====================================================
 
 Hold, func, SS
 ~~~~~~~~~~~~~~
 
-========== ================================================= ====================================
-Slack (ps) Startpoint                                        Endpoint
-========== ================================================= ====================================
-54.0       ``u_tracker/u_replay_q.rp_gen[0]$_DFFE_PP_/QN``   ``u_replay.request_q[48]$_DFF_P_/D``
-54.5       ``u_tracker/u_replay_q.rp_dest[12]$_DFFE_PP_/QN`` ``u_replay.request_q[12]$_DFF_P_/D``
-56.2       ``u_tracker/u_replay_q.rp_dest[3]$_DFFE_PP_/QN``  ``u_replay.request_q[3]$_DFF_P_/D``
-56.3       ``u_tracker/u_replay_q.rp_seq[12]$_DFFE_PP_/QN``  ``u_replay.request_q[28]$_DFF_P_/D``
-57.0       ``u_tracker/u_replay_q.rp_dest[7]$_DFFE_PP_/QN``  ``u_replay.request_q[7]$_DFF_P_/D``
-========== ================================================= ====================================
+========== =================================================== =============================================
+Slack (ps) Startpoint                                          Endpoint
+========== =================================================== =============================================
+166.7      ``u_tracker/u_ack_cdc.entry_slot[32]$_DFFE_PP_/QN`` ``scan_out[9]``
+196.2      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+264.9      ``ack_slot[25]``                                    ``u_tracker/u_ack_cdc.in_slot[25]$_DFF_P_/D``
+275.2      ``ack_slot[8]``                                     ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/D``
+280.5      ``ack_slot[0]``                                     ``u_tracker/u_ack_cdc.in_slot[0]$_DFF_P_/D``
+========== =================================================== =============================================
 
 Setup, shift, FF
 ~~~~~~~~~~~~~~~~
 
-========== ================ =============================================
-Slack (ps) Startpoint       Endpoint
-========== ================ =============================================
-4312.8     ``ack_slot[0]``  ``u_tracker/u_ack_cdc.in_slot[0]$_DFF_P_/D``
-4313.8     ``ack_slot[24]`` ``u_tracker/u_ack_cdc.in_slot[24]$_DFF_P_/D``
-4317.1     ``ack_valid[2]`` ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
-4318.4     ``ack_gen[1]``   ``u_tracker/u_ack_cdc.in_gen[1]$_DFF_P_/D``
-4323.9     ``ack_gen[3]``   ``u_tracker/u_ack_cdc.in_gen[3]$_DFF_P_/D``
-========== ================ =============================================
+========== ================================================= =======================================================
+Slack (ps) Startpoint                                        Endpoint
+========== ================================================= =======================================================
+2239.8     ``scan_in[9]``                                    ``u_tracker/u_ack_cdc.read_binary_rx[2]$_DFF_P_/SI``
+2254.4     ``u_bank0/u_read_queue.row_q[0][3]$_DFFE_PP_/QN`` ``scan_out[0]``
+2257.1     ``u_bank2/u_read_queue.row_q[0][3]$_DFFE_PP_/QN`` ``scan_out[4]``
+2263.0     ``scan_in[6]``                                    ``u_bank3/u_read_queue.row_q[0][2]$_DFFE_PP_/SI``
+2267.1     ``scan_in[7]``                                    ``u_bank3/u_response_queue.rs_data[508]$_SDFF_PP0_/SI``
+========== ================================================= =======================================================
 
 Hold, shift, FF
 ~~~~~~~~~~~~~~~
 
-========== ================================================= ====================================
-Slack (ps) Startpoint                                        Endpoint
-========== ================================================= ====================================
-24.3       ``u_tracker/u_replay_q.rp_seq[12]$_DFFE_PP_/QN``  ``u_replay.request_q[28]$_DFF_P_/D``
-24.5       ``u_tracker/u_alloc.al_gen[0]$_DFF_P_/QN``        ``u_steer.al_gen_q[0]$_DFF_P_/D``
-24.8       ``u_tracker/u_replay_q.rp_dest[13]$_DFFE_PP_/QN`` ``u_replay.request_q[13]$_DFF_P_/D``
-24.8       ``u_tracker/u_replay_q.rp_gen[0]$_DFFE_PP_/QN``   ``u_replay.request_q[48]$_DFF_P_/D``
-24.9       ``u_tracker/u_replay_q.rp_dest[12]$_DFFE_PP_/QN`` ``u_replay.request_q[12]$_DFF_P_/D``
-========== ================================================= ====================================
+========== =================================================== =============================================
+Slack (ps) Startpoint                                          Endpoint
+========== =================================================== =============================================
+88.8       ``u_tracker/u_ack_cdc.entry_slot[32]$_DFFE_PP_/QN`` ``scan_out[9]``
+107.4      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+127.6      ``ack_slot[25]``                                    ``u_tracker/u_ack_cdc.in_slot[25]$_DFF_P_/D``
+128.4      ``ack_slot[2]``                                     ``u_tracker/u_ack_cdc.in_slot[2]$_DFF_P_/D``
+132.8      ``ack_slot[8]``                                     ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/D``
+========== =================================================== =============================================
 
 Setup, shift, SS
 ~~~~~~~~~~~~~~~~
 
-========== ================ =============================================
-Slack (ps) Startpoint       Endpoint
-========== ================ =============================================
-4151.8     ``ack_slot[0]``  ``u_tracker/u_ack_cdc.in_slot[0]$_DFF_P_/D``
-4155.0     ``ack_gen[1]``   ``u_tracker/u_ack_cdc.in_gen[1]$_DFF_P_/D``
-4157.9     ``ack_slot[24]`` ``u_tracker/u_ack_cdc.in_slot[24]$_DFF_P_/D``
-4165.9     ``ack_valid[2]`` ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
-4171.8     ``ack_slot[21]`` ``u_tracker/u_ack_cdc.in_slot[21]$_DFF_P_/D``
-========== ================ =============================================
+========== ================================================= =======================================================
+Slack (ps) Startpoint                                        Endpoint
+========== ================================================= =======================================================
+1995.7     ``scan_in[9]``                                    ``u_tracker/u_ack_cdc.read_binary_rx[2]$_DFF_P_/SI``
+2062.3     ``u_bank0/u_read_queue.row_q[0][3]$_DFFE_PP_/QN`` ``scan_out[0]``
+2068.1     ``u_bank2/u_read_queue.row_q[0][3]$_DFFE_PP_/QN`` ``scan_out[4]``
+2071.0     ``scan_in[7]``                                    ``u_bank3/u_response_queue.rs_data[508]$_SDFF_PP0_/SI``
+2075.1     ``scan_in[6]``                                    ``u_bank3/u_read_queue.row_q[0][2]$_DFFE_PP_/SI``
+========== ================================================= =======================================================
 
 Hold, shift, SS
 ~~~~~~~~~~~~~~~
 
-========== ================================================= ====================================
-Slack (ps) Startpoint                                        Endpoint
-========== ================================================= ====================================
-50.1       ``u_tracker/u_replay_q.rp_gen[0]$_DFFE_PP_/QN``   ``u_replay.request_q[48]$_DFF_P_/D``
-51.2       ``u_tracker/u_replay_q.rp_dest[12]$_DFFE_PP_/QN`` ``u_replay.request_q[12]$_DFF_P_/D``
-52.3       ``u_tracker/u_replay_q.rp_dest[3]$_DFFE_PP_/QN``  ``u_replay.request_q[3]$_DFF_P_/D``
-53.1       ``u_tracker/u_replay_q.rp_dest[7]$_DFFE_PP_/QN``  ``u_replay.request_q[7]$_DFF_P_/D``
-53.3       ``u_tracker/u_replay_q.rp_len[1]$_DFFE_PP_/QN``   ``u_replay.request_q[41]$_DFF_P_/D``
-========== ================================================= ====================================
+========== =================================================== =============================================
+Slack (ps) Startpoint                                          Endpoint
+========== =================================================== =============================================
+166.7      ``u_tracker/u_ack_cdc.entry_slot[32]$_DFFE_PP_/QN`` ``scan_out[9]``
+196.2      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+264.9      ``ack_slot[25]``                                    ``u_tracker/u_ack_cdc.in_slot[25]$_DFF_P_/D``
+275.2      ``ack_slot[8]``                                     ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/D``
+280.5      ``ack_slot[0]``                                     ``u_tracker/u_ack_cdc.in_slot[0]$_DFF_P_/D``
+========== =================================================== =============================================
 
-Verdict: FLAT FAIL calne_rtb: setup WNS -70.3 ps in func at SS; setup WNS -51.6 ps in func at FF; hold WNS -12.9 ps in func at FF; hold WNS -12.9 ps in shift at FF (placed netlists, not sign-off)
+Verdict: FLAT FAIL calne_rtb: setup WNS -26.3 ps in func at SS

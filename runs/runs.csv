@@ -32,3 +32,15 @@ calne_rtb,place (bank pins away from the band; south banks mirrored),60.6,0,,,,,
 calne_rtb,cts (bank pins away from the band),-1.1,-1.1,10.0,,,,b2ceaff
 calne_rtb,grt (bank pins away from the band; setup repair),-531.0,,10.1,19579,,,b2ceaff
 calne_rtb,route (bank pins away from the band),,,,,1279,,b2ceaff
+calne_rtb,grt (trial 11: units by side; band repeaters; no rows in the band; setup repair),-11.4,,10.2,,,8221,2d21c21 (trial build on the partition views of b2ceaff)
+calne_rtb,final (power grid fixed; no repair on global routes; rounds on extracted wires),-24.1,,0.1,,0,,795b8e3 + flow of 2d21c21 in part (uncommitted)
+calne_rtb,place,35.8,0,,,,6967,aa1c471
+calne_rtb,cts,-14.2,-29.0,10.0,,,7772,aa1c471
+calne_rtb,grt (setup repair),-37.7,-75.2,10.0,127,,8275,aa1c471
+calne_rtb,route,,,,,0,8275,aa1c471
+calne_rtb,final (extracted; nothing to repair),10.1,0,6.8,,0,8275,aa1c471
+calne_rtb,place (BUFx4 port buffers; views with the least register-to-register period),41.6,0,,,,6997,b0d0ab2
+calne_rtb,cts,-9.5,-27.4,10.0,,,7692,b0d0ab2
+calne_rtb,grt (setup repair),-34.2,-70.6,10.0,136,,8062,b0d0ab2
+calne_rtb,route,,,,,0,8062,b0d0ab2
+calne_rtb,final (extracted; nothing to repair),11.1,0,10.1,,0,8062,b0d0ab2
