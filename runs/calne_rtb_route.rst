@@ -349,24 +349,43 @@ kept two of six rounds and ended at -24.1 ps, hold +0.13 ps, 6 pins over the sle
 logs are kept outside the repository; it was not signed off. The global route had overstated its setup miss by
 about 450 ps: the detailed router did not follow the global routes' detours.
 
+The layout as it stands
+-----------------------
+
+``make final-calne_rtb`` at commit ``b0d0ab2`` on the partitions' final views (8 threads, about 10 minutes from the
+floorplan to the views, the partitions' timing views written again first). Against trial 11 it adds the north banks inside the core (0.192 um lower; the channel between
+the banks of a column is 11.304 um), the top's straps kept off the partitions by the halo across their own direction
+only, BUFx4 port buffers, and partition views with the least register-to-register period:
+
+=============================== ============ ============ ============ ============ ========== ==========
+Stage                           Setup WNS    Setup TNS    Hold WNS     Overflow     Cells      Area (um2)
+=============================== ============ ============ ============ ============ ========== ==========
+Placement                       +41.6 ps     0                                      38,523     6,997
+Clock tree (396.8 / 232.0 ps)   -9.5 ps      -27.4 ps     +10.0 ps                  47,138     7,692
+Global route, setup repair      -34.2 ps     -70.6 ps     +10.0 ps     136 tracks   50,882     8,062
+Detailed route (20 s)                                                  0 violations
+Extracted, filled               +11.1 ps     0            +10.1 ps                  50,882     8,062
+=============================== ============ ============ ============ ============ ========== ==========
+
+1,581 nets cross the tracker's band at placement, each between its two repeaters. The last stage found nothing to
+repair. The global route's figures are worse than the extracted ones, as on the earlier layouts.
+
+Earlier in this record the layout of commit ``aa1c471`` (the same flow with BUFx2 port buffers and the tracker's view
+as written) gave +10.1 / +6.8 ps extracted; its first whole sign-off run found the turned banks off their places in
+the GDS and ``ack_ready`` 2.7 ps over its budget behind a BUFx2 port buffer (``runs/signoff.rst``).
+
 Open and unchecked
 ------------------
 
-- The flow's route of the top ends with 39 violations on signal nets and 1,240 V6 cut-spacing violations between
-  the power via arrays over the tracker. ``make final-calne_rtb`` then stopped at the extraction::
-
-     [ERROR RCX-0577] 28 faults of the layout; no parasitics are kept.
-
-  (2,796 in the earlier run), so the top has no extracted timing, GDS or views from the flow.
-- The project's floorplan check of the bank's stitched layout (``check-floorplan-rtb_bank``) misses on utilization
-  with the pins in the zone: 59.2% (2,869 of 4,847 um2) against 53 to 59%; it was 58.9% before. A slightly lower
-  utilization target in the bank's settings would add a row pair; it was not run.
-- The V6 via arrays that join the tracker's M6 straps to the top's M7 straps break V6 spacing at 1,240 places (also in
-  the earlier run); the power grid script needs a change there.
-- On global routes the top misses setup by 531.0 ps (``out_data[235]``; ``u_bank0/wr_data[302]`` -448.9 ps), as in
-  the earlier runs (179.6 to 574.5 ps).
-- The bank's record (``runs/rtb_bank_route.rst``) still describes the three pin bands over the whole edge; its
-  sign-off timing was not run with the pins in the zone.
+- Flat timing of the hierarchy on every level's final netlist and parasitics (``runs/flat_timing.rst``) misses setup
+  by 26.3 ps at SS on the acknowledgment inputs: the top puts six hold buffers (about 230 ps at SS) between each
+  ``ack_*`` pin and the tracker, for the hold time that the tracker's view states at those pins, and flat timing
+  shows 88 to 133 ps of hold slack left there at FF. Not mended.
+- The tracker's timing view as written by ``write_timing_model`` gave its tx_clk pin a minimum period of 937.7 ps
+  where its register-to-register paths need 860.9 ps (``report_clock_min_period``); the view now takes the latter.
+  The cause inside the model writer was not found.
 - The tracker keeps its 108 x 108 um outline: its 5,194 um2 of placed cells and 2,258 um2 of SRAMs need 7,452 um2,
   98% of the plan's 92 x 83 um (7,636 um2), so that outline cannot hold it.
-- The repairs on global routes add 10,000 to 18,000 cells; the top places about 51,000 cells.
+- The partitions' layouts were not rebuilt after the flow changes of this record, which act only at the top (they are
+  guarded by settings that the partitions do not have): their synthesized netlists were compared byte for byte with
+  the signed-off ones, and their GDS, rebuilt by the changed merge script, came out byte for byte the same.

@@ -15,9 +15,14 @@ Commit           Time      Verdict                                              
 ``5c09ec4``      9.5 min   SIGNOFF FAIL, 26 passed                               mutants (bench being edited)
 ``5c5633b``      9.5 min   SIGNOFF PASS, 27 passed                               none
 ``ab9f8b8``      11.0 min  SIGNOFF PASS, 27 passed                               none
+``b0d0ab2``      8.4 min   SIGNOFF PASS, 27 passed                               none
 ================ ========= ===================================================== ===============
 
-The last run is on the layout with every pin in the upper 60 um of the east edge (commit ``b2ceaff``) and the GDS
+The run at ``b0d0ab2`` follows the assertions' reset qualifier in ``rtb_bank_read_queue`` (the top's gate-level runs,
+below), on the same layout: its GDS, DEF and synthesized netlist are byte for byte those of the run at ``ab9f8b8``.
+Setup +15.9 ps, hold +5.6 ps, 73.6 mW, mutants 29 of 30.
+
+The run at ``ab9f8b8`` is on the layout with every pin in the upper 60 um of the east edge (commit ``b2ceaff``) and the GDS
 written without time stamps: setup +15.9 ps, hold +5.6 ps, power 73.6 mW.
 
 The first run failed the gate-level benches on the final netlist and both equivalence checks at the SRAMs' clock
