@@ -55,7 +55,11 @@ Commit           Time      Verdict                                              
 ``5c09ec4``      22.3 min  SIGNOFF FAIL, 26 passed                               crossings, record
 ``5c5633b``      17.3 min  SIGNOFF PASS, 27 passed                               none
 ``ab9f8b8``      19.0 min  SIGNOFF PASS, 27 passed                               none
+``b0d0ab2``      17.3 min  SIGNOFF PASS, 27 passed                               none
 ================ ========= ===================================================== ===============
+
+The run at ``b0d0ab2`` follows the assertions' reset qualifier in ``rtb_meta``, on the same layout, GDS and netlist
+as the run at ``ab9f8b8``: setup +11.5 ps, hold +9.6 ps, 28.0 mW, mutants 26 of 30.
 
 The crossings check found one crossing with no entry::
 
@@ -70,20 +74,65 @@ stamps, gave setup +11.5 ps, hold +9.6 ps and 28.0 mW.
 calne_rtb
 ---------
 
-No whole run yet: the top has no routed layout (``runs/calne_rtb_route.rst``). The lock, design, bench, coverage and
-early checks were run alone. Its mutants check caught 24 of 30. Five survivors change nothing that the ports show, by
-the reasoning below, and were not proved by the tool within its time:
+================ ========= ===================================================== ===============
+Commit           Time      Verdict                                               Failed or open
+================ ========= ===================================================== ===============
+``aa1c471``      49 min    SIGNOFF FAIL, 21 passed                               gatesim, routing, ir, drc,
+                                                                                 lvs, levels; open: mutants,
+                                                                                 slack
+``8cbea9d``      37 min    SIGNOFF OPEN, 27 passed                               open: mutants, ir
+================ ========= ===================================================== ===============
 
-- ``u_tracker.u_alloc.has_credit`` reset to 0: allocation waits 64 cycles for the wheel's reset sweep anyway.
-- ``u_replay.desc_left_q`` without reset: written whenever a descriptor is reserved, before anything reads it.
+Both runs are on layouts of the flow of ``runs/calne_rtb_route.rst`` (units placed by the data flow beside the
+tracker's band); the top's configuration gives every tool four times its time-out (``patience = 4``).
+
+The first run (layout of ``aa1c471``) found:
+
+- gatesim: every gate-level run stopped in its first cycle on the tracker's ``write_queue_overflow`` assertion. At the
+  top the partitions run as RTL from random register states, and the assertion judged a random queue count before
+  the reset had reached it. Each of the three assertions now waits until its reset has been low once (a register with
+  a start value that only the assertion reads; synthesis drops it, and the three synthesized netlists stayed byte for
+  byte the same). A gate-level run of the top alone then passed 24 of 24 (``--only gatesim``).
+- lvs and drc: the three turned banks stood off their places in the GDS (``u_bank3`` at 133.9 to 212.1 um in x and
+  -144.0 to 2.3 um in y, for 212.1 to 290.4 and 2.3 to 148.6). The merge script now moves each turned partition
+  onto its DEF place; the drc faults (ACTIVE and others where a misplaced bank lay over the spine's cells) went with
+  them.
+- slack: ``ack_ready`` missed its 500 ps output budget by 2.7 ps at SS behind a BUFx2 port buffer (106 ps into the
+  10 fF outside load); the top's port buffers are now BUFx4. ``min_period`` failed on the tracker's tx_clk pin, whose
+  view stated 937.7 ps; the tracker's register-to-register paths need 860.9 ps, which its views now state.
+- levels: the partitions' RTL had changed (the assertion qualifier) since their passing runs; both were run whole
+  again (above).
+- ir: see below.
+
+The second run passed every check but two, both on the pending list:
+
+- mutants: 25 of 30 (26 needed). The top bench's slot-reuse phase now frees slot 22 alone, so that a late replay
+  copy's stale notice falls there, and a generation compare stuck at 1 on that slot fails the ``full`` run; that
+  survivor is caught. Five survivors change nothing that the ports show, by the reasoning below, and were not proved
+  equivalent within the tool's time at four times the usual patience.
+- ir: 4.46% on VDD and 4.48% on VSS against 1.0%, at ``u_bank0``'s centre. The check's voltage file holds one node for
+  each hardened block, on M1 at the block's centre (``u_bank0`` at 41.283, 231.573 um), which takes the block's whole
+  current (350 mW over the die, 73.6 mW a bank); the five lowest voltages are those five nodes, and the lowest of any
+  standard cell of the top is 0.6958 V (0.61%). A block's current enters the top's grid through its M6 straps over
+  the whole block, so the figure is not the drop of the grid, and the row in ``signoff/pending`` says so. The
+  project's own analysis of the placed top (``make ir-calne_rtb``, typical corner, 20% input activity, the
+  partitions' own power) gives 5.26 mV, 0.75%, at the top's cells. The partitions' own runs give 0.77% and 0.86%.
+
+Figures of the second run: setup slack +16.5 ps, hold slack +4.9 ps, power 349.9 mW on the workload run, 27,145
+synthesized cells, 8,062 um2 of placed cells, clock skew 24.5 ps and latency 378 ps at the top's registers, no router
+violation, drc and lvs clean, die 292.5 x 308.6 um.
+
+The five survivors:
+
+- ``u_tracker.u_alloc.has_credit`` reset to 0: the register is recomputed every cycle after reset, and allocation waits
+  64 cycles for the wheel's reset sweep anyway.
+- ``u_replay.desc_left_q`` reset to 1 in place of 0: each count is loaded when its descriptor is reserved, before
+  anything reads it.
 - ``u_bank0.pull_q`` without reset: it changes ``rs_data`` only in a cycle in which the top is in reset.
 - ``u_tracker.u_replay_q.replay_sent`` stuck at 1: the top's eight descriptors and four credits already hold the loop
   to twelve replays.
 - ``u_tracker.u_wheel.ram_ce`` stuck at 0: from the all-ones start of the mutant runs, a wheel that always reads ones
   gives the same timeouts, because a slot also needs ``armed`` and a matching bucket.
-
-The sixth, ``u_tracker.u_meta.arm_set`` with the generation compare stuck at 1, changes the outcome only for slot 22;
-the top bench's phase that reuses a slot while its replay waits takes whichever slot is free, and did not take 22.
 
 Early checks on the placed layouts
 ----------------------------------

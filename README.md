@@ -6,53 +6,59 @@ until the receiver acknowledges it; a packet that is not acknowledged in time is
 three levels: the top `calne_rtb`, four copies of the bank partition `rtb_bank` (nine 256 x 64 SRAMs each) and the
 tracker partition `rtb_tracker` (slot state, allocation, acknowledgments, timeout wheel; two SRAMs).
 
-<img src="runs/calne_rtb_place.png" width="280" alt="calne_rtb after placement">
+<img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The top after placement (`runs/calne_rtb_place.png`, flow of commit b2ceaff): banks 0 and 1 on the west and 2 and 3
-mirrored on the east, the south banks also mirrored top to bottom so that every bank's pins face the spine away from
-the tracker in the middle band; the top's own logic fills the spine north and south of the tracker.
+The routed top (`runs/calne_rtb_route.png`, M6 and M7 shown, layout of commit b0d0ab2): banks 0 and 1 on the west and 2
+and 3 mirrored on the east, the south banks also mirrored top to bottom so that every bank's pins face the spine away
+from the tracker in the middle band. The ingress and steering stand north of the tracker, the replay buffer and egress
+south of it, and the three buses that cross the band run over the tracker on M7 between repeaters at its edges.
 
 ## Status
 
-The design is not signed off. Both partitions pass their whole sign-off runs (SIGNOFF PASS for `rtb_bank` and
-`rtb_tracker`); the top `calne_rtb` is placed, has its clock tree and global routes, but does not yet route in detail:
-1,279 router violations are left, most of them power vias over the tracker. The RTL is frozen at commit 5c5633b: later RTL changes need a reason from a report, a review or a failing
-test. The table gives each target against its measured figure and
-the run that gave it.
+Both partitions pass their whole sign-off runs (SIGNOFF PASS for `rtb_bank` and `rtb_tracker`). The top `calne_rtb`
+is laid out to GDS with no router violation and meets timing in the flow on extracted wires (setup +11.1 ps, hold
++10.1 ps); its whole sign-off run ends SIGNOFF OPEN: 27 checks pass, drc and lvs among them, and the two that do not (mutants, ir) are on the pending list with their reasons. The design is therefore not signed off. The RTL is frozen at commit 5c5633b; the changes since then are the
+assertions' reset qualifier (a report of the top's gate-level runs), which changes no netlist. The table gives each
+target against its measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_bank.toml`, ab9f8b8, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_tracker.toml`, ab9f8b8, runs/signoff.rst |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | not run whole: no routed layout | runs/calne_rtb_route.rst |
-| Link flits per 1000 cycles, workload | >= 1000 | 1000 | top bench `+test=workload`, 5c5633b |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_bank.toml`, b0d0ab2, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_tracker.toml`, b0d0ab2, runs/signoff.rst |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open: mutants, ir | `signoff run signoff/calne_rtb.toml`, 8cbea9d, runs/signoff.rst |
+| Link flits per 1000 cycles, workload | >= 1000 | 1000 | top bench `+test=workload`; sign-off bench check |
 | Replay-only link rate (design review R1) | 1000 | 1000 (seed 1; 986 to 1000 over 16 seeds) | top bench `+test=replay`, 5c5633b |
-| Longest replay-read wait in a bank, starvation case | <= 9 cycles in the ECO revision | 401 (bank bench), 351 (top bench): the base revision lets writes win, as specified | `+test=starve`, 5c5633b |
-| Setup / hold slack, `rtb_bank` (sign-off, SS / FF) | >= 0 | +15.9 / +5.6 ps | sign-off run, ab9f8b8 |
-| Setup / hold slack, `rtb_tracker` (sign-off, SS / FF) | >= 0 | +11.5 / +9.6 ps | sign-off run, ab9f8b8 |
-| Setup / hold slack, `calne_rtb` at global route | >= 0 | -531 / +10.1 ps | runs/calne_rtb_route.rst, b2ceaff |
-| Router violations, `calne_rtb` | 0 | 1,279 (39 signal, 1,240 power vias) | runs/calne_rtb_route.rst, b2ceaff |
-| Placed WNS at SS, tx_clk | >= -45 ps | +58.4 bank, +89.4 tracker, +60.6 top | runs/placement.rst, runs/calne_rtb_route.rst |
-| Utilization, partitions | 56% | 58.6% / 58.5% placed; 65.0% / 60.3% routed (open) | `make check-floorplan-LEVEL`, `make measure-LEVEL`, b2ceaff |
-| Channels between partitions | <= 12 um | 11.45 to 11.64 um | runs/calne_rtb_measure.txt |
-| Static IR drop | 2.0% partition, 1.0% top | both partitions pass sign-off's ir check (power 73.6 and 28.0 mW); top 0.39%, a flow estimate before routing | sign-off runs, ab9f8b8; runs/placement.rst |
-| SLVT share | <= 28% | 0.3% bank, 7.3% tracker, 4.0% top | runs/*_measure.txt |
-| Cells, total (4 banks, tracker, top) | about 113,000 | 115,851 synthesized | runs/synthesis.rst, af754d0 |
+| Longest replay-read wait in a bank, starvation case | <= 9 cycles in the ECO revision | 401 (bank bench), 351 (top bench): the base revision lets writes win, as specified | `+test=starve` |
+| Setup / hold slack, `rtb_bank` (sign-off, SS / FF) | >= 0 | +15.9 / +5.6 ps | sign-off run, b0d0ab2 |
+| Setup / hold slack, `rtb_tracker` (sign-off, SS / FF) | >= 0 | +11.5 / +9.6 ps | sign-off run, b0d0ab2 |
+| Setup / hold slack, `calne_rtb` (sign-off, SS / FF) | >= 0 | +16.5 / +4.9 ps | sign-off run, 8cbea9d |
+| Setup / hold slack, `calne_rtb` in the flow, extracted | >= 0 | +11.1 / +10.1 ps (-531 ps at global route before the band's crossings were placed by the data flow) | runs/calne_rtb_route.rst, b0d0ab2 |
+| Flat timing of the hierarchy, func / shift at SS and FF | >= 0 | func SS setup -26.3 ps on the acknowledgment inputs (open); hold +7.8 ps; shift passes | `make flat-timing`, runs/flat_timing.rst, b0d0ab2 |
+| Router violations, `calne_rtb` | 0 | 0 | runs/calne_rtb_route.rst, b0d0ab2 |
+| Placed WNS at SS, tx_clk | >= -45 ps | +58.4 bank, +89.4 tracker, +41.6 top | runs/placement.rst, runs/runs.csv |
+| Utilization, partitions | 56% | 58.6% / 58.5% placed; 65.0% / 59.9% routed (open) | `make check-floorplan-LEVEL`, `make measure-LEVEL` |
+| Channels between partitions | <= 12 um | 11.30 to 11.61 um | runs/calne_rtb_measure.txt |
+| Static IR drop | 2.0% partition, 1.0% top | partitions 0.77% and 0.86% (sign-off); top 0.75% by the project's own analysis (`make ir-calne_rtb`); sign-off's ir check reads 4.46%, at a single node where it puts each hardened block's whole current (open, tool row) | sign-off runs; `make ir-calne_rtb` |
+| SLVT share | <= 28% | 0.3% bank, 7.3% tracker, 6.3% top | runs/*_measure.txt |
+| Cells, total (4 banks, tracker, top) | about 113,000 | 117,404 synthesized | runs/calne_rtb_measure.txt |
 | Coverage, lines and branches | 90% | passes at every level | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker passes, top 24 (open) | runs/signoff.rst |
+| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker passes, top 25 (open) | runs/signoff.rst |
 | Equivalence of netlists with the RTL | proved | equivalent at every level | `make eqcheck`, sign-off equiv and rtl |
 
 `SLOTS` is 220: at the first synthesis it gave the total cell count nearest 113,000 (runs/synthesis.rst). Later RTL
-fixes moved the total to 115,851.
+fixes and the top's response merges kept as modules moved the total to 117,404.
 
 Open, with their figures in `signoff/pending`:
 
-- The top does not route yet. With every bank's pins moved away from the tracker's band the router's violations fell
-  from about 21,500 to 1,279: 39 on signal nets and 1,240 vias where the tracker's M6 straps meet the top's M7
-  straps, which the power grid script must space (runs/calne_rtb_route.rst). At global route it misses setup by
-  531 ps on the wide buses across the spine.
-- Utilization of the routed partitions is over 56% because of hold and port buffers.
-- The top's mutants check catches 24 of 30; five survivors change nothing at the ports (runs/signoff.rst).
+- The top's mutants check catches 25 of 30, 26 needed: the five survivors change nothing that the ports show, and the
+  tool did not prove them equivalent within its time (runs/signoff.rst).
+- The top's ir check (tool row): it feeds each hardened block's whole current into one node at the block's centre and
+  reports 4.46% there; the project's own analysis gives 0.75% at the top's cells and the partitions' runs 0.77% and
+  0.86% (runs/signoff.rst).
+- Utilization of the routed partitions is over 56% (65.0% bank, 59.9% tracker) because of hold and port buffers.
+- Flat timing of the hierarchy misses setup by 26.3 ps at SS on the acknowledgment inputs, behind hold buffers that the
+  top adds for the tracker view's hold time at those pins (runs/flat_timing.rst); sign-off times the top on the views
+  and passes there.
 - The ECO revision is not built; design review case S5 (write-queue depth for the ECO's refusals) stays open.
 
 ## Running
