@@ -378,9 +378,12 @@ Open and unchecked
 ------------------
 
 - Flat timing of the hierarchy on every level's final netlist and parasitics (``runs/flat_timing.rst``) misses setup
-  by 26.3 ps at SS on the acknowledgment inputs: the top puts six hold buffers (about 230 ps at SS) between each
-  ``ack_*`` pin and the tracker, for the hold time that the tracker's view states at those pins, and flat timing
-  shows 88 to 133 ps of hold slack left there at FF. Not mended.
+  by 26.3 ps at SS on the acknowledgment inputs. The top's constraints count port budgets from the mean clock arrival
+  at the level's registers (``at_mean_arrival``), and no register of the top is on rx_clk: on the views the
+  acknowledgments' budget counts from the clock port, while flat timing counts it from the tracker's registers, about
+  173 ps later at SS. For the first reference the top put six hold buffers (about 230 ps at SS) between each
+  ``ack_*`` pin and the tracker, and flat timing then finds 88 to 133 ps of hold slack there at FF and the setup
+  miss at SS. Not mended: the top's repair would need the second reference.
 - The tracker's timing view as written by ``write_timing_model`` gave its tx_clk pin a minimum period of 937.7 ps
   where its register-to-register paths need 860.9 ps (``report_clock_min_period``); the view now takes the latter.
   The cause inside the model writer was not found.

@@ -56,9 +56,10 @@ Open, with their figures in `signoff/pending`:
   reports 4.46% there; the project's own analysis gives 0.75% at the top's cells and the partitions' runs 0.77% and
   0.86% (runs/signoff.rst).
 - Utilization of the routed partitions is over 56% (65.0% bank, 59.9% tracker) because of hold and port buffers.
-- Flat timing of the hierarchy misses setup by 26.3 ps at SS on the acknowledgment inputs, behind hold buffers that the
-  top adds for the tracker view's hold time at those pins (runs/flat_timing.rst); sign-off times the top on the views
-  and passes there.
+- Flat timing of the hierarchy misses setup by 26.3 ps at SS on the acknowledgment inputs: at the top no register is
+  on rx_clk, so their budget counts from the clock port there and from the tracker's registers (about 173 ps later)
+  in flat timing, and the top's hold buffers, sized for the first, cost setup in the second (runs/calne_rtb_route.rst,
+  runs/flat_timing.rst). Sign-off times the top on the views and passes there.
 - The ECO revision is not built; design review case S5 (write-queue depth for the ECO's refusals) stays open.
 
 ## Running
