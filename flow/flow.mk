@@ -4,7 +4,10 @@
 # viewer writes no picture in its window mode, only in its plain one.
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# A run repeats exactly at a fixed thread count: the partitions are laid out with 4 threads
+# and the top with 8, as in the records of runs/.
 LAYOUT_THREADS ?= 4
+LAYOUT_THREADS_calne_rtb ?= 8
 PARTITIONS := rtb_bank rtb_tracker
 
 NETLIST_rtb_bank ?= $(BUILD)/rtb_bank/synth/rtb_bank.v
@@ -27,7 +30,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 layout_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-  THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) VIEW_STAGE=$(VIEW_STAGE)
+  THREADS=$(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS)) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) VIEW_STAGE=$(VIEW_STAGE)
 
 # STAGES OF ONE LEVEL
 # $(1) level, $(2) stage, $(3) the checkpoint or files it starts from, $(4) more settings
