@@ -16,14 +16,18 @@ GDS               ``build/LEVEL/final.gds``, standard cells kept as instances; t
                   memory compiler's layout replaces
 LEF               ``LEVEL.lef``, the abstract of the routed block
 Liberty           ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each written in a session with one corner and
-                  without the port driving cell, so that the driver is counted once, at the level above
+                  without the port driving cell, so that the driver is counted once, at the level above; a clock
+                  pin's minimum period is the least period of the level's register-to-register paths where the
+                  model writer stated more (the tracker's tx_clk: 860.9 ps for 937.7 ps at SS)
 Netlist           ``LEVEL.v``, the routed netlist with scan
 SPEF              ``LEVEL_ss.spef`` and ``LEVEL_ff.spef``, extracted from the routed layout
 SDC               the constraints of both modes, ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
 ================= ===============================================================================================
 
-The views of ``calne_rtb`` are not built yet, because the top does not route (``runs/calne_rtb_route.rst``). Both
-partitions have their views and pass sign-off.
+Every level has its views. Both partitions pass sign-off; the top's whole run ends SIGNOFF OPEN with its mutants and
+ir checks on the pending list (``runs/signoff.rst``). A parent that times the top on these views counts the
+acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk; flat timing counts them from the
+tracker's registers and misses setup there by 26.3 ps at SS (``runs/flat_timing.rst``).
 
 Clocks and resets
 -----------------
