@@ -373,3 +373,15 @@ message model), a retry limit of 1, a tick of the minimum 4 cycles, and at most 
 ticks. It holds generations as ages since allocation and numbers the buckets from the current one, which gives the
 same outcomes under the ordering bound. The traffic of other slots is modelled only in the one-slot run, as metadata
 writes, replay reads and link cycles that obey the read limit and carry one flit a cycle.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5c5633b``. A later change needs a reason from a report, a review or a failing test.
+Since the freeze:
+
+- commit ``b0d0ab2``: the three assertions (``response_collision`` in the top, ``read_queue_overflow`` in the bank,
+  ``write_queue_overflow`` in the tracker) judge nothing before their reset has been low once. Reason: the top's first
+  whole sign-off run, whose gate-level runs start the partitions' RTL from random registers, stopped on
+  ``write_queue_overflow`` in the first cycle (``runs/signoff.rst``). Synthesis drops the added register, and the
+  synthesized netlists of the three levels stayed byte for byte the same.
