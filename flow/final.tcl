@@ -19,6 +19,73 @@ set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
+# HOLD BUFFERS TRIMMED AT PORTS
+# Where the settings name input ports (trim_hold_ports), the hold buffers on each one's path
+# are taken out, nearest the port first, as long as the hold slack left at the fast corner on
+# the extracted wires stays at least trim_hold_keep. At the top the acknowledgment inputs
+# reach registers inside the tracker: the repairs sized their hold buffers on estimated wires
+# and left 35 to 78 ps of hold slack at FF after routing, and flat timing, which counts their
+# budget from the tracker's registers, missed setup behind them by 26.3 ps at SS.
+if {[info exists trim_hold_ports]} {
+  set trimmed {}
+  foreach port [get_ports $trim_hold_ports] {
+    set path [find_timing_paths -from $port -path_delay min -corner ff]
+    set room [expr {[get_property $path slack] - $trim_hold_keep}]
+    set previous 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] eq "output" && [regexp {^(hold[0-9]+)/} $name -> buffer]} {
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $room} {
+          break
+        }
+        set room [expr {$room - $delay}]
+        lappend trimmed $buffer
+      }
+      set previous $arrival
+    }
+  }
+  puts "ECO [llength $trimmed] hold buffers at [llength [get_ports $trim_hold_ports]] ports to take out"
+  if {[llength $trimmed] > 0} {
+    # The nets on both sides of each buffer are routed again as one.
+    set touched {}
+    foreach buffer $trimmed {
+      foreach iterm [[$block findInst $buffer] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched [$net getName]
+        }
+      }
+    }
+    remove_fillers
+    global_route -start_incremental
+    remove_buffers {*}$trimmed
+    detailed_placement
+    set rerouted 0
+    foreach name [lsort -unique $touched] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    global_route -end_incremental
+    set bottom_layer [lindex [split $routing_layers -] 0]
+    set top_layer [lindex [split $routing_layers -] 1]
+    set time_limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $results/trim_drc.rpt -verbose 1 {*}$time_limit
+    filler_placement $filler_masters
+    global_connect
+    check_placement
+    set report [open $results/trim_drc.rpt]
+    puts "ECO $rerouted nets rerouted; ROUTE [regexp -all -line {^\s*violation type} [read $report]] violations left by the router"
+    close $report
+  }
+}
+
 if {$setup_before < 0 || $hold_before < 0} {
   set bottom_layer [lindex [split $routing_layers -] 0]
   set top_layer [lindex [split $routing_layers -] 1]

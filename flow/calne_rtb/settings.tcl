@@ -109,4 +109,9 @@ set route_time_limit 540
 set final_repair routed
 set final_repair_rounds 4
 set final_route_time_limit 3000
+# The hold buffers of the inputs whose registers are the tracker's on rx_clk (the
+# acknowledgments and the scan input of the tracker's rx_clk chain) are trimmed on the
+# extracted layout down to 15 ps of hold slack at FF (see the last stage).
+set trim_hold_ports {ack_valid* ack_slot* ack_gen* scan_in[9]}
+set trim_hold_keep 15
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} ;# every Vt, so each gap takes the implant of its neighbours
