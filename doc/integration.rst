@@ -26,8 +26,9 @@ SDC               the constraints of both modes, ``constraints/LEVEL.func.sdc`` 
 
 Every level has its views. Both partitions pass sign-off; the top's whole run ends SIGNOFF OPEN with its mutants and
 ir checks on the pending list (``runs/signoff.rst``). A parent that times the top on these views counts the
-acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk; flat timing counts them from the
-tracker's registers and misses setup there by 26.3 ps at SS (``runs/flat_timing.rst``).
+acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk, while flat timing counts them
+from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed so that both
+readings pass (``runs/flat_timing.rst``).
 
 Clocks and resets
 -----------------

@@ -377,13 +377,15 @@ the GDS and ``ack_ready`` 2.7 ps over its budget behind a BUFx2 port buffer (``r
 Open and unchecked
 ------------------
 
-- Flat timing of the hierarchy on every level's final netlist and parasitics (``runs/flat_timing.rst``) misses setup
-  by 26.3 ps at SS on the acknowledgment inputs. The top's constraints count port budgets from the mean clock arrival
-  at the level's registers (``at_mean_arrival``), and no register of the top is on rx_clk: on the views the
-  acknowledgments' budget counts from the clock port, while flat timing counts it from the tracker's registers, about
-  173 ps later at SS. For the first reference the top put six hold buffers (about 230 ps at SS) between each
-  ``ack_*`` pin and the tracker, and flat timing then finds 88 to 133 ps of hold slack there at FF and the setup
-  miss at SS. Not mended: the top's repair would need the second reference.
+- Flat timing of the hierarchy on every level's final netlist and parasitics first missed setup by 26.3 ps at SS on
+  the acknowledgment inputs. The top's constraints count port budgets from the mean clock arrival at the level's
+  registers (``at_mean_arrival``), and no register of the top is on rx_clk: on the views the acknowledgments' budget
+  counts from the clock port, while flat timing counts it from the tracker's registers, about 173 ps later at SS. The
+  repairs, on estimated wires, had put up to six hold buffers between each ``ack_*`` pin and the tracker and left 35
+  to 78 ps of hold slack at FF after routing. The last stage now takes hold buffers out nearest the port while 15 ps
+  of hold slack stays at FF (``trim_hold_ports``: the acknowledgments and ``scan_in[9]``, whose chain is the
+  tracker's on rx_clk): 48 buffers at 45 ports, 0 router violations. Flat timing then passes in both modes at both
+  corners (func SS setup +16.6 ps, FF hold +7.8 ps; ``runs/flat_timing.rst``, commit ``277d0d7``).
 - The tracker's timing view as written by ``write_timing_model`` gave its tx_clk pin a minimum period of 937.7 ps
   where its register-to-register paths need 860.9 ps (``report_clock_min_period``); the view now takes the latter.
   The cause inside the model writer was not found.

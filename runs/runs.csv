@@ -44,3 +44,4 @@ calne_rtb,cts,-9.5,-27.4,10.0,,,7692,b0d0ab2
 calne_rtb,grt (setup repair),-34.2,-70.6,10.0,136,,8062,b0d0ab2
 calne_rtb,route,,,,,0,8062,b0d0ab2
 calne_rtb,final (extracted; nothing to repair),11.1,0,10.1,,0,8062,b0d0ab2
+calne_rtb,final (hold buffers of the rx_clk inputs trimmed: 48 at 45 ports),,,,,0,8062,277d0d7

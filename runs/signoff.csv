@@ -1,7 +1,7 @@
 name,figure,value
 calne_rtb,bench_link_flits_per_kcycle,1000
 calne_rtb,bench_max_replay_wait,351
-calne_rtb,cell_area_um2,8061.85
+calne_rtb,cell_area_um2,8057.68
 calne_rtb,core_area_um2,63574.1
 calne_rtb,die_area_um2,90274
 calne_rtb,excepted_endpoints,12
@@ -9,11 +9,11 @@ calne_rtb,exceptions,8
 calne_rtb,hold_slack_ns,0.004893
 calne_rtb,max_delays_ns,5.909
 calne_rtb,period_ns,0.909
-calne_rtb,power_mw,349.892
-calne_rtb,setup_slack_ns,0.016506
+calne_rtb,power_mw,349.887
+calne_rtb,setup_slack_ns,0.016407
 calne_rtb,synth_cells,27145
 calne_rtb,timed_endpoints,55850
-calne_rtb,wire_length_um,1.01271e+06
+calne_rtb,wire_length_um,1.01264e+06
 rtb_bank,bench_max_replay_wait,401
 rtb_bank,cell_area_um2,3115.73
 rtb_bank,core_area_um2,11209.1

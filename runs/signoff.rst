@@ -81,7 +81,12 @@ Commit           Time      Verdict                                              
                                                                                  lvs, levels; open: mutants,
                                                                                  slack
 ``8cbea9d``      37 min    SIGNOFF OPEN, 27 passed                               open: mutants, ir
+``277d0d7``      38 min    SIGNOFF OPEN, 27 passed                               open: mutants, ir
 ================ ========= ===================================================== ===============
+
+The run at ``277d0d7`` is on the same layout with 48 hold buffers taken out at the acknowledgment inputs and
+``scan_in[9]`` (``runs/calne_rtb_route.rst``): setup +16.4 ps, hold +4.9 ps, no router violation, drc and lvs clean,
+and the same two checks open. Flat timing passes on it.
 
 Both runs are on layouts of the flow of ``runs/calne_rtb_route.rst`` (units placed by the data flow beside the
 tracker's band); the top's configuration gives every tool four times its time-out (``patience = 4``).

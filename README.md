@@ -8,7 +8,7 @@ tracker partition `rtb_tracker` (slot state, allocation, acknowledgments, timeou
 
 <img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The routed top (`runs/calne_rtb_route.png`, M6 and M7 shown, layout of commit b0d0ab2): banks 0 and 1 on the west and 2
+The routed top (`runs/calne_rtb_route.png`, M6 and M7 shown, layout of commit 277d0d7): banks 0 and 1 on the west and 2
 and 3 mirrored on the east, the south banks also mirrored top to bottom so that every bank's pins face the spine away
 from the tracker in the middle band. The ingress and steering stand north of the tracker, the replay buffer and egress
 south of it, and the three buses that cross the band run over the tracker on M7 between repeaters at its edges.
@@ -25,15 +25,15 @@ target against its measured figure and the run that gave it.
 |---|---|---|---|
 | Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_bank.toml`, b0d0ab2, runs/signoff.rst |
 | Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/rtb_tracker.toml`, b0d0ab2, runs/signoff.rst |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open: mutants, ir | `signoff run signoff/calne_rtb.toml`, 8cbea9d, runs/signoff.rst |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open: mutants, ir | `signoff run signoff/calne_rtb.toml`, 277d0d7, runs/signoff.rst |
 | Link flits per 1000 cycles, workload | >= 1000 | 1000 | top bench `+test=workload`; sign-off bench check |
 | Replay-only link rate (design review R1) | 1000 | 1000 (seed 1; 986 to 1000 over 16 seeds) | top bench `+test=replay`, 5c5633b |
 | Longest replay-read wait in a bank, starvation case | <= 9 cycles in the ECO revision | 401 (bank bench), 351 (top bench): the base revision lets writes win, as specified | `+test=starve` |
 | Setup / hold slack, `rtb_bank` (sign-off, SS / FF) | >= 0 | +15.9 / +5.6 ps | sign-off run, b0d0ab2 |
 | Setup / hold slack, `rtb_tracker` (sign-off, SS / FF) | >= 0 | +11.5 / +9.6 ps | sign-off run, b0d0ab2 |
-| Setup / hold slack, `calne_rtb` (sign-off, SS / FF) | >= 0 | +16.5 / +4.9 ps | sign-off run, 8cbea9d |
+| Setup / hold slack, `calne_rtb` (sign-off, SS / FF) | >= 0 | +16.4 / +4.9 ps | sign-off run, 277d0d7 |
 | Setup / hold slack, `calne_rtb` in the flow, extracted | >= 0 | +11.1 / +10.1 ps (-531 ps at global route before the band's crossings were placed by the data flow) | runs/calne_rtb_route.rst, b0d0ab2 |
-| Flat timing of the hierarchy, func / shift at SS and FF | >= 0 | func SS setup -26.3 ps on the acknowledgment inputs (open); hold +7.8 ps; shift passes | `make flat-timing`, runs/flat_timing.rst, b0d0ab2 |
+| Flat timing of the hierarchy, func / shift at SS and FF | >= 0 | setup +16.6 ps (func SS), hold +7.8 ps (FF); passes in both modes | `make flat-timing`, runs/flat_timing.rst, 277d0d7 |
 | Router violations, `calne_rtb` | 0 | 0 | runs/calne_rtb_route.rst, b0d0ab2 |
 | Placed WNS at SS, tx_clk | >= -45 ps | +58.4 bank, +89.4 tracker, +41.6 top | runs/placement.rst, runs/runs.csv |
 | Utilization, partitions | 56% | 58.6% / 58.5% placed; 65.0% / 59.9% routed (open) | `make check-floorplan-LEVEL`, `make measure-LEVEL` |
@@ -56,10 +56,6 @@ Open, with their figures in `signoff/pending`:
   reports 4.46% there; the project's own analysis gives 0.75% at the top's cells and the partitions' runs 0.77% and
   0.86% (runs/signoff.rst).
 - Utilization of the routed partitions is over 56% (65.0% bank, 59.9% tracker) because of hold and port buffers.
-- Flat timing of the hierarchy misses setup by 26.3 ps at SS on the acknowledgment inputs: at the top no register is
-  on rx_clk, so their budget counts from the clock port there and from the tracker's registers (about 173 ps later)
-  in flat timing, and the top's hold buffers, sized for the first, cost setup in the second (runs/calne_rtb_route.rst,
-  runs/flat_timing.rst). Sign-off times the top on the views and passes there.
 - The ECO revision is not built; design review case S5 (write-queue depth for the ECO's refusals) stays open.
 
 ## Running
