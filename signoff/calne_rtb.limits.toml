@@ -2,7 +2,8 @@
 # Limits from the calne-rtb specification.
 kind = "block"
 kit = "asap7"
-cells = 22000                  # ceiling: twice the planned 11,000 cells of the top's own logic
+cells = 54000                  # ceiling: twice the top's 27,000 synthesized cells; the first estimate of 11,000
+                               # left out the replay buffer, the write queue and the per-bank response queues
 
 [limits]
 ir_drop_pct = 1.0              # this level's share of the 3% static drop per rail; each partition holds 2.0
@@ -50,3 +51,7 @@ output_ns = [0.0, 0.500]
 [[goal]]
 figure = "bench_link_flits_per_kcycle"   # FIGURE link_flits_per_kcycle from the workload run
 min = 1000                               # a flit every cycle on the link bus under a sustained mix
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 292.5 x 308.6 um, the partitions and their channels
+max = 92000

@@ -26,3 +26,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                # scan shift at 200 MHz
 uncertainty_ns = [0.010, 0.027]
+
+[[goal]]
+figure = "die_area_um2"        # outline from 56% utilization of the standard cells beside nine SRAMs (78.2 x 146.3 um)
+max = 11700

@@ -33,3 +33,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                # scan shift at 200 MHz
 uncertainty_ns = [0.010, 0.027]
+
+[[goal]]
+figure = "die_area_um2"        # outline from 56% utilization of the standard cells beside two SRAMs (108.5 x 108.5 um)
+max = 12000
