@@ -12,6 +12,8 @@ source flow/$level/settings.tcl
 set utilization_range {0.53 0.59}
 set channel_max 12.0
 set slvt_max 0.28
+# Skew among each level's own registers at SS, the target of the clock plan (doc/spec.rst).
+set skew_max 40.0
 set plan [dict create rtb_bank 20000 rtb_tracker 22000 calne_rtb 11000]
 set plan_total 113000
 set instances [dict create rtb_bank 4 rtb_tracker 1 calne_rtb 1]
@@ -275,6 +277,95 @@ if {$level eq "calne_rtb"} {
     [join $counted " + "] [expr {double($total) / $plan_total}]] "plan $plan_total"
 }
 
+# HOLD BUFFERS BY CLASS
+# The repairs name their hold buffers hold<number>. Each is counted once, by the path it
+# serves: into an SRAM or a partition (through buffers and logic), from an input port (through
+# buffers), into a scan input alone, or between registers.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc hold_source {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return other
+    }
+    set inst $driver
+  }
+  return other
+}
+
+proc hold_sinks {inst} {
+  set found {}
+  set todo [list $inst]
+  set steps 0
+  while {[llength $todo] > 0 && [incr steps] < 4000} {
+    set todo [lassign $todo current]
+    set output [output_iterm $current]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      lappend found output
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock]} {
+        lappend found macro
+      } elseif {[$master isSequential]} {
+        lappend found [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "register"}]
+      } else {
+        lappend todo $sink
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set hold_classes [dict create "into SRAMs or partitions" 0 "from input ports" 0 "scan links" 0 \
+  "register to register" 0]
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set sinks [hold_sinks $inst]
+  if {"macro" in $sinks} {
+    set class "into SRAMs or partitions"
+  } elseif {[hold_source $inst] eq "port"} {
+    set class "from input ports"
+  } elseif {$sinks eq "scan"} {
+    set class "scan links"
+  } else {
+    set class "register to register"
+  }
+  dict incr hold_classes $class
+}
+report "hold buffers" [join [lmap {class count} $hold_classes {format "%s %d" $class $count}] ", "]
+
 # CLOCK TREE
 # A tree exists once no clock port drives registers directly (a clock gate or a partition may
 # hang on the port); until then there is no skew or insertion delay to measure.
@@ -325,45 +416,78 @@ if {$tree} {
     estimate_parasitics -placement
     report "parasitics" "estimated from placement"
   }
-  foreach corner $corners {
-    foreach clock [all_clocks] {
-      set name [get_name $clock]
-      with_output_to_variable text {report_clock_skew -clock $clock -corner $corner -digits 1}
-      set skew ""
-      set uncertainty 0.0
-      set crpr 0.0
-      foreach row [split $text \n] {
-        regexp {^\s*(-?[0-9.]+)\s+setup skew} $row -> skew
-        regexp {^\s*(-?[0-9.]+)\s+clock uncertainty} $row -> uncertainty
-        regexp {^\s*(-?[0-9.]+)\s+CRPR} $row -> crpr
-      }
-      with_output_to_variable text {report_clock_latency -clock $clock -corner $corner -digits 1}
-      set latency ""
-      foreach row [split $text \n] {
-        if {$latency eq "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $row -> early late]} {
-          set latency [format "%s to %s ps, spread %.1f ps" $early $late [expr {$late - $early}]]
+  # Insertion delay and skew among the level's own registers, from the latency of each
+  # register's active edge midway between early and late (the mean that the port budgets
+  # count from): clock gates, SRAMs and partitions are no registers of the level; the SRAMs
+  # are stated apart by their lead (planned as sram_clock_lead, at SS) and the partitions by
+  # the arrival at their clock pins.
+  # A pin's clock latency at one corner, midway between early and late, as the port budgets'
+  # mean counts it.
+  proc pin_latency {pin clock corner} {
+    set head "([get_name $clock] ^) r "
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+      return ""
+    }
+    return [expr {($early + $late) / 2}]
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set own [dict create]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      dict for {pin time} $pins {
+        set master [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] getName]
+        if {$master ni $sram_masters && $master ni $partitions} {
+          dict lappend own $corner $time
         }
       }
+    }
+    foreach corner $corners {
       set upper [string toupper $corner]
       # A clock that reaches no register of this level (the top's rx_clk, which drives the
       # tracker alone) has no tree of the level's own to measure.
-      set own_registers 0
-      foreach register [all_registers -clock $clock -cells] {
-        if {![[[$block findInst [get_full_name $register]] getMaster] isBlock]} {
-          incr own_registers
-        }
-      }
-      if {$own_registers == 0} {
+      if {![dict exists $own $corner]} {
         report "clock $name $upper" "reaches no register of this level" "nothing to measure"
         continue
       }
-      if {$skew eq "" || $latency eq ""} {
-        judge "clock $name $upper" "no skew or latency reported" "a tree to measure" 0
-        continue
+      set times [dict get $own $corner]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      report "clock $name $upper insertion delay" [format "%.1f to %.1f ps, mean %.1f, %d registers" \
+        $low $high $mean [llength $times]]
+      set spread [format "%.1f ps" [expr {$high - $low}]]
+      if {$corner eq "ss"} {
+        judge "clock $name SS skew among registers" $spread [format "at most %.0f ps" $skew_max] \
+          [expr {$high - $low <= $skew_max}]
+      } else {
+        report "clock $name $upper skew among registers" $spread
       }
-      report "clock $name $upper skew" [format "%.1f ps" [expr {$skew - $uncertainty - $crpr}]] \
-        "launch less capture latency"
-      report "clock $name $upper insertion delay" $latency "registers, rise"
+      # Clock pins that are no registers of the level: SRAMs (their lead on the mean) and
+      # partitions (their pin's arrival).
+      set leads [dict create]
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        set master [[$inst getMaster] getName]
+        if {$master in $sram_masters} {
+          set kind "SRAM lead"
+        } elseif {$master in $partitions} {
+          set kind "partition clock pins"
+        } else {
+          continue
+        }
+        set time [pin_latency $pin $clock $corner]
+        if {$time eq ""} {
+          continue
+        }
+        dict lappend leads $kind [expr {$kind eq "partition clock pins" ? $time : $mean - $time}]
+      }
+      dict for {kind values} $leads {
+        set note [expr {$kind eq "SRAM lead" && [info exists sram_clock_lead] ? "planned $sram_clock_lead ps at SS" : ""}]
+        report "clock $name $upper $kind" [format "%.1f to %.1f ps, %d pins" [tcl::mathfunc::min {*}$values] \
+          [tcl::mathfunc::max {*}$values] [llength $values]] $note
+      }
     }
   }
 }

@@ -8,8 +8,8 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # SRAM CLOCKS OFF THE TREE
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of
-# their registers. Their clock pins are taken off here and joined to the register tree
-# after it is built.
+# their registers by no plan. Their clock pins are taken off here, and each gets a branch
+# of its own with a planned lead once the tree is built.
 set rams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $sram_masters} {
@@ -26,18 +26,26 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 puts "TIME clock tree [expr {[clock seconds] - $start}] s"
 
-# SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM is clocked with the registers that drive most of its input pins: it gets a
-# buffer of its own beside theirs, of the same cell and on the same net, so that it shares
-# their arrival without loading their leaf net.
+# SRAM CLOCK BRANCHES
+# Each SRAM is clocked sram_clock_lead ahead of the registers that drive its input pins
+# (the derivation is in the level's settings and in the specification's clock plan): its
+# clock pin gets one buffer of its own, or two in series, fed from the tree at the level
+# whose arrival, with those buffers and their wire, comes nearest the target. The candidates are the nets above
+# the input registers' leaf, from the net that feeds their leaf buffer (or their clock
+# gate, since the SRAM must see every edge) up to the root; each is tried with the
+# timer on placement wires, and the nearest kept.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc input_register {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_inst $net]
     if {$driver eq ""} {
       return ""
     }
@@ -53,85 +61,137 @@ proc input_register {net} {
   return ""
 }
 
-# A register behind a clock gate stands for the net that feeds the gate: the SRAM must
-# see every edge, whatever the gate's enable.
-proc ungated_net {net} {
-  set start $net
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+# The tree nets from a register's clock pin up to the root, without the nets behind a
+# clock gate: the first is the net that feeds the register's leaf buffer or its gate.
+proc ungated_tree_nets {clock_net} {
+  set nets {}
+  set net $clock_net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_inst $net]
     if {$driver eq ""} {
-      return $start
+      lappend nets $net
+      break
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
-      return [[$driver findITerm CLK] getNet]
+      set nets {}
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      return $start
+      break
+    }
+    if {$depth > 0} {
+      lappend nets $net
     }
     set net [[$driver findITerm A] getNet]
   }
-  return $start
+  return $nets
 }
 
+# A pin's late clock arrival, at the slow corner.
+proc pin_arrival {inst pin} {
+  set value [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+  return [expr {$value eq "" ? "" : double($value)}]
+}
+
+set_propagated_clock [all_clocks]
 set db [ord::get_db]
+set_flow_wires
+estimate_parasitics -placement
 foreach item $rams {
+  set lead_master [$db findMaster $sram_clock_buffer]
   lassign $item ram root_net
-  set leaves [dict create]
+  set ram_name [regsub -all {[^A-Za-z0-9]+} [$ram getName] _]
+  set clock_pin [$ram findITerm clk]
+
+  # Input registers and their mean clock arrival at the slow corner
+  set registers {}
   foreach iterm [$ram getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
+    set register [input_register [$iterm getNet]]
+    if {$register ne "" && $register ni $registers} {
+      lappend registers $register
     }
-    set register [input_register $net]
-    if {$register ne ""} {
-      set leaf [[$register findITerm CLK] getNet]
-      if {$leaf ne "NULL"} {
-        set leaf [ungated_net $leaf]
-        dict incr leaves [$leaf getName]
+  }
+  if {[llength $registers] == 0} {
+    error "SRAM [$ram getName] has no input register to lead"
+  }
+  set sum 0.0
+  set leaves [dict create]
+  foreach register $registers {
+    set sum [expr {$sum + [pin_arrival $register CLK]}]
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+  }
+  set register_arrival [expr {$sum / [llength $registers]}]
+  set target [expr {$register_arrival - $sram_clock_lead}]
+  set leaf_name [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaves] 0]
+  set candidates [ungated_tree_nets [$block findNet $leaf_name]]
+
+  # One or two buffers in series beside the SRAM's clock pin, tried on each candidate net
+  set first [odb::dbInst_create $block $lead_master clock_lead_$ram_name]
+  set second [odb::dbInst_create $block $lead_master clock_lead2_$ram_name]
+  set middle [odb::dbNet_create $block clock_lead_$ram_name]
+  set ram_clock [odb::dbNet_create $block clock_$ram_name]
+  foreach net [list $middle $ram_clock] {
+    $net setSigType CLOCK
+  }
+  [$first findITerm Y] connect $ram_clock
+  [$second findITerm Y] connect $middle
+  $clock_pin connect $ram_clock
+  set pin_box [$clock_pin getBBox]
+  foreach buffer [list $first $second] {
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  set best ""
+  set best_error inf
+  set tried {}
+  foreach net $candidates {
+    foreach stages {1 2} {
+      if {$stages == 1} {
+        [$first findITerm A] connect $net
+      } else {
+        [$first findITerm A] connect $middle
+        [$second findITerm A] connect $net
+      }
+      estimate_parasitics -placement
+      set arrival [pin_arrival $ram clk]
+      [$first findITerm A] disconnect
+      [$second findITerm A] disconnect
+      if {$arrival eq ""} {
+        continue
+      }
+      lappend tried [format "%s x%d %.1f" [$net getName] $stages $arrival]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best [list $net $stages]
+        set best_error $error
+        set best_arrival $arrival
       }
     }
   }
-  set clock_pin [$ram findITerm clk]
-  if {[dict size $leaves] == 0} {
-    $clock_pin connect $root_net
-    puts "CLOCK [$ram getName] has no input register, back on [$root_net getName]"
-    continue
+  if {$best eq ""} {
+    error "SRAM [$ram getName]: no tree net above its input registers gives its clock an arrival"
   }
-  set leaf_name [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaves] 0]
-  set leaf [$block findNet $leaf_name]
-  set leaf_driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
+  lassign $best net stages
+  if {$stages == 1} {
+    [$first findITerm A] connect $net
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+  } else {
+    [$first findITerm A] connect $middle
+    [$second findITerm A] connect $net
   }
-  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
-    $clock_pin connect $leaf
-    puts "CLOCK [$ram getName] on $leaf_name, which no buffer drives"
-    continue
-  }
-  set ram_name [regsub -all {[^A-Za-z0-9]+} [$ram getName] _]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clock_buffer_$ram_name]
-  set ram_clock [odb::dbNet_create $block clock_$ram_name]
-  $ram_clock setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $ram_clock
-  $clock_pin connect $ram_clock
-  set pin_box [$clock_pin getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "CLOCK [$ram getName] on [$buffer getName] ([[$leaf_driver getMaster] getName]), beside the leaf\
- [$leaf_driver getName] of [dict get $leaves $leaf_name] of its input registers"
+  puts [format "CLOCK %s on %d buffer(s) from %s: %.1f ps at SS, %.1f ps ahead of its %d input registers (target %.1f)" \
+    [$ram getName] $stages [$net getName] $best_arrival [expr {$register_arrival - $best_arrival}] \
+    [llength $registers] $sram_clock_lead]
+  puts "CLOCK   tried: [join $tried {, }]"
 }
+
+estimate_parasitics -placement
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE

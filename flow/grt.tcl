@@ -29,7 +29,13 @@ if {$grt_repair_kind in {full setup}} {
     repair_design
   }
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
+  # Hold is repaired here only where it fails outright; the margin is the clock-tree
+  # stage's. In the bank, a repair to the full 10 ps margin here took 547 buffers at 97
+  # endpoints and left 6.2 ps of hold slack once extracted; without it the worst hold read
+  # 2.1 ps on global routes and 5.9 ps once extracted. A margin of 0 still pads every
+  # endpoint that the repair finds narrow (RSZ-9495: 497 buffers in the bank), so the
+  # margin is just under 0.
+  repair_timing -hold -hold_margin -0.1 -max_buffer_percent 50
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $results/grt_congestion.rpt
   check_placement

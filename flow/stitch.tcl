@@ -55,20 +55,89 @@ dict for {clock flops} $flops_by_clock {
   puts "SCAN clock $clock: [llength $flops] scan flops"
 }
 
-# ORDER BY PLACE
-# Flops are taken in horizontal bands a few rows tall, west to east in one band and east
-# to west in the next, from south to north, so that each link is a short wire. The chains
-# of one clock then take equal runs of that order.
+# CLOCK GATE OF EACH FLOP
+# The clock gate (ICG cell) that a flop's clock passes through, or "" for a flop on the
+# free tree. The tree builder gives each gate a subtree of its own, balanced only coarsely
+# against the others, so flops of one gate share leaves and lie within a few picoseconds of
+# each other, while two gates' flops may lie 30 ps apart. In the bank ordered by place
+# alone, 1,078 links had less than the 10 ps hold margin at FF before repair (and took
+# 1,896 hold buffers in the end); all but one joined flops of two gates, since the chain ran
+# through interleaved gated arrays.
+proc clock_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+# ORDER BY CLOCK GATE AND PLACE
+# The chain visits the flops of one clock gate at a time, so that a link crosses from one
+# gate's subtree to another's only once per gate. Inside a gate, flops are taken in
+# horizontal bands a few rows tall, west to east in one band and east to west in the next,
+# from south to north, so that each link is a short wire. The gates follow each other in
+# the same band order of their flops' centres. The chains of one clock then take equal
+# runs of that order.
 set band_height [expr {round($scan_band_height * $dbu)}]
+proc snake_key {x y band_height} {
+  set band [expr {$y / $band_height}]
+  list $band [expr {$band % 2 ? -$x : $x}]
+}
+
 proc snake_order {flops band_height} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    lappend keyed [list {*}[snake_key $x $y $band_height] $inst]
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc gate_order {flops band_height} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set centre_x [expr {round($sum_x / $count)}]
+    set centre_y [expr {round($sum_y / $count)}]
+    lappend keyed [list {*}[snake_key $centre_x $centre_y $band_height] $gate]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[snake_order [dict get $groups [lindex $item 2]] $band_height]
+  }
+  puts "SCAN [dict size $groups] clock gate groups (the free tree counted as one)"
+  return $order
 }
 
 proc nearest {flops port} {
@@ -110,7 +179,7 @@ dict for {clock chains} $chains_by_clock {
   if {![dict exists $flops_by_clock $clock]} {
     error "no scan flop on $clock for chains $chains"
   }
-  set order [snake_order [dict get $flops_by_clock $clock] $band_height]
+  set order [gate_order [dict get $flops_by_clock $clock] $band_height]
   set count [llength $chains]
   set total [llength $order]
   for {set index 0} {$index < $count} {incr index} {

@@ -12,11 +12,11 @@ set wheel_height [expr {[[$wheel getMaster] getHeight] / double($dbu)}]
 puts "MACROS metadata [$meta getName], wheel [$wheel getName]"
 
 # OUTLINE
-# Near square: the SRAMs and the placed cell area at the target utilization (2,258 um2 of
+# Near square: the SRAMs and the placed cell area at the width's utilization (2,258 um2 of
 # SRAMs and 5,180 um2 of cells with scan at 56% gave 107.4 um a side with the netlist of the
-# first placement record). Both SRAMs fit on the west edge one above the other
+# first placement record); the height follows from the core's utilization. Both SRAMs fit on the west edge one above the other
 # (46.8 + 42 = 88.8 um).
-set core_side [expr {sqrt($macro_area + $placed_area / $utilization)}]
+set core_side [expr {sqrt($macro_area + $placed_area / $width_utilization)}]
 set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {($macro_area + $placed_area / $utilization) / $core_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]

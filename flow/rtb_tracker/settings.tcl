@@ -3,7 +3,12 @@ set sram_masters {fakeram_256x64 fakeram7_64x256}
 set partitions {}
 
 # FLOORPLAN
-set utilization 0.56
+# The core's width is the side of a square at 56% of the free area at the scan netlist, as
+# in the first floorplan, since the top's width (and its outline goal) follows it; its
+# height is sized for 55%, so that the routed design, with the tree, hold buffers and
+# repairs (about three points over the placement's), stays inside 53 to 59%.
+set width_utilization 0.56
+set utilization 0.55
 set core_margin 0.54                     ;# die edge to core, two rows
 set macro_halo {1.0 0.54}              ;# rows kept off the SRAM edges, x and y
 
@@ -46,6 +51,19 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 25
 set setup_margin 5                      ;# ps kept in hand for routing
 set hold_margin 10                      ;# ps, for extraction and the flat top
+
+# SRAM CLOCK LEAD
+# Each SRAM is clocked ahead of the registers that drive its inputs, by a branch of its own
+# (clock-tree stage). Hold at an SRAM input binds at FF: the register's clock-to-Q (SDFHx1,
+# 33.3 ps at least, 31.6 ps with the 0.95 early derate) and the lead must cover the SRAM's
+# 50 ps hold, the 10 ps hold uncertainty, the flow's 10 ps hold margin and the derates on
+# the two clock paths below their common point (5% of about 60 ps each way, 6 ps):
+# 50 + 10 + 10 + 6 - 31.6 = 44 ps at FF. The tree's delays at FF are 0.57 of those at SS
+# (bank 129 / 227 ps), so the lead is set at SS: 44 / 0.57 = 78, taken as 80 ps. The SRAM's
+# input setup (a register straight into the pin, or through one inverter) gives up the
+# 80 ps from about 760; its read path gains them.
+set sram_clock_lead 80
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # ROUTING
 # Global-route capacity held back on each layer, as {layers share}. On the bank 0.25 left
