@@ -38,3 +38,8 @@ LAYOUT_VIEW ?= openroad -no_init -no_splash -exit
 # EQUIVALENCE AND FOUR-STATE SIMULATION
 include tools/eqcheck.mk
 four_state_sim = poppy sim --threads 2 --seed 1 --top $(1) -f $(2)
+
+# TOOLS ON PATH
+.PHONY: check-tools
+check-tools:
+	bash tools/check_tools.sh
