@@ -38,7 +38,7 @@ ci-sources:
 	done
 
 ci-flow: $(BUILD)/$(CI_MAIN)/place.v $(BUILD)/$(CI_MAIN)/stitch.odb
-	$(MAKE) eqcheck-$(CI_MAIN) EQCHECK_NETLIST_$(CI_MAIN)=$(BUILD)/$(CI_MAIN)/place.v
+	$(MAKE) equiv-$(CI_MAIN) EQUIV_NETLIST_$(CI_MAIN)=$(BUILD)/$(CI_MAIN)/place.v
 	$(MAKE) check-floorplan-$(CI_MAIN)
 
 ci-early: $(BUILD)/$(CI_MAIN)/place.odb synth-rtb_tracker synth-calne_rtb
@@ -52,11 +52,11 @@ ci-early: $(BUILD)/$(CI_MAIN)/place.odb synth-rtb_tracker synth-calne_rtb
 signoff:
 	$(MAKE) final-rtb_bank final-rtb_tracker
 	$(MAKE) final-calne_rtb
-	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	@rm -f $(BUILD)/signoff.failed
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || echo $$level >> $(BUILD)/signoff.failed; done
 	$(MAKE) -k check-xreset flat-timing scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
-	  measure-rtb_bank measure-rtb_tracker measure-calne_rtb || status=1; \
-	exit $$status
+	  measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc || echo checks >> $(BUILD)/signoff.failed
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

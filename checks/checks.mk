@@ -95,7 +95,7 @@ MEASURE_CORNERS := ss ff
 MEASURE_SPEF ?= $(BUILD)/LEVEL/views/LEVEL_CORNER.spef
 
 # Targets that each bad input must miss
-MEASURE_MISSES_rtb_bank := utilization|SLVT share
+MEASURE_MISSES_rtb_bank := utilization|SLVT share|clock tx_clk SS skew among registers
 MEASURE_MISSES_calne_rtb := channel u_tracker-u_bank2
 
 # $(1) level, $(2) run name, $(3) bad input or nothing, $(4) report file
@@ -284,3 +284,44 @@ $(eval $(call scan_run,rtb_bank,scan-flush-swap-rtb_bank,tests/cases/scan_swap_l
 .PHONY: scan-flush scan-flush-fault
 scan-flush: $(addprefix scan-flush-,$(LEVELS))
 scan-flush-fault: scan-flush-cut-rtb_bank scan-flush-swap-rtb_bank
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC in a level's views must stand alone: it sources nothing, reads no
+# environment variable, names no path of this machine and runs without the flow's helpers.
+TCLSH ?= tclsh
+HANDOFF_MODES := func shift
+
+# Faults that the bad input must show
+HANDOFF_SDC_FAULTS := sources a file|names the path /work|names the path /var/cache|reads the environment|names an absolute path|does not run alone
+
+# $(1) run name, $(2) SDC files, $(3) pass when every file passes, or fault when the check must fail
+define handoff_sdc_run
+.PHONY: $(1)
+$(1): checks/handoff_sdc.tcl $(2)
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc
+	@status=0; \
+	for file in $(2); do \
+	  log=$(CHECKS_DIR)/handoff_sdc/$(1).$$$$(basename $$$$file).log; \
+	  $(TCLSH) checks/handoff_sdc.tcl $$$$file > $$$$log 2>&1; \
+	  code=$$$$?; \
+	  cat $$$$log; \
+	  if [ $(3) = pass ]; then \
+	    [ $$$$code -eq 0 ] && grep -qx "HANDOFF SDC PASS $$$$file" $$$$log || status=1; \
+	  else \
+	    grep -q "^HANDOFF SDC FAIL $$$$file:" $$$$log && [ $$$$code -ne 0 ] || status=1; \
+	    IFS='|' read -ra faults <<< '$(HANDOFF_SDC_FAULTS)'; \
+	    for text in "$$$${faults[@]}"; do \
+	      grep -q "^HANDOFF SDC $$$$file:[0-9]*: $$$$text" $$$$log \
+	        || { echo "$(1): no fault '$$$$text' found"; status=1; }; \
+	    done; \
+	  fi; \
+	done; \
+	if [ $$$$status -eq 0 ]; then echo "$(1): $(3) as expected"; else echo "$(1): FAIL ($(3) expected)"; exit 1; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_run,check-handoff-sdc-$(level), \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/views/$(level).$(mode).sdc),pass)))
+$(eval $(call handoff_sdc_run,check-handoff-sdc-fault,tests/cases/handoff_sdc_not_standalone.sdc,fault))
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(addprefix check-handoff-sdc-,$(LEVELS))

@@ -8,14 +8,17 @@ source flow/$level/settings.tcl
 # TARGETS
 # From the statement of work, Requirements: 56% utilization in both partitions (held within
 # three points), channels between partitions at most 12 um, SLVT at most 28% of the cells.
-# The cell plan is the plan's estimate per level; the ceilings are the locked limits.
+# The cell plan is the specification's size of each level from synthesis at SLOTS = 220 (the
+# first estimates of 20,000, 22,000 and 11,000 cells left out the top's replay buffer, write
+# queue and per-bank response queues). The cell ceilings and die area goals are the locked
+# limits.
 set utilization_range {0.53 0.59}
 set channel_max 12.0
 set slvt_max 0.28
 # Skew among each level's own registers at SS, the target of the clock plan (doc/spec.rst).
 set skew_max 40.0
-set plan [dict create rtb_bank 20000 rtb_tracker 22000 calne_rtb 11000]
-set plan_total 113000
+set plan [dict create rtb_bank 13600 rtb_tracker 35900 calne_rtb 27000]
+set plan_total 117400
 set instances [dict create rtb_bank 4 rtb_tracker 1 calne_rtb 1]
 set aspect_targets [dict create rtb_bank "about 2:1" rtb_tracker "near square" calne_rtb "near square"]
 
@@ -57,6 +60,23 @@ proc locked_ceiling {level} {
     error "no cells ceiling in signoff/$level.limits.toml"
   }
   return $ceiling
+}
+
+proc locked_goal {level figure} {
+  set file [open signoff/$level.limits.toml]
+  set lines [split [read $file] \n]
+  close $file
+  set current ""
+  foreach line $lines {
+    if {[regexp {^\s*\[} $line]} {
+      set current ""
+    }
+    regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> current
+    if {$current eq $figure && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> limit]} {
+      return $limit
+    }
+  }
+  error "no goal on $figure in signoff/$level.limits.toml"
 }
 
 # Standard cells of a netlist, counted by instance lines whose cell is a library master.
@@ -173,6 +193,10 @@ $core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 report "die" [format "%.3f x %.3f um" $die_width $die_height]
+set die_area [expr {$die_width * $die_height}]
+set die_goal [locked_goal $level die_area_um2]
+judge "die area" [format "%.0f um2" $die_area] [format "at most %.0f um2" $die_goal] \
+  [expr {$die_area <= $die_goal}]
 report "aspect height/width" [format "%.2f" [expr {$die_height / $die_width}]] [dict get $aspect_targets $level]
 
 set free_area [expr {[$core dx] / $dbu * [$core dy] / $dbu - $macro_area}]

@@ -7,10 +7,12 @@ their cycle-level behaviour are in ``doc/interface.rst``; the plan and its budge
 Hand-off views
 --------------
 
-``make final-LEVEL`` builds each level from its RTL to GDS and writes its views under ``build/LEVEL/views/``:
+``make final-LEVEL`` builds a level from its RTL to GDS and writes its views under ``build/LEVEL/views/``. A
+partition's views come from its final layout (``VIEW_STAGE=place`` gives views of the placed partition for early work
+at the top), and the top is built on the partitions' views. Every level has the same set of views in each revision:
 
 ================= ===============================================================================================
-View              Content
+View              Files and content
 ================= ===============================================================================================
 GDS               ``build/LEVEL/final.gds``, standard cells kept as instances; the SRAMs are empty cells that the
                   memory compiler's layout replaces
@@ -20,9 +22,25 @@ Liberty           ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each wri
                   pin's minimum period is the least period of the level's register-to-register paths where the
                   model writer stated more (the tracker's tx_clk: 860.9 ps for 937.7 ps at SS)
 Netlist           ``LEVEL.v``, the routed netlist with scan
-SPEF              ``LEVEL_ss.spef`` and ``LEVEL_ff.spef``, extracted from the routed layout
-SDC               the constraints of both modes, ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
+SPEF              ``LEVEL_ss.spef``, ``LEVEL_tt.spef`` and ``LEVEL_ff.spef``, extracted from the routed layout in the
+                  session of each corner's Liberty view. The kit has one set of extraction rules, so the three files
+                  carry the same parasitics
+SDC               ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, one for each mode, written by the timer from the
+                  level's constraints (``constraints/LEVEL.MODE.sdc``) on its final layout behind the clock tree.
+                  Every variable and helper call is resolved, so each file stands alone: it sources nothing and
+                  names no path. The port delays count from the clock pin of one register of the level
+                  (``-reference_pin``), which the constraints take for the mean clock arrival at its registers.
+                  Times are in ps and loads in fF, the units of the kit's Liberty files
 ================= ===============================================================================================
+
+``make check-handoff-sdc`` holds each hand-off SDC to that rule (``checks/handoff_sdc.tcl``). Each line is searched
+for ``source``, an environment variable and an absolute path, and the file is run alone in a Tcl interpreter in which
+only SDC commands are known. ``make check-handoff-sdc-fault`` runs it on ``tests/cases/handoff_sdc_not_standalone.sdc``,
+which must fail. We timed each level's final layout, from the build in place at commit ``7d43aa1``, on its SS SPEF
+twice, once with the level's functional constraints and once with its functional hand-off SDC, each in a session of
+its own that reports the worst slacks. The worst setup and hold slacks were the same both times: +10.62 and +30.10 ps
+for the bank, +13.12 and +30.28 ps for the tracker and +11.07 and +27.87 ps for the top. The shift mode and the other
+corners were not compared.
 
 Every level has its views. Both partitions pass sign-off; the top's whole run ends SIGNOFF OPEN with its mutants and
 ir checks on the pending list (``runs/signoff.rst``). A parent that times the top on these views counts the
@@ -30,13 +48,53 @@ acknowledgment ports from the rx_clk port, since no register of the top is on rx
 from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed so that both
 readings pass (``runs/flat_timing.rst``).
 
+Revisions
+~~~~~~~~~
+
+The ECO revision changes the bank alone. Its bank is the base bank's final database with the change applied, and its
+top keeps the base top's layout, netlist and views, with the ECO bank merged into the GDS. Both keep the base's file
+names in folders of their own. The ECO builds do not exist yet, so their folders are planned.
+
+=================== ================================ ========================================= ===================
+Revision and level  Layout and GDS                   Views                                     State
+=================== ================================ ========================================= ===================
+Base, rtb_bank      ``build/rtb_bank/``              ``build/rtb_bank/views/rtb_bank.*``       built
+Base, rtb_tracker   ``build/rtb_tracker/``           ``build/rtb_tracker/views/rtb_tracker.*`` built
+Base, calne_rtb     ``build/calne_rtb/``             ``build/calne_rtb/views/calne_rtb.*``     built
+ECO, rtb_bank       ``build/rtb_bank_eco/``          ``build/rtb_bank_eco/views/rtb_bank.*``   planned
+ECO, calne_rtb      ``build/calne_rtb_eco/``         ``build/calne_rtb_eco/views/calne_rtb.*`` planned
+=================== ================================ ========================================= ===================
+
+The tracker is the same in both revisions. Each ECO level has the full view set of the table above: GDS, LEF, Liberty
+and SPEF at ss, tt and ff, netlist, and the stand-alone SDC of each mode.
+
+The bank's pins are the same in both revisions. What differs at the bank's ports is when ``wr_ready`` may be low: in
+the base revision only in reset, and in the ECO revision also for one cycle as each queued replay read reaches age 3
+(``doc/spec.rst``, bank). The rule for each revision, with what the top sees of it, is given in the bank partition's
+section of ``doc/interface.rst``. The depth of the top's write queue that holds the refused writes is not settled
+(design review case S5).
+
 Clocks and resets
 -----------------
 
-- ``tx_clk`` enters at the north edge and ``rx_clk`` at the east edge. They are asynchronous to each other; every path
-  between them lies inside the tracker's acknowledgment crossing.
-- ``tx_rst_n`` and ``rx_rst_n`` may be asserted at any time, asynchronously. ``tx_rst_n`` must stay low for at least
-  four ``tx_clk`` cycles and ``rx_rst_n`` for at least two ``rx_clk`` cycles.
+================ ====== ======================================= =========== =====================================
+Pin              Edge   Functional mode                         Shift mode  Notes
+================ ====== ======================================= =========== =====================================
+``tx_clk``       north  909 ps (1.1 GHz)                        5 ns        every port but ``ack_*``
+``rx_clk``       east   1,000 ps, asynchronous to ``tx_clk``    5 ns        ``ack_*`` and scan chain 9
+``tx_rst_n``     north  active low, asserted asynchronously,    held off    released through the top's reset
+                        at least four ``tx_clk`` cycles         inside by   synchronizer
+                                                                scan_mode
+``rx_rst_n``     east   active low, asserted asynchronously,    held off    released through the tracker's
+                        at least two ``rx_clk`` cycles          inside by   reset synchronizer
+                                                                scan_mode
+================ ====== ======================================= =========== =====================================
+
+- Both clocks carry 27 ps of setup and 10 ps of hold uncertainty in the constraints.
+- Every path between the two clocks lies inside the tracker's acknowledgment crossing, an asynchronous FIFO with
+  Gray pointers and two-flop synchronizers. The constraints bound its paths with
+  ``set_max_delay -ignore_clock_latency`` and take them out of the hold check.
+- The paths from the reset pins are bounded to one ``tx_clk`` period (909 ps) and have no hold check.
 - The link partner is reset together with the port: acknowledgments of packets sent before a ``tx_clk`` reset must not
   be delivered after it.
 - Acknowledgments must keep the ordering bound of ``doc/interface.rst``: each arrives before its slot has been
@@ -45,18 +103,20 @@ Clocks and resets
 Port timing
 -----------
 
-The budgets are the specification's and count from the mean clock arrival at the port registers.
+The budgets are the specification's and count from the mean clock arrival at the port registers. In the hand-off
+SDC they count from the clock pin of one register of the top (``-reference_pin``), which the constraints take for
+that mean.
 
-=========== ============ ====================== ==============================================================
-Ports       Edge         Budget                  Assumed outside the block
-=========== ============ ====================== ==============================================================
-``in_*``    north        320 ps of ``tx_clk``    driven by a ``BUFx4`` cell; minimum delay 0
-``out_*``   south        450 ps of ``tx_clk``    10 fF of load; minimum delay 0
-``evt_*``   south        450 ps of ``tx_clk``    as ``out_*``
-``ack_*``   east         500 ps of ``rx_clk``    driven by a ``BUFx4`` cell, 10 fF on ``ack_ready``
-``scan_*``  north, south half a ``tx_clk``       shift at 200 MHz; held at 0 in functional mode
-                         period
-=========== ============ ====================== ==============================================================
+=============== ============ ======================== ==========================================================
+Ports           Edge         Budget outside the block Assumed outside the block
+=============== ============ ======================== ==========================================================
+``in_*``        north        320 ps of ``tx_clk``     driven by a ``BUFx4`` cell; minimum delay 0
+``out_*``       south        450 ps of ``tx_clk``     10 fF of load; minimum delay 0
+``evt_*``       south        450 ps of ``tx_clk``     as ``out_*``
+``ack_*``       east         500 ps of ``rx_clk``     driven by a ``BUFx4`` cell, 10 fF on ``ack_ready``
+``scan_in``,    north, south half the period of the   held at 0 in functional mode; chain 9 on ``rx_clk``, the
+``scan_out``                 chain's clock            others on ``tx_clk``
+=============== ============ ======================== ==========================================================
 
 Every port is registered next to its pin, so no path runs from an input port to an output port. ``in_ready``,
 ``out_valid`` and ``ack_ready`` fall in the first cycle of their domain's reset.
@@ -65,17 +125,31 @@ Test
 ----
 
 ``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift mode. ``scan_mode`` holds the synchronized resets
-inactive and the clock gates open. The twelve chains are numbered in ``doc/interface.rst``; no chain mixes the two
-clocks. The scan flops of the kit have only an inverting output, so each chain inverts its data once per flop
-(``make scan-flush-LEVEL`` shifts a pattern through every chain of a level).
+inactive and the clock gates open. The top has twelve chains, numbered in ``doc/interface.rst``, and no chain mixes the
+two clocks. The scan flops of the kit have only an inverting output, so each chain inverts its data once per flop
+(``make scan-flush-LEVEL`` shifts a pattern through every chain of a level). The lengths below are the ``SCAN`` lines
+of each level's stitch log (``build/LEVEL/logs/stitch.log``) in the build of the work tree of commit ``288ef7d``:
+
+============ ================================= ======== ================
+Chains       Where                             Clock    Flops each
+============ ================================= ======== ================
+0 to 7       two in each bank                  tx_clk   2,614 or 2,615
+8            tracker                           tx_clk   6,078
+9            tracker                           rx_clk   417
+10 and 11    the top's own logic               tx_clk   6,244
+============ ================================= ======== ================
+
+The longest chain has 6,244 flops, so a full load takes 6,244 shift cycles, 31.2 us at 200 MHz.
 
 Power
 -----
 
-The partitions bring their supplies up on M6 straps; the top adds M7 straps over the whole die, which are its supply
-pins. The static IR-drop budget of 3% per rail is shared: 2.0% inside a partition and 1.0% in the top, with 4 mW for
-each SRAM. Both partitions pass the sign-off drop analysis within their 2.0%; the top's figure is an estimate of the
-flow (0.39%), taken before routing.
+Each level has one supply pin pair, ``VDD`` and ``VSS``. The partitions bring them up on M6 straps, which are their
+pins in the LEF, and the top adds M7 straps over the whole die, which are the top's pins in its LEF. The static
+IR-drop budget of 3% per rail is shared: 2.0% inside a partition and 1.0% in the top, with 4 mW for each SRAM. Both
+partitions pass the sign-off drop analysis within their 2.0% (0.77% and 0.86%, sign-off runs of commit ``b0d0ab2``).
+The top's own analysis (``make ir-calne_rtb``) gives 0.75% at the top's cells. Sign-off's ir check of the top reads
+4.46% at a single node where it puts each hardened block's whole current, and stays open (``runs/signoff.rst``).
 
 SRAMs
 -----

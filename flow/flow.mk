@@ -116,7 +116,8 @@ $(eval $(call layout_level,calne_rtb,$(PARTITION_VIEWS),$(PARTITION_POWER),$(PAR
 # HAND-OFF VIEWS
 # The abstract and the netlist come from the level's final layout (a partition's from
 # VIEW_STAGE), and each corner's timing view and SPEF from a session of its own, so that no
-# corner's delays leak into another's. The constraints are handed off as they stand.
+# corner's delays leak into another's. Each mode's constraints are written out by the timer
+# from the same layout, with the port budgets resolved, so that they read no other file.
 # $(1) level, $(2) stage the views come from
 define level_views
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/$(2).odb flow/abstract.tcl
@@ -129,9 +130,10 @@ $(BUILD)/$(1)/views/$(1)_$(c).lib: $(BUILD)/$(1)/$(2).odb flow/timing_view.tcl
 	$(call layout_env,$(1)) VIEW_STAGE=$(2) CORNER=$(c) $(LAYOUT_RUN) flow/timing_view.tcl \
 	  > $(BUILD)/$(1)/logs/timing_view_$(c).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/timing_view_$(c).log; exit 1; })
-$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1).%.sdc
-	@mkdir -p $(BUILD)/$(1)/views
-	cp $$< $$@
+$(BUILD)/$(1)/views/$(1).%.sdc: $(BUILD)/$(1)/$(2).odb constraints/$(1).%.sdc flow/handoff_sdc.tcl flow/setup.tcl
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	$(call layout_env,$(1)) VIEW_STAGE=$(2) MODE=$$* OUT=$$@ $(LAYOUT_RUN) flow/handoff_sdc.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_sdc_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).lib) \
   $(BUILD)/$(1)/views/$(1).func.sdc $(BUILD)/$(1)/views/$(1).shift.sdc

@@ -40,13 +40,17 @@ target against its measured figure and the run that gave it.
 | Channels between partitions | <= 12 um | 11.30 to 11.61 um | runs/calne_rtb_measure.txt |
 | Static IR drop | 2.0% partition, 1.0% top | partitions 0.77% and 0.86% (sign-off); top 0.75% by the project's own analysis (`make ir-calne_rtb`); sign-off's ir check reads 4.46%, at a single node where it puts each hardened block's whole current (open, tool row) | sign-off runs; `make ir-calne_rtb` |
 | SLVT share | <= 28% | 0.3% bank, 7.3% tracker, 6.3% top | runs/*_measure.txt |
-| Cells, total (4 banks, tracker, top) | about 113,000 | 117,404 synthesized | runs/calne_rtb_measure.txt |
+| Cells, total (4 banks, tracker, top) | about 113,000 (statement of work); planned 117,400 | 117,404 synthesized | runs/calne_rtb_measure.txt |
+| Cells synthesized, top / bank / tracker | planned 27,000 / 13,600 / 35,900; ceilings 54,000 / 40,000 / 44,000 | 27,145 / 13,586 / 35,915 | runs/*_measure.txt |
 | Coverage, lines and branches | 90% | passes at every level | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 control | bank 29, tracker passes, top 25 (open) | runs/signoff.rst |
-| Equivalence of netlists with the RTL | proved | equivalent at every level | `make eqcheck`, sign-off equiv and rtl |
+| Equivalence of netlists with the RTL | proved | equivalent at every level | `make equiv`, sign-off equiv and rtl |
 
 `SLOTS` is 220: at the first synthesis it gave the total cell count nearest 113,000 (runs/synthesis.rst). Later RTL
-fixes and the top's response merges kept as modules moved the total to 117,404.
+fixes and the top's response merges kept as modules moved the total to 117,404. The sizes planned per level are now
+those of synthesis at 220 slots: 27,000 cells for the top, 13,600 for each bank and 35,900 for the tracker, 117,400 in
+all. The first estimates were 11,000, 20,000, 22,000 and 113,000. The top's estimate left out the replay buffer, the
+write queue and the per-bank response queues (doc/spec.rst, Levels and sizes).
 
 Open, with their figures in `signoff/pending`:
 
@@ -67,7 +71,9 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 |---|---|
 | `make test` | the three testbenches on the RTL |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at every level; the bank's flow through its stitched placement, with its netlist proved equal to the RTL and the floorplan targets checked; early constraint checks; the four-state reset check |
+| `make check-tools` | the machine's tools that the build calls are on PATH (`tools/check_tools.sh`, which CI runs first) |
 | `make synth` | synthesis of the three levels |
+| `make equiv`, `make equiv-LEVEL` | each level's netlist proved equal to its RTL |
 | `make final-LEVEL` | one level from its netlist to GDS and hand-off views (the top on the partitions' views) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
 | `make model` | the two protocol models (outside CI) |
