@@ -14,6 +14,8 @@ include model/model.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
+include eco/flow.mk
 
 test: test-tracker test-bank test-top
 

@@ -303,8 +303,8 @@ if {$level eq "calne_rtb"} {
 
 # HOLD BUFFERS BY CLASS
 # The repairs name their hold buffers hold<number>. Each is counted once, by the path it
-# serves: into an SRAM or a partition (through buffers and logic), from an input port (through
-# buffers), into a scan input alone, or between registers.
+# serves: into an SRAM or a partition (through buffers and logic), from an input port or a
+# partition's output (through buffers), into a scan input alone, or between registers.
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
@@ -329,6 +329,9 @@ proc hold_source {inst} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+    if {$driver ne "" && [[$driver getMaster] isBlock]} {
+      return partition
     }
     if {$driver eq "" || ![is_buffer $driver]} {
       return other
@@ -370,7 +373,7 @@ proc hold_sinks {inst} {
   return [lsort -unique $found]
 }
 
-set hold_classes [dict create "into SRAMs or partitions" 0 "from input ports" 0 "scan links" 0 \
+set hold_classes [dict create "into SRAMs or partitions" 0 "from input ports" 0 "from partitions" 0 "scan links" 0 \
   "register to register" 0]
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -381,6 +384,8 @@ foreach inst [$block getInsts] {
     set class "into SRAMs or partitions"
   } elseif {[hold_source $inst] eq "port"} {
     set class "from input ports"
+  } elseif {[hold_source $inst] eq "partition"} {
+    set class "from partitions"
   } elseif {$sinks eq "scan"} {
     set class "scan links"
   } else {

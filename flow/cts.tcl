@@ -133,7 +133,7 @@ foreach item $rams {
   # One or two buffers in series beside the SRAM's clock pin, tried on each candidate net
   set first [odb::dbInst_create $block $lead_master clock_lead_$ram_name]
   set second [odb::dbInst_create $block $lead_master clock_lead2_$ram_name]
-  set middle [odb::dbNet_create $block clock_lead_$ram_name]
+  set middle [odb::dbNet_create $block clock_lead_net_$ram_name]
   set ram_clock [odb::dbNet_create $block clock_$ram_name]
   foreach net [list $middle $ram_clock] {
     $net setSigType CLOCK

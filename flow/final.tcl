@@ -161,6 +161,43 @@ if {$setup_before < 0 || $hold_before < 0} {
 } else {
   puts "ECO nothing to repair"
 }
+# KEPT BUFFERS ON FAILING PATHS
+# Port buffers and band repeaters keep their cells and places through the repairs, since
+# they belong to the floorplan. Where a path through them still misses setup on the routed
+# layout, they take the SLVT cell of the same size, which keeps every wire. The top's first
+# layout with the chains ordered by clock gate missed by 6.6 ps from a bank's scan output
+# across the tracker's band to its south pin, with the repair unable to gain.
+if {[worst_slack max] < 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/final_eco.spef
+  read_spef $results/final_eco.spef
+  set db [ord::get_db]
+  set swapped {}
+  while {[worst_slack max] < 0} {
+    set path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1]
+    set changed 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_property $pin instance]]
+      set master [[$inst getMaster] getName]
+      set twin [$db findMaster [regsub {_(R|L)$} $master _SL]]
+      if {![$inst isDoNotTouch] || ![string match BUF* $master] || $twin eq "NULL" || $master eq [$twin getName]} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swapped [$inst getName]
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "ECO %d kept buffers on failing paths took SLVT cells, setup WNS %.1f ps" [llength $swapped] \
+    [worst_slack max]]
+}
 puts "TIME eco [expr {[clock seconds] - $start}] s"
 
 write_db $results/final.odb

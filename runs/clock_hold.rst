@@ -1,0 +1,78 @@
+Clock structure and hold buffers
+================================
+
+The base layouts of commit ``b0d0ab2`` carried about 4,500 repair cells in each bank, a quarter of its placed cells,
+and the banks routed at 65.0% utilization against the 53 to 59% of the floorplan check. We counted the hold buffers of
+each layout by the class of path they serve (``make measure-LEVEL``, line ``hold buffers``), read the clock arrival of
+every sink, and fixed each class at its cause.
+
+Diagnosis
+---------
+
+The hold buffers of the old layouts, by class (bank and tracker from their final DEF, counted with the script that
+became the measure's ``hold buffers`` line):
+
+======================== ========= ============
+Class                    Bank      Tracker
+======================== ========= ============
+Scan links               1,896     114
+Partition inputs         1,000     278
+SRAM inputs              178       617
+Register to register     95        9
+All                      3,169     1,018
+======================== ========= ============
+
+- Scan links. Before repair, 1,078 of the bank's links had less than the 10 ps hold margin at FF, and all but one of
+  them joined flops of two clock gates. The chain ran by place through interleaved gated arrays (the four response
+  queue entries, the lanes' write and read registers), and two gates' subtrees lie up to 30 ps apart. Every link
+  inside one gate had 10 ps or more, since a flop's clock-to-Q at FF (31.6 ps derated) covers the 10 ps uncertainty
+  and the margin.
+- SRAM inputs. The SRAMs hung on a buffer beside their input registers' leaf, which put them 15 to 40 ps ahead of the
+  registers by no plan; in the tracker, whose SRAM inputs pass an inverter, that left 617 buffers.
+- Partition inputs. The inputs were held to a least delay of 0 from the mean clock arrival, while the top's launch
+  gives its registers' clock-to-Q.
+- Global-route repair. The hold repair on global routes worked to the full 10 ps margin: in the bank it added 547
+  buffers at 97 endpoints, which gained 0.3 ps of hold once extracted (5.9 ps without them, 6.2 ps with them). At a
+  margin of 0 it still padded 497 endpoints that it found narrow (RSZ-9495).
+- Skew. The measure took its skew from the timer's worst launch-to-capture pair, clock gates and SRAMs included, and
+  its insertion delay from every clock pin. Among the registers alone, the old bank lay within 34 ps at SS (late
+  arrival, 217.5 to 251.2 ps) and the old top within 19 ps (393.9 to 412.6 ps); the 85 and 245 ps were the clock gates'
+  lead, the SRAMs and the partitions' pins.
+
+Fixes
+-----
+
+- Chains visit one clock gate's flops at a time (``flow/stitch.tcl``).
+- Each SRAM gets a clock branch with a planned lead of 80 ps at SS (``flow/cts.tcl``; derivation in the specification's
+  clock plan).
+- The partitions' inputs from the top's registers have a least delay of 20 ps (their constraints and
+  ``signoff/rtb_*.toml``), the top's launch.
+- Hold is repaired on global routes only where it fails outright (a margin just under 0, ``flow/grt.tcl``).
+- The measure reports insertion delay and skew among each level's own registers, the SRAM lead and the partitions'
+  clock pins apart, and counts hold buffers by class.
+- With fewer repair cells the partitions' outlines grew within their new goals: the bank's core is sized for 53.5%
+  (78.2 x 148.5 um, 11,620 um2 of 11,700) and the tracker's height for 55% at its old width (108.5 x 110.2 um,
+  11,951 um2 of 12,000).
+
+Results
+-------
+
+``make final-rtb_bank final-rtb_tracker`` and ``make measure-rtb_bank measure-rtb_tracker`` at commit ``288ef7d``:
+
+============================== ================ ================ ================ ================
+Figure                         Bank before      Bank after       Tracker before   Tracker after
+============================== ================ ================ ================ ================
+Routed utilization             65.0%            58.9%            59.9%            58.2%
+Hold buffers, scan links       1,896            35               114              126
+Hold buffers, input ports      1,000            408              278              212
+Hold buffers, SRAM inputs      178              1                617              0
+Hold buffers, register to      95               104              9                9
+register
+Skew among registers, SS       34 ps (late)     26.5 ps          not measured     7.4 ps
+Flow setup / hold WNS          +4.6 / +10.0 ps  +20.2 / +5.9 ps  +13.1 / +9.4 ps  +21.8 / +10.2 ps
+============================== ================ ================ ================ ================
+
+The input ports still take hold buffers (408 in the bank): at a port the timer applies the 5% derates to the whole
+clock path of the capturing register against the reference register's, with no common path to credit, about 14 ps
+at FF, which with the register's hold time, the 10 ps uncertainty and the 10 ps margin exceeds the top's 20 ps launch
+and the port buffer. The tracker's input class includes its acknowledgment inputs, whose least delay stays 0.

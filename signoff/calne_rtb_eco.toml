@@ -1,0 +1,131 @@
+include = "signoff/calne_rtb.limits.toml"
+name = "calne_rtb-eco"
+design = "build/eco/design.json"
+# The top holds 113,000 cells: every tool's time-out is four times the default, so that the
+# mutant proofs and the deck runs of this size can finish.
+patience = 4
+
+# The ECO revision of the top: the base top's layout, netlist and views with the ECO bank
+# (make final-calne_rtb_eco); only the GDS is merged anew. The design file names the patched
+# bank RTL and benches under build/eco.
+[files]
+synth = "build/calne_rtb/synth/calne_rtb.v"
+def = "build/calne_rtb_eco/final.def"
+gds = "build/calne_rtb_eco/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/calne_rtb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/calne_rtb.shift.sdc"]
+
+# PORT BUDGETS
+# Events leave at the south edge beside the link bus and take its budget.
+[[timing.port]]
+name = "evt_*"
+output_ns = [0.0, 0.450]
+
+# Scan chains take half the period outside, in both modes.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ack_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Inputs are driven by a BUFx4 outside the die, and each output sees about
+# 50 um of wire and a register pin.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+modes = ["func"]
+reason = "the pin is asserted asynchronously and released by the reset synchronizer on tx_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["tx_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronized reset inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+reason = "the pin goes straight to the tracker, which synchronizes it and is signed off at its own level"
+
+# HARDENED PARTITIONS
+# Each partition's views are written by its own layout run, one corner a session. The bank is
+# the ECO bank, whose own sign-off run is signoff/rtb_bank_eco.toml.
+[[macro]]
+name = "rtb_bank"
+lef = "build/rtb_bank_eco/views/rtb_bank.lef"
+gds = "build/rtb_bank_eco/final.gds"
+lib = { slow = "build/rtb_bank_eco/views/rtb_bank_ss.lib", typical = "build/rtb_bank_eco/views/rtb_bank_tt.lib", fast = "build/rtb_bank_eco/views/rtb_bank_ff.lib" }
+report = "build/signoff/rtb_bank-eco/report.json"
+
+[[macro]]
+name = "rtb_tracker"
+lef = "build/rtb_tracker/views/rtb_tracker.lef"
+gds = "build/rtb_tracker/final.gds"
+lib = { slow = "build/rtb_tracker/views/rtb_tracker_ss.lib", typical = "build/rtb_tracker/views/rtb_tracker_tt.lib", fast = "build/rtb_tracker/views/rtb_tracker_ff.lib" }
+
+# MACROS INSIDE THE PARTITIONS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after placement"
+
+# CHANGES AGAINST THE BASE
+# The top's DEF is the base's file, copied, which the check does not take as its own start;
+# the netlist that the base top's final layout wrote stands in for it.
+[frozen]
+start = "build/calne_rtb/views/calne_rtb.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the ECO changes only the bank partition"
+
+# ECO TARGETS
+# The longest replay-read wait in the top bench's starvation run, and the cells that the ECO
+# adds to the top's own netlist. Moved cells are not measured at this level, whose layout is
+# the base's file.
+[[goal]]
+figure = "bench_max_replay_wait"
+max = 9
+
+[[goal]]
+figure = "cells_added"
+max = 150
