@@ -49,15 +49,19 @@ ci-early: $(BUILD)/$(CI_MAIN)/place.odb synth-rtb_tracker synth-calne_rtb
 	$(SIGNOFF) run signoff/calne_rtb.toml --early $(BUILD)/calne_rtb/synth/calne_rtb.v --out $(BUILD)/ci/calne_rtb_early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the whole sign-off run of each, one at a time,
-# partitions first, and the project's own checks.
+# Every level of both revisions from a clean checkout to GDS, base first, then the whole
+# sign-off run of each, one at a time, and the project's own checks.
+SIGNOFF_CONFIGS := rtb_bank rtb_tracker calne_rtb rtb_bank_eco calne_rtb_eco
+
 signoff:
 	$(MAKE) final-rtb_bank final-rtb_tracker
 	$(MAKE) final-calne_rtb
+	$(MAKE) final-rtb_bank_eco final-calne_rtb_eco
 	@rm -f $(BUILD)/signoff.failed
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || echo $$level >> $(BUILD)/signoff.failed; done
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml || echo $$config >> $(BUILD)/signoff.failed; done
 	$(MAKE) -k check-xreset flat-timing scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
-	  measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc || echo checks >> $(BUILD)/signoff.failed
+	  scan-flush-rtb_bank_eco measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc \
+	  || echo checks >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
 clean:

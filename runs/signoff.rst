@@ -127,17 +127,33 @@ Figures of the second run: setup slack +16.5 ps, hold slack +4.9 ps, power 349.9
 synthesized cells, 8,062 um2 of placed cells, clock skew 24.5 ps and latency 378 ps at the top's registers, no router
 violation, drc and lvs clean, die 292.5 x 308.6 um.
 
-The five survivors:
+The five survivors, traced with ``+trace`` through all twelve runs of each against the design's own trace (control
+fields in every tx and rx cycle):
 
-- ``u_tracker.u_alloc.has_credit`` reset to 0: the register is recomputed every cycle after reset, and allocation waits
-  64 cycles for the wheel's reset sweep anyway.
-- ``u_replay.desc_left_q`` reset to 1 in place of 0: each count is loaded when its descriptor is reserved, before
-  anything reads it.
-- ``u_bank0.pull_q`` without reset: it changes ``rs_data`` only in a cycle in which the top is in reset.
-- ``u_tracker.u_replay_q.replay_sent`` stuck at 1: the top's eight descriptors and four credits already hold the loop
-  to twelve replays.
-- ``u_tracker.u_wheel.ram_ce`` stuck at 0: from the all-ones start of the mutant runs, a wheel that always reads ones
-  gives the same timeouts, because a slot also needs ``armed`` and a matching bucket.
+- ``u_tracker.u_alloc.has_credit`` reset to 0: the pick needs ``has_credit`` and ``sweep_done``; the reset holds
+  ``sweep_done`` low for the 64 cycles of the wheel's sweep, and ``has_credit`` is recomputed from the credit count in
+  the first cycle after reset.
+- ``u_replay.desc_left_q`` reset to 1: the count is read only for a reserved descriptor, and the reservation writes it
+  first.
+- ``u_bank0.pull_q`` without reset: it differs only in the first cycle of a reset that finds ``rs_pull`` high;
+  ``rs_data`` then carries a queued response in the reset's second cycle with ``rs_valid`` at 0, while the top is in
+  reset and captures nothing.
+- ``u_tracker.u_replay_q.replay_sent`` stuck at 1: the count of replays read and not yet sent stays at zero. The top's
+  four credits and eight descriptors still bound the loop, except in the few cycles while a sent replay's notice is
+  on its way to the tracker, so the mutant picks some replays a few cycles earlier. The ports show another order and
+  timing of replays (in the ``full`` run it replays slot 53 at tx cycle 2231), all within the interface
+  specification, which leaves the order and cycle of replays to the design. This is the one survivor that a port
+  shows; no check of the bench can fail it without fixing an order that the specification leaves free.
+- ``u_tracker.u_wheel.ram_ce`` stuck at 0: the wheel SRAM is never accessed and its read data keep the all-ones start
+  of the mutant runs; the bucket compare alone decides every timeout (specification, Wheel timeouts; design review
+  S7). From another start it would lose timeouts, but the bench cannot set the start.
+
+The traces of all twelve runs with each survivor match the design's in every cycle, except ``replay_sent`` in the
+``full`` run. The bench now also offers a stale acknowledgment in the first rx cycle after every tx reset (a copy of
+the RTL whose tracker ignores acknowledgments during the wheel's sweep fails all twelve runs with it and passes all
+twelve without it); it kills none of the five. The same five survived ``signoff run signoff/calne_rtb.toml --only
+lock,design,bench,coverage,mutants`` on the work tree of ``7d43aa1`` and on a later work tree with the new bench (25 of
+30, control 17 of 20, none proved equivalent).
 
 Early checks on the placed layouts
 ----------------------------------
