@@ -17,8 +17,8 @@ set channel_max 12.0
 set slvt_max 0.28
 # Skew among each level's own registers at SS, the target of the clock plan (doc/spec.rst).
 set skew_max 40.0
-set plan [dict create rtb_bank 13600 rtb_tracker 35900 calne_rtb 27000]
-set plan_total 117400
+set plan [dict create rtb_bank 13600 rtb_tracker 35900 calne_rtb 44700]
+set plan_total 135000
 set instances [dict create rtb_bank 4 rtb_tracker 1 calne_rtb 1]
 set aspect_targets [dict create rtb_bank "about 2:1" rtb_tracker "near square" calne_rtb "near square"]
 

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets. Each fault below is given with its failing case. A
-second review of the plan found the cases S1 to S6. No requirement was eased.
+second review of the plan found the cases S1 to S6; the review of the first full pass added S7 to S10. No requirement
+was eased.
 
 Runs of ``rtb_tracker_tb``, ``rtb_bank_tb`` and ``calne_rtb_tb`` are testbench runs selected by ``+test``. The runs of
 ``make model`` are the protocol models described in the specification.
@@ -217,10 +218,24 @@ Second review
      - ``rtb_tracker_tb +test=rxreset``, ``calne_rtb_tb +test=rxreset``
    * - S5
      - With two reads queued, the ECO's ready rule lets the second read wait longer than nine cycles. The top's write
-       queue must also absorb the writes that the ECO refuses.
+       queue must also absorb the writes that the ECO refuses. With the write queue of 4 flits, the ECO revision's
+       starvation run fills the queue, and the link idles while fresh flits wait at the ingress.
      - serious
-     - Open. It is settled with the ECO, together with the depth of the write queue.
-     - planned: the ECO revision's bank testbench and ``calne_rtb_tb +test=starve`` on the ECO revision
+     - The ECO drops ``wr_ready`` once for each queued read, at age 3, so each read is granted by age 7. The base top's
+       write queue grows from 4 to 26 flits, a change after the RTL freeze: one flit for the write of the last cycle,
+       one for each read whose replayed flit is not yet taken, of which the replay reservation ring holds at most 24,
+       and one because a full queue stops a push even in a cycle with a pop. Synthesized top cells 27,145 before,
+       44,697 after (``make synth-calne_rtb``). The deeper queue's slot compares first missed placed timing by
+       134 ps in the replay's reservation; a request's slot is now compared once, when it arrives, and its match
+       is kept against the queue's valid bits. Weakness: no bench run reaches a replay whose slot still has a
+       write queued (the shortest gap seen was 13 cycles), so neither the old nor the new hazard logic is exercised.
+     - ``rtb_bank_tb +test=starve`` on the ECO revision (longest read wait 7 cycles, limit 9; 401 in the base
+       revision), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
+       on commit 7d43aa1 with this change): it fails
+       on a link idle cycle after a cycle in which a data flit waited in the ingress, passes on both revisions with 3
+       idle cycles, all before the starved phase's first flit, and fails in 5 cycles on the ECO revision with a queue
+       of 4 flits. Replay wait inferred from the link 24 cycles (ECO), 351 (base); 994 link flits per 1000 cycles in
+       the starved phase and 1000 in ``+test=workload`` on both revisions
    * - S6
      - The timeout changes within a tick. Slots armed after the change get an arming bucket from the new timeout, but
        their bits go to the bucket computed from the old one, and they never time out.
@@ -229,3 +244,42 @@ Second review
        which every insertion in the tick takes as its arming bucket.
      - ``rtb_tracker_tb +test=r6``, ``calne_rtb_tb +test=timeout``, ``make model`` run
        ``pipeline_timeout_in_tick``
+   * - S7
+     - The wheel's bit never changes a timeout. A slot that is armed with an arming bucket equal to the current one
+       always has its bit in the bucket just read, so the compare alone decides, and the top's mutants check leaves
+       ``u_tracker.u_wheel.ram_ce`` stuck at 0 uncaught. While stale bits stay in the wheel, no guard of fewer than 6
+       bits a slot lets the bit decide.
+     - minor
+     - None in this revision: the statement of work names the wheel SRAM and the RTL is frozen. Known weakness: the
+       wheel costs area and power, and a fault of the wheel can only take timeouts away (specification, Wheel
+       timeouts).
+     - The argument in the specification, section Wheel timeouts; ``rtb_tracker_tb +test=r4`` for the compare;
+       ``make model`` run ``pipeline_two_slots`` (invariant: an armed slot has its bit on the way to its bucket); the
+       top's mutants check, ``ram_ce`` stuck at 0 listed as a survivor (``runs/signoff.rst``)
+   * - S8
+     - Hold buffers fill the partitions: about 4,500 repair cells in each bank, and 65.0% routed utilization against
+       53 to 59%. Scan chains ordered by place cross between interleaved clock gates' subtrees (1,896 buffers on scan
+       links in a bank), the SRAMs hang on their input registers' leaf with no planned lead (617 buffers on the
+       tracker's SRAM inputs), the partitions' inputs assume a least delay of 0, and the repair on global routes pads
+       to the full margin (547 buffers in a bank for 0.3 ps once extracted).
+     - serious
+     - Chains ordered by clock gate, SRAM clock branches with a lead of 80 ps at SS, the top's launch of 20 ps as the
+       partitions' least input delay, hold repaired on global routes only where it fails. The inputs keep about 400
+       buffers in a bank: the derates on the capture clock path at a port exceed the top's launch.
+     - ``make measure-rtb_bank measure-rtb_tracker`` (hold buffers by class, routed utilization 58.9% and 58.2%);
+       ``runs/clock_hold.rst``
+   * - S9
+     - The measured skew (bank 137.7 ps, top 240 ps at SS) mixed the clock gates' lead, the SRAMs and the partitions'
+       pins with the registers, so the tree could not be judged against a target.
+     - minor
+     - The measure counts each level's own registers, midway between early and late, and states the SRAM lead and the
+       partitions' clock pins apart; the target is 40 ps at SS (specification, Clock plan).
+     - ``make measure-LEVEL`` (bank 26.5 ps, tracker 7.4 ps, top 25.0 ps at SS on the layouts of
+       ``runs/clock_hold.rst``), ``make measure-fault-rtb_bank`` (a register clocked 100 ps late fails it)
+   * - S10
+     - The top's mutants check leaves five survivors, 25 of 30 against 26.
+     - minor
+     - Each survivor was traced through all twelve runs: four change no port, and ``replay_sent`` stuck at 1 changes
+       only the order and cycle of replays, which the interface leaves free. The top bench now also offers a stale
+       acknowledgment in the first rx cycle after every tx reset, which kills none of them. Listed as open.
+     - ``signoff run signoff/calne_rtb.toml`` mutants check; ``runs/signoff.rst``

@@ -167,7 +167,11 @@ Acknowledgment and ``sn`` of one slot            The release wins; the slot is n
 Allocation and release in one cycle              A slot released in cycle n can be allocated from cycle n+1;
                                                  the allocator never takes a slot that is being released
 Fresh write and replay read on one bank          Base revision: the write takes the SRAM port; the read waits
-                                                 in the bank's queue, with no bound on its wait
+                                                 in the bank's queue, with no bound on its wait. ECO revision:
+                                                 the write takes the port too, but each queued read keeps writes
+                                                 off the port in the cycle in which it reaches age 7, and the
+                                                 oldest queued read is granted there; the refused write waits in
+                                                 the top's write queue. No read waits more than 7 cycles
 ================================================ ===============================================================
 
 An acknowledgment that leaves the clock crossing in cycle n makes an unpinned slot allocatable in cycle n+4 at the
@@ -255,6 +259,24 @@ the bank is in reset.
 
 A read that arrives in the bank in cycle ``a`` (presented in cycle ``a - 1``) has age 0 in cycle ``a`` and one more in
 each later cycle until granted.
+
+Grant, both revisions. A write presented in cycle ``p`` takes the SRAM port in cycle ``p + 2`` (input register, then
+write register), ahead of any read. In a cycle without a write the oldest read waiting is granted, an arriving read
+in its arrival cycle when no older read waits.
+
+ECO revision (``eco/rtl.patch``). Outside reset, ``wr_ready`` is low in cycle ``x`` exactly when a read that was not
+granted before cycle ``x`` has age 3 in ``x``, and high otherwise, so each queued read drops it for one cycle. For a
+read that arrives in cycle ``a`` and is not granted by cycle ``a + 2``:
+
+- ``a + 3``: ``wr_ready`` is low, and the read has age 3.
+- ``a + 4``: the top's input register holds the low value, so the top presents no write to this bank in ``a + 5``.
+  When its oldest queued write is for this bank, that write and every write behind it wait a cycle in the top's
+  write queue; the refused write is presented once the input register shows ``wr_ready`` high again.
+- ``a + 7``: no write takes the SRAM port, and the oldest queued read is granted. The read has age 7; it is granted
+  here at the latest, because each older queued read had a cycle of its own before.
+
+A read therefore waits at most 7 cycles from its arrival to its grant in the ECO revision. The top's write queue holds
+the refused writes; its depth is derived in *Specification of calne-rtb*, section Pipeline, Top.
 
 Partition ``rtb_tracker``
 -------------------------

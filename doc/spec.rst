@@ -19,12 +19,22 @@ and the egress. Each bank partition stores a quarter of the slots. The tracker p
 ======================= ================= ============== ================= =====================================
 Level                   Module            Instances      Cells (planned)   Macros
 ======================= ================= ============== ================= =====================================
-Top                     ``calne_rtb``     1              11,000            none of its own
-Bank partition          ``rtb_bank``      ``u_bank0-3``  20,000 each       9 x ``fakeram_256x64``
-Tracker partition       ``rtb_tracker``   ``u_tracker``  22,000            1 x ``fakeram_256x64`` (metadata),
+Top                     ``calne_rtb``     1              44,700            none of its own
+Bank partition          ``rtb_bank``      ``u_bank0-3``  13,600 each       9 x ``fakeram_256x64``
+Tracker partition       ``rtb_tracker``   ``u_tracker``  35,900            1 x ``fakeram_256x64`` (metadata),
                                                                            1 x ``fakeram7_64x256`` (wheel)
-Total                                                    113,000           38
+Total                                                    135,000           38
 ======================= ================= ============== ================= =====================================
+
+The planned cells are those of synthesis at ``SLOTS`` = 220. ``make measure-calne_rtb`` counts 27,145 + 4 x 13,586 +
+35,915 = 117,404 synthesized cells (``runs/calne_rtb_measure.txt`` as committed in ``dd51ddb``). The first estimates
+were 11,000 for the top, 20,000 for each bank and 22,000 for the tracker, 113,000 in all. The top's estimate left out
+the replay buffer, the write queue and the per-bank response queues, so the sizes were corrected after the first
+synthesis. The statement of work's total of about 113,000 cells is unchanged. The outlines are held to 11,700
+um\ :sup:`2` for a bank, 12,000 um\ :sup:`2` for the tracker and 92,000 um\ :sup:`2` for the top, and the top's
+cell ceiling is 54,000, twice its count at the RTL freeze (``signoff/*.limits.toml``). Since then the top's write queue
+grew from 4 to 26 flits for the ECO revision's refusals (design review S5), which takes the top to 44,697 synthesized
+cells and the total to about 135,000.
 
 Slot count
 ~~~~~~~~~~
@@ -55,35 +65,59 @@ The flits pass the top in this order:
 #. ``rtb_in_stage`` is a skid buffer on the ingress.
 #. ``rtb_cfg_decode`` consumes configuration packets and holds the configuration registers.
 #. ``rtb_steer`` takes a slot from the slot FIFO at the first flit of a packet and drives the single flit bus that runs
-   from north to south past the tracker. The bus feeds the banks' common write register, through a write queue, and
-   the fresh path to the egress. It sends the packet's metadata to the tracker.
+   from north to south past the tracker. The bus feeds the banks' common write register, through a write queue of 26
+   flits, and the fresh path to the egress. It sends the packet's metadata to the tracker.
 #. ``rtb_replay`` takes replay requests, reserves replay-buffer space and issues the row reads, at most one in a cycle
    and at most four outstanding in each bank. It pulls responses by ``rs_pull``, one bank in a cycle, so the north
    banks' responses can merge by OR before they cross the tracker's band. It reports ``rpd`` when all reads of a slot
    have returned. The buffer holds at least 4 + L_rd flits, where L_rd is the read latency from issue to capture.
+   A request is not reserved while a write of its slot is still in the write queue. Its slot is compared once, on
+   arrival, with a copy of the queue's state registered a cycle late; the request keeps the entries that matched and
+   waits until they have left the copy, and one cycle more, because the flag that the reservation reads is
+   registered. A slot that waits for replay gets no new writes, so no later write can join them.
 #. ``rtb_egress`` chooses between complete replay packets and the fresh packet at each packet boundary, a replay
    first. It adds the slot tags and drives the output registers next to the south pins.
 
 The slot FIFO holds eight slots, one credit each, which covers the registered round trip to the tracker. The replay
 request queue holds four requests.
 
+The write queue takes a flit in every cycle in which the fresh path takes one, and a flit leaves it in every cycle in
+which the input register of ``wr_ready`` is high for the bank of its oldest flit. Its depth of 26 flits comes from the
+ECO revision's ready rule (see Bank below), in which each queued read drops its bank's ``wr_ready`` once. In a cycle a
+queue that is not empty gains a flit only when the fresh path takes one while a drop keeps the oldest flit, and it loses
+one when the egress takes a replayed flit while no drop keeps the oldest flit. Count one refused write for each read
+whose drop kept the oldest flit and whose replayed flit the egress has not yet taken; cycle by cycle, the queue then
+never holds more than that count plus the flit of the last cycle. Each of those reads holds a position of the replay
+reservation ring until its flit is taken, and the ring has 2 x 12 = 24 positions: ``rtb_replay`` reserves a replay's
+flits on a ring of twice the buffer, so that reads can be issued and their responses held in the banks while the buffer
+of 12 flits drains. The queue therefore holds at most 25 flits. A full queue stops the fresh path even in a cycle in
+which a flit leaves it, so it needs one entry more: 26. The buffer of 4 + L_rd = 12 flits alone is not a bound, because
+it leaves out the reads of the ring's second lap. The queue's pointers wrap after its last entry, so the depth need not
+be a power of two. Whether any traffic reaches 25 flits is not shown; the bound covers all traffic. In the base revision
+``wr_ready`` is high outside reset and the queue holds at most the flit of the last cycle.
+
 Bank
 ~~~~
 
 The write path is the input registers, the SEC-DED encoder, the write registers and the SRAMs. The read path is the
 SRAMs, read registers next to the macros, syndrome decode and correction, and a response queue. ``rtb_bank_arb`` grants
-the single SRAM port in each cycle. In the base revision a fresh write always wins. In the ECO revision a replay read
-that has waited eight cycles wins and ``wr_ready`` drops for that cycle. Because the write lead ``L`` is 5 cycles, the
-ready register drops for one cycle for each queued read, when that read reaches age 3, so no write arrives in the
-cycle where that read reaches age 8. Dropping it only for the oldest read is not enough: with two reads queued, the
+the single SRAM port in each cycle. In the base revision a fresh write always wins. In the ECO revision the ready
+register drops for one cycle for each queued read, in the cycle in which that read reaches age 3. The top then presents
+no write to that bank two cycles later, so no write takes the port in the cycle in which the read reaches age 7, and the
+oldest queued read is granted there. A read waits at most 7 cycles from its arrival to its grant; *Interfaces of
+calne-rtb* gives the rule cycle by cycle. Dropping it only for the oldest read is not enough: with two reads queued, the
 second waits for the first's grant before its own drop starts and can wait 14 cycles. The arbiter is kept in one small
 module, and space beside it is reserved, so that the ECO fits in 150 cells.
 
-Each refused write waits in the top's write queue, which drains only in link cycles that carry replayed flits. The
-top stays fixed in the ECO, so the base revision's write queue has to hold every refusal that can come before the
-replayed flits free link cycles. That depth is not settled yet; the write queue now holds four flits. The ECO revision's
-bank bench must show no read waiting more than nine cycles with four reads queued, and the top bench's starvation run
-must show that the link does not idle while the write queue is full.
+Each refused write waits in the top's write queue, which drains only in link cycles that carry replayed flits. The top
+stays fixed in the ECO, so the base revision's write queue holds every refusal that can come before the replayed flits
+free link cycles: 26 flits, derived under Pipeline, Top. The ECO revision's bank bench fails a read that waits more than
+nine cycles, with four reads queued (``rtb_bank_tb +test=starve`` in ``make test-bank-eco``: longest wait 7 cycles,
+against 401 in ``make test-bank``). The top bench's starvation run fails when the link idles in a cycle after one in
+which a data flit waited in the ingress, which with slots to spare means a full write queue. With 26 flits it passes on
+both revisions (``make test-top`` and ``make test-top-eco``, work tree on commit 7d43aa1 with this change), with 3 idle
+link cycles in the 500-cycle starved phase, all before its first flit. On a copy of the ECO revision's sources with
+``WRITE_DEPTH`` set back to 4 it fails in 5 cycles, with 8 idle link cycles.
 
 Tracker
 ~~~~~~~
@@ -102,11 +136,60 @@ Tracker
 #. ``rtb_wheel`` collects the slots armed during a tick in an insertion register together with their target bucket,
    which is fixed at the tick boundary. In the next tick the register is added to that bucket by read, OR and write,
    because the wheel SRAM has no write mask. At each tick the current bucket is read and cleared. A slot times out
-   when its bit is set, it is armed, and its arming bucket is the current one. A tick takes four wheel accesses, so
-   it is at least 4 cycles long. The timeout is 2 to 63 ticks.
+   when its bit is set, it is armed, and its arming bucket is the current one; the last two decide alone (Wheel
+   timeouts, below). A tick takes four wheel accesses, so it is at least 4 cycles long. The timeout is 2 to 63 ticks.
 #. ``rtb_replay_q`` keeps the timed-out slots as the ``tmo`` bitmap. The issue takes a slot with ``tmo`` and ``live``
    and not ``pin`` in rotating order, reads its metadata and sends the request. At the retry limit, compared with >=,
    it releases the slot and raises a drop event instead. A release of the slot in the same cycle cancels the issue.
+
+Wheel timeouts
+~~~~~~~~~~~~~~
+
+The bit read from the wheel never changes a timeout: ``armed`` and the compare of the arming bucket with the current
+bucket decide alone. A slot armed in tick c takes the arming bucket c + T modulo 64, where T (2 to 63) is the timeout
+taken at the boundary that began tick c. The insertion register adds the slot's bit to that bucket in tick c + 1, by a
+write that ends before tick c + 2 reads its current bucket, and a bucket loses bits only when it is read as the current
+one and cleared, or in the reset sweep. Since T is at least 2, the bucket is not read between the arming and that
+write; since T is at most 63, the first tick that reads it afterwards is tick c + T. A slot that is armed and whose
+arming bucket is the current one therefore always has its bit in the bucket just read. A new timeout or tick length
+acts at a boundary and leaves the bucket of an armed slot as it is; a tx reset clears ``armed`` and sweeps every
+bucket, and an rx reset touches neither. The bits that the compare turns away are stale: an acknowledged slot keeps
+its bit in its arming bucket until that bucket is read, and meanwhile it can be allocated and armed again for another
+bucket. A slot that times out leaves no stale bit, since its bucket is cleared in the same tick.
+
+Two sets of runs show it. The top's mutants check, run as
+``signoff run signoff/calne_rtb.toml --only lock,design,bench,coverage,mutants`` on the work tree of commit
+``7d43aa1``, leaves ``u_tracker.u_wheel.ram_ce`` stuck at 0 uncaught: the wheel SRAM is never accessed, its read data
+keep the all-ones start of the mutant runs, and every bench run passes. The twelve runs of ``calne_rtb_tb`` in
+``make test-top`` and the twelve of ``rtb_tracker_tb`` in ``make test-tracker``, built on a copy of that RTL in which
+``tmo_set`` leaves out ``rdata_q``, all pass; built on a copy that leaves out the bucket compare instead, six of them
+replay a packet before its timeout (top ``timeout`` and ``starve``, tracker ``full``, ``r4``, ``r7`` and ``meta``).
+
+No guard of fewer stored bits than the 6-bit arming bucket lets the wheel's bit decide while stale bits stay in the
+wheel. Take T = 63 and ticks long enough (up to 255 cycles) for many slots to be acknowledged, allocated again and
+armed again within one tick. Let each slot s of a set be armed in every tick from 1 to a(s), where a(s) is between 1
+and 63, with every arming acknowledged except the one in tick a(s). After tick 63, slot s has a bit in every bucket
+read from tick 64 to its due tick a(s) + 63. Up to the first due tick at which two choices of the a(s) differ, the
+wheel therefore shows the same bits under both, and the state kept at the end of tick 63 must tell apart every choice:
+63 values for each slot, chosen independently, which is log2 63 = 5.98 bits a slot, or 6 bits in a field of each
+slot's own. This holds for any guard, however it is updated, and with any state shared by all slots; a change of
+timeout only adds cases. The arming bucket is such a field, and with it the wheel's bit adds nothing.
+
+Without stale bits ``armed`` alone would guard the wheel's bit, but both ways to remove them cost more than they save.
+A release that clears the slot's bit needs the arming bucket to find it (the same 6 bits) and a wheel write for each
+release, up to four a cycle on a port that makes one access a cycle. A released slot that waits for its bucket to be
+read before its reuse stays held for up to 63 ticks of up to 255 cycles after its acknowledgment, which 220 slots
+cannot cover at a packet a cycle.
+
+The wheel stays: the statement of work names a 64 x 256 SRAM timeout wheel of slot bitmaps among the tracker's
+contents, the RTL is frozen (RTL freeze, below), and taking the wheel out, although it changes no timeout, is a design
+change with its own models, benches and sign-off runs.
+
+Known weakness: the wheel SRAM, the insertion and flush registers (220 bits each), the read register (220 bits) and
+the wheel's control cost area and power and decide no timeout, although every cell is meant to serve the function. A
+fault of the wheel can only take timeouts away: a bit lost from its bucket leaves its armed slot without a timeout,
+and if the slot's acknowledgment is also lost the slot is never freed. A fault that sets wheel bits shows at no port,
+so the mutants check cannot catch it (``ram_ce`` stuck at 0 above). Design review case S7 lists the finding.
 
 Clocks and modes
 ----------------
@@ -227,10 +310,53 @@ routes up to M7 and uses only vertical M7 over the partitions.
 Clock plan
 ----------
 
-The ``tx_clk`` trunk runs down the spine from the north pin. Each partition's clock pin is at the middle of its edge
-that faces the spine. The top's own registers are balanced to the partitions' internal insertion delay, so timing can
-be checked flat across the hierarchy. SRAM clock pins hang on the register tree next to them. ``rx_clk`` enters at
-the east edge through the channel between ``u_bank2`` and ``u_bank3`` and drives only the tracker's rx side.
+``tx_clk`` enters the top at its north pin. Each level builds its own tree from a ``BUFx12`` root with LVT buffers,
+routed on M4 to M6 in the partitions and M4 to M7 at the top, and estimated at M5's 19 ohm/um. Each partition's clock
+pin is at the middle of its edge that faces the spine, and the top's tree reaches it as a sink whose insertion delay is
+the partition's own (the ``max_clock_tree_path`` arc of its timing view), so that the top's registers and the
+partitions' registers are balanced and timing holds flat across the hierarchy. ``rx_clk`` enters at the east edge
+through the channel between ``u_bank2`` and ``u_bank3`` and drives only the tracker's rx side. In mode ``shift`` the
+same trees carry the 200 MHz scan clock; every clock gate passes it, since its test enable is ``scan_en``.
+
+Clock gates sit behind the ``rtb_icg`` wrapper: in each bank one per lane for writes and one for reads, one for each
+response queue entry, one for the response output and one for the encoded write data; at the top, the write queue
+entries, the replay buffer and the egress. The tree builder gives each gate a subtree of its own and balances the gated
+subtrees against the free tree. Scan chains visit the flops of one gate at a time, so that a link joins two subtrees
+only once for each gate: ordered by place alone, 1,078 of the bank's links had less than the hold margin before repair,
+and all but one of them joined two gates' flops.
+
+Each SRAM is clocked ahead of the registers that drive its inputs by a branch of its own: one buffer, or two in series,
+fed from the tree net whose arrival comes nearest the target. The lead follows from hold at an SRAM input at FF. The
+register's clock-to-Q (``SDFHx1``, 31.6 ps with the 0.95 early derate) and the lead must cover the SRAM's 50 ps hold,
+the 10 ps hold uncertainty, the flow's 10 ps hold margin and the derates on the two clock paths below their common point
+(about 6 ps), so the lead is 44 ps at FF. The tree's delays at FF are 0.57 of those at SS, so the lead is set at SS to
+80 ps. The SRAM's input setup gives up the 80 ps from about 760, and its read path gains them.
+
+A partition's inputs come from the top's registers beside it. Their least delay, which the partition's constraints
+state as 20 ps, is that launch: the register's clock-to-Q at FF (31.6 ps with the derate) less 11.6 ps for the top's
+register spread and its balance to the partition at FF. The acknowledgment inputs come from the top's pins and keep 0.
+
+The target is a skew of at most 40 ps at SS among each level's own registers, counted from each register's latency
+midway between early and late, with the SRAMs' lead stated apart (``make measure-LEVEL``).
+
+=============================== =================== ======================================================
+Figure                          Planned             Measured
+=============================== =================== ======================================================
+Bank insertion, SS / FF         about 240 / 135 ps  239.3 / 133.9 ps mean
+Bank skew among registers, SS   at most 40 ps       26.5 ps (23.0 ps at FF)
+Bank SRAM lead, SS / FF         80 / 44 ps          55.4 to 101.9 / 32.5 to 61.0 ps
+Tracker insertion, SS / FF      about 210 / 120 ps  206.3 / 116.4 ps mean, ``rx_clk`` 83.8 / 48.4 ps
+Tracker skew, SS                at most 40 ps       7.4 ps (``rx_clk`` 2.5 ps)
+Tracker SRAM lead, SS / FF      80 / 44 ps          81.9 to 96.0 / 55.7 to 59.3 ps
+Top insertion, SS / FF          partitions' own     410.1 / 242.5 ps mean
+                                plus their pins
+Top skew among registers, SS    at most 40 ps       25.0 ps (25.1 ps at FF)
+=============================== =================== ======================================================
+
+The partitions' figures are from ``make measure-rtb_bank measure-rtb_tracker`` on the layouts of commit ``288ef7d``,
+the top's from ``make measure-calne_rtb`` on a trial layout of the same commit on those partitions (the top's clock
+pins of the partitions at 181.9 to 245.4 ps at SS). The bank's SRAM lead spreads from 55 to 102 ps, because the tree
+offers only a few arrival points near each SRAM and the branch is chosen on placement wires.
 
 Power plan
 ----------
@@ -267,7 +393,9 @@ Logic and wire                                             about 675
 
 SRAM outputs have a clock-to-Q of 218 ps, taken with a 10% derate because the SRAMs have a typical view only, and
 inputs need 50 ps of setup and of hold at every corner. Every SRAM pin is therefore driven by a register in the channel
-next to it and every output is registered there, and up to five hold buffers are planned on each input.
+next to it and every output is registered there. The SRAM's clock lead (see the clock plan) covers the hold of its
+inputs, so they need no hold buffers (1 in the bank, 0 in the tracker, against 178 and 617 with the SRAMs clocked
+beside their input registers' leaf).
 
 Inside a partition, the path from the mean clock arrival at the port registers to an output port, and from an input
 port to its first register, gets at most 25% of the period (227 ps). The top owns the rest. The top's ports have these
@@ -385,3 +513,11 @@ Since the freeze:
   whole sign-off run, whose gate-level runs start the partitions' RTL from random registers, stopped on
   ``write_queue_overflow`` in the first cycle (``runs/signoff.rst``). Synthesis drops the added register, and the
   synthesized netlists of the three levels stayed byte for byte the same.
+- the base top's write queue grows from 4 to 26 flits (``WRITE_DEPTH`` in ``calne_rtb``), and its pointers wrap
+  after the last entry (``rtb_write_queue``). Reason: design review case S5. The ECO revision's ready rule refuses a
+  write for each queued read, and with 4 flits the top bench's starvation run on the ECO revision filled the queue and
+  idled the link while fresh flits waited. The depth is derived under Pipeline, Top. With it, ``rtb_replay``
+  compares a request's slot with the write queue once, when the request arrives, and keeps the matches against the
+  queue's valid bits, and the write queue selects its head by a one-hot copy of its pointer, since the slot compares
+  of 26 entries in the reservation missed placed timing by 134 ps. The top's synthesized cells rise from 27,145 to
+  44,697 and its registers from 12,490 to 24,405 (``make synth-calne_rtb``), within the ceiling of 54,000 cells.

@@ -1,8 +1,9 @@
 include = "signoff/calne_rtb.limits.toml"
 name = "calne_rtb-eco"
 design = "build/eco/design.json"
-# The top holds 113,000 cells: every tool's time-out is four times the default, so that the
-# mutant proofs and the deck runs of this size can finish.
+# The top is the largest level (about 45,000 synthesized cells of its own, 135,000 with the
+# partitions): every tool's time-out is four times the default, so that the mutant proofs
+# and the deck runs of this size can finish.
 patience = 4
 
 # The ECO revision of the top: the base top's layout, netlist and views with the ECO bank

@@ -55,7 +55,10 @@ module calne_rtb
   output logic [SLOT_W-1:0]             evt_stale_slot
 );
 
-  localparam int WRITE_DEPTH = 4;           // write queue ahead of the bank write register
+  // The write queue ahead of the bank write register holds the write pushed in the last cycle, one write for each
+  // read that the ECO revision's wr_ready refuses until its replayed flit is taken (at most the 24 positions of the
+  // replay reservation ring), and one entry more, because a full queue stops a push even in a cycle with a pop.
+  localparam int WRITE_DEPTH = 26;
 
   // RESET DISTRIBUTION
   // Two register stages follow the synchronizer on every branch, to each partition and to the top's

@@ -74,10 +74,12 @@ module rtb_replay
   } header_t;
 
   // REQUEST INPUT REGISTERS
-  logic    request_valid_q;
-  logic    request_early_q;    // its credit went back on arrival
-  logic    early_take;
-  header_t request_q;
+  logic                   request_valid_q;
+  logic                   request_early_q;    // its credit went back on arrival
+  logic                   early_take;
+  header_t                request_q;
+  logic [WRITE_DEPTH-1:0] request_match_q;    // write queue entries of its slot in the last cycle
+  logic                   request_hazard_q;   // any of them
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,6 +164,8 @@ module rtb_replay
   logic [WRITE_DEPTH-1:0]        queued_valid_q;
   logic [WRITE_DEPTH*SLOT_W-1:0] queued_slot_q;
   logic [BANKS-1:0]              write_busy_q;
+  logic [WRITE_DEPTH-1:0]        arrival_match;
+  logic                          arrival_hazard;
   logic                          hazard;
 
   always_ff @(posedge clk) begin
@@ -178,6 +182,44 @@ module rtb_replay
     queued_slot_q <= queued_slot;
   end
 
+  // WRITE HAZARD
+  // A request's slot is compared with the copy once, on arrival, which gives the entries that hold
+  // writes of its slot. Those entries can only leave the queue, and a write that enters later is of
+  // another slot. An entry never leaves and takes a new write in the same cycle, since a write
+  // enters only an invalid entry, so each cycle the request keeps the entries of the set that are
+  // still valid in the copy, and the set stays exact. Each request carries its set and a flag, the
+  // OR of its set in the last cycle, registered beside it. The reservation reads the flag alone: it
+  // is one cycle later than the copy in clearing, and never clears early.
+  logic [WRITE_DEPTH-1:0]      queue_match_q [REPLAY_REQ_DEPTH];
+  logic [REPLAY_REQ_DEPTH-1:0] queue_hazard_q;
+
+  always_comb begin
+    for (int e = 0; e < WRITE_DEPTH; e++) begin
+      arrival_match[e] = queued_valid_q[e] && queued_slot_q[e*SLOT_W +: SLOT_W] == rp_slot;
+    end
+  end
+
+  assign arrival_hazard = |arrival_match;
+
+  always_ff @(posedge clk) begin
+    request_match_q <= arrival_match;
+    request_hazard_q <= arrival_hazard;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < REPLAY_REQ_DEPTH; e++) begin
+      if (request_valid_q && queue_tail_q == REQ_W'(e)) begin
+        queue_match_q[e] <= request_match_q & queued_valid_q;
+        queue_hazard_q[e] <= |(request_match_q & queued_valid_q);
+      end else begin
+        queue_match_q[e] <= queue_match_q[e] & queued_valid_q;
+        queue_hazard_q[e] <= |(queue_match_q[e] & queued_valid_q);
+      end
+    end
+  end
+
+  assign hazard = queue_empty ? request_hazard_q : queue_hazard_q[queue_head_q];
+
   // RESERVATION
   // A request becomes a descriptor once the buffer has room for all its flits. A slot with a
   // write still queued waits, so its reads never pass its own data.
@@ -192,15 +234,6 @@ module rtb_replay
   logic [BUF_W:0]         buf_tail_q;
   logic [BUF_W:0]         buf_free_q;                 // ring positions not reserved
   logic [BUF_W:0]         buf_tail_sum;
-
-  always_comb begin
-    hazard = 1'b0;
-    for (int e = 0; e < WRITE_DEPTH; e++) begin
-      if (queued_valid_q[e] && queued_slot_q[e*SLOT_W +: SLOT_W] == queue_first.slot) begin
-        hazard = 1'b1;
-      end
-    end
-  end
 
   assign reserve = queue_any && !desc_valid_q[desc_tail_q] && buf_free_q >= (BUF_W + 1)'(queue_flits) && !hazard;
 
@@ -233,18 +266,8 @@ module rtb_replay
   // queue. Any other request returns its credit when it is reserved; that never meets an early
   // return, which needs an empty queue and an input register that is empty or early itself.
   logic [DESC_W:0] desc_count_q;
-  logic            arrival_hazard;
   logic            arrival_room;
   logic [BUF_W:0]  arrival_need;
-
-  always_comb begin
-    arrival_hazard = 1'b0;
-    for (int e = 0; e < WRITE_DEPTH; e++) begin
-      if (queued_valid_q[e] && queued_slot_q[e*SLOT_W +: SLOT_W] == rp_slot) begin
-        arrival_hazard = 1'b1;
-      end
-    end
-  end
 
   assign arrival_need = (BUF_W + 1)'(FLITS_MAX) + (request_valid_q ? (BUF_W + 1)'(queue_flits) : '0);
 
@@ -397,36 +420,52 @@ module rtb_replay
   // read point always heads its bank's queue and no bank can block it.
   logic [BUF_W:0]    buf_head_q;
   logic [BUF_DEPTH-1:0] buf_select_q;
+  logic [BUF_W:0]    head_position [BANKS];   // ring position of each bank's next response
+  logic [DESC_W-1:0] head_desc [BANKS];
+  logic              head_last [BANKS];
   logic [BUF_W-1:0]  distance [BANKS];
   logic [BANKS-1:0]  waiting;
   logic              pull_any;
   logic [1:0]        pull_bank;
 
   always_comb begin
-    logic [BUF_W-1:0] best;
-    pull_any = 1'b0;
-    pull_bank = '0;
-    best = '0;
     for (int b = 0; b < BANKS; b++) begin
-      logic [BUF_W:0]   position;
       logic [BUF_W-1:0] entry;
       logic             ahead;
-      position = pend_entry_q[b][pend_head_q[b]];
-      entry = position[BUF_W-1:0];
+      head_position[b] = pend_entry_q[b][pend_head_q[b]];
+      head_desc[b] = pend_desc_q[b][pend_head_q[b]];
+      head_last[b] = pend_last_q[b][pend_head_q[b]];
+      entry = head_position[b][BUF_W-1:0];
       ahead = entry >= buf_head_q[BUF_W-1:0];
-      waiting[b] = (avail_q[b] != '0 || avail_seen_q[b]) && ((position[BUF_W] == buf_head_q[BUF_W]) == ahead);
+      waiting[b] = (avail_q[b] != '0 || avail_seen_q[b]) && ((head_position[b][BUF_W] == buf_head_q[BUF_W]) == ahead);
       distance[b] = ahead ? entry - buf_head_q[BUF_W-1:0] : entry + BUF_W'(BUF_DEPTH) - buf_head_q[BUF_W-1:0];
-      if (waiting[b] && (!pull_any || distance[b] < best)) begin
-        pull_any = 1'b1;
-        pull_bank = 2'(b);
-        best = distance[b];
+    end
+  end
+
+  // The nearest waiting bank wins, the lower bank on a tie. All pairs are compared at once, so the
+  // choice is as deep as one compare.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      pull[b] = waiting[b];
+      for (int c = 0; c < BANKS; c++) begin
+        if (c < b && waiting[c] && distance[c] <= distance[b]) begin
+          pull[b] = 1'b0;
+        end
+        if (c > b && waiting[c] && distance[c] < distance[b]) begin
+          pull[b] = 1'b0;
+        end
       end
     end
   end
 
+  assign pull_any = |waiting;
+
   always_comb begin
+    pull_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      pull[b] = pull_any && pull_bank == 2'(b);
+      if (pull[b]) begin
+        pull_bank = 2'(b);
+      end
     end
   end
 
@@ -455,9 +494,9 @@ module rtb_replay
   end
 
   always_ff @(posedge clk) begin
-    pipe_entry_q[0] <= pend_entry_q[pull_bank][pend_head_q[pull_bank]][BUF_W-1:0];
-    pipe_desc_q[0] <= pend_desc_q[pull_bank][pend_head_q[pull_bank]];
-    pipe_last_q[0] <= pend_last_q[pull_bank][pend_head_q[pull_bank]];
+    pipe_entry_q[0] <= head_position[pull_bank][BUF_W-1:0];
+    pipe_desc_q[0] <= head_desc[pull_bank];
+    pipe_last_q[0] <= head_last[pull_bank];
     pipe_last_q[1] <= pipe_last_q[0];
     pipe_last_q[2] <= pipe_last_q[1];
     pipe_entry_q[1] <= pipe_entry_q[0];
@@ -565,7 +604,7 @@ module rtb_replay
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_last[b] = pull[b] && pend_last_q[b][pend_head_q[b]] && pend_desc_q[b][pend_head_q[b]] == desc_head_next;
+      bank_last[b] = pull[b] && head_last[b] && head_desc[b] == desc_head_next;
     end
     for (int j = 0; j < 2; j++) begin
       stage_last[j] = pipe_valid_q[j] && pipe_last_q[j] && pipe_desc_q[j] == desc_head_next;

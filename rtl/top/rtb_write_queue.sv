@@ -38,7 +38,12 @@ module rtb_write_queue
   logic [1:0]        flit_q [DEPTH];
   logic [INJ_W-1:0]  inj_q [DEPTH];
   logic [BANKS-1:0]  ready_q;
+  logic [DEPTH-1:0]  head_select_q;    // one-hot copy of head_q for the read multiplexers
+  logic              head_valid;
   logic [SLOT_W-1:0] head_slot;
+  logic [1:0]        head_flit;
+  logic [FLIT_W-1:0] head_data;
+  logic [INJ_W-1:0]  head_inj;
   logic [1:0]        head_bank;
   logic              pop;
   logic              write_clk;
@@ -57,25 +62,26 @@ module rtb_write_queue
   // in the cycle after, which keeps the fixed latency from ready to the SRAM port that the bank needs.
   assign not_full = !valid_q[tail_q];
 
-  assign head_slot = slot_q[head_q];
-
   assign head_bank = head_slot[1:0];
 
-  assign pop = valid_q[head_q] & ready_q[head_bank];
+  assign pop = head_valid & ready_q[head_bank];
 
+  // The pointers wrap after the last entry, so the depth need not be a power of two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       head_q <= '0;
+      head_select_q <= DEPTH'(1);
       tail_q <= '0;
     end else begin
       if (push) begin
         valid_q[tail_q] <= 1'b1;
-        tail_q <= tail_q + PTR_W'(1);
+        tail_q <= (tail_q == PTR_W'(DEPTH - 1)) ? '0 : tail_q + PTR_W'(1);
       end
       if (pop) begin
         valid_q[head_q] <= 1'b0;
-        head_q <= head_q + PTR_W'(1);
+        head_q <= (head_q == PTR_W'(DEPTH - 1)) ? '0 : head_q + PTR_W'(1);
+        head_select_q <= {head_select_q[DEPTH-2:0], head_select_q[DEPTH-1]};
       end
     end
   end
@@ -108,6 +114,25 @@ module rtb_write_queue
     assign inj_q[e] = inj;
   end
 
+  // HEAD ENTRY
+  // The oldest entry is selected by the one-hot copy of the head pointer, an AND-OR over the
+  // entries, so that no pointer decoder stands between the head register and the wide write data
+  // multiplexer.
+  always_comb begin
+    head_valid = 1'b0;
+    head_slot = '0;
+    head_flit = '0;
+    head_data = '0;
+    head_inj = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_valid = head_valid | (head_select_q[e] & valid_q[e]);
+      head_slot = head_slot | ({SLOT_W{head_select_q[e]}} & slot_q[e]);
+      head_flit = head_flit | ({2{head_select_q[e]}} & flit_q[e]);
+      head_data = head_data | ({FLIT_W{head_select_q[e]}} & data_q[e]);
+      head_inj = head_inj | ({INJ_W{head_select_q[e]}} & inj_q[e]);
+    end
+  end
+
   // QUEUED SLOTS
   assign queued_valid = valid_q;
 
@@ -134,9 +159,9 @@ module rtb_write_queue
   );
 
   always_ff @(posedge write_clk) begin
-    wr_row <= {head_slot[SLOT_W-1:2], flit_q[head_q]};
-    wr_data <= data_q[head_q];
-    wr_inj <= inj_q[head_q];
+    wr_row <= {head_slot[SLOT_W-1:2], head_flit};
+    wr_data <= head_data;
+    wr_inj <= head_inj;
   end
 
 endmodule

@@ -263,6 +263,7 @@ module calne_rtb_tb;
   // ACK DRIVER
   bit          ack_presented;
   bit          rx_first_access;
+  bit          tx_reset_ended;        // a tx reset ended since the last rx cycle
   packet_c     lane_packet [4];
 
   // RESULTS
@@ -1131,6 +1132,7 @@ module calne_rtb_tb;
     end else if (tx_rst_n !== 1'b1) begin
       tx_reset_end = tx_cycle;
       tx_reset_active = 1'b0;
+      tx_reset_ended = 1'b1;
     end
     tx_rst_n <= next_rst;
 
@@ -1262,8 +1264,18 @@ module calne_rtb_tb;
     for (int i = 0; i < 4; i++) begin
       lane_packet[i] = null;
     end
-    // After a tx reset the link partner has nothing to acknowledge until a new packet has left the store.
-    if (!ack_hold && !tx_reset_active && !no_packet_since_reset) begin
+    // After a tx reset the link partner has nothing to acknowledge until a new packet has left the store. A stale
+    // ack is offered in the first rx cycle after each tx reset ends, the power-on reset included, and is held until
+    // ack_ready rises: every slot is free then, so it must raise a stale event. Its lane, slot and generation come
+    // from the rx cycle count, so the run's random sequence stays as it was.
+    if (tx_reset_ended && !tx_reset_active && checking) begin
+      lane = rx_cycle % 4;
+      s = (rx_cycle * 37) % 256;
+      valid[lane] = 1'b1;
+      slots[8*lane +: 8] = 8'(s);
+      gens[2*lane +: 2] = 2'(rx_cycle / 4);
+      lane_packet[lane] = null;
+    end else if (!ack_hold && !tx_reset_active && !no_packet_since_reset) begin
       // Due acks go to random lanes; an ack whose slot was taken twice since is not sent (ordering bound).
       for (int i = 0; i < pending_acks.size() && valid != 4'hf; i++) begin
         if (pending_acks[i].due <= rx_cycle) begin
@@ -1317,6 +1329,9 @@ module calne_rtb_tb;
     ack_gen <= gens;
     ack_presented = (valid != 4'd0);
     rx_first_access = 1'b0;
+    if (!tx_reset_active) begin
+      tx_reset_ended = 1'b0;
+    end
   endtask
 
   // Acks near an rx reset may be lost inside the store.
@@ -1760,6 +1775,55 @@ module calne_rtb_tb;
     drain();
   endtask
 
+  // STARVED LINK CHECK
+  // In the starvation run's starved phase, one-flit data packets wait at the ingress in every cycle and the link is
+  // always ready, so the data flits inside the top's ingress in cycle c are those accepted up to cycle c-1 less the
+  // fresh flits taken from the link up to cycle c. While one of them waits, the egress takes a complete replay
+  // packet or that flit in cycle c, unless the fresh path lacks a slot or the write queue is full; the link then
+  // idles in cycle c+1. Such an idle cycle fails. The run frees the 55 slots of bank 0 and loses few
+  // acknowledgments, so a failure names a full write queue, unless the slot FIFO ran empty.
+  bit starve_check;          // set in the starved phase
+  int starve_cycles;
+  int starve_flits;
+  int starve_idle;           // cycles with out_valid low
+  int starve_backlog;        // cycles with in_valid high and in_ready low
+  int starve_accepted;       // data flits accepted up to the last cycle
+  int starve_fresh;          // fresh flits taken from the link up to this cycle
+  int starve_waiting_q;      // data flits in the ingress in the last cycle
+  bit starve_ready_q;        // out_ready high in the last cycle
+
+  always @(posedge tx_clk) begin
+    if (!starve_check) begin
+      starve_accepted = 0;
+      starve_fresh = 0;
+      starve_waiting_q = 0;
+      starve_ready_q = 1'b0;
+    end else if (checking && tx_rst_n === 1'b1) begin
+      starve_cycles++;
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        starve_flits++;
+        if (out_replay === 1'b0) begin
+          starve_fresh++;
+        end
+      end
+      if (out_valid !== 1'b1) begin
+        starve_idle++;
+        if (starve_waiting_q > 0 && starve_ready_q && out_ready === 1'b1) begin
+          fail($sformatf("starve: link idle while %0d data flits waited in the ingress in the cycle before",
+                         starve_waiting_q), "link idle while fresh traffic is held back");
+        end
+      end
+      if (in_valid === 1'b1 && in_ready === 1'b0) begin
+        starve_backlog++;
+      end
+      starve_waiting_q = starve_accepted - starve_fresh;
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        starve_accepted++;
+      end
+      starve_ready_q = (out_ready === 1'b1);
+    end
+  end
+
   // Bank starvation: every slot is held, then only the slots of bank 0 are freed, so every fresh packet writes bank
   // 0 while replays of bank-0 packets wait for its port. In the base revision writes always win, so the replay wait
   // is expected to exceed 9 cycles here; it is printed and is not a failure. The top's ports do not show a read's
@@ -1816,8 +1880,15 @@ module calne_rtb_tb;
     delay_min_id = next_packet_id;
     set_acks(5, 0, 5, 15, 0);
     traffic(1, 1);
+    starve_check = 1'b1;
     wait_cycles(500);
     send_data = 1'b0;
+    starve_check = 1'b0;
+    $display("starve: %0d cycles, %0d link flits, %0d idle link cycles, %0d cycles of in_valid with in_ready low",
+             starve_cycles, starve_flits, starve_idle, starve_backlog);
+    $display("FIGURE starve_link_flits_per_kcycle %0d", (starve_cycles > 0) ? starve_flits * 1000 / starve_cycles : 0);
+    $display("FIGURE starve_idle_cycles %0d", starve_idle);
+    $display("FIGURE starve_in_ready_low_cycles %0d", starve_backlog);
     wait_cycles(300);
     $display("starve: replay delay beyond the timeout with writes in every cycle up to %0d cycles", max_replay_delay);
     $display("note: fresh writes always win the bank port in the base revision, so this wait is expected to ",
@@ -1969,6 +2040,7 @@ module calne_rtb_tb;
     last_data_packet = null;
     ack_presented = 1'b0;
     rx_first_access = 1'b0;
+    tx_reset_ended = 1'b0;
     for (int i = 0; i < 4; i++) begin
       lane_packet[i] = null;
     end
