@@ -174,7 +174,7 @@ if {[worst_slack max] < 0} {
   set db [ord::get_db]
   set swapped {}
   while {[worst_slack max] < 0} {
-    set path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1]
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
     set changed 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -187,7 +187,9 @@ if {[worst_slack max] < 0} {
       if {![$inst isDoNotTouch] || ![string match BUF* $master] || $twin eq "NULL" || $master eq [$twin getName]} {
         continue
       }
+      $inst setDoNotTouch 0
       $inst swapMaster $twin
+      $inst setDoNotTouch 1
       lappend swapped [$inst getName]
       set changed 1
     }

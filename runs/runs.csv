@@ -45,3 +45,9 @@ calne_rtb,grt (setup repair),-34.2,-70.6,10.0,136,,8062,b0d0ab2
 calne_rtb,route,,,,,0,8062,b0d0ab2
 calne_rtb,final (extracted; nothing to repair),11.1,0,10.1,,0,8062,b0d0ab2
 calne_rtb,final (hold buffers of the rx_clk inputs trimmed: 48 at 45 ports),,,,,0,8062,277d0d7
+rtb_bank,final (SRAM clock lead; chains by clock gate; inputs at the top's launch; no hold padding on global routes),20.2,0,5.9,0,0,2914,288ef7d
+rtb_tracker,final (the same; height for 55%),21.8,0,10.2,0,0,5461,288ef7d
+calne_rtb,place (write queue of 26; replay slot compare on arrival),19.5,0,,,,12365,b41cce4
+calne_rtb,cts,-32.7,,10.1,,,12812,b41cce4
+calne_rtb,grt (setup repair),-59.4,,-0.1,487,,12993,b41cce4
+calne_rtb,route (extracted),-11.5,-22.7,6.7,,0,12993,b41cce4
