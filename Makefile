@@ -59,7 +59,7 @@ signoff:
 	$(MAKE) final-rtb_bank_eco final-calne_rtb_eco
 	@rm -f $(BUILD)/signoff.failed
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml || echo $$config >> $(BUILD)/signoff.failed; done
-	$(MAKE) -k check-xreset flat-timing scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
+	$(MAKE) -k check-xreset flat-timing flat-timing-eco scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
 	  scan-flush-rtb_bank_eco measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc \
 	  || echo checks >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi

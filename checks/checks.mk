@@ -148,6 +148,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 FLAT_NETLIST ?= $(BUILD)/LEVEL/views/LEVEL.v
 FLAT_SPEF ?= $(BUILD)/LEVEL/views/LEVEL_CORNER.spef
+FLAT_RECORD ?= runs/flat_timing.rst
 
 flat_netlist = $(subst LEVEL,$(1),$(FLAT_NETLIST))
 flat_spef = $(subst CORNER,$(2),$(subst LEVEL,$(1),$(FLAT_SPEF)))
@@ -203,7 +204,7 @@ $(1): $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/
 	  fi
 endef
 
-$(eval $(call flat_run,flat-timing,,runs/flat_timing.rst))
+$(eval $(call flat_run,flat-timing,,$(FLAT_RECORD)))
 $(eval $(call flat_run,flat-timing-fault,tests/cases/flat_timing_slow_crossing.tcl,$(FLAT_DIR)/flat-timing-fault.rst))
 
 # SCAN SHIFT

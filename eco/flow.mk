@@ -138,3 +138,19 @@ $(ECO_DIR)/design.json: design.json $(ECO_DIR)/patched
 
 .PHONY: eco-designs
 eco-designs: $(ECO_DIR)/designs/rtb_bank.json $(ECO_DIR)/design.json
+
+# FLAT TIMING OF THE ECO REVISION
+# The base's flat timing on the ECO revision's views: a folder of links takes each level's
+# place, the ECO bank and top for the base's, the tracker as it is.
+ECO_FLAT := $(BUILD)/eco_flat
+
+.PHONY: flat-timing-eco
+flat-timing-eco: final-rtb_bank_eco final-calne_rtb_eco
+	@mkdir -p $(ECO_FLAT)
+	ln -sfn $(abspath $(ECO_BANK)) $(ECO_FLAT)/rtb_bank
+	ln -sfn $(abspath $(ECO_BASE_TRACKER)) $(ECO_FLAT)/rtb_tracker
+	ln -sfn $(abspath $(ECO_TOP)) $(ECO_FLAT)/calne_rtb
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(CHECKS_DIR)/flat_eco \
+	  FLAT_NETLIST=$(ECO_FLAT)/LEVEL/views/LEVEL.v FLAT_SPEF=$(ECO_FLAT)/LEVEL/views/LEVEL_CORNER.spef \
+	  FLAT_RECORD=runs/flat_timing_eco.rst
+
