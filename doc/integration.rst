@@ -53,7 +53,9 @@ Revisions
 
 The ECO revision changes the bank alone. Its bank is the base bank's final database with the change applied, and its
 top keeps the base top's layout, netlist and views, with the ECO bank merged into the GDS. Both keep the base's file
-names in folders of their own. The ECO builds do not exist yet, so their folders are planned.
+names in folders of their own. ``make final-rtb_bank_eco final-calne_rtb_eco`` builds them from the base's final
+databases (``runs/eco.rst``). The ECO top's Liberty and SPEF are the base top's: the change lies inside the bank and
+alters no path between the top's own pins.
 
 =================== ================================ ========================================= ===================
 Revision and level  Layout and GDS                   Views                                     State
@@ -61,8 +63,8 @@ Revision and level  Layout and GDS                   Views                      
 Base, rtb_bank      ``build/rtb_bank/``              ``build/rtb_bank/views/rtb_bank.*``       built
 Base, rtb_tracker   ``build/rtb_tracker/``           ``build/rtb_tracker/views/rtb_tracker.*`` built
 Base, calne_rtb     ``build/calne_rtb/``             ``build/calne_rtb/views/calne_rtb.*``     built
-ECO, rtb_bank       ``build/rtb_bank_eco/``          ``build/rtb_bank_eco/views/rtb_bank.*``   planned
-ECO, calne_rtb      ``build/calne_rtb_eco/``         ``build/calne_rtb_eco/views/calne_rtb.*`` planned
+ECO, rtb_bank       ``build/rtb_bank_eco/``          ``build/rtb_bank_eco/views/rtb_bank.*``   built
+ECO, calne_rtb      ``build/calne_rtb_eco/``         ``build/calne_rtb_eco/views/calne_rtb.*`` built
 =================== ================================ ========================================= ===================
 
 The tracker is the same in both revisions. Each ECO level has the full view set of the table above: GDS, LEF, Liberty
@@ -71,8 +73,8 @@ and SPEF at ss, tt and ff, netlist, and the stand-alone SDC of each mode.
 The bank's pins are the same in both revisions. What differs at the bank's ports is when ``wr_ready`` may be low: in
 the base revision only in reset, and in the ECO revision also for one cycle as each queued replay read reaches age 3
 (``doc/spec.rst``, bank). The rule for each revision, with what the top sees of it, is given in the bank partition's
-section of ``doc/interface.rst``. The depth of the top's write queue that holds the refused writes is not settled
-(design review case S5).
+section of ``doc/interface.rst``. The top's write queue holds the refused writes: 26 flits in both revisions, derived in
+``doc/spec.rst`` (Pipeline, Top) and settled as design review case S5.
 
 Clocks and resets
 -----------------
@@ -128,7 +130,8 @@ Test
 inactive and the clock gates open. The top has twelve chains, numbered in ``doc/interface.rst``, and no chain mixes the
 two clocks. The scan flops of the kit have only an inverting output, so each chain inverts its data once per flop
 (``make scan-flush-LEVEL`` shifts a pattern through every chain of a level). The lengths below are the ``SCAN`` lines
-of each level's stitch log (``build/LEVEL/logs/stitch.log``) in the build of the work tree of commit ``288ef7d``:
+of each level's stitch log (``build/LEVEL/logs/stitch.log``) in the builds of commit ``288ef7d`` (partitions) and
+``b41cce4`` (top); the ECO bank's chain 1 holds two flops more (``runs/eco.rst``):
 
 ============ ================================= ======== ================
 Chains       Where                             Clock    Flops each
@@ -136,7 +139,7 @@ Chains       Where                             Clock    Flops each
 0 to 7       two in each bank                  tx_clk   2,614 or 2,615
 8            tracker                           tx_clk   6,078
 9            tracker                           rx_clk   417
-10 and 11    the top's own logic               tx_clk   6,244
+10 and 11    the top's own logic               tx_clk   12,201 or 12,202
 ============ ================================= ======== ================
 
 The longest chain has 6,244 flops, so a full load takes 6,244 shift cycles, 31.2 us at 200 MHz.

@@ -292,11 +292,11 @@ for a straight distance of 110 um::
 A cut across the band at y = 150 um on the global routes counted the nets that cross it, by layer and place:
 
 =================================== =========== =========== =========== =========== ===========
-Layout (global routes)              Nets         M7 over     Channel M3  Channel M5  Channel M7
-                                                 tracker     W / E       W / E       W / E
+Layout (global routes)              Nets        M7 over     Channel M3  Channel M5  Channel M7
+                                                tracker     W / E       W / E       W / E
 =================================== =========== =========== =========== =========== ===========
-Layout above (trial 2)               2,510       1,335       265 / 286   172 / 201   124 / 150
-Units by side (trial 9)              2,369     1,164       242 / 316   160 / 217   126 / 156
+Layout above (trial 2)              2,510       1,335       265 / 286   172 / 201   124 / 150
+Units by side (trial 9)             2,369       1,164       242 / 316   160 / 217   126 / 156
 =================================== =========== =========== =========== =========== ===========
 
 Trial 11 was not cut this way. Over the tracker M7 is the only
@@ -309,20 +309,20 @@ OR4 a bit, so two of them crossed for each bit) and in_data from the north ports
 
 Trials, each judged at the global route after its repair:
 
-==== ================================================================ ========== ========= =========== ========
-No.  Change from the layout above                                      Crossing   Setup WNS Hold WNS    Cells
-                                                                       nets       (ps)      (ps)
-==== ================================================================ ========== ========= =========== ========
-1    full repair on global routes, a second round                                 -511.9    -34.8
-2    setup repair, a second round with the slew and load repair                    -461.7    -13.5
-4    no rows in the channels (hard blockages fail: taps under them)                -577.5    +10.1       69,392
-5    4 and a repeater pair on each crossing net, clamped to the tracker 1,998      -504.6    +10.0       65,040
-6    5 with the crossings spread over the band by track count           1,998      -560.5    -6.9        80,640
-7    no repeaters against switching neighbours                                     -570.7    +10.0       60,042
-8    7 with the full repair                                                        -612.8    -15.8       58,349
-9    7, merges kept, units placed by side (cells by all their pins)                -400.4    +7.8        49,440
-11   6, 7, merges kept, units by side (other cells by their loads)      1,531      -11.4     +10.2       52,392
-==== ================================================================ ========== ========= =========== ========
+==== ==================================================================== ========= ========== ========= =======
+No.  Change from the layout above                                         Crossing  Setup WNS  Hold WNS  Cells
+                                                                          nets      (ps)       (ps)
+==== ==================================================================== ========= ========== ========= =======
+1    full repair on global routes, a second round                                   -511.9     -34.8
+2    setup repair, a second round with the slew and load repair                     -461.7     -13.5
+4    no rows in the channels (hard blockages fail: taps under them)                 -577.5     +10.1     69,392
+5    4 and a repeater pair on each crossing net, clamped to the tracker   1,998     -504.6     +10.0     65,040
+6    5 with the crossings spread over the band by track count             1,998     -560.5     -6.9      80,640
+7    no repeaters against switching neighbours                                      -570.7     +10.0     60,042
+8    7 with the full repair                                                         -612.8     -15.8     58,349
+9    7, merges kept, units placed by side (cells by all their pins)                 -400.4     +7.8      49,440
+11   6, 7, merges kept, units by side (other cells by their loads)        1,531     -11.4      +10.2     52,392
+==== ==================================================================== ========= ========== ========= =======
 
 The layout above gave -531.0 ps. Trials 1 to 8 left the crossing count near 2,000 and stayed between -400 and -613 ps:
 repeaters in the channels, or repeaters legalized to alternate sides of a band without rows (trial 4: 2,301 nets
