@@ -52,13 +52,16 @@ ci-early: $(BUILD)/$(CI_MAIN)/place.odb synth-rtb_tracker synth-calne_rtb
 # Every level of both revisions from a clean checkout to GDS, base first, then the whole
 # sign-off run of each, one at a time, and the project's own checks.
 SIGNOFF_CONFIGS := rtb_bank rtb_tracker calne_rtb rtb_bank_eco calne_rtb_eco
+# Each run records its figures in runs/signoff.csv, which is committed with the run's results;
+# SIGNOFF_RECORD= compares them with the recorded ones instead.
+SIGNOFF_RECORD ?= --record
 
 signoff:
 	$(MAKE) final-rtb_bank final-rtb_tracker
 	$(MAKE) final-calne_rtb
 	$(MAKE) final-rtb_bank_eco final-calne_rtb_eco
 	@rm -f $(BUILD)/signoff.failed
-	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml || echo $$config >> $(BUILD)/signoff.failed; done
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $(SIGNOFF_RECORD) signoff/$$config.toml || echo $$config >> $(BUILD)/signoff.failed; done
 	$(MAKE) -k check-xreset flat-timing flat-timing-eco scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
 	  scan-flush-rtb_bank_eco measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc \
 	  || echo checks >> $(BUILD)/signoff.failed
