@@ -161,21 +161,23 @@ if {$setup_before < 0 || $hold_before < 0} {
 } else {
   puts "ECO nothing to repair"
 }
-# KEPT BUFFERS ON FAILING PATHS
+# KEPT BUFFERS ON SLOW PATHS
 # Port buffers and band repeaters keep their cells and places through the repairs, since
-# they belong to the floorplan. Where a path through them still misses setup on the routed
+# they belong to the floorplan. Where a path through them still misses setup (or the margin) on the routed
 # layout, they take the SLVT cell of the same size, which keeps every wire. The top's first
 # layout with the chains ordered by clock gate missed by 6.6 ps from a bank's scan output
-# across the tracker's band to its south pin, with the repair unable to gain.
-if {[worst_slack max] < 0} {
+# across the tracker's band to its south pin, with the repair unable to gain. A level may
+# ask for a margin (kept_buffer_margin) where sign-off's extraction reads its long wires
+# slower than the flow's.
+set kept_margin [expr {[info exists kept_buffer_margin] ? $kept_buffer_margin : 0.0}]
+if {[worst_slack max] < $kept_margin} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/final_eco.spef
   read_spef $results/final_eco.spef
   set db [ord::get_db]
   set swapped {}
-  while {[worst_slack max] < 0} {
-    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    set changed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $kept_margin -group_path_count 10000 \
+                  -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
@@ -191,13 +193,10 @@ if {[worst_slack max] < 0} {
       $inst swapMaster $twin
       $inst setDoNotTouch 1
       lappend swapped [$inst getName]
-      set changed 1
-    }
-    if {!$changed} {
-      break
     }
   }
-  puts [format "ECO %d kept buffers on failing paths took SLVT cells, setup WNS %.1f ps" [llength $swapped] \
+  puts [format "ECO %d kept buffers on paths under %.1f ps took SLVT cells, setup WNS %.1f ps" [llength $swapped] \
+    $kept_margin \
     [worst_slack max]]
 }
 puts "TIME eco [expr {[clock seconds] - $start}] s"

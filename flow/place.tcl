@@ -14,7 +14,8 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # PORT BUFFERS
 # Every switching port meets a buffer or an inverter rather than logic. A port whose net
-# has neither gets a buffer, which is kept from later repairs. Clock ports get the root of
+# reaches any other cell gets a buffer, which is kept from later repairs: the top's out_ready
+# met a buffer and a gate, and sign-off failed it for the gate. Clock ports get the root of
 # their tree, and the scan inputs of the level's own chains their buffers when the chains
 # are stitched; the scan ports of the partitions' chains get theirs here.
 set stitched_ports {}
@@ -38,10 +39,10 @@ foreach bterm [$block getBTerms] {
       $name in $stitched_ports || [llength [$net getITerms]] == 0} {
     continue
   }
-  set buffered 0
+  set buffered 1
   foreach iterm [$net getITerms] {
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
     }
   }
   if {$buffered} {

@@ -108,6 +108,10 @@ set route_time_limit 540
 # layers first.
 set final_repair routed
 set final_repair_rounds 4
+# Kept port buffers and band repeaters on paths with less than 20 ps of setup slack take SLVT
+# cells in the last stage: the release run's sign-off read ack_ready at -5.7 ps, against
+# +9.3 ps or more in the flow, on a wire of 21 fF from the tracker to the east pin.
+set kept_buffer_margin 20
 set final_route_time_limit 3000
 # The hold buffers of the inputs whose registers are the tracker's on rx_clk (the
 # acknowledgments and the scan input of the tracker's rx_clk chain) are trimmed on the
