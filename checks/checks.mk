@@ -221,6 +221,9 @@ SCAN_LEVELS_rtb_bank := rtb_bank
 SCAN_LEVELS_rtb_tracker := rtb_tracker
 SCAN_LEVELS_calne_rtb := rtb_bank rtb_tracker calne_rtb
 SCAN_VERILATOR ?= verilator
+# The top's simulation links the four levels' netlists, about 150,000 cells since its write
+# queue grew; its build ran past ten minutes on a loaded machine and was stopped.
+SCAN_BUILD_TIMEOUT := timeout 2400
 SCAN_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH -Wno-COMBDLY -Wno-PINMISSING
 scan_db = $(or $(SCAN_DB_$(1)),$(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(BUILD)/$(1)/$(stage).odb))))
 
@@ -257,11 +260,11 @@ $(2): $(SCAN_DIR)/cells.v checks/scan_netlist.tcl checks/scan_flush_check.sv che
 	    echo "$(2): FAIL"; exit 1; }; \
 	done
 	@echo "SCAN $(1): building the shift simulation"
-	@cd $(SCAN_DIR)/$(2) && $(CHECKS_TIMEOUT) $(SCAN_VERILATOR) --binary --timing -j 4 --timescale 1ps/1ps \
+	@cd $(SCAN_DIR)/$(2) && $(SCAN_BUILD_TIMEOUT) $(SCAN_VERILATOR) --binary --timing -j 4 --timescale 1ps/1ps \
 	  --x-assign unique --x-initial unique $(SCAN_WARNINGS) --top-module $(1)_scan_tb -Mdir obj \
 	  $(abspath $(SCAN_DIR)/cells.v $(filter tb/models/fakeram%,$(CHECKS_MODELS))) \
 	  $(foreach level,$(SCAN_LEVELS_$(1)),$(level).v) $(abspath checks/scan_flush_check.sv checks/$(1)_scan_tb.sv) \
-	  > build.log 2>&1 || { tail -20 build.log; echo "$(2): FAIL (the simulation did not build)"; exit 1; }
+	  > build.log 2>&1 || { tail -20 build.log; echo "$(2): FAIL (the simulation did not build within $(SCAN_BUILD_TIMEOUT))"; exit 1; }
 	@flops=0; for level in $(SCAN_LEVELS_$(1)); do \
 	  copies=1; test $(1) = calne_rtb && test $$$$level != calne_rtb && \
 	    copies=$$$$(grep -cE "^ *$$$$level +[^ ]+ *\(" $(SCAN_DIR)/$(2)/calne_rtb.v); \
