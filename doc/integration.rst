@@ -42,8 +42,10 @@ its own that reports the worst slacks. The worst setup and hold slacks were the 
 for the bank, +13.12 and +30.28 ps for the tracker and +11.07 and +27.87 ps for the top. The shift mode and the other
 corners were not compared.
 
-Every level has its views. Both partitions pass sign-off; the top's whole run ends SIGNOFF OPEN with its mutants and
-ir checks on the pending list (``runs/signoff.rst``). A parent that times the top on these views counts the
+Every level has its views. In release 1.0 both partitions pass sign-off, and the top fails its slack (``ack_ready``,
+-5.7 ps at SS) and electrical (``out_ready`` without a port buffer) checks, both fixed in the flow since and passing in
+a run of those checks on the rebuilt top; its mutants and ir checks are on the pending list (``runs/signoff.rst``).
+Views of the top built before that fix carry the release's ``ack_ready`` timing. A parent that times the top on these views counts the
 acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk, while flat timing counts them
 from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed so that both
 readings pass (``runs/flat_timing.rst``).

@@ -43,7 +43,8 @@ Results
 -------
 
 Run with ``make final-rtb_bank_eco`` on the work tree on top of commit ``288ef7d`` (base bank rebuilt with the SRAM
-clock lead), 4 threads, in 50 s from synthesis to views. The patch changed three register inputs: ``u_arb.ready_q``
+clock lead), 4 threads, in 50 s from synthesis to views. The release build (``make signoff`` from a clean clone at
+``2607d29``) gave the same changes, cell for cell (``build/rtb_bank_eco/logs/patch.log`` and ``final.log``). The patch changed three register inputs: ``u_arb.ready_q``
 and the new ``u_arb.arrival_q[0]`` and ``u_arb.arrival_q[1]``.
 
 =========================================== ================ ================================
@@ -87,9 +88,10 @@ Checks
   +32.4 ps and hold +5.2 ps. Paths through the SRAMs rest on their typical-only views and are estimates. The base
   was not run through these groups on the same copy, so the table above gives the flow's before and after.
 
-On the rebuilt base, sign-off's netlist reader and the scan shift stop on the SRAM clock-lead buffer's name (below).
-The sign-off and scan figures above come from copies of the two final DEFs and of the database in which that one
-buffer was renamed; nothing else differs.
+On the rebuilt base of ``288ef7d``, sign-off's netlist reader and the scan shift stopped on the SRAM clock-lead
+buffer's name (below; the clock-tree stage names the net apart since commit ``328ef18``). The sign-off and scan figures
+above come from copies of the two final DEFs and of the database in which that one buffer was renamed; nothing else
+differs.
 
 What failed on the way
 ----------------------
@@ -119,13 +121,36 @@ What failed on the way
   the name of its own output net. Sign-off's netlist reader stops on it in ``equiv`` and ``frozen``, and the
   simulator in the scan flush, for the base and the ECO alike.
 
+Sign-off of the release
+-----------------------
+
+``make signoff`` (release 1.0, ``runs/signoff.rst``) ran both ECO configurations whole:
+
+- ``rtb_bank-eco``: SIGNOFF FAIL, 28 passed, failed sdc alone. The configuration had been copied from the base bank's
+  before the base stated its least input delay of 20 ps (``input_pct`` 0 against the constraints' 2.2%); mended in
+  commit ``95444ea``, after which ``--only sdc`` passes 20 of 20 on the same build. frozen passed (9 cells added, none
+  moved, resized or removed; the clock tree's two added flops allowed), goals passed (``bench_max_replay_wait`` 7,
+  9 cells added or moved, die 11,620 um2), equiv and rtl proved the ECO netlist equal to the patched synthesis, and
+  setup +32.4 ps, hold +5.2 ps, 72.3 mW.
+- ``calne_rtb-eco``: the base top's database with the ECO bank; it fails electrical and slack for the base top's
+  reasons (``out_ready`` without a port buffer, ``ack_ready`` -5.7 ps), which are fixed in the flow since
+  (``77d23d5``), and keeps the base's open mutants and ir items. It also fails levels (its bank's run failed sdc)
+  and its goal ``bench_max_replay_wait``: the top bench's figure, 24 cycles, is the wait inferred from the link,
+  which holds the tracker's replay pick and the egress; the bank's own wait (7) is not visible at the top's ports.
+  SIGNOFF FAIL, 24 passed, in 65 minutes.
+- ``make flat-timing-eco``: FLAT PASS (func setup +18.2 ps at SS, hold +6.6 ps at FF), the same worst paths as the
+  base's, since the change lies inside the bank.
+- ``make scan-flush-rtb_bank_eco``: passes, 2,614 and 2,617 flops.
+
+Starvation in both revisions, from the top bench (``make test-top``, ``make test-top-eco``): the longest replay wait
+inferred from the link is 351 cycles in the base and 24 in the ECO revision, the starved phase carries 994 link flits
+per 1000 cycles in both, with 3 idle link cycles (all before its first flit), and ``in_ready`` is low for 0 and 25
+cycles.
+
 Open and unchecked
 ------------------
 
-- The ECO's sign-off configurations have been run only with ``--only``; no whole run. At the top only ``lock``,
-  ``design`` and ``frozen`` were run, on a top built before the bank's rebuild, whose bank outline no longer matches
-  (``macros`` failed on that mismatch); the top must be rebuilt on the rebuilt bank first.
-- The top of the ECO revision (``make final-calne_rtb_eco``) reuses the base top's database, netlist, timing views
-  and SPEF and merges the ECO bank's GDS; its flat timing with the ECO bank was not run.
-- The top bench's starvation figure under the ECO (goal ``bench_max_replay_wait`` at the top) was not run here.
-- The route stage does not yet handle a router stop with DRT-1231 on untouched nets; it has not been seen here.
+- No whole sign-off run of the ECO bank with its mended configuration, nor of the ECO top on the fixed base top.
+- The ECO top's goal ``bench_max_replay_wait`` (at most 9) is not met by the top bench's figure (24), which measures
+  the wait from the link rather than in the bank; a port-level measure of the bank's wait at the top does not exist.
+- The route stage does not handle a router stop with DRT-1231 on untouched nets; it has not been seen here.

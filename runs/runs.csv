@@ -51,3 +51,5 @@ calne_rtb,place (write queue of 26; replay slot compare on arrival),19.5,0,,,,12
 calne_rtb,cts,-32.7,,10.1,,,12812,b41cce4
 calne_rtb,grt (setup repair),-59.4,,-0.1,487,,12993,b41cce4
 calne_rtb,route (extracted),-11.5,-22.7,6.7,,0,12993,b41cce4
+calne_rtb,final (kept buffers to SLVT below 0 ps; release 1.0 layout),9.3,0,6.7,,0,12993,2607d29
+calne_rtb,final (a port buffer wherever a port meets a gate; kept buffers to SLVT below 20 ps),10.9,0,,,0,13024,77d23d5

@@ -4,6 +4,100 @@ Sign-off runs
 Each entry is a whole ``signoff run signoff/LEVEL.toml``, one at a time, with 8 cores. The verdict lines of the last
 run of each level are in ``runs/signoff/LEVEL.txt`` and its figures in ``runs/signoff.csv``.
 
+Release 1.0
+-----------
+
+``make signoff`` from a clean clone of commit ``2607d29`` with an empty build folder built both revisions of every level
+to GDS and views (synthesis to the ECO top's GDS in about 35 minutes, 4 threads for the partitions and 8 for the
+top). Its first sign-off run (``rtb_bank``) failed only ``record``: signoff 1.6d fails a configuration that has no
+recorded row in ``runs/signoff.csv`` ("run once with --record, and commit it"), where earlier versions wrote the rows
+and judged nothing. ``make signoff`` now passes ``--record`` (commit ``c296939``), and the sign-off runs were started
+again in the same clone and build folder at that commit. No file that the builds read changed between the two
+commits (``git diff 2607d29 c296939`` touches the Makefile's sign-off recipe, the flat-timing targets and documents
+only), and make rebuilt nothing. The runs, one at a time, 8 cores:
+
+=================== ========= ============================================================= =======================
+Configuration       Time      Verdict                                                       Failed or open
+=================== ========= ============================================================= =======================
+``rtb_bank``        7 min     SIGNOFF PASS, 28 passed                                       none
+``rtb_tracker``     13 min    SIGNOFF PASS, 28 passed                                       none
+``calne_rtb``       61 min    SIGNOFF FAIL, 25 passed                                       failed: slack,
+                                                                                            electrical; open:
+                                                                                            mutants, ir
+``rtb_bank-eco``    13 min    SIGNOFF FAIL, 28 passed                                       failed: sdc
+``calne_rtb-eco``   65 min    SIGNOFF FAIL, 24 passed                                       failed: slack,
+                                                                                            electrical, levels,
+                                                                                            goals; open: mutants,
+                                                                                            ir
+=================== ========= ============================================================= =======================
+
+The ECO top fails slack and electrical for the base top's reasons (below), levels because its bank's run failed, and
+its goal ``bench_max_replay_wait``: 24 against 9. The top bench infers a replay's wait from the link, so its figure
+holds the tracker's replay pick and the egress as well as the bank; the bank's own read wait, which the top's ports
+cannot show, is 7 in the ECO bank's bench (the ECO bank's goal, passed). The goal at the top asks the top bench for a
+figure that it does not measure; it stays a listed miss.
+
+Figures (``runs/signoff.csv``, written by these runs):
+
+=================== ============ ============ ============ =========== ================== ===================
+Configuration       Setup (SS)   Hold (FF)    Power        Cells       Die (um2)          Wire (um)
+=================== ============ ============ ============ =========== ================== ===================
+``rtb_bank``        +32.2 ps     +4.7 ps      73.3 mW      13,586      11,620             182,270
+``rtb_tracker``     +38.5 ps     +7.4 ps      27.9 mW      35,915      11,951             253,330
+``calne_rtb``       -5.7 ps      +6.3 ps      355.7 mW     44,697      91,538             1,423,500
+=================== ============ ============ ============ =========== ================== ===================
+
+Before (the sign-off runs at ``b0d0ab2`` and ``277d0d7``, layouts of ``dd51ddb``) and after (release 1.0):
+
+=============================== ======================= =======================
+Figure                          Before                  Release 1.0
+=============================== ======================= =======================
+Routed utilization, bank        65.0%                   58.9%
+Routed utilization, tracker     59.9%                   58.1%
+Hold buffers, bank              3,169                   548
+Hold buffers, tracker           1,018                   223
+Hold buffers, top               11,035                  1,651
+Skew among registers, SS        34 / not measured /     26.5 / 7.9 / 36.2 ps
+(bank / tracker / top)          19 ps (late arrival)
+Power, bank / tracker / top     73.6 / 28.0 / 349.9 mW  73.3 / 27.9 / 355.7 mW
+Setup / hold, bank              +15.9 / +5.6 ps         +32.2 / +4.7 ps
+Setup / hold, tracker           +11.5 / +9.6 ps         +38.5 / +7.4 ps
+Setup / hold, top               +16.4 / +4.9 ps         -5.7 / +6.3 ps (+7.6 / +9.2 ps fixed)
+Top synthesized cells           27,145                  44,697 (write queue of 26 flits)
+=============================== ======================= =======================
+
+The top's two failures:
+
+- slack: ``output_setup/func/SS: -0.005685 ns``, ``u_tracker/ack_ready`` to ``ack_ready``, 1 of 626 endpoints. The
+  path leaves the tracker at 359.0 ps (its rx_clk pin at 94.2 ps), takes two inverters that the repair added and the
+  kept ``BUFx4_ASAP7_75t_R`` port buffer (57.7 ps into 10 fF), and arrives at 478.7 ps against 473.0 ps. The flow's
+  extraction read this path at +9.3 ps or more, so the last stage's swap of kept buffers to SLVT cells (which acted
+  only below 0) left it alone.
+- electrical: ``port_buffers: 1 ports meet logic with no buffer or pad between: out_ready``. The placement stage gave
+  a port its buffer only where its net had no buffer or inverter at all; ``out_ready`` met a buffer and a gate.
+
+Both are fixed in the flow at commit ``77d23d5``: a port gets a buffer where its net meets any cell other than a buffer
+or inverter (22 more port buffers at the top, 655), and the top's last stage gives kept buffers SLVT cells on every
+path with less than 20 ps of setup slack (32 buffers; flow setup WNS +10.9 ps, from -17.9 ps before the stage). On
+that layout ``signoff run signoff/calne_rtb.toml --only electrical,slack,corners,clocks`` passed electrical (13 of 13),
+slack (42 of 42: setup +7.6 ps in func at SS, hold +9.2 ps at FF) and corners; the run was cut by its own 40-minute
+limit before clocks had finished, so clocks was not judged on the fixed layout. A whole run of the top and of the
+ECO top on the fixed layout has not been made.
+
+The ECO bank failed sdc alone: its configuration had been copied from the base bank's before the base's least input
+delay of 20 ps was stated there (``input_pct`` of 0 against the constraints' 2.2%). With the configuration mended
+(commit ``95444ea``), ``signoff run signoff/rtb_bank_eco.toml --only sdc`` passes 20 of 20 on the same build. The ECO
+bank's other figures: setup +32.4 ps, hold +5.2 ps, 72.3 mW, ``bench_max_replay_wait`` 7, 9 cells added or moved
+(``frozen``: 9 added, none moved, resized or removed), equivalence with the patched synthesis proved.
+
+The open items are those of the pending list: mutants 25 of 30 with the same five survivors (below), and ir, where
+the check's voltage file holds one node for each hardened block on M1 at its centre (``runs/signoff/calne_rtb_ir_nodes.txt``:
+``u_bank0`` at 0.668888 V, 4.44%, against 0.696411 V, 0.51%, at the lowest of the top's own cells). The project's
+own analysis on the placed layouts (``make ir-rtb_bank ir-rtb_tracker ir-calne_rtb``, typical corner, 20% input
+activity) gives 0.71% (VDD) and 0.65% (VSS) in the bank, 0.56% and 0.40% in the tracker and 0.36% and 0.38% at the
+top's cells, so a bank's cells see at most 0.71 + 0.36 = 1.07% on VDD and 0.65 + 0.38 = 1.03% on VSS of the 3% per
+rail; the partitions' own sign-off ir checks pass.
+
 rtb_bank
 --------
 
