@@ -66,6 +66,13 @@ Setup / hold, top               +16.4 / +4.9 ps         -5.7 / +6.3 ps (+7.6 / +
 Top synthesized cells           27,145                  44,697 (write queue of 26 flits)
 =============================== ======================= =======================
 
+The project's own checks of the recipe's last step were run on the same build while the sign-off runs went on
+(``make -k check-xreset flat-timing flat-timing-eco scan-flush-... measure-... check-handoff-sdc``), and all passed
+once the scan build of the top had the 40-minute limit of ``b748e4c`` (its first build, under ten minutes' limit on the
+loaded machine, was stopped; the second took 23 minutes): flat timing FLAT PASS on both revisions (func setup
++18.2 ps at SS, hold +6.6 ps at FF), the shift of all 12 chains of the top (51,814 flops), measurements PASS at every
+level. The recipe's own repeat of these checks had not ended when this record was written.
+
 The top's two failures:
 
 - slack: ``output_setup/func/SS: -0.005685 ns``, ``u_tracker/ack_ready`` to ``ack_ready``, 1 of 626 endpoints. The

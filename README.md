@@ -57,7 +57,10 @@ made. Flat timing passes on both revisions, and every routed partition lies insi
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
 - The top's slack and electrical failures of release 1.0 are fixed in the flow, but the whole sign-off runs of the
-  fixed top and of the ECO top on it are still to be made.
+  fixed top, of the ECO bank with its mended configuration and of the ECO top on the fixed top are still to be made.
+- The ECO top's goal `bench_max_replay_wait` (at most 9) reads 24: the top bench infers a replay's wait from the link,
+  which holds the tracker's replay pick and the egress, while the bank's own wait (7, the ECO bank's goal) is not
+  visible at the top's ports (`signoff/pending`, runs/eco.rst).
 - The top's mutants check catches 25 of 30, 26 needed: four survivors show at no port and one (`replay_sent` stuck at
   1) changes only the order and cycle of replays, which the interface leaves to the design (runs/signoff.rst).
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
@@ -73,8 +76,10 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 Release 1.0 is commit c296939: `make signoff` from a clean clone with an empty build folder built both revisions of
 every level (the builds ran at 2607d29, which differs only in the sign-off recipe and documents) and signed off each
 configuration with `--record` (runs/signoff.rst, runs/signoff.csv, runs/signoff/*.txt). Its verdicts are those of the
-first rows of the table: it is not signed off. The fixes made after it are listed above with the runs that check
-them.
+first rows of the table: it is not signed off. The project's own checks (four-state reset, flat timing of both
+revisions, scan shift, measurements, hand-off SDC) were run on the same build while the sign-off runs went on, with the
+scan build's time limit of b748e4c, and passed; the release recipe's own repeat of them had not ended when this was
+written. The fixes made after the release are listed above with the runs that check them.
 
 ## Running
 
