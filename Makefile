@@ -4,7 +4,7 @@ BUILD := build
 LEVELS := rtb_bank rtb_tracker calne_rtb
 SIGNOFF ?= signoff
 
-.PHONY: all test ci signoff clean
+.PHONY: all test ci signoff signoff-runs signoff-checks clean
 all: test
 
 include tb/tracker/tracker.mk
@@ -61,11 +61,18 @@ signoff:
 	$(MAKE) final-calne_rtb
 	$(MAKE) final-rtb_bank_eco final-calne_rtb_eco
 	@rm -f $(BUILD)/signoff.failed
+	$(MAKE) -j2 signoff-runs signoff-checks
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
+
+# The sign-off runs follow one another; the project's own checks read only the built
+# layouts, so they run beside them, one at a time.
+signoff-runs:
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $(SIGNOFF_RECORD) signoff/$$config.toml || echo $$config >> $(BUILD)/signoff.failed; done
+
+signoff-checks:
 	$(MAKE) -k check-xreset flat-timing flat-timing-eco scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
 	  scan-flush-rtb_bank_eco measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc \
 	  || echo checks >> $(BUILD)/signoff.failed
-	@if [ -s $(BUILD)/signoff.failed ]; then echo "not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*
