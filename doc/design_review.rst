@@ -265,9 +265,12 @@ Second review
      - serious
      - Chains ordered by clock gate, SRAM clock branches with a lead of 80 ps at SS, the top's launch of 20 ps as the
        partitions' least input delay, hold repaired on global routes only where it fails. The inputs keep about 400
-       buffers in a bank: the derates on the capture clock path at a port exceed the top's launch.
+       buffers in a bank, 387 of them on the write data, whose registers hang on the tree's deepest ungated leaves,
+       about 30 ps after the budget's reference register at FF. Moving them to early branches of their own cleared
+       those inputs but moved the misses to the next stage and the outputs, and took more buffers; not kept, and the
+       class stays open.
      - ``make measure-rtb_bank measure-rtb_tracker`` (hold buffers by class, routed utilization 58.9% and 58.2%);
-       ``runs/clock_hold.rst``
+       ``runs/clock_hold.rst`` (with the experiment and its counts)
    * - S9
      - The measured skew (bank 137.7 ps, top 240 ps at SS) mixed the clock gates' lead, the SRAMs and the partitions'
        pins with the registers, so the tree could not be judged against a target.

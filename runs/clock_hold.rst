@@ -76,3 +76,43 @@ The input ports still take hold buffers (408 in the bank): at a port the timer a
 clock path of the capturing register against the reference register's, with no common path to credit, about 14 ps
 at FF, which with the register's hold time, the 10 ps uncertainty and the 10 ps margin exceeds the top's 20 ps launch
 and the port buffer. The tracker's input class includes its acknowledgment inputs, whose least delay stays 0.
+
+Input-port hold buffers: diagnosis and an experiment not kept
+-------------------------------------------------------------
+
+Counted on the bank's final database of the release build (commit ``c296939``) by tracing each hold buffer back to
+its source and forward to its sinks: 387 of the 408 input-port hold buffers serve ``wr_data``, the rest ``wr_row``
+(8), ``rd_row`` (8), ``wr_inj`` (2), ``scan_in`` (2) and ``rst_n`` (1); 405 of them end on the D pin of an ungated
+register, ``write_data_q`` for the write data. Those registers hang on the deepest ungated leaves of the tree
+(``clknet_leaf_16`` to ``clknet_leaf_38``). On the bank's clock-tree stage before hold repair (commit ``9d32c57``),
+path ``wr_data[5]`` to ``write_data_q[5]`` at FF: the reference register of the port budget (the register nearest the
+mean) clocks at 131.9 ps (early), the capturing register at 163.5 ps (late), and the data at 131.9 + 20 + 15.3 =
+167.2 ps misses the required 163.5 + 10 (uncertainty) + 8.0 (hold time) = 181.5 ps by 14.4 ps, before the flow's
+10 ps margin.
+
+An experiment at the same stage (``make build/rtb_bank/cts.odb`` at commit ``9d32c57`` with a change to
+``flow/cts.tcl`` that is not kept) moved each ungated leaf's port registers to a clock buffer of their own, hung from
+a tree net above their leaf and sized so that their late arrival at FF came nearest the registers' mean less 5 ps.
+22 groups of 3 to 33 registers moved from 130 to 147 ps to 112 to 129 ps at FF, and their inputs then met hold with
+about 21 ps to spare. Endpoints under the 10 ps margin at FF before hold repair:
+
+============================== ================ ======================
+Endpoints                      Kept tree        Port registers moved
+============================== ================ ======================
+``write_data_q``               514              4
+Lanes' ``wdata_q`` (SRAM side) 230              337
+``u_check.wdata_q``            16               43
+``rs_data`` outputs            0                167
+Others                         26               5
+All                            786              556
+Hold buffers at the repair     1,067            1,106
+============================== ================ ======================
+
+The write data's next stage, the lanes' write registers behind the write clock gates, takes ``write_data_q``
+through short logic, so a port register clocked earlier moves its hold miss one stage on; and the budget's reference
+register moved from 131.9 to 149.0 ps at FF (the register nearest the mean at every corner changed), which took the
+outputs' hold margin. Fewer endpoints failed, but by more, and the repair added more buffers. A first version aimed
+at the mean at SS (206 to 224 ps there) left the registers 25 to 30 ps late at FF and ended with 1,192. Neither was
+kept. Moving the input class without moving it on needs the write pipeline's stages clocked ahead together, port
+registers and lane registers, with the outputs' registers left where they are: the tree builder takes no latency
+target per sink, so it would take a tree built in groups. The input class stays open at about 400 buffers a bank.
