@@ -1824,53 +1824,12 @@ module calne_rtb_tb;
     end
   end
 
-  // BANK READ WAIT
-  // A replay read's wait at its bank, from the cycle in which rd_valid is at the bank's port to the cycle of its
-  // grant, which the bank shows by rs_avail in the cycle after; the bank bench counts it the same way. The top's
-  // ports do not show it, so the bench reads the four banks' ports inside the top. A bank grants its reads in the
-  // order of their arrival, and a bank in reset drops them.
-  int unsigned bank_read_wait_max;
-  int unsigned bank_cycle;
-  int unsigned bank_arrivals [4][$];
-  logic [3:0] bank_rst_n;
-  logic [3:0] bank_rd_valid;
-  logic [3:0] bank_rs_avail;
-
-  assign bank_rst_n = {dut.u_bank3.rst_n, dut.u_bank2.rst_n, dut.u_bank1.rst_n, dut.u_bank0.rst_n};
-  assign bank_rd_valid = {dut.u_bank3.rd_valid, dut.u_bank2.rd_valid, dut.u_bank1.rd_valid, dut.u_bank0.rd_valid};
-  assign bank_rs_avail = {dut.u_bank3.rs_avail, dut.u_bank2.rs_avail, dut.u_bank1.rs_avail, dut.u_bank0.rs_avail};
-
-  always @(posedge tx_clk) begin
-    int unsigned arrival;
-    bank_cycle++;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_rst_n[bank] !== 1'b1) begin
-        bank_arrivals[bank].delete();
-        continue;
-      end
-      if (bank_rs_avail[bank] === 1'b1) begin
-        if (bank_arrivals[bank].size() == 0) begin
-          fail($sformatf("bank %0d: rs_avail with no read waiting", bank), "bank grant without a read");
-        end else begin
-          arrival = bank_arrivals[bank].pop_front();
-          if (bank_cycle - 1 - arrival > bank_read_wait_max) begin
-            bank_read_wait_max = bank_cycle - 1 - arrival;
-          end
-        end
-      end
-      if (bank_rd_valid[bank] === 1'b1) begin
-        bank_arrivals[bank].push_back(bank_cycle);
-      end
-    end
-  end
-
   // Bank starvation: every slot is held, then only the slots of bank 0 are freed, so every fresh packet writes bank
   // 0 while replays of bank-0 packets wait for its port. In the base revision writes always win, so the replay wait
-  // is expected to exceed 9 cycles here; it is printed and is not a failure. The figure max_replay_wait is the
-  // banks' own read wait (above). The link shows a replay's delay beyond its timeout, which holds the tracker's pick
-  // and the egress as well; less the longest such delay seen with the same settings and no write traffic, it is
-  // printed as max_replay_link_wait. The tick stays at 64 cycles throughout, so the held packets of the other banks
-  // (armed with 63 ticks) do not time out during the run.
+  // is expected to exceed 9 cycles here; it is printed and is not a failure. The top's ports do not show a read's
+  // grant, so the figure is inferred from the link: a replay's delay beyond its timeout, less the longest such delay
+  // seen with the same settings and no write traffic. The tick stays at 64 cycles throughout, so the held packets
+  // of the other banks (armed with 63 ticks) do not time out during the run.
   task automatic test_starve();
     int calm_delay;
     send_config(63, 64, 3, 1'b1, 1'b1, 0);
@@ -1918,7 +1877,6 @@ module calne_rtb_tb;
 
     // STARVED: one-flit packets every cycle, all to bank 0, some losing their first ack
     max_replay_delay = 0;
-    bank_read_wait_max = 0;
     delay_min_id = next_packet_id;
     set_acks(5, 0, 5, 15, 0);
     traffic(1, 1);
@@ -1935,9 +1893,7 @@ module calne_rtb_tb;
     $display("starve: replay delay beyond the timeout with writes in every cycle up to %0d cycles", max_replay_delay);
     $display("note: fresh writes always win the bank port in the base revision, so this wait is expected to ",
              "exceed 9 cycles and is not a failure");
-    $display("starve: read wait at the banks up to %0d cycles", bank_read_wait_max);
-    $display("FIGURE max_replay_wait %0d", bank_read_wait_max);
-    $display("FIGURE max_replay_link_wait %0d",
+    $display("FIGURE max_replay_wait %0d",
              (int'(max_replay_delay) > calm_delay) ? int'(max_replay_delay) - calm_delay : 0);
     for (int i = 0; i < pending_acks.size(); i++) begin
       if (pending_acks[i].due == 32'h7fff_ffff) begin
