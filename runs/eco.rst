@@ -153,4 +153,8 @@ Open and unchecked
 - No whole sign-off run of the ECO bank with its mended configuration, nor of the ECO top on the fixed base top.
 - The ECO top's goal ``bench_max_replay_wait`` (at most 9) is not met by the top bench's figure (24), which measures
   the wait from the link rather than in the bank; a port-level measure of the bank's wait at the top does not exist.
+  A version of the top bench that read the four banks' ``rd_valid`` and ``rs_avail`` inside the top (commit
+  ``7f4eb88``) measured 8 cycles in the ECO revision and 383 in the base, but sign-off's design check refuses a
+  bench that reaches inside the design (``fail bench/inside: 12 places``, ``signoff run signoff/calne_rtb_eco.toml
+  --only design,bench,goals``), so it was reverted (``00dd4f0``) and the goal stays in ``signoff/pending``.
 - The route stage does not handle a router stop with DRT-1231 on untouched nets; it has not been seen here.
