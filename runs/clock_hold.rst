@@ -121,7 +121,7 @@ The top's real launch, read in the flat design of the release build (commit ``9d
 and FF parasitics, as ``make flat-timing`` reads them, with a query of the least arrival at each bank pin against the
 mean clock arrival of that bank's registers): the write data reach the banks' pins at least 31.2 ps after that mean
 (``u_bank2``; 41.9, 120.5 and 115.4 ps at the other three), ``scan_in`` 21.4 ps and ``rst_n`` 35.2 ps. The budget of
-20 ps is thus within 11 ps of the least real launch; raised to 31 ps it would leave the write data's registers 3.4 ps
-short at the clock-tree stage before the 10 ps margin, one buffer each instead of two, and the top would have to
+20 ps is thus within 11 ps of the least real launch; raised to 31 ps it would leave the path above 3.4 ps
+short at the clock-tree stage before the 10 ps margin, one buffer instead of two, and the top would have to
 keep that 31 ps on every bank. The flat hold slack at the 2,048 ``write_data_q`` D pins is at least +51.5 ps (10th
 percentile +106 ps), so the buffers inside the banks are not what holds the flat design.
