@@ -13,11 +13,12 @@ set_wire_rc -clock -layer $wire_layer_clock
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # PORT BUFFERS
-# Every switching port meets a buffer or an inverter rather than logic. A port whose net
-# reaches any other cell gets a buffer, which is kept from later repairs: the top's out_ready
-# met a buffer and a gate, and sign-off failed it for the gate. Clock ports get the root of
-# their tree, and the scan inputs of the level's own chains their buffers when the chains
-# are stitched; the scan ports of the partitions' chains get theirs here.
+# Every switching port meets a buffer or an inverter rather than logic: an input only
+# buffers or inverters (the top's out_ready met a buffer and a gate, and sign-off failed it
+# for the gate), an output a buffer or an inverter as its driver. A port that does not gets
+# a buffer, which is kept from later repairs. Clock ports get the root of their tree, and
+# the scan inputs of the level's own chains their buffers when the chains are stitched; the
+# scan ports of the partitions' chains get theirs here.
 set stitched_ports {}
 foreach {chain clock} $scan_chains {
   lappend stitched_ports "scan_in\[$chain\]"
@@ -39,10 +40,14 @@ foreach bterm [$block getBTerms] {
       $name in $stitched_ports || [llength [$net getITerms]] == 0} {
     continue
   }
-  set buffered 1
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set buffered $input
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    set gate [expr {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]}]
+    if {$input && $gate} {
       set buffered 0
+    } elseif {!$input && [$iterm isOutputSignal]} {
+      set buffered [expr {!$gate}]
     }
   }
   if {$buffered} {
