@@ -35,15 +35,21 @@ set_load 4 [all_outputs]
 # takes the other 75%.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tx_clk]
-set inputs [get_ports {rst_n wr_valid wr_row* wr_data* wr_inj* rd_valid rd_row* rs_pull scan_in*}]
+set inputs [get_ports {rst_n wr_valid wr_row* wr_data* wr_inj* rd_valid rd_row* rs_pull}]
+set scan_inputs [get_ports {scan_in*}]
 set outside_time [expr {0.75 * $period}]
-# The least input delay is the top's launch: its registers next to the partition drive
-# the pins (SDFHx1 clock-to-Q at FF at least 33.3 ps, 31.6 ps with the 0.95 early
-# derate), less 11.6 ps for the top's register spread about its mean and its balance to
-# the partition's registers at FF (the top's registers lie within 19 ps at SS, about 11 at
-# FF). The budget counts from the same mean arrival as the others.
-set top_launch_min 20
-set_input_delay {*}$outside -max $outside_time $inputs
+# The least input delay is the top's launch. A register next to the partition gives at
+# least 20 ps (SDFHx1 clock-to-Q at FF 31.6 ps with the 0.95 early derate, less 11.6 ps
+# for the top's register spread about its mean and its balance to the partition's
+# registers at FF), which the scan inputs keep. The functional inputs come from the
+# steering registers through the top's wires and repeaters: in the flat design they reach
+# the pins at least 31.2 ps after the mean arrival of the bank's registers at FF (the
+# write data of the nearest bank, u_bank2). They take 30 ps. The bank's views carry the
+# hold that this leaves at each pin, so the top's timing holds the budget.
+set top_launch_min 30
+set scan_launch_min 20
+set_input_delay {*}$outside -max $outside_time [concat $inputs $scan_inputs]
 set_input_delay {*}$outside -min $top_launch_min $inputs
+set_input_delay {*}$outside -min $scan_launch_min $scan_inputs
 set_output_delay {*}$outside -max $outside_time [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -35,11 +35,14 @@ set_load 4 [all_outputs]
 # takes the other 75%.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tx_clk]
-set inputs [get_ports {rst_n wr_valid wr_row* wr_data* wr_inj* rd_valid rd_row* rs_pull scan_in*}]
+set inputs [get_ports {rst_n wr_valid wr_row* wr_data* wr_inj* rd_valid rd_row* rs_pull}]
+set scan_inputs [get_ports {scan_in*}]
 set outside_time [expr {0.75 * $period}]
 # The least input delay is the top's launch, as in functional mode.
-set top_launch_min 20
-set_input_delay {*}$outside -max $outside_time $inputs
+set top_launch_min 30
+set scan_launch_min 20
+set_input_delay {*}$outside -max $outside_time [concat $inputs $scan_inputs]
 set_input_delay {*}$outside -min $top_launch_min $inputs
+set_input_delay {*}$outside -min $scan_launch_min $scan_inputs
 set_output_delay {*}$outside -max $outside_time [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

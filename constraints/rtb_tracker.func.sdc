@@ -40,16 +40,22 @@ set outside_tx [at_mean_arrival tx_clk]
 set outside_rx [at_mean_arrival rx_clk]
 
 # Top interface, tx_clk
-set tx_inputs [get_ports {rst_n al_take md_* sn_* rp_take rpd_* cf_* scan_in[0]}]
+set tx_inputs [get_ports {rst_n al_take md_* sn_* rp_take rpd_* cf_*}]
+set tx_scan_inputs [get_ports {scan_in[0]}]
 set tx_outputs [get_ports {sweep_done al_valid al_slot* al_gen* rp_valid rp_slot* rp_gen* rp_len* rp_seq* rp_dest* ev_* scan_out[0]}]
-# The least input delay is the top's launch: its registers next to the partition drive
-# the pins (SDFHx1 clock-to-Q at FF at least 33.3 ps, 31.6 ps with the 0.95 early
-# derate), less 11.6 ps for the top's register spread about its mean and its balance to
-# the partition's registers at FF (the top's registers lie within 19 ps at SS, about 11 at
-# FF). The budget counts from the same mean arrival as the others.
-set top_launch_min 20
-set_input_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] $tx_inputs
+# The least input delay is the top's launch. A register next to the partition gives at
+# least 20 ps (SDFHx1 clock-to-Q at FF 31.6 ps with the 0.95 early derate, less 11.6 ps
+# for the top's register spread about its mean and its balance to the partition's
+# registers at FF), which the scan input keeps. The functional inputs come through the
+# top's wires and repeaters: in the flat design they reach the pins at least 31.3 ps after
+# the mean arrival of the tracker's registers at FF (rpd_slot). They take 30 ps. The
+# tracker's views carry the hold that this leaves at each pin, so the top's timing holds
+# the budget.
+set top_launch_min 30
+set scan_launch_min 20
+set_input_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] [concat $tx_inputs $tx_scan_inputs]
 set_input_delay {*}$outside_tx -min $top_launch_min $tx_inputs
+set_input_delay {*}$outside_tx -min $scan_launch_min $tx_scan_inputs
 set_output_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] $tx_outputs
 set_output_delay {*}$outside_tx -min 0 $tx_outputs
 

@@ -40,12 +40,15 @@ set outside_tx [at_mean_arrival tx_clk]
 set outside_rx [at_mean_arrival rx_clk]
 
 # Top interface, tx_clk
-set tx_inputs [get_ports {rst_n al_take md_* sn_* rp_take rpd_* cf_* scan_in[0]}]
+set tx_inputs [get_ports {rst_n al_take md_* sn_* rp_take rpd_* cf_*}]
+set tx_scan_inputs [get_ports {scan_in[0]}]
 set tx_outputs [get_ports {sweep_done al_valid al_slot* al_gen* rp_valid rp_slot* rp_gen* rp_len* rp_seq* rp_dest* ev_* scan_out[0]}]
 # The least input delay is the top's launch, as in functional mode.
-set top_launch_min 20
-set_input_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] $tx_inputs
+set top_launch_min 30
+set scan_launch_min 20
+set_input_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] [concat $tx_inputs $tx_scan_inputs]
 set_input_delay {*}$outside_tx -min $top_launch_min $tx_inputs
+set_input_delay {*}$outside_tx -min $scan_launch_min $tx_scan_inputs
 set_output_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] $tx_outputs
 set_output_delay {*}$outside_tx -min 0 $tx_outputs
 
