@@ -267,8 +267,8 @@ Second review
        partitions' least input delay, hold repaired on global routes only where it fails. The inputs keep about 400
        buffers in a bank, 387 of them on the write data, whose registers hang on the tree's deepest ungated leaves,
        about 30 ps after the budget's reference register at FF. Moving them to early branches of their own cleared
-       those inputs but moved the misses to the next stage and the outputs, and took more buffers; not kept, and the
-       class stays open.
+       those inputs but moved the misses to the next stage and the outputs, and took more buffers; not kept. The
+       functional inputs now take the top's real launch, 30 ps (355 buffers in a bank); the class stays open.
      - ``make measure-rtb_bank measure-rtb_tracker`` (hold buffers by class, routed utilization 58.9% and 58.2%);
        ``runs/clock_hold.rst`` (with the experiment and its counts)
    * - S9

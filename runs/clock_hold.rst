@@ -125,3 +125,33 @@ mean clock arrival of that bank's registers): the write data reach the banks' pi
 short at the clock-tree stage before the 10 ps margin, one buffer instead of two, and the top would have to
 keep that 31 ps on every bank. The flat hold slack at the 2,048 ``write_data_q`` D pins is at least +51.5 ps (10th
 percentile +106 ps), so the buffers inside the banks are not what holds the flat design.
+
+Input budget from the top's launch
+----------------------------------
+
+The partitions' functional inputs now take a least delay of 30 ps and the scan inputs keep 20 ps (constraints of
+both partitions, commit ``cb95e46``), from the flat reading above (31.2 ps at the nearest bank, 31.3 ps at the
+tracker's ``rpd_slot``). The partitions' views carry the hold that this leaves at each pin, so the top's own timing
+holds the budget. ``make final-rtb_bank final-rtb_tracker`` and ``make measure-rtb_bank measure-rtb_tracker`` at
+commit ``cb95e46``, against release 1.0's layouts at 20 ps:
+
+============================== ================ ================ ================ ================
+Figure                         Bank, 20 ps      Bank, 30 ps      Tracker, 20 ps   Tracker, 30 ps
+============================== ================ ================ ================ ================
+Hold buffers, input ports      408              355              156              141
+Hold buffers, all              548              493              223              189
+Utilization (measure)          58.9%            58.7%            58.1%            58.0%
+============================== ================ ================ ================ ================
+
+A finding on the way: the port-buffer rule of commit ``77d23d5`` (a buffer wherever a port's net meets any cell other
+than a buffer or inverter) added two buffers at bank outputs whose inverter also drives logic. That shift alone gave
+a different bank layout with 1,698 hold buffers (1,184 on input ports) and 60.5% utilization, a miss of the measure
+in a release run that was then stopped (commit ``9d32c57``). The rule now asks an output only for a buffer or
+inverter as its driver, as sign-off does, and the bank at 20 ps is again byte for byte that of release 1.0 (536 port
+buffers, 548 hold buffers, 58.9%; a clean build at commit ``c296939`` gave the same). The bank's hold count thus
+moves by hundreds with small changes of placement, so its utilization of about 58.8% against the 59% bound has little
+margin. Two more tries at the clock-tree stage were not kept: the HB delay cells for hold repair (the repair took
+``HB1xp67``, 20% less area a cell, utilization 59.6% against 59.7%), and the tree builder's own latency targets
+(``-latency_as_skew``, the write pipeline's 1,088 registers 15 ps ahead), which cut the bank's hold buffers from
+1,121 to 602 but added 49 um2 of clock buffers (60.1%).
+
