@@ -53,3 +53,13 @@ calne_rtb,grt (setup repair),-59.4,,-0.1,487,,12993,b41cce4
 calne_rtb,route (extracted),-11.5,-22.7,6.7,,0,12993,b41cce4
 calne_rtb,final (kept buffers to SLVT below 0 ps; release 1.0 layout),9.3,0,6.7,,0,12993,2607d29
 calne_rtb,final (a port buffer wherever a port meets a gate; kept buffers to SLVT below 20 ps),10.9,0,,,0,13024,77d23d5
+rtb_bank,final (port-buffer rule of 77d23d5; release run stopped on the measure),19.1,0,8.4,,0,2996,9d32c57
+rtb_bank,cts (write-data port registers on early branches; not kept),19.5,0,10.0,,,,9d32c57 + flow/cts.tcl change (not committed)
+rtb_bank,final (HB delay cells for hold repair; not kept),,,,,0,,cb95e46 + flow/setup.tcl change (not committed)
+rtb_bank,final (tree latency targets for the write pipeline; not kept),,,,,0,,cb95e46 + flow/cts.tcl change (not committed)
+rtb_bank,final (least input delay 30 ps; outputs buffered by driver),18.1,0,7.3,,0,2906,cb95e46
+rtb_tracker,final (least input delay 30 ps),34.1,0,9.1,,0,5442,cb95e46
+calne_rtb,cts,-36.2,-88.5,10.2,,,12815,cb95e46
+calne_rtb,grt (setup repair),-38.9,,0.7,708,,12982,cb95e46
+calne_rtb,route (extracted),-26.9,-50.3,3.5,,0,12982,cb95e46
+calne_rtb,final (kept buffers to SLVT below 20 ps),11.9,0,3.5,,0,12982,cb95e46
