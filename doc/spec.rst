@@ -332,9 +332,13 @@ the 10 ps hold uncertainty, the flow's 10 ps hold margin and the derates on the 
 (about 6 ps), so the lead is 44 ps at FF. The tree's delays at FF are 0.57 of those at SS, so the lead is set at SS to
 80 ps. The SRAM's input setup gives up the 80 ps from about 760, and its read path gains them.
 
-A partition's inputs come from the top's registers beside it. Their least delay, which the partition's constraints
-state as 20 ps, is that launch: the register's clock-to-Q at FF (31.6 ps with the derate) less 11.6 ps for the top's
-register spread and its balance to the partition at FF. The acknowledgment inputs come from the top's pins and keep 0.
+A partition's inputs come from the top's registers. Their least delay is that launch. A register next to the partition
+gives at least 20 ps: its clock-to-Q at FF (31.6 ps with the derate) less 11.6 ps for the top's register spread and its
+balance to the partition at FF; the scan inputs keep these 20 ps. The functional inputs come from the steering and port
+registers through the top's wires and repeaters, and in the flat design (the release build of commit ``9d32c57``, read
+as ``make flat-timing`` reads it, ``runs/clock_hold.rst``) the earliest of them reaches a bank's pin 31.2 ps after the
+mean arrival of that bank's registers at FF, and the tracker's 31.3 ps; the partitions' constraints state 30 ps for them
+(commit ``cb95e46``). The tracker's acknowledgment inputs come from the top's pins and keep 0.
 
 The target is a skew of at most 40 ps at SS among each level's own registers, counted from each register's latency
 midway between early and late, with the SRAMs' lead stated apart (``make measure-LEVEL``).

@@ -1921,16 +1921,21 @@ module calne_rtb_tb;
 
   // Four-flit packets whose acks are lost time out while the link is stopped, so their replays reserve more flits
   // than the replay buffer holds. The replays must still leave with their own data once the link runs again.
+  // Twelve packets outnumber the four replay requests that the top's credits admit and the three that the
+  // replay buffer's twelve flits take, even where a few replays leave before the link stops, so the tracker's
+  // picks wait for credits.
   task automatic stopped_link_replays();
     int start;
+    int count;
+    count = 12;
     send_config(2, 8, 3, 1'b1, 1'b1, 0);
     set_acks(0, 0, 5, 15, 0);
     wait_cycles(50);
     start = fresh_packets;
     lose_all_percent = 100;
-    data_budget = 8;
+    data_budget = count;
     traffic(4, 4);
-    while (fresh_packets - start < 8) begin
+    while (fresh_packets - start < count) begin
       wait_cycles(1);
     end
     out_ready_percent = 0;
@@ -1945,8 +1950,9 @@ module calne_rtb_tb;
     out_ready_percent = 100;
     wait_cycles(200);
     $display("stopped link: %0d replays after the link ran again", replay_packets - start);
-    if (replay_packets - start < 8) begin
-      fail($sformatf("stopped link: %0d replays of 8 packets whose acks were lost", replay_packets - start));
+    if (replay_packets - start < count) begin
+      fail($sformatf("stopped link: %0d replays of %0d packets whose acks were lost", replay_packets - start,
+                     count));
     end
     data_budget = -1;
     drain();
