@@ -284,5 +284,9 @@ Second review
      - minor
      - Each survivor was traced through all twelve runs: four change no port, and ``replay_sent`` stuck at 1 changes
        only the order and cycle of replays, which the interface leaves free. The top bench now also offers a stale
-       acknowledgment in the first rx cycle after every tx reset, which kills none of them. Listed as open.
-     - ``signoff run signoff/calne_rtb.toml`` mutants check; ``runs/signoff.rst``
+       acknowledgment in the first rx cycle after every tx reset, which kills none of them. The ECO top's draw
+       had a sixth survivor, the replay pick's credit term stuck at 1, which the base top's ``timeout`` run catches;
+       the ``backpressure`` run's stopped-link phase now times out twelve packets, more than the replay credits and
+       the replay buffer's room hold, and catches it in both revisions (25 of 30 at both tops). Listed as open.
+     - ``signoff run signoff/calne_rtb.toml`` and ``signoff/calne_rtb_eco.toml`` mutants check; ``runs/signoff.rst``
+       (release 1.1)

@@ -346,21 +346,21 @@ midway between early and late, with the SRAMs' lead stated apart (``make measure
 =============================== =================== ======================================================
 Figure                          Planned             Measured
 =============================== =================== ======================================================
-Bank insertion, SS / FF         about 240 / 135 ps  239.3 / 133.9 ps mean
-Bank skew among registers, SS   at most 40 ps       26.5 ps (23.0 ps at FF)
-Bank SRAM lead, SS / FF         80 / 44 ps          55.4 to 101.9 / 32.5 to 61.0 ps
-Tracker insertion, SS / FF      about 210 / 120 ps  206.3 / 116.4 ps mean, ``rx_clk`` 83.8 / 48.4 ps
-Tracker skew, SS                at most 40 ps       7.4 ps (``rx_clk`` 2.5 ps)
-Tracker SRAM lead, SS / FF      80 / 44 ps          81.9 to 96.0 / 55.7 to 59.3 ps
-Top insertion, SS / FF          partitions' own     410.1 / 242.5 ps mean
+Bank insertion, SS / FF         about 240 / 135 ps  237.9 / 133.1 ps mean
+Bank skew among registers, SS   at most 40 ps       24.8 ps (22.5 ps at FF)
+Bank SRAM lead, SS / FF         80 / 44 ps          54.0 to 101.4 / 31.3 to 60.8 ps
+Tracker insertion, SS / FF      about 210 / 120 ps  207.0 / 116.8 ps mean, ``rx_clk`` 82.9 / 48.0 ps
+Tracker skew, SS                at most 40 ps       7.6 ps (``rx_clk`` 2.5 ps)
+Tracker SRAM lead, SS / FF      80 / 44 ps          82.1 to 96.2 / 55.9 to 59.4 ps
+Top insertion, SS / FF          partitions' own     406.4 / 235.3 ps mean
                                 plus their pins
-Top skew among registers, SS    at most 40 ps       25.0 ps (25.1 ps at FF)
+Top skew among registers, SS    at most 40 ps       29.7 ps (17.7 ps at FF)
 =============================== =================== ======================================================
 
-The partitions' figures are from ``make measure-rtb_bank measure-rtb_tracker`` on the layouts of commit ``288ef7d``,
-the top's from ``make measure-calne_rtb`` on a trial layout of the same commit on those partitions (the top's clock
-pins of the partitions at 181.9 to 245.4 ps at SS). The bank's SRAM lead spreads from 55 to 102 ps, because the tree
-offers only a few arrival points near each SRAM and the branch is chosen on placement wires.
+The figures are from ``make measure-rtb_bank measure-rtb_tracker measure-calne_rtb`` on the build of release 1.1
+(commit ``5ec0a14``, ``runs/*_measure.txt``; the top's clock pins of the partitions at 192.9 to 226.9 ps at SS). The
+bank's SRAM lead spreads from 54 to 101 ps, because the tree offers only a few arrival points near each SRAM and the
+branch is chosen on placement wires.
 
 Power plan
 ----------

@@ -4,6 +4,110 @@ Sign-off runs
 Each entry is a whole ``signoff run signoff/LEVEL.toml``, one at a time, with 8 cores. The verdict lines of the last
 run of each level are in ``runs/signoff/LEVEL.txt`` and its figures in ``runs/signoff.csv``.
 
+Release 1.1
+-----------
+
+``make signoff`` from a clean clone of commit ``5ec0a14`` with an empty build folder (``build/`` linked to a new folder
+under ``/var/cache``) built both revisions of every level to GDS and views in 17 minutes (4 threads for the partitions
+and 8 for the top) and then ran the five sign-off runs one at a time with ``--record``, the project's own checks beside
+them; 141 minutes in all. The runs:
+
+=================== ========= ============================================================= =======================
+Configuration       Time      Verdict                                                       Failed or open
+=================== ========= ============================================================= =======================
+``rtb_bank``        6.5 min   SIGNOFF PASS, 28 passed                                       none
+``rtb_tracker``     12.3 min  SIGNOFF PASS, 28 passed                                       none
+``calne_rtb``       42.8 min  SIGNOFF FAIL, 27 passed                                       failed: ir; open:
+                                                                                            mutants
+``rtb_bank-eco``    6.8 min   SIGNOFF PASS, 29 passed                                       none
+``calne_rtb-eco``   53.9 min  SIGNOFF FAIL, 27 passed                                       failed: ir; open:
+                                                                                            mutants, goals
+=================== ========= ============================================================= =======================
+
+The top's slack, electrical and corners checks pass in the whole run (setup +10.8 ps in func at SS, hold +5.9 ps at FF),
+and so does the ECO bank's sdc check: the three failures of release 1.0 are gone. Two findings of this run:
+
+- ir failed at both tops: 4.44% on VDD and 4.46% on VSS (31.1 and 31.2 mV) at ``u_bank0``, against 1%. The check takes
+  each hardened block's current from the block's own power run (73.23 mW a bank, 27.89 mW the tracker) and puts it into
+  one node on M1 at the block's centre; the five lowest voltages of its voltage file are those five nodes, and the
+  lowest of the top's own cells is 0.696708 V, 3.3 mV or 0.47% (``runs/signoff/calne_rtb_ir_nodes.txt``). The top's ir
+  rows had been taken off the pending list at ``d2e22f7`` on a run of the ir check alone (``--only ir``), which read
+  0.53%. The whole run counts each block with the power of its own run (its power check's note) and reads 4.44%, so the
+  removal rested on a partial reading. The rows are back (commit ``38b996a``), as ``tool:`` rows. The project's own
+  analysis stands in: ``make ir-rtb_bank ir-rtb_tracker ir-calne_rtb`` on this build (placed layouts, typical corner,
+  20% input activity) gives 0.71% and 0.65% (VDD and VSS) in the bank, 0.56% and 0.40% in the tracker and 0.37% and
+  0.34% at the top's cells, so a bank's cells see at most 0.71 + 0.37 = 1.08% on VDD and 0.65 + 0.34 = 0.99% on VSS of
+  the 3% per rail.
+- The ECO top's mutants check caught 24 of 30, one fewer than the base top's: its draw from the patched RTL holds the
+  base top's changes but one (in the bank's arbiter, which the ECO patches), and the replay pick's credit term stuck at
+  1 (``rtb_replay_q.sv:62``, ``'credit_ok | take'``), which the base top's ``timeout`` run catches, survived all twelve
+  runs on the ECO revision, whose bank serves replay reads sooner. The stopped-link phase of the ``backpressure`` run
+  now times out twelve four-flit packets instead of eight, more than the four replay credits and the replay buffer's
+  room can hold (commit ``38b996a``). With it the mutant fails that run in both revisions ("2 packets neither
+  acknowledged nor dropped"), the unmutated design passes all twelve runs of both, and ``signoff run
+  signoff/calne_rtb_eco.toml --only lock,design,bench,coverage,mutants`` catches 25 of 30, with the base top's five
+  survivors.
+
+At commit ``38b996a``, in the same clone and build folder, ``make eco-sources eco-designs`` copied the new bench into
+the ECO revision's sources, and the two tops were signed off again with ``--record``, one after the other. No layout
+was rebuilt: the runs read the release build.
+
+=================== ========= ============================================================= =======================
+Configuration       Time      Verdict                                                       Open
+=================== ========= ============================================================= =======================
+``calne_rtb``       53.1 min  SIGNOFF OPEN, 27 passed                                       mutants, ir
+``calne_rtb-eco``   46.2 min  SIGNOFF OPEN, 27 passed                                       mutants, ir, goals
+=================== ========= ============================================================= =======================
+
+Both tops catch 25 of 30 mutants with the five survivors traced in the section calne_rtb below; the ir rows and the
+ECO top's goal ``bench_max_replay_wait`` (24 against 9) are open through their rows in ``signoff/pending``. Every other
+check passes at both tops. The figures are those of the first round, since the layouts are the same; the ECO top's
+verdict lines are in ``runs/signoff/calne_rtb_eco.txt``, the top's in ``runs/signoff/calne_rtb.txt``.
+
+The project's own checks of the recipe, on the same build: four-state reset PASS at every level; flat timing FLAT PASS
+on both revisions (func setup +11.9 ps at SS, hold +4.8 ps at FF; ``runs/flat_timing.rst``,
+``runs/flat_timing_eco.rst``); scan shift PASS at every level (the top's 12 chains, 51,814 flops; the ECO bank 5,231);
+measurements PASS at every level (``runs/*_measure.txt``); hand-off SDC PASS for both modes of every level.
+
+Figures (``runs/signoff.csv``):
+
+=================== ============ ============ ============ =========== ================== ===================
+Configuration       Setup (SS)   Hold (FF)    Power        Cells       Die (um2)          Wire (um)
+=================== ============ ============ ============ =========== ================== ===================
+``rtb_bank``        +32.6 ps     +7.2 ps      73.2 mW      13,586      11,620             182,163
+``rtb_tracker``     +55.7 ps     +8.6 ps      27.9 mW      35,915      11,951             250,166
+``calne_rtb``       +10.8 ps     +5.9 ps      355.6 mW     44,697      91,538             1,431,500
+``rtb_bank-eco``    +32.7 ps     +7.2 ps      72.3 mW      14,173      11,620             182,227
+``calne_rtb-eco``   +10.8 ps     +5.9 ps      351.7 mW     44,697      91,538             1,431,500
+=================== ============ ============ ============ =========== ================== ===================
+
+Release 1.0 against release 1.1 (``make measure-LEVEL`` on each release build for utilization, hold buffers, skew and
+SLVT share):
+
+=============================== ======================= =======================
+Figure                          Release 1.0             Release 1.1
+=============================== ======================= =======================
+Routed utilization, bank        58.9%                   58.7%
+Routed utilization, tracker     58.1%                   58.0%
+Hold buffers, bank              548 (input ports 408)   493 (input ports 355)
+Hold buffers, tracker           223 (input ports 156)   189 (input ports 141)
+Hold buffers, top               1,651                   1,609
+Skew among registers, SS        26.5 / 7.9 / 36.2 ps    24.8 / 7.6 / 29.7 ps
+(bank / tracker / top)
+SLVT share, bank / tracker /    0.6 / 1.9 / 10.6%       0.4 / 2.6 / 8.4%
+top
+Power, bank / tracker / top     73.3 / 27.9 / 355.7 mW  73.2 / 27.9 / 355.6 mW
+Setup / hold, bank              +32.2 / +4.7 ps         +32.6 / +7.2 ps
+Setup / hold, tracker           +38.5 / +7.4 ps         +55.7 / +8.6 ps
+Setup / hold, top               -5.7 / +6.3 ps          +10.8 / +5.9 ps
+Flat timing, setup / hold       +18.2 / +6.6 ps         +11.9 / +4.8 ps
+=============================== ======================= =======================
+
+The changes between the releases: the partitions' functional inputs take the top's real launch of 30 ps as their least
+delay (``cb95e46``, ``runs/clock_hold.rst``), a port gets a buffer wherever it meets a cell other than a buffer or
+inverter (``77d23d5``, refined in ``24ff30b``), the top's last stage gives kept buffers SLVT cells on paths with less
+than 20 ps of setup slack (``77d23d5``), and the ECO bank's configuration states the least input delay (``95444ea``).
+
 Release 1.0
 -----------
 

@@ -10,76 +10,88 @@ that has waited wins and drops the bank's write-ready (`eco/`).
 
 <img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The routed top of release 1.0 (`runs/calne_rtb_route.png`, M6 and M7 shown): banks 0 and 1 on the west and 2 and 3
-mirrored on the east, the south banks also mirrored top to bottom so that every bank's pins face the spine away from
-the tracker in the middle band. The ingress, steering and write queue stand north of the tracker, the replay buffer and
-egress south of it, and the three buses that cross the band run over the tracker on M7 between repeaters at its edges.
+The routed top of release 1.1 (`runs/calne_rtb_route.png`, from the release build of commit 5ec0a14; M6 and M7 shown):
+banks 0 and 1 on the west and 2 and 3 mirrored on the east, the south banks also mirrored top to bottom so that every
+bank's pins face the spine away from the tracker in the middle band. The ingress, steering and write queue stand north
+of the tracker, the replay buffer and egress south of it, and the three buses that cross the band run over the tracker
+on M7 between repeaters at its edges.
 
 ## Status
 
-**Not signed off.** In release 1.0 (below) both partitions pass sign-off (SIGNOFF PASS for `rtb_bank` and
-`rtb_tracker`); the top `calne_rtb` ends SIGNOFF FAIL on two checks, slack (`ack_ready`, -5.7 ps at SS) and
-electrical (`out_ready` had no port buffer), with mutants (25 of 30) and ir (a `tool:` row) open; the ECO bank
-`rtb_bank-eco` ends SIGNOFF FAIL on sdc alone, because its configuration still stated a least input delay of 0; the ECO
-top `calne_rtb-eco` ends SIGNOFF FAIL on the base top's slack and electrical, on levels (its bank failed) and on its goal `bench_max_replay_wait` (24 against 9: the top bench infers the wait from the link, which includes the tracker's replay pick, while the bank bench measures the bank's own read wait, 7). The three causes of failure are fixed since (commits 77d23d5 and 95444ea): on the
-rebuilt top, sign-off's electrical, slack and corners checks pass (setup +7.6 ps, hold +9.2 ps), and the ECO bank's
-sdc check passes, each in a run of those checks alone; no whole run of the fixed top or of the ECO top on it has been
-made. Flat timing passes on both revisions, and every routed partition lies inside the 53 to 59% utilization band.
+**Not signed off.** In release 1.1 (below) both partitions and the ECO bank pass sign-off (SIGNOFF PASS for
+`rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` ends SIGNOFF OPEN on two rows of `signoff/pending`:
+mutants (25 of 30, 26 needed) and ir (a `tool:` row: the check puts each hardened block's whole current into one node
+at the block's centre); the ECO top `calne_rtb-eco` ends SIGNOFF OPEN on the same two rows and on its goal
+`bench_max_replay_wait` (24 against 9). Every other check of sign-off passes at every level, with slack, electrical,
+corners, drc and lvs at both tops. Flat timing, scan shift, the four-state reset check, the measurements and the
+hand-off SDC check pass on both revisions, and every routed partition lies inside the 53 to 59% utilization band.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.0, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.0 |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF FAIL, 25 pass; failed slack (-5.7 ps), electrical (`out_ready`); open mutants, ir. Fixed top: electrical, slack, corners pass | release 1.0; fix 77d23d5, `signoff run --only electrical,slack,corners,clocks` (clocks cut by the run's time limit) |
-| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF FAIL, 28 pass; failed sdc (configuration). Fixed configuration: sdc passes | release 1.0; fix 95444ea, `--only sdc` |
-| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF FAIL, 24 pass; failed slack and electrical (the base top's), levels, goals (top bench `max_replay_wait` 24 against 9); open mutants, ir | release 1.0 |
-| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +32.2 / +4.7 ps | release 1.0 |
-| Setup / hold slack, `rtb_tracker` | >= 0 | +38.5 / +7.4 ps | release 1.0 |
-| Setup / hold slack, `calne_rtb` | >= 0 | -5.7 / +6.3 ps (release 1.0); +7.6 / +9.2 ps on the fixed top | release 1.0; 77d23d5 |
-| Setup / hold slack, `rtb_bank-eco` | >= 0 | +32.4 / +5.2 ps | release 1.0 |
-| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +18.2 ps (func SS), hold +6.6 ps (FF) | `make flat-timing flat-timing-eco`, release build, runs/flat_timing.rst, runs/flat_timing_eco.rst |
-| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench; 401 in the base) | sign-off goal `bench_max_replay_wait`, release 1.0 |
-| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, runs/eco.rst |
-| Link flits per 1000 cycles, workload | >= 1000 | 1000 in both revisions; 994 in the starved phase, no idle link while a flit waits | top bench `+test=workload`, `+test=starve` |
-| Utilization, routed partitions | 56%, within 53 to 59% | 58.9% bank, 58.1% tracker | `make measure-LEVEL`, runs/*_measure.txt, release build |
-| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,620 / 11,951 / 91,538 um2 | sign-off goals, release 1.0 |
-| Skew among a level's registers, SS | <= 40 ps | bank 26.5, tracker 7.9 (rx 2.6), top 36.2 ps | `make measure-LEVEL` |
-| Hold buffers, bank | SRAM and input classes near zero | SRAM inputs 1, input ports 408, scan links 35, register to register 104 (3,169 in all before) | runs/clock_hold.rst |
-| Router violations, every level | 0 | 0 | flow logs |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.36% / 0.38% (VDD / VSS), bank plus top 1.07% / 1.03%; sign-off's top check reads 4.44% at one node per hardened block (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb`, runs/signoff.rst |
-| SLVT share | <= 28% | 0.6% bank, 1.9% tracker, 10.6% top | runs/*_measure.txt |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.1, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.1 |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 pass; open: mutants (25 of 30), ir (tool row) | release 1.1 |
+| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.1 |
+| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 27 pass; open: mutants (25 of 30), ir (tool row), goal `bench_max_replay_wait` (24 against 9) | release 1.1 |
+| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +32.6 / +7.2 ps | release 1.1 |
+| Setup / hold slack, `rtb_tracker` | >= 0 | +55.7 / +8.6 ps | release 1.1 |
+| Setup / hold slack, `calne_rtb` | >= 0 | +10.8 / +5.9 ps | release 1.1 |
+| Setup / hold slack, `rtb_bank-eco` | >= 0 | +32.7 / +7.2 ps | release 1.1 |
+| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +11.9 ps (func SS), hold +4.8 ps (FF) | `make flat-timing flat-timing-eco`, release 1.1 build, runs/flat_timing.rst, runs/flat_timing_eco.rst |
+| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench; 401 in the base) | sign-off goal `bench_max_replay_wait`, release 1.1 |
+| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.1, runs/eco.rst |
+| Link flits per 1000 cycles, workload | >= 1000 | 1000 in both revisions; 994 in the starved phase, no idle link while a flit waits | top bench `+test=workload`, `+test=starve`, release 1.1 |
+| Utilization, routed partitions | 56%, within 53 to 59% | 58.7% bank, 58.0% tracker | `make measure-LEVEL`, runs/*_measure.txt, release 1.1 build |
+| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,620 / 11,951 / 91,538 um2 | sign-off goals, release 1.1 |
+| Skew among a level's registers, SS | <= 40 ps | bank 24.8, tracker 7.6 (rx 2.5), top 29.7 ps | `make measure-LEVEL`, release 1.1 build |
+| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 1, input ports 355, scan links 34, register to register 103 (3,169 in all in the layouts of commit dd51ddb, 493 now) | `make measure-rtb_bank`, runs/clock_hold.rst |
+| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 141, scan links 44, register to register 4 (189 in all) | `make measure-rtb_tracker` |
+| Router violations, every level | 0 | 0 | flow logs, sign-off routing |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS), bank plus top 1.08% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the release 1.1 build, runs/signoff.rst |
+| SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 8.4% top | runs/*_measure.txt |
 | Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,586 / 35,915; 134,956 in all | runs/calne_rtb_measure.txt |
-| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 (open) | release 1.0 |
-| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, `make equiv-rtb_bank_eco` |
-| Scan shift through every chain | passes | pass at every level of both revisions (the top: 12 chains, 51,814 flops, with the 40-minute build limit of b748e4c) | `make scan-flush-LEVEL` |
-| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc` |
+| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 and ECO top 25 (open) | release 1.1 |
+| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.1 |
+| Scan shift through every chain | passes | pass at every level of both revisions (the top: 12 chains, 51,814 flops) | `make scan-flush-LEVEL`, release 1.1 build |
+| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.1 build |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-- The top's slack and electrical failures of release 1.0 are fixed in the flow, but the whole sign-off runs of the
-  fixed top, of the ECO bank with its mended configuration and of the ECO top on the fixed top are still to be made.
+- The top's mutants check catches 25 of 30, 26 needed, in both revisions: four survivors show at no port and one
+  (`replay_sent` stuck at 1) changes only the order and cycle of replays, which the interface leaves to the design
+  (runs/signoff.rst).
+- The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
+  and reports 4.44% on VDD and 4.46% on VSS there, while the lowest of the top's own cells reads 0.47%
+  (runs/signoff/calne_rtb_ir_nodes.txt); the top's figure rests on the project's own analysis, `make ir-calne_rtb`.
 - The ECO top's goal `bench_max_replay_wait` (at most 9) reads 24: the top bench infers a replay's wait from the link,
   which holds the tracker's replay pick and the egress, while the bank's own wait (7, the ECO bank's goal) is not
-  visible at the top's ports (`signoff/pending`, runs/eco.rst).
-- The top's mutants check catches 25 of 30, 26 needed: four survivors show at no port and one (`replay_sent` stuck at
-  1) changes only the order and cycle of replays, which the interface leaves to the design (runs/signoff.rst).
-- The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
-  and reports 4.44% there (runs/signoff/calne_rtb_ir_nodes.txt); the top's own figure rests on `make ir-calne_rtb`.
-- The partitions' input ports keep about 400 hold buffers in a bank: at a port the 5% derates apply to the whole
-  capture clock path with no common path to credit (runs/clock_hold.rst).
+  visible at the top's ports, and a bench may not reach inside the design (`signoff/pending`, runs/eco.rst).
+- The partitions' input ports keep hold buffers: 355 a bank, 141 in the tracker, against the target of near zero.
+  Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a port the 5%
+  derates apply to the whole capture clock path with no common path to credit; the tracker's acknowledgment inputs
+  of `rx_clk` have a least input delay of 0 (runs/clock_hold.rst).
 - No bench reaches a replay of a slot whose write is still queued, so the write-queue hazard logic of the replay is
   not exercised (design review S5).
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
 
+## Release 1.1
+
+Release 1.1 is commit 38b996a; the records of its runs are committed after it. `make signoff` from a clean clone of
+commit `5ec0a14` with an empty build folder built both revisions of every level to GDS in 17 minutes and signed off each
+configuration with `--record` in 124 minutes, the project's own checks beside the runs (runs/signoff.rst,
+runs/signoff.csv, runs/signoff/*.txt). That run showed two faults in what had landed: the top's ir rows had been taken
+off the pending list on a run of the ir check alone, and the ECO top's bench let one more mutant survive than the base
+top's. Commit `38b996a` put the rows back and gave the top bench's stopped-link phase twelve packets; no file that the
+builds read changed, and the two tops' sign-off runs were made again in the same clone and build folder at that commit
+(53 and 46 minutes). Its verdicts are those of the first rows of the table.
+
 ## Release 1.0
 
-Release 1.0 is commit c296939: `make signoff` from a clean clone with an empty build folder built both revisions of
-every level (the builds ran at 2607d29, which differs only in the sign-off recipe and documents) and signed off each
-configuration with `--record` (runs/signoff.rst, runs/signoff.csv, runs/signoff/*.txt). Its verdicts are those of the
-first rows of the table: it is not signed off. The project's own checks (four-state reset, flat timing of both
-revisions, scan shift, measurements, hand-off SDC) were run on the same build while the sign-off runs went on, with the
-scan build's time limit of b748e4c, and passed; the release recipe's own repeat of them had not ended when this was
-written. The fixes made after the release are listed above with the runs that check them.
+Release 1.0 is commit c296939 (runs/signoff.rst): `rtb_bank` and `rtb_tracker` SIGNOFF PASS; `calne_rtb` SIGNOFF FAIL
+on slack (`ack_ready`, -5.7 ps at SS) and electrical (`out_ready` had no port buffer); `rtb_bank-eco` SIGNOFF FAIL on
+sdc (its configuration still stated a least input delay of 0); `calne_rtb-eco` SIGNOFF FAIL on the base top's slack
+and electrical, on levels and on its goal `bench_max_replay_wait`. The three causes were fixed in commits 77d23d5 and
+95444ea, and release 1.1 shows them gone.
 
 ## Running
 
