@@ -27,17 +27,17 @@ Configuration       Time      Verdict                                           
 The top's slack, electrical and corners checks pass in the whole run (setup +10.8 ps in func at SS, hold +5.9 ps at FF),
 and so does the ECO bank's sdc check: the three failures of release 1.0 are gone. Two findings of this run:
 
-- ir failed at both tops: 4.44% on VDD and 4.46% on VSS (31.1 and 31.2 mV) at ``u_bank0``, against 1%. The check takes
-  each hardened block's current from the block's own power run (73.23 mW a bank, 27.89 mW the tracker) and puts it into
-  one node on M1 at the block's centre; the five lowest voltages of its voltage file are those five nodes, and the
-  lowest of the top's own cells is 0.696708 V, 3.3 mV or 0.47% (``runs/signoff/calne_rtb_ir_nodes.txt``). The top's ir
-  rows had been taken off the pending list at ``d2e22f7`` on a run of the ir check alone (``--only ir``), which read
-  0.53%. The whole run counts each block with the power of its own run (its power check's note) and reads 4.44%, so the
-  removal rested on a partial reading. The rows are back (commit ``38b996a``), as ``tool:`` rows. The project's own
-  analysis stands in: ``make ir-rtb_bank ir-rtb_tracker ir-calne_rtb`` on this build (placed layouts, typical corner,
-  20% input activity) gives 0.71% and 0.65% (VDD and VSS) in the bank, 0.56% and 0.40% in the tracker and 0.37% and
-  0.34% at the top's cells, so a bank's cells see at most 0.71 + 0.37 = 1.08% on VDD and 0.65 + 0.34 = 0.99% on VSS of
-  the 3% per rail.
+- ir failed at both tops: 4.44% on VDD and 4.46% on VSS (31.1 and 31.2 mV) at ``u_bank0`` of the base top (4.38% and
+  4.40% at the ECO top), against 1%. The check takes each hardened block's current from the block's own power run (73.23
+  mW a bank, 27.89 mW the tracker) and puts it into one node on M1 at the block's centre; the five lowest voltages of
+  its voltage file are those five nodes, and the lowest of the top's own cells is 0.696708 V, 3.3 mV or 0.47%
+  (``runs/signoff/calne_rtb_ir_nodes.txt``). The top's ir rows had been taken off the pending list at ``d2e22f7`` on a
+  run of the ir check alone (``--only ir``), which read 0.53%. The whole run counts each block with the power of its own
+  run (its power check's note) and reads 4.44%, so the removal rested on a partial reading. The rows are back (commit
+  ``38b996a``), as ``tool:`` rows. The project's own analysis stands in: ``make ir-rtb_bank ir-rtb_tracker
+  ir-calne_rtb`` on this build (placed layouts, typical corner, 20% input activity) gives 0.71% and 0.65% (VDD and VSS)
+  in the bank, 0.56% and 0.40% in the tracker and 0.37% and 0.34% at the top's cells, so a bank's cells see at most
+  1.08% on VDD (0.71% and 0.37%) and 0.99% on VSS (0.65% and 0.34%) of the 3% per rail.
 - The ECO top's mutants check caught 24 of 30, one fewer than the base top's: its draw from the patched RTL holds the
   base top's changes but one (in the bank's arbiter, which the ECO patches), and the replay pick's credit term stuck at
   1 (``rtb_replay_q.sv:62``, ``'credit_ok | take'``), which the base top's ``timeout`` run catches, survived all twelve
