@@ -269,7 +269,8 @@ Second review
        about 30 ps after the budget's reference register at FF. Moving them to early branches of their own cleared
        those inputs but moved the misses to the next stage and the outputs, and took more buffers; not kept. The
        functional inputs now take the top's real launch, 30 ps (355 buffers in a bank); the class stays open.
-     - ``make measure-rtb_bank measure-rtb_tracker`` (hold buffers by class, routed utilization 58.9% and 58.2%);
+     - ``make measure-rtb_bank measure-rtb_tracker`` (hold buffers by class, routed utilization 58.7% and 58.0% on the
+       release 1.1 build);
        ``runs/clock_hold.rst`` (with the experiment and its counts)
    * - S9
      - The measured skew (bank 137.7 ps, top 240 ps at SS) mixed the clock gates' lead, the SRAMs and the partitions'
