@@ -87,32 +87,3 @@
      $display("FIGURE max_replay_wait %0d", max_wait);
    endtask
  
---- a/tb/top/calne_rtb_tb.sv
-+++ b/tb/top/calne_rtb_tb.sv
-@@ -1825,11 +1825,12 @@
-   end
- 
-   // Bank starvation: every slot is held, then only the slots of bank 0 are freed, so every fresh packet writes bank
--  // 0 while replays of bank-0 packets wait for its port. In the base revision writes always win, so the replay wait
--  // is expected to exceed 9 cycles here; it is printed and is not a failure. The top's ports do not show a read's
--  // grant, so the figure is inferred from the link: a replay's delay beyond its timeout, less the longest such delay
--  // seen with the same settings and no write traffic. The tick stays at 64 cycles throughout, so the held packets
--  // of the other banks (armed with 63 ticks) do not time out during the run.
-+  // 0 while replays of bank-0 packets wait for its port. In the ECO revision wr_ready drops as each queued read
-+  // reaches age 3, so no read waits more than nine cycles, and the refused writes wait in the top's write queue,
-+  // which must not fill (see the starved link check). The figure is printed for comparison. The top's ports do not
-+  // show a read's grant, so the figure is inferred from the link: a replay's delay beyond its timeout, less the
-+  // longest such delay seen with the same settings and no write traffic. The tick stays at 64 cycles throughout, so
-+  // the held packets of the other banks (armed with 63 ticks) do not time out during the run.
-   task automatic test_starve();
-     int calm_delay;
-     send_config(63, 64, 3, 1'b1, 1'b1, 0);
-@@ -1891,8 +1892,6 @@
-     $display("FIGURE starve_in_ready_low_cycles %0d", starve_backlog);
-     wait_cycles(300);
-     $display("starve: replay delay beyond the timeout with writes in every cycle up to %0d cycles", max_replay_delay);
--    $display("note: fresh writes always win the bank port in the base revision, so this wait is expected to ",
--             "exceed 9 cycles and is not a failure");
-     $display("FIGURE max_replay_wait %0d",
-              (int'(max_replay_delay) > calm_delay) ? int'(max_replay_delay) - calm_delay : 0);
-     for (int i = 0; i < pending_acks.size(); i++) begin

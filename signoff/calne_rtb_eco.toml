@@ -120,11 +120,15 @@ keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the ECO changes only the bank partition"
 
 # ECO TARGETS
-# The longest replay-read wait in the top bench's starvation run, and the cells that the ECO
-# adds to the top's own netlist. Moved cells are not measured at this level, whose layout is
-# the base's file.
+# The largest extra link delay of a replayed one-flit packet under the starvation run's writes,
+# over a calm replay that left at the same phase of the tick. The bound is derived in
+# doc/spec.rst ("Replay delay under starvation"): of the stages from the timeout to the link,
+# only the replay's one bank read can wait longer than in a calm replay, and the ECO rule holds
+# that read to nine bank cycles. The bank's own read wait is the ECO bank's goal
+# (signoff/rtb_bank_eco.toml). The other goal counts the cells that the ECO adds to the top's own
+# netlist; moved cells are not measured at this level, whose layout is the base's file.
 [[goal]]
-figure = "bench_max_replay_wait"
+figure = "bench_max_replay_link_delay"
 max = 9
 
 [[goal]]

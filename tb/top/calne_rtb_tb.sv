@@ -122,6 +122,17 @@ module calne_rtb_tb;
   localparam int PRINT_LIMIT = 3;
   localparam int ERROR_LIMIT = 300;
 
+  // WRITE QUEUE BOUNDS (doc/spec.rst, "Write queue hazard")
+  // The top's write queue holds 26 flits and gives up at most one a cycle. A fresh flit enters it in the cycle in
+  // which it is loaded into the link's output register, so with out_ready always high it is pushed one cycle before
+  // it shows on the link. A slot's timeout falls at the latest TIMEOUT_FALL_LATENCY cycles after the cycle
+  // c + timeout * tick, where c is the cycle in which the copy's last flit left: two registers to the wheel's
+  // arming, four cycles from the start of the firing tick to the timeout, and one cycle of margin.
+  localparam int WRITE_QUEUE_DEPTH = 26;
+  localparam int TIMEOUT_FALL_LATENCY = 7;
+  // In the starvation run the tick is 64 cycles long, and the delays of replays are compared at equal phases of it.
+  localparam int STARVE_TICK = 64;
+
   // ACK CLASSES
   localparam int ACK_RELEASE = 0;
   localparam int ACK_STALE = 1;
@@ -161,6 +172,10 @@ module calne_rtb_tb;
     bit           dropped;
     bit           released;
     int           replay_after_ack;
+    bit           lose_first;         // the ack of the first copy is lost
+    bit           calm_sample;        // its first replay gives the calm delay at its tick phase
+    bit           delay_sample;       // its first replay is measured in the starved link delay phase
+    int           pop_low;            // earliest cycle in which its last flit can leave the write queue
   endclass
 
   typedef struct {
@@ -282,6 +297,26 @@ module calne_rtb_tb;
   int unsigned uncorr_total;
   int unsigned max_replay_delay;
   int          delay_min_id;          // only packets from this id on count for max_replay_delay
+
+  // STARVED LINK DELAY (starve run)
+  // A first replay's delay is its first flit's cycle less (the cycle in which the copy left + timeout * tick). Its
+  // part that the tick's phase sets is removed by comparing each measured replay with the calm replay of a copy that
+  // left at the same phase of the tick.
+  int          calm_delay_at [STARVE_TICK];   // calm delay of a copy that left at this phase, or -1
+  int          calm_phases [$];               // phases with a calm delay, in the order found
+  bit          delay_phase;                   // the measured phase picks copies to lose
+  int          delay_target;                  // index into calm_phases of the next copy to lose
+  int          delay_next_cycle;              // earliest cycle for the next lost copy
+  int          delay_samples;                 // measured replays
+  int          delay_lost;                    // copies picked
+  int          max_link_delay;                // largest measured delay beyond the calm delay at its phase
+
+  // WRITE QUEUE HAZARD (starve run)
+  bit          hazard_check;                  // the bound on the write queue is kept (out_ready always high)
+  int          hazard_pop_next;               // earliest cycle in which the next pushed flit can leave the queue
+  int          hazard_full_cycles;            // cycles in which the write queue was seen full
+  int          hazard_lost;                   // copies picked whose timeout falls while their last flit is queued
+  int          hazard_cases;                  // first replays whose timeout fell while their last flit was queued
 
   // RANDOM NUMBERS
   // A private xorshift generator, so both simulators draw the same sequence for a seed.
@@ -489,6 +524,7 @@ module calne_rtb_tb;
     old_retry = RESET_RETRY;
     old_replay_en = 1'b1;
     cfg_change_cycle = -CONFIG_SETTLE;
+    hazard_pop_next = 0;
     epoch++;
   endtask
 
@@ -551,6 +587,7 @@ module calne_rtb_tb;
     packet_c      p;
     int           s;
     logic [511:0] mask;
+    int           pop_low;
     s = int'(out_slot);
     link_flits++;
 
@@ -630,6 +667,31 @@ module calne_rtb_tb;
       end
     end
 
+    // WRITE QUEUE: a fresh flit was pushed in the last cycle, so it leaves the queue in this cycle at the earliest,
+    // and after every flit pushed before it. A copy whose timeout falls before its last flit can leave loses its
+    // first ack.
+    if (!link_replay && hazard_check) begin
+      pop_low = (hazard_pop_next > tx_cycle) ? hazard_pop_next : tx_cycle;
+      hazard_pop_next = pop_low + 1;
+      if (link_index == p.flits - 1) begin
+        p.pop_low = pop_low;
+        if (p.copies == 0 && tx_cycle + timeout_high() * tick_high() + TIMEOUT_FALL_LATENCY < pop_low) begin
+          p.lose_first = 1'b1;
+          hazard_lost++;
+        end
+      end
+    end
+
+    // STARVED LINK DELAY: one copy at a time loses its first ack, at a phase of the tick with a calm delay
+    if (!link_replay && delay_phase && link_index == p.flits - 1 && p.copies == 0 && p.slot % 4 == 0 &&
+        tx_cycle >= delay_next_cycle && tx_cycle % STARVE_TICK == calm_phases[delay_target]) begin
+      p.lose_first = 1'b1;
+      p.delay_sample = 1'b1;
+      delay_lost++;
+      delay_target = (delay_target + 1) % calm_phases.size();
+      delay_next_cycle = tx_cycle + 2 * STARVE_TICK;
+    end
+
     // LAST FLIT: the copy has left, and the receiver may acknowledge it
     if (link_index == p.flits - 1) begin
       if (!link_replay) begin
@@ -683,6 +745,7 @@ module calne_rtb_tb;
   // A replay comes only after a timeout, within the retry limit, and not long after an acknowledgment.
   task automatic replay_check(packet_c p);
     int delay;
+    int phase;
     if (p.dropped) begin
       fail($sformatf("packet %0d in slot %0d replayed after its drop event", p.id, p.slot), "replay after drop");
     end
@@ -714,13 +777,35 @@ module calne_rtb_tb;
     if (p.id >= delay_min_id && delay > int'(max_replay_delay)) begin
       max_replay_delay = delay;
     end
+    phase = p.last_send % STARVE_TICK;
+    if (p.replays == 0 && p.calm_sample) begin
+      if (calm_delay_at[phase] < 0) begin
+        calm_delay_at[phase] = delay;
+        calm_phases.push_back(phase);
+      end else if (calm_delay_at[phase] != delay) begin
+        fail($sformatf("starve: calm delays %0d and %0d at tick phase %0d", calm_delay_at[phase], delay, phase),
+             "calm replay delay not set by the tick phase");
+      end
+    end
+    if (p.replays == 0 && p.delay_sample) begin
+      delay_samples++;
+      $display("starve: replay of slot %0d at tick phase %0d, %0d cycles beyond the calm delay", p.slot, phase,
+               delay - calm_delay_at[phase]);
+      if (delay - calm_delay_at[phase] > max_link_delay) begin
+        max_link_delay = delay - calm_delay_at[phase];
+      end
+    end
+    if (p.replays == 0 && p.pop_low > 0 &&
+        p.last_send + p.timeout_high * p.tick_high + TIMEOUT_FALL_LATENCY < p.pop_low) begin
+      hazard_cases++;
+    end
     p.replays++;
   endtask
 
   // ACK AGENT: SCHEDULE
   task automatic schedule_ack(packet_c p);
     pending_ack_t a;
-    if (p.lose_all || chance(ack_loss_percent)) begin
+    if (p.lose_all || (p.lose_first && p.copies == 1) || chance(ack_loss_percent)) begin
       return;
     end
     a.packet = p;
@@ -1080,6 +1165,11 @@ module calne_rtb_tb;
       ingress_taken();
     end else if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
       fail("in_ready unknown");
+    end
+
+    // WRITE QUEUE: a full queue seen from the link
+    if (hazard_check) begin
+      hazard_observe();
     end
 
     // LINK: a flit offered stays until taken
@@ -1824,17 +1914,47 @@ module calne_rtb_tb;
     end
   end
 
+  // WRITE QUEUE SEEN FROM THE LINK
+  // A fresh packet that has begun on the link owns it up to its last flit. While its next flit waits in the ingress
+  // and out_ready was high, only a full write queue keeps that flit from being pushed, so a cycle with no flit on
+  // the link shows that the queue held all its flits in the cycle before. Those leave at most one a cycle, and every
+  // flit pushed later leaves after them.
+  task automatic hazard_observe();
+    packet_c p;
+    p = link_packet;
+    if (out_valid === 1'b1 || !out_ready_prev || p == null || link_replay) begin
+      return;
+    end
+    if (p.taken_flits > link_index && p.taken_cycle[link_index] <= tx_cycle - 2) begin
+      hazard_full_cycles++;
+      if (hazard_pop_next < tx_cycle - 1 + WRITE_QUEUE_DEPTH) begin
+        hazard_pop_next = tx_cycle - 1 + WRITE_QUEUE_DEPTH;
+      end
+    end
+  endtask
+
   // Bank starvation: every slot is held, then only the slots of bank 0 are freed, so every fresh packet writes bank
-  // 0 while replays of bank-0 packets wait for its port. In the base revision writes always win, so the replay wait
-  // is expected to exceed 9 cycles here; it is printed and is not a failure. The top's ports do not show a read's
-  // grant, so the figure is inferred from the link: a replay's delay beyond its timeout, less the longest such delay
-  // seen with the same settings and no write traffic. The tick stays at 64 cycles throughout, so the held packets
-  // of the other banks (armed with 63 ticks) do not time out during the run.
+  // 0 while replays of bank-0 packets wait for its port. The top's ports do not show a read's grant, so the run
+  // measures the link: a first replay's delay beyond (the cycle in which its copy left + timeout * tick). The tick
+  // stays at 64 cycles, so the held packets of the other banks (armed with 63 ticks) do not time out during the
+  // run, and the phase of the tick in which a copy leaves sets part of that delay. Four phases follow:
+  // - calm: single bank-0 packets whose first ack is lost, with no other traffic, give the delay at their phases;
+  // - starved: one-flit packets every cycle, all to bank 0, 5% of acks lost; the link must not idle while fresh flits
+  //   wait (in the ECO revision the refused writes wait in the top's write queue, which must not fill);
+  // - starved link delay: the same traffic without random losses; one copy at a time, leaving at a phase that has a
+  //   calm delay, loses its first ack, and its replay's delay less the calm delay at that phase is the figure
+  //   max_replay_link_delay (doc/spec.rst, "Replay delay under starvation");
+  // - write queue hazard: four-flit packets to every bank with the shortest timeout and tick, after the held packets
+  //   are released; copies whose timeout falls while their last flit is surely still in the write queue lose their
+  //   first ack (doc/spec.rst, "Write queue hazard").
   task automatic test_starve();
     int calm_delay;
-    send_config(63, 64, 3, 1'b1, 1'b1, 0);
+    int first_send;
+    int waited;
+    send_config(63, STARVE_TICK, 3, 1'b1, 1'b1, 0);
     ack_hold = 1'b1;
     set_acks(0, 0, 5, 15, 0);
+    first_send = tx_cycle;
     traffic(1, 1);
     while (fresh_packets < SLOTS) begin
       wait_cycles(1);
@@ -1851,7 +1971,7 @@ module calne_rtb_tb;
 
     // CALM: single bank-0 packets whose first ack is lost, with no other traffic. Their replays are held to both
     // bounds of the timeout.
-    send_config(2, 64, 3, 1'b1, 1'b1, 0);
+    send_config(2, STARVE_TICK, 3, 1'b1, 1'b1, 0);
     max_replay_delay = 0;
     delay_min_id = next_packet_id;
     timed_packets = 1'b1;
@@ -1861,6 +1981,7 @@ module calne_rtb_tb;
       while (in_packet == null) begin
         wait_cycles(1);
       end
+      in_packet.calm_sample = 1'b1;
       send_data = 1'b0;
       lose_all_percent = 0;
       wait_cycles(40);
@@ -1869,11 +1990,15 @@ module calne_rtb_tb;
           slot_owner[s].lose_all = 1'b0;
         end
       end
-      wait_cycles(160);
+      wait_cycles(120);
     end
     timed_packets = 1'b0;
     calm_delay = max_replay_delay;
-    $display("starve: replay delay beyond the timeout without write traffic up to %0d cycles", calm_delay);
+    $display("starve: replay delay beyond the timeout without write traffic up to %0d cycles, at %0d tick phases",
+             calm_delay, calm_phases.size());
+    if (calm_phases.size() == 0) begin
+      fail("starve: no calm replay was seen", "no calm replay");
+    end
 
     // STARVED: one-flit packets every cycle, all to bank 0, some losing their first ack
     max_replay_delay = 0;
@@ -1882,19 +2007,40 @@ module calne_rtb_tb;
     traffic(1, 1);
     starve_check = 1'b1;
     wait_cycles(500);
-    send_data = 1'b0;
     starve_check = 1'b0;
     $display("starve: %0d cycles, %0d link flits, %0d idle link cycles, %0d cycles of in_valid with in_ready low",
              starve_cycles, starve_flits, starve_idle, starve_backlog);
     $display("FIGURE starve_link_flits_per_kcycle %0d", (starve_cycles > 0) ? starve_flits * 1000 / starve_cycles : 0);
     $display("FIGURE starve_idle_cycles %0d", starve_idle);
     $display("FIGURE starve_in_ready_low_cycles %0d", starve_backlog);
-    wait_cycles(300);
-    $display("starve: replay delay beyond the timeout with writes in every cycle up to %0d cycles", max_replay_delay);
-    $display("note: fresh writes always win the bank port in the base revision, so this wait is expected to ",
-             "exceed 9 cycles and is not a failure");
-    $display("FIGURE max_replay_wait %0d",
-             (int'(max_replay_delay) > calm_delay) ? int'(max_replay_delay) - calm_delay : 0);
+
+    // STARVED LINK DELAY: the same traffic with no random losses, after the replays of the starved phase. In the
+    // base revision those wait for a gap in the writes, which comes only when the traffic stops.
+    set_acks(0, 0, 5, 15, 0);
+    wait_cycles(250);
+    delay_target = 0;
+    delay_next_cycle = tx_cycle;
+    delay_phase = (calm_phases.size() > 0);
+    waited = 0;
+    while (delay_lost < 6 && waited < 1500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    delay_phase = 1'b0;
+    wait_cycles(3 * STARVE_TICK);
+    send_data = 1'b0;
+    $display("starve: replay delay beyond the timeout with writes in every cycle up to %0d cycles, by the cycle the %s",
+             max_replay_delay, "writes stopped");
+    if (tx_cycle >= first_send + 62 * STARVE_TICK) begin
+      fail($sformatf("starve: the measured phases ended %0d cycles after the first held packet, which may time out",
+                     tx_cycle - first_send), "starve run too long for its held packets");
+    end
+    if (delay_samples < 6) begin
+      fail($sformatf("starve: %0d of 6 measured replays seen", delay_samples), "measured replays missing");
+    end
+    $display("starve: %0d measured replays, largest delay beyond the calm delay at the same tick phase %0d cycles",
+             delay_samples, max_link_delay);
+    $display("FIGURE max_replay_link_delay %0d", max_link_delay);
     for (int i = 0; i < pending_acks.size(); i++) begin
       if (pending_acks[i].due == 32'h7fff_ffff) begin
         pending_acks[i].due = rx_cycle + pick(40);
@@ -1902,6 +2048,28 @@ module calne_rtb_tb;
     end
     drain();
     replay_window = 400;
+
+    // WRITE QUEUE HAZARD: packets of one to four flits with the shortest timeout and tick. Copies whose timeout
+    // falls while their last flit is surely queued lose their first ack, and 20% of other acks are lost, so that
+    // replay reads refuse writes in the ECO revision and fill the write queue as far as they can.
+    send_config(2, 4, 3, 1'b1, 1'b1, 0);
+    wait_cycles(CONFIG_SETTLE);
+    out_ready_percent = 100;
+    set_acks(20, 0, 5, 15, 0);
+    traffic(1, 4);
+    hazard_check = 1'b1;
+    wait_cycles(3000);
+    send_data = 1'b0;
+    wait_cycles(100);
+    hazard_check = 1'b0;
+    $display("starve: write queue seen full in %0d cycles, %0d copies lost with their last flit queued at the timeout",
+             hazard_full_cycles, hazard_lost);
+    $display("FIGURE write_queue_hazards %0d", hazard_cases);
+    if (hazard_cases == 0) begin
+      $display("note: no replay's timeout fell while its last flit was surely in the write queue; the case is not ",
+               "reached in either revision (doc/spec.rst, \"Write queue hazard\")");
+    end
+    drain();
   endtask
 
   // Back-pressure from the link and a high rate of duplicate and stale acks.
@@ -2064,6 +2232,21 @@ module calne_rtb_tb;
     uncorr_total = 0;
     max_replay_delay = 0;
     delay_min_id = 0;
+    for (int i = 0; i < STARVE_TICK; i++) begin
+      calm_delay_at[i] = -1;
+    end
+    calm_phases.delete();
+    delay_phase = 1'b0;
+    delay_target = 0;
+    delay_next_cycle = 0;
+    delay_samples = 0;
+    delay_lost = 0;
+    max_link_delay = 0;
+    hazard_check = 1'b0;
+    hazard_pop_next = 0;
+    hazard_full_cycles = 0;
+    hazard_lost = 0;
+    hazard_cases = 0;
     cycle_limit = 40000;
     clear_model();
 
