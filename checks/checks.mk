@@ -96,7 +96,7 @@ MEASURE_SPEF ?= $(BUILD)/LEVEL/views/LEVEL_CORNER.spef
 
 # Targets that each bad input must miss
 MEASURE_MISSES_rtb_bank := utilization|SLVT share|clock tx_clk SS skew among registers
-MEASURE_MISSES_calne_rtb := channel u_tracker-u_bank2
+MEASURE_MISSES_calne_rtb := channel u_tracker-u_bank2|cells by class
 
 # $(1) level, $(2) run name, $(3) bad input or nothing, $(4) report file
 define measure_run

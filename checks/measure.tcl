@@ -80,13 +80,19 @@ proc locked_goal {level figure} {
 }
 
 # Standard cells of a netlist, counted by instance lines whose cell is a library master.
-proc netlist_cells {file} {
+# With a variable name, their instance names are also kept there as the layout spells them
+# (an escaped name loses its backslash and has its brackets escaped).
+proc netlist_cells {file {names_variable ""}} {
+  if {$names_variable ne ""} {
+    upvar $names_variable names
+    set names [dict create]
+  }
   set db [ord::get_db]
   set channel [open $file]
   set count 0
   set known [dict create]
   while {[gets $channel line] >= 0} {
-    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][^\s(]*)\s*\(} $line -> cell]} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][^\s(]*)\s*\(} $line -> cell name]} {
       continue
     }
     if {![dict exists $known $cell]} {
@@ -95,9 +101,54 @@ proc netlist_cells {file} {
     }
     if {[dict get $known $cell]} {
       incr count
+      if {$names_variable ne ""} {
+        dict set names [string map {[ \\[ ] \\]} [regsub {^\\} $name ""]] 1
+      }
     }
   }
   close $channel
+  return $count
+}
+
+# Standard cells placed in a DEF, counted as the level's own cells are below: no block, no
+# physical-only cell.
+proc def_cells {file} {
+  set db [ord::get_db]
+  set channel [open $file]
+  set count 0
+  set known [dict create]
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set inside 1
+      continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+      break
+    }
+    if {!$inside || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> cell]} {
+      continue
+    }
+    if {![dict exists $known $cell]} {
+      set master [$db findMaster $cell]
+      # A partition's SRAMs are no masters of the top; their abstracts are the kit's.
+      if {$master eq "NULL" && [file exists $::platform/lef/$cell.lef]} {
+        read_lef $::platform/lef/$cell.lef
+        set master [$db findMaster $cell]
+      }
+      if {$master eq "NULL"} {
+        error "no master $cell for a component of $file"
+      }
+      dict set known $cell [expr {![$master isBlock] && [$master isCore] && ![physical_only $master]}]
+    }
+    if {[dict get $known $cell]} {
+      incr count
+    }
+  }
+  close $channel
+  if {!$inside} {
+    error "no COMPONENTS section in $file"
+  }
   return $count
 }
 
@@ -271,8 +322,8 @@ judge "SLVT share" [format "%.1f%% (%d of %d cells)" [expr {100.0 * $slvt / max(
 
 # CELL COUNT
 # The synthesized netlist is the count that the plan and the ceiling speak of; the placed
-# count adds the buffers and resized cells of the layout.
-set synthesized [netlist_cells $::env(NETLIST)]
+# count adds the cells that the layout's stages insert, less those that its repairs take out.
+set synthesized [netlist_cells $::env(NETLIST) synthesized_names]
 set ceiling [locked_ceiling $level]
 set level_plan [dict get $plan $level]
 report "cells synthesized" [format "%d, %.2f of the plan" $synthesized [expr {double($synthesized) / $level_plan}]] \
@@ -299,7 +350,190 @@ if {$level eq "calne_rtb"} {
   }
   report "cells synthesized, all levels" [format "%d (%d + %s), %.2f of the plan" $total $synthesized \
     [join $counted " + "] [expr {double($total) / $plan_total}]] "plan $plan_total"
+
+  # Each partition's placed cells from its own layout, the one that its measurement reads.
+  set total $cells
+  set counted {}
+  foreach partition $partitions {
+    set file $::env(BUILD)/$partition/final.def
+    if {![file exists $file]} {
+      set file $::env(BUILD)/$partition/place.def
+    }
+    if {![file exists $file]} {
+      error "no layout of $partition ($::env(BUILD)/$partition/final.def or place.def) for the total"
+    }
+    set count [def_cells $file]
+    set copies [llength [lmap inst $blocks {
+      if {[[$inst getMaster] getName] ne $partition} continue
+      set inst
+    }]]
+    set total [expr {$total + $copies * $count}]
+    lappend counted "$copies x $count"
+  }
+  report "cells placed, all levels" [format "%d (%d + %s)" $total $cells [join $counted " + "]] \
+    "about 113000 in the statement"
 }
+
+# CELLS BY ORIGIN
+# Every placed cell falls in one class: physical-only, kept from synthesis (by its name, which
+# a flop keeps when the scan stage swaps it for its twin), or inserted by a stage of the flow
+# under the name that the stage gives it. Sizing keeps a cell's name and adds none.
+# - port buffers: port_buffer<n> (placement stage), scan_in_buffer_<chain> (stitch stage)
+# - band repeaters: band_near<n> and band_far<n> (placement stage), and the repair buffers and
+#   inverters below that lie in the band partition's band or on a net that crosses it
+# - hold buffers: hold<n> (hold repairs of the clock-tree, global-route and last stages)
+# - clock tree: clkbuf_* (tree builder), clock_lead_* and clock_lead2_* (SRAM clock branches),
+#   both of the clock-tree stage
+# - setup repair buffers and inverters: rebuffer<n> (setup repairs of the placement,
+#   clock-tree, global-route and last stages)
+# - slew and load repair buffers: load_slew<n> (slew and load repairs of the placement, stitch,
+#   clock-tree and global-route stages)
+# - rebuilt logic: remap<n>, gates that the setup repairs build in place of synthesized logic,
+#   which they take out
+# - tie cells: a TIEHI or TIELO named after its load, <load>_<n>, which the slew and load
+#   repair gives each load of a tie cell
+# A cell that fits none of these is unclassified, and the measurement fails on it.
+set inserted_patterns {
+  "port buffers" {^port_buffer[0-9]+$ ^scan_in_buffer_[0-9]+$}
+  "band repeaters" {^band_(near|far)[0-9]+$}
+  "hold buffers" {^hold[0-9]+$}
+  "clock tree" {^clkbuf_ ^clock_lead2?_}
+  "setup repair buffers" {^rebuffer[0-9]+$}
+  "slew and load repair buffers" {^load_slew[0-9]+$}
+  "rebuilt logic" {^remap[0-9]+$}
+}
+
+# The band: the band partition's span from its south to its north edge, across the level. A
+# cell lies in it when it lies wholly between the two edges.
+if {[info exists band_partition]} {
+  set band_inst ""
+  foreach inst $blocks {
+    if {[[$inst getMaster] getName] eq $band_partition} {
+      set band_inst $inst
+    }
+  }
+  if {$band_inst eq ""} {
+    error "no instance of the band partition $band_partition"
+  }
+  set band_y0 [[$band_inst getBBox] yMin]
+  set band_y1 [[$band_inst getBBox] yMax]
+}
+
+# Sides of the band that a net has pins on: north, south, or both.
+proc net_sides {net} {
+  global band_y0 band_y1 net_side_cache
+  if {[dict exists $net_side_cache $net]} {
+    return [dict get $net_side_cache $net]
+  }
+  set sides {}
+  foreach object [concat [$net getITerms] [$net getBTerms]] {
+    if {[string match *dbITerm* $object] && ![[[$object getInst] getMaster] isBlock]} {
+      set box [[$object getInst] getBBox]
+    } else {
+      set box [$object getBBox]
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= $band_y1} {
+      lappend sides north
+    } elseif {$y <= $band_y0} {
+      lappend sides south
+    }
+  }
+  set sides [lsort -unique $sides]
+  dict set net_side_cache $net $sides
+  return $sides
+}
+set net_side_cache [dict create]
+
+set origin [dict create "from synthesis" 0 "port buffers" 0 "band repeaters" 0 "hold buffers" 0 "clock tree" 0 \
+  "others" 0]
+set others [dict create "setup repair buffers" 0 "slew and load repair buffers" 0 "rebuilt logic" 0 "tie cells" 0]
+set band_kinds [dict create pairs 0 "repairs on crossing nets" 0 "repairs in the band" 0]
+set physical [dict create "taps and end caps" 0 fillers 0]
+set unclassified {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[physical_only $master]} {
+    dict incr physical [expr {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]] ?
+      "fillers" : "taps and end caps"}]
+    continue
+  }
+  if {[dict exists $synthesized_names $name]} {
+    dict incr origin "from synthesis"
+    continue
+  }
+  set class ""
+  foreach {kind patterns} $inserted_patterns {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set class $kind
+        break
+      }
+    }
+    if {$class ne ""} {
+      break
+    }
+  }
+  if {$class eq "" && [string match TIE* [$master getName]] && [regexp {_[0-9]+$} $name]} {
+    set class "tie cells"
+  }
+  if {$class eq "band repeaters"} {
+    dict incr band_kinds pairs
+  } elseif {[string match *repair* $class] && [info exists band_y0] && [regexp {^(BUF|INV)} [$master getName]]} {
+    set box [$inst getBBox]
+    set crossing 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [net_sides $net]] == 2} {
+        set crossing 1
+      }
+    }
+    if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+      set class "band repeaters"
+      dict incr band_kinds "repairs in the band"
+    } elseif {$crossing} {
+      set class "band repeaters"
+      dict incr band_kinds "repairs on crossing nets"
+    }
+  }
+  if {[dict exists $others $class]} {
+    dict incr others $class
+    set class others
+  }
+  if {$class eq ""} {
+    lappend unclassified $name
+    continue
+  }
+  dict incr origin $class
+}
+
+set kept [dict get $origin "from synthesis"]
+report "cells placed from synthesis" [format "%d of %d (%d taken out in the layout)" $kept $synthesized \
+  [expr {$synthesized - $kept}]]
+set added [expr {[tcl::mathop::+ {*}[dict values $origin]] - $kept}]
+report "cells placed beyond synthesis" [format "%d: %s" $added [join [lmap {class count} $origin {
+  if {$class eq "from synthesis" || ($class eq "band repeaters" && ![info exists band_y0])} continue
+  format "%s %d" $class $count
+}] ", "]]
+if {[info exists band_y0]} {
+  report "cells placed, band repeaters" [format "%s (band y %.2f to %.2f um)" \
+    [join [lmap {kind count} $band_kinds {format "%s %d" $kind $count}] ", "] [expr {$band_y0 / $dbu}] \
+    [expr {$band_y1 / $dbu}]]
+}
+report "cells placed, others" [join [lmap {kind count} $others {format "%s %d" $kind $count}] ", "]
+report "physical-only cells" [join [lmap {kind count} $physical {format "%s %d" $kind $count}] ", "] \
+  "not in cells placed"
+set classified [tcl::mathop::+ {*}[dict values $origin]]
+if {[llength $unclassified] > 0} {
+  set value [format "%d unclassified, such as %s" [llength $unclassified] [join [lrange $unclassified 0 2] " "]]
+} else {
+  set value [format "%d in classes of %d placed" $classified $cells]
+}
+judge "cells by class" $value "each cell in one class" [expr {[llength $unclassified] == 0 && $classified == $cells}]
 
 # HOLD BUFFERS BY CLASS
 # The repairs name their hold buffers hold<number>. Each is counted once, by the path it

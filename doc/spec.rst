@@ -36,12 +36,56 @@ cell ceiling is 54,000, twice its count at the RTL freeze (``signoff/*.limits.to
 grew from 4 to 26 flits for the ECO revision's refusals (design review S5), which takes the top to 44,697 synthesized
 cells and the total to about 135,000.
 
+Placed cells
+~~~~~~~~~~~~
+
+The statement of work gives the design as about 113,000 placed cells. The layout adds buffers to every level, so the
+placed count is well above the synthesized one. ``make measure-LEVEL`` on the build of commit ``5f3b191``, which
+repeats the release 1.1 build, counts the standard cells of each level's final layout, without taps, end caps and
+fillers:
+
+=================== ============ ============ ===========================
+Level               Synthesized  Placed       Copies
+=================== ============ ============ ===========================
+``calne_rtb``       44,697       63,649       1
+``rtb_bank``        13,586       15,844       4
+``rtb_tracker``     35,915       38,582       1
+All levels          134,956      165,607      63,649 + 4 x 15,844 + 38,582
+=================== ============ ============ ===========================
+
+The top keeps 44,076 of its synthesized cells. The other 621, 334 of them inverters, were taken out by the setup
+repairs, which built 604 gates in place of synthesized logic, and one tie cell by the scan stitching. The 19,573
+cells that the flow added at the top fall in these classes (``runs/calne_rtb_measure.txt``):
+
+=================== ======= ===================================================================================
+Class               Cells   Content
+=================== ======= ===================================================================================
+Band repeaters      3,967   the repeater pairs at the edges of the tracker's band (3,232, placement stage), and
+                            the repairs' buffers and inverters on nets that cross the band (732) or in it (3)
+Port buffers        637     placement stage (635) and scan stitching (2)
+Hold buffers        1,609   hold repairs after the clock tree, on global routes and on the routed layout
+Clock tree          1,642   the tree builder
+Others              11,718  setup repair buffers and inverters off the band (10,718), slew and load repair
+                            buffers (395), gates that the setup repairs built in place of synthesized logic
+                            (604), and one tie cell that the repair gave a load of its own
+=================== ======= ===================================================================================
+
+Most of the top's growth is the setup repairs' buffers and inverters (10,718 of the 19,573). The counts follow the names that each stage of the flow gives its cells, and the measurement fails on a cell that
+fits no class. No logic is added or removed to meet a size.
+
 Slot count
 ~~~~~~~~~~
 
-The number of slots is the package parameter ``SLOTS``. It was set once, after the first synthesis, to the multiple
-of 4 between 192 and 256 whose total cell count came nearest to 113,000: 220 slots gave 113,216 cells
-(``runs/synthesis.rst``). The macros keep their size for every value, so only the per-slot registers and the bitmaps
+The number of slots is the package parameter ``SLOTS``. It is set after the first synthesis to the multiple of 4
+between 192 and 256 whose total cell count comes nearest to 113,000. The first synthesis, of commit ``5e2d04c`` at
+224 slots, counted 4 x 12,711 + 37,198 + 25,889 = 113,931 cells (``runs/synthesis.rst``, Reset inputs). Commit
+``af754d0`` set ``SLOTS`` to 220, for which a finer count of that round gave 113,216 cells. That figure is stated in
+the commit's message only, and ``runs/synthesis.rst`` holds no count of the first round at 220 slots. The second
+round of ``runs/synthesis.rst``, on the netlists of ``af754d0`` with each partition's reset registered at its edge,
+counted 115,851 cells at 220 slots. Its sweep of the tracker over the slot counts, with the bank and the top
+unchanged, put 200 slots nearest to 113,000 (113,255 cells, 255 over), and the record notes that the counts do not
+fall evenly with the slot count and that an edit of the RTL moves them by a percent or two. ``SLOTS`` stays 220 as
+it was set. The macros keep their size for every value, so only the per-slot registers and the bitmaps
 scale. Slot fields stay 8 bits wide, and acknowledgments of slots 220 to 255 are out of range. Each bank holds 55
 slots in rows 0 to 219.
 

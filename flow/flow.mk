@@ -79,11 +79,13 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
 gds-$(1): $(BUILD)/$(1)/final.gds
 .PHONY: gds-$(1)
 
-$(BUILD)/$(1)/ir_power.txt: $(BUILD)/$(1)/place.odb flow/ir.tcl $(3)
+# The analysis writes the level's power and its worst drops with its budget, which the
+# parent's analysis reads.
+$(BUILD)/$(1)/ir_power.txt $(BUILD)/$(1)/ir_drop.txt &: $(BUILD)/$(1)/place.odb flow/ir.tcl $(3)
 	$(call layout_env,$(1)) CORNER=tt $(LAYOUT_RUN) flow/ir.tcl > $(BUILD)/$(1)/logs/ir.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/ir.log; exit 1; }
 	@grep -h '^IR' $(BUILD)/$(1)/logs/ir.log
-ir-$(1): $(BUILD)/$(1)/ir_power.txt
+ir-$(1): $(BUILD)/$(1)/ir_power.txt $(BUILD)/$(1)/ir_drop.txt
 .PHONY: ir-$(1)
 
 # Pictures of the placed and of the routed, filled layout
@@ -109,7 +111,7 @@ SRAMS_ALL := fakeram_256x64 fakeram7_64x256
 $(foreach level,$(PARTITIONS),$(eval $(call layout_level,$(level),,,)))
 PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
 PARTITION_VIEWS := $(PARTITION_LEFS) $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib))
-PARTITION_POWER := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/ir_power.txt)
+PARTITION_POWER := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/ir_power.txt $(BUILD)/$(p)/ir_drop.txt)
 PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 $(eval $(call layout_level,calne_rtb,$(PARTITION_VIEWS),$(PARTITION_POWER),$(PARTITION_GDS)))
 

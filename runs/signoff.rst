@@ -36,8 +36,24 @@ and so does the ECO bank's sdc check: the three failures of release 1.0 are gone
   run (its power check's note) and reads 4.44%, so the removal rested on a partial reading. The rows are back (commit
   ``38b996a``), as ``tool:`` rows. The project's own analysis stands in: ``make ir-rtb_bank ir-rtb_tracker
   ir-calne_rtb`` on this build (placed layouts, typical corner, 20% input activity) gives 0.71% and 0.65% (VDD and VSS)
-  in the bank, 0.56% and 0.40% in the tracker and 0.37% and 0.34% at the top's cells, so a bank's cells see at most
-  1.08% on VDD (0.71% and 0.37%) and 0.99% on VSS (0.65% and 0.34%) of the 3% per rail.
+  in the bank, 0.56% and 0.40% in the tracker and 0.37% and 0.34% at the top's cells. In the top's analysis a
+  partition's current enters the top's grid at the partition's supply pins, the M6 straps of its abstract (14 per rail
+  in a bank, 11 in the tracker) that the top's M7 straps reach through via arrays: it is drawn in equal parts from the
+  grid nodes on those straps (3,374 nodes of 14.5 uA each for ``u_bank0`` on VDD in that run). The power was the one
+  that the partition's own analysis wrote to ``build/rtb_bank/ir_power.txt`` and ``build/rtb_tracker/ir_power.txt``, the
+  timer's, in which the kit's SRAM views give a bank's nine SRAMs 27.8 mW, so the top took 34.25 mW a bank and 24.19 mW
+  for the tracker where their own analyses drew 42.43 and 25.99 mW at 4 mW an SRAM. The sum of 1.08% also added the
+  top's worst drop, at its own cells, to the bank's, which are not taken at one place. The analysis now writes the power
+  that it draws and reports the top's drop at each partition's supply pins, the worst grid node on them (the partition's
+  row of the voltage file: on the release's powers, the grid written out by ``write_pg_spice`` and solved by ngspice
+  gave the same worst node for each of the five partitions on both rails). On the build of commit ``5f3b191``, which
+  repeats this one, ``make ir-rtb_bank ir-rtb_tracker ir-calne_rtb`` gives 1.84 mV (0.26%) on VDD and on VSS at the pins
+  of ``u_bank0`` and ``u_bank1``, 2.90 mV (0.41%) and 2.40 mV (0.34%) at ``u_bank2`` and ``u_bank3``, and 2.10 mV
+  (0.30%) and 1.78 mV (0.25%) at ``u_tracker``, within the top's 1%. A partition's own analysis is fed at the same pins,
+  so a bank's cells see at most 2.90 + 4.99 = 7.89 mV (1.13%) on VDD and 2.40 + 4.56 = 6.96 mV (0.99%) on VSS, at
+  ``u_bank2`` and ``u_bank3``, and the tracker's cells 2.10 + 3.93 = 6.03 mV (0.86%) and 1.78 + 2.83 = 4.61 mV (0.66%),
+  of the 3% per rail. With the release's powers the drop at the pins had been 1.49 to 2.34 mV on VDD and 1.49 to 1.94 mV
+  on VSS.
 - The ECO top's mutants check caught 24 of 30, one fewer than the base top's: its draw from the patched RTL holds the
   base top's changes but one (in the bank's arbiter, which the ECO patches), and the replay pick's credit term stuck at
   1 (``rtb_replay_q.sv:62``, ``'credit_ok | take'``), which the base top's ``timeout`` run catches, survived all twelve

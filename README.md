@@ -47,9 +47,10 @@ hand-off SDC check pass on both revisions, and every routed partition lies insid
 | Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 1, input ports 355, scan links 34, register to register 103 (3,169 in all in the layouts of commit dd51ddb, 493 now) | `make measure-rtb_bank`, runs/clock_hold.rst |
 | Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 141, scan links 44, register to register 4 (189 in all) | `make measure-rtb_tracker` |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS), bank plus top 1.08% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the release 1.1 build, runs/signoff.rst |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS) at its cells and at most 0.41% / 0.34% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.13% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the build of commit 5f3b191, which repeats the release 1.1 build; runs/signoff.rst |
 | SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 8.4% top | runs/*_measure.txt |
 | Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,586 / 35,915; 134,956 in all | runs/calne_rtb_measure.txt |
+| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 63,649 / 15,844 / 38,582; 165,607 in all (63,649 + 4 x 15,844 + 38,582), taps and fillers not counted | `make measure-LEVEL` on the build of commit 5f3b191, which repeats the release 1.1 build; runs/*_measure.txt, doc/spec.rst (Placed cells) |
 | Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 and ECO top 25 (open) | release 1.1 |
 | Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.1 |
 | Scan shift through every chain | passes | pass at every level of both revisions (the top: 12 chains, 51,814 flops) | `make scan-flush-LEVEL`, release 1.1 build |
