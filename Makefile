@@ -60,14 +60,24 @@ signoff:
 	$(MAKE) final-rtb_bank final-rtb_tracker
 	$(MAKE) final-calne_rtb
 	$(MAKE) final-rtb_bank_eco final-calne_rtb_eco
-	@rm -f $(BUILD)/signoff.failed
+	@rm -f $(BUILD)/signoff.failed $(BUILD)/signoff.verdicts
 	$(MAKE) -j2 signoff-runs signoff-checks
-	@if [ -s $(BUILD)/signoff.failed ]; then echo "not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
+	@echo "SIGN-OFF SUMMARY"
+	@cat $(BUILD)/signoff.verdicts
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "own checks: failed"; else echo "own checks: passed"; fi
+	@if [ -s $(BUILD)/signoff.failed ] || grep -qv ': SIGNOFF PASS ' $(BUILD)/signoff.verdicts; then \
+	  echo "not signed off"; exit 1; fi
+	@echo "signed off"
 
 # The sign-off runs follow one another; the project's own checks read only the built
-# layouts, so they run beside them, one at a time.
+# layouts, so they run beside them, one at a time. Each run's last line is its verdict,
+# which the summary lists; a run that ends without one counts as not signed off.
 signoff-runs:
-	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $(SIGNOFF_RECORD) signoff/$$config.toml || echo $$config >> $(BUILD)/signoff.failed; done
+	@mkdir -p $(BUILD)/signoff-logs
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $(SIGNOFF_RECORD) signoff/$$config.toml 2>&1 | tee $(BUILD)/signoff-logs/$$config.log; \
+	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff-logs/$$config.log) " >> $(BUILD)/signoff.verdicts; \
+	done
 
 signoff-checks:
 	$(MAKE) -k check-xreset flat-timing flat-timing-eco scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
