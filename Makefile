@@ -16,6 +16,7 @@ include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/flow.mk
+include checks/probe/probe.mk
 
 test: test-tracker test-bank test-top
 

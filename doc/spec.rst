@@ -70,8 +70,9 @@ Others              11,718  setup repair buffers and inverters off the band (10,
                             (604), and one tie cell that the repair gave a load of its own
 =================== ======= ===================================================================================
 
-Most of the top's growth is the setup repairs' buffers and inverters (10,718 of the 19,573). The counts follow the names that each stage of the flow gives its cells, and the measurement fails on a cell that
-fits no class. No logic is added or removed to meet a size.
+Most of the top's growth is the setup repairs' buffers and inverters (10,718 of the 19,573). The counts follow the
+names that each stage of the flow gives its cells, and the measurement fails on a cell that fits no class. No logic is
+added or removed to meet a size.
 
 Slot count
 ~~~~~~~~~~
@@ -234,6 +235,97 @@ the wheel's control cost area and power and decide no timeout, although every ce
 fault of the wheel can only take timeouts away: a bit lost from its bucket leaves its armed slot without a timeout,
 and if the slot's acknowledgment is also lost the slot is never freed. A fault that sets wheel bits shows at no port,
 so the mutants check cannot catch it (``ram_ce`` stuck at 0 above). Design review case S7 lists the finding.
+
+Replay delay under starvation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rule is that no replay read waits more than nine bank cycles. It is judged where the read waits, by the ECO
+bank's goal on its own bench (``rtb_bank_tb +test=starve``: longest wait 7 cycles). The top's ports do not show a
+read, so the top bench's ``starve`` run measures what the rule gives at the link, and the ECO top's goal bounds that.
+
+The run's starved link delay phase sends one-flit packets in every cycle, all to bank 0, whose other slots are held,
+with no random loss of acknowledgments. One copy at a time loses its first acknowledgment, at least two ticks after the
+last, so at most one replay is in progress. For a copy whose last flit leaves in cycle c, let its delay be the cycle of
+its replay's first flit less c + T x tick, with a timeout of T = 2 ticks of 64 cycles. Each lost copy leaves at a phase
+of the tick, c modulo 64, at which a copy of the calm phase (the same settings and no other traffic) also left, and
+the figure ``max_replay_link_delay`` is the largest delay less the calm delay at the same phase. The tick keeps its
+length of 64 cycles from the run's first boundary on, so equal phases of c are equal phases of the wheel's tick.
+
+The stages from c to the replay's first flit, and what the starved traffic changes in each:
+
+#. Arming and timeout. The tracker arms the slot two cycles after c, and the timeout falls four cycles after the
+   start of the tick T ticks after the arming tick. The time from c depends only on the phase of c in the tick, which
+   the comparison at equal phases removes.
+#. Tracker. The replay queue, the rotating pick, the metadata read and the request's registers to the top. The
+   metadata writes of the fresh packets queue behind the read (metadata write queue, Tracker above), no other timeout
+   is pending, and all four replay credits are free: the calm number of cycles.
+#. Reservation. The replay buffer and the descriptors are empty. The slot's flit was pushed at least 79 cycles
+   before the request arrives ((T - 1) x 64 cycles and 15 more, Write queue hazard below), while with one replay in
+   progress at most one read refuses a write, so the write queue holds at most the flit of the last cycle and one
+   refused write: the write hazard does not hold the request. The calm number of cycles.
+#. Read issue. One descriptor, and bank 0 has all four credits: issued in the cycle after the reservation, as in the
+   calm phase.
+#. Bank read. In the calm phase no write reaches bank 0 and the read is granted as it arrives. In the starved phase a
+   write reaches bank 0 in every cycle, and the read waits for its grant: at most 9 cycles by the ECO rule (7 by the
+   ECO's ready rule, Bank above). In the base revision a fresh write always wins, and the read waits until a cycle
+   without a write, which under this traffic comes only when the ingress stalls.
+#. Response. The SRAM read, the syndrome decode, the response queue, ``rs_avail`` and the pull, with no other bank
+   responding: the calm number of cycles.
+#. Replay buffer. A one-flit replay is complete when its response arrives.
+#. Egress. A complete replay goes first at a packet boundary. The fresh packets are one flit long, so every cycle is
+   a boundary, and ``out_ready`` is always high: no wait, as on the idle link of the calm phase.
+
+Only the bank read can take longer than in the calm phase, so the figure is at most the read's longest wait for its
+grant: 9 cycles in the ECO revision. That is the ECO top's goal (``signoff/calne_rtb_eco.toml``). The base revision
+has no bound. For packets of up to four flits, which this phase does not send, a replay needs up to four reads of one
+bank, issued one a cycle and granted in order, and a complete replay may wait for a fresh packet's last three flits
+at the egress.
+
+``make test-top`` and ``make test-top-eco`` at commit ``d9c2a05``: the six measured replays of the ECO revision are
+7, 5, 7, 7, 7 and 3 cycles beyond the calm delay at their phase (figure 7), those of the base revision 158, 21, 5, 0,
+37 and 20 (figure 158). The earlier figure ``max_replay_wait`` took the largest delay of the starved phase with 5% of
+acknowledgments lost, less the largest calm delay, and so also held the tick's phase and the waits of replays that
+timed out together (24 in the ECO revision, 351 in the base; ``runs/eco.rst``).
+
+Write queue hazard
+~~~~~~~~~~~~~~~~~~
+
+A replay request is not reserved while a write of its slot is still in the write queue (Pipeline, Top). For a
+request to meet a queued write, the slot's last flit must stay in the queue until the request arrives. Let the flit
+be pushed in cycle u. It is on the link in cycle u + 1, the tracker arms the slot in cycle u + 3, and with the
+shortest timeout and tick (2 ticks of 4 cycles) the firing tick begins at the earliest in cycle u + 8 and the timeout
+falls in cycle u + 12. The tracker's replay queue, pick, metadata read and the registers to the top take 7 cycles
+more: the request arrives at the top in cycle u + 19 at the earliest, and compares its slot with the queue's copy
+registered a cycle late. The flit must therefore stay in the queue for 18 cycles or more.
+
+In the base revision ``wr_ready`` is high outside reset, so every flit leaves the queue in the cycle after its push
+(a stay of 1 cycle), and the case cannot arise. In the ECO revision a flit's stay is the number of flits ahead of it
+plus the cycles in which a refused write keeps the oldest flit. Each read refuses once, a bank holds at most four
+reads, a refusal delays the queue only while the oldest flit belongs to the refusing bank, and the egress sends each
+complete replay before the next fresh packet, so the fresh flits that fill the queue stop while the replays of the
+refused reads leave. This keeps the stay short, but it is not a bound below 18 cycles: the bound of 26 flits (Pipeline,
+Top) covers all traffic, and whether any traffic reaches a stay of 18 cycles is not shown.
+
+``make probe-write-queue`` runs the top bench's twelve runs of each revision with a probe bound into the write queue
+and the replay module (``checks/probe/rtb_write_queue_probe.sv``, which reads inside the design and is therefore a
+measurement beside the bench). On the bench and RTL of commit ``d9c2a05`` the longest stay of a flit is 1 cycle in
+every base run and 5 cycles in the ECO revision (``full`` and ``starve``), the largest occupancy 5 flits, the shortest
+gap from the push of a slot's latest flit to a replay request for it 19 cycles (``timeout``, ``full`` and ``starve``),
+and no request finds a write of its slot queued. One-off copies of the ECO bench with other starvation traffic for
+bank 0 (packets of one to four flits, 10 to 50% of acknowledgments lost, ticks of 64 and of 4 cycles), run here and
+not kept, stayed at 12 cycles at most.
+
+The ``starve`` run ends with a phase for this case: packets of one to four flits to all banks, a timeout of 2 ticks of
+4 cycles, 20% of acknowledgments lost, and ``out_ready`` always high. The bench keeps, from the ports alone, a lower
+bound of the cycle in which each fresh flit leaves the queue: a flit leaves after its push and after every flit pushed
+before it, one a cycle, and a cycle with no flit on the link while the next flit of an open fresh packet waited in the
+ingress shows a full queue of 26 flits. A copy whose timeout falls, at the latest, before that bound for its last flit
+loses its first acknowledgment, and its first replay is counted in ``write_queue_hazards``; every replayed flit is
+checked against the data sent. Since the queue is never full in these runs the bound never exceeds a flit's push by
+more than one cycle, and the figure is 0 in both revisions: the run does not reach the case, and the bench prints a
+note rather than failing. On a copy of the ECO revision's sources with the hazard check removed (the reservation and
+the early credit return without the slot compare) all twelve runs of the top bench pass, so no run shows what the
+check guards. The weakness stays listed (design review S5).
 
 Clocks and modes
 ----------------

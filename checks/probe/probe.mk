@@ -1,0 +1,40 @@
+# The ECO sources come from eco/eco.mk, which is included before this file.
+# WRITE QUEUE HAZARD PROBE
+# A measurement beside the top bench, not a check: the bench's twelve runs of each revision with
+# checks/probe/rtb_write_queue_probe.sv bound into the top's write queue and replay modules. Each
+# run prints the longest stay of a flit in the write queue, the shortest gap from a slot's latest
+# push to a replay request for it, and the requests that found a write of their slot queued. A
+# run that fails or prints no probe line fails the target.
+PROBE_DIR := $(BUILD)/probe
+PROBE_FILE := checks/probe/rtb_write_queue_probe.sv
+
+$(PROBE_DIR)/base/calne_rtb_tb: $(TOP_TB_FILES) $(PROBE_FILE)
+	mkdir -p $(PROBE_DIR)/base
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --top-module calne_rtb_tb \
+	  -Mdir $(PROBE_DIR)/base/obj -o calne_rtb_tb $(TOP_TB_FILES) $(PROBE_FILE) > $(PROBE_DIR)/base/build.log 2>&1 \
+	  || { tail -n 40 $(PROBE_DIR)/base/build.log; exit 1; }
+	cp $(PROBE_DIR)/base/obj/calne_rtb_tb $@
+
+$(PROBE_DIR)/eco/calne_rtb_tb: $(ECO_DIR)/patched $(PROBE_FILE)
+	mkdir -p $(PROBE_DIR)/eco
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --top-module calne_rtb_tb \
+	  -Mdir $(PROBE_DIR)/eco/obj -o calne_rtb_tb $(ECO_TOP_TB_FILES) $(PROBE_FILE) > $(PROBE_DIR)/eco/build.log 2>&1 \
+	  || { tail -n 40 $(PROBE_DIR)/eco/build.log; exit 1; }
+	cp $(PROBE_DIR)/eco/obj/calne_rtb_tb $@
+
+.PHONY: probe-write-queue
+probe-write-queue: $(PROBE_DIR)/base/calne_rtb_tb $(PROBE_DIR)/eco/calne_rtb_tb
+	@failed=0; \
+	for revision in base eco; do \
+	  for run in $(TOP_TB_RUNS); do \
+	    log=$(PROBE_DIR)/$$revision/$${run//[=,]/_}.log; \
+	    $(PROBE_DIR)/$$revision/calne_rtb_tb +$${run//,/ +} +period_ns=$(TOP_TB_PERIOD_NS) > $$log 2>&1; \
+	    if grep -qx 'BENCH PASS' $$log && [ $$(grep -c '^PROBE' $$log) -eq 2 ]; then \
+	      printf '%-5s %-22s %s\n' $$revision "$$run" "$$(grep '^PROBE' $$log | sed 's/^PROBE //' | tr '\n' ' ')"; \
+	    else \
+	      printf '%-5s %-22s FAIL %s\n' $$revision "$$run" "$$(grep -m1 -E 'BENCH FAIL|%Error' $$log)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
