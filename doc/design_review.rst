@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in it.
-They worked concrete cases through it and recomputed its budgets. Each fault below is given with its failing case. A
-second review of the plan found the cases S1 to S6; the review of the first full pass added S7 to S10. No requirement
-was eased.
+The plan was reviewed against the statement of work before design work began: concrete cases were worked through
+it and its budgets recomputed. Each fault below is given with its failing case. A second review of the plan found the
+cases S1 to S6; the review of the first full pass added S7 to S10, and the review of release 1.1 S11 and S12. No
+requirement was eased.
 
 Runs of ``rtb_tracker_tb``, ``rtb_bank_tb`` and ``calne_rtb_tb`` are testbench runs selected by ``+test``. The runs of
 ``make model`` are the protocol models described in the specification.
@@ -228,9 +228,14 @@ Second review
        44,697 after (``make synth-calne_rtb``). The deeper queue's slot compares first missed placed timing by
        134 ps in the replay's reservation; a request's slot is now compared once, when it arrives, and its match
        is kept against the queue's valid bits. Weakness: no bench run reaches a replay whose slot still has a
-       write queued (the shortest gap seen was 13 cycles), so neither the old nor the new hazard logic is exercised.
+       write queued, so neither the old nor the new hazard logic is exercised. The ``starve`` run's last phase aims
+       at the case (shortest timeout and tick, copies lost whose timeout falls while their last flit is surely
+       queued, ``write_queue_hazards``), and reaches none in either revision: the case needs a stay of 18 cycles in
+       the queue, the base revision's flits stay 1 cycle, and the ECO revision's at most 5 in the twelve runs
+       (``make probe-write-queue``). A copy of the ECO sources without the hazard compare passes all twelve runs
+       (specification, Write queue hazard).
      - ``rtb_bank_tb +test=starve`` on the ECO revision (longest read wait 7 cycles, limit 9; 401 in the base
-       revision), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
+       revision), ``make probe-write-queue`` (commit ``2cf5607``), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
        on commit 7d43aa1 with this change): it fails
        on a link idle cycle after a cycle in which a data flit waited in the ingress, passes on both revisions with 3
        idle cycles, all before the starved phase's first flit, and fails in 5 cycles on the ECO revision with a queue
@@ -291,3 +296,16 @@ Second review
        the replay buffer's room hold, and catches it in both revisions (25 of 30 at both tops). Listed as open.
      - ``signoff run signoff/calne_rtb.toml`` and ``signoff/calne_rtb_eco.toml`` mutants check; ``runs/signoff.rst``
        (release 1.1)
+   * - S11
+     - The ECO top's goal ``bench_max_replay_wait`` (at most 9) failed at 24 cycles in release 1.1. The top bench's
+       figure was the largest extra link delay of replays under starvation with 5% of acknowledgments lost, less the
+       largest calm delay: it held the phase of the tick in which each copy left and the waits of replays that timed
+       out together, and was not a bank-cycle wait, so the failing row said nothing about the ECO rule.
+     - serious
+     - The ``starve`` run's starved link delay phase loses one first acknowledgment at a time, at a tick phase at
+       which a calm copy also left, and prints ``max_replay_link_delay``, the delay beyond the calm delay at the same
+       phase. The specification derives its bound stage by stage (Replay delay under starvation): only the bank read
+       waits longer than in a calm replay, so at most 9 cycles by the ECO rule, which is the ECO top's goal on the
+       renamed figure. The bank's own wait stays the ECO bank's goal.
+     - ``make test-top-eco`` (figure 7) and ``make test-top`` (158) at commit ``d9c2a05``; the ECO top's goals check
+       in its whole sign-off run (release 1.2, ``runs/signoff.rst``); the old result in ``runs/eco.rst``

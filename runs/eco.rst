@@ -157,4 +157,10 @@ Open and unchecked
   ``7f4eb88``) measured 8 cycles in the ECO revision and 383 in the base, but sign-off's design check refuses a
   bench that reaches inside the design (``fail bench/inside: 12 places``, ``signoff run signoff/calne_rtb_eco.toml
   --only design,bench,goals``), so it was reverted (``00dd4f0``) and the goal stays in ``signoff/pending``.
+  The result above stands as it was measured. Since commit ``d9c2a05`` the top bench's figure has the name of what it
+  measures, ``max_replay_link_delay``: the starved link delay phase of the ``starve`` run loses one first
+  acknowledgment at a time, at a tick phase at which a calm copy also left, and takes each replay's delay beyond the
+  calm delay at that phase. The specification derives its bound (Replay delay under starvation): 9 cycles, the ECO
+  rule's bound on the one bank read, which is now the ECO top's goal. ``make test-top-eco`` gives 7 (replays of 7, 5,
+  7, 7, 7 and 3 cycles) and ``make test-top`` 158; the whole run of release 1.2 judges it (``runs/signoff.rst``).
 - The route stage does not handle a router stop with DRT-1231 on untouched nets; it has not been seen here.
