@@ -36,19 +36,21 @@ SDC               ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``, one for each mode,
 ``make check-handoff-sdc`` holds each hand-off SDC to that rule (``checks/handoff_sdc.tcl``). Each line is searched
 for ``source``, an environment variable and an absolute path, and the file is run alone in a Tcl interpreter in which
 only SDC commands are known. ``make check-handoff-sdc-fault`` runs it on ``tests/cases/handoff_sdc_not_standalone.sdc``,
-which must fail. We timed each level's final layout, from the build in place at commit ``7d43aa1``, on its SS SPEF
+which must fail. Each level's final layout, from the build in place at commit ``7d43aa1``, was timed on its SS SPEF
 twice, once with the level's functional constraints and once with its functional hand-off SDC, each in a session of
 its own that reports the worst slacks. The worst setup and hold slacks were the same both times: +10.62 and +30.10 ps
 for the bank, +13.12 and +30.28 ps for the tracker and +11.07 and +27.87 ps for the top. The shift mode and the other
 corners were not compared.
 
-Every level has its views. In release 1.0 both partitions pass sign-off, and the top fails its slack (``ack_ready``,
--5.7 ps at SS) and electrical (``out_ready`` without a port buffer) checks, both fixed in the flow since and passing in
-a run of those checks on the rebuilt top; its mutants and ir checks are on the pending list (``runs/signoff.rst``).
-Views of the top built before that fix carry the release's ``ack_ready`` timing. A parent that times the top on these views counts the
-acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk, while flat timing counts them
-from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed so that both
-readings pass (``runs/flat_timing.rst``).
+Every level has its views. In release 1.1 (``runs/signoff.rst``) both partitions and the ECO bank are signed off
+(SIGNOFF PASS), and both tops end SIGNOFF OPEN on their pending rows alone: mutants (25 of 30 caught, 26 needed) and
+ir, whose row is a ``tool:`` row, at both, and the goal of the ECO top. The top's slack, electrical and corners checks
+pass (setup +10.8 ps at SS, hold +5.9 ps at FF). Release 1.0's failures of the top's slack (``ack_ready``, -5.7 ps at
+SS) and electrical (``out_ready`` without a port buffer) checks were fixed in the flow before release 1.1. Views of
+the top built before that fix carry release 1.0's ``ack_ready`` timing. A parent that times the top on these views
+counts the acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk, while flat timing
+counts them from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed
+so that both readings pass (``runs/flat_timing.rst``).
 
 Revisions
 ~~~~~~~~~
@@ -152,9 +154,13 @@ Power
 Each level has one supply pin pair, ``VDD`` and ``VSS``. The partitions bring them up on M6 straps, which are their
 pins in the LEF, and the top adds M7 straps over the whole die, which are the top's pins in its LEF. The static
 IR-drop budget of 3% per rail is shared: 2.0% inside a partition and 1.0% in the top, with 4 mW for each SRAM. Both
-partitions pass the sign-off drop analysis within their 2.0% (0.77% and 0.86%, sign-off runs of commit ``b0d0ab2``).
-The top's own analysis (``make ir-calne_rtb``) gives 0.75% at the top's cells. Sign-off's ir check of the top reads
-4.46% at a single node where it puts each hardened block's whole current, and stays open (``runs/signoff.rst``).
+partitions pass the sign-off drop analysis within their 2.0% (release 1.1). The top's own analysis (``make
+ir-calne_rtb``) draws each partition's current from the grid nodes on its supply pins, with the power of the
+partition's own analysis, and reports the top's drop at those pins, at most 0.41% on VDD and 0.34% on VSS (at
+``u_bank2`` and ``u_bank3``), and 0.37% and 0.34% at the top's own cells; with the partition's own worst drop a bank's
+cells see at most 1.13% and 0.99% of the 3% (``runs/signoff.rst``, release 1.1 findings). Sign-off's ir check of the
+top reads 4.46% at a single node where it puts each hardened block's whole current, and stays open as a ``tool:`` row
+(``runs/signoff.rst``).
 
 SRAMs
 -----
