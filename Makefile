@@ -82,7 +82,7 @@ signoff-runs:
 
 signoff-checks:
 	$(MAKE) -k check-xreset flat-timing flat-timing-eco scan-flush-rtb_bank scan-flush-rtb_tracker scan-flush-calne_rtb \
-	  scan-flush-rtb_bank_eco measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc \
+	  scan-flush-rtb_bank_eco scan-flush-calne_rtb_eco measure-rtb_bank measure-rtb_tracker measure-calne_rtb check-handoff-sdc \
 	  || echo checks >> $(BUILD)/signoff.failed
 
 clean:

@@ -133,20 +133,27 @@ Test
 ``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift mode. ``scan_mode`` holds the synchronized resets
 inactive and the clock gates open. The top has twelve chains, numbered in ``doc/interface.rst``, and no chain mixes the
 two clocks. The scan flops of the kit have only an inverting output, so each chain inverts its data once per flop
-(``make scan-flush-LEVEL`` shifts a pattern through every chain of a level). The lengths below are the ``SCAN`` lines
-of each level's stitch log (``build/LEVEL/logs/stitch.log``) in the builds of commit ``288ef7d`` (partitions) and
-``b41cce4`` (top); the ECO bank's chain 1 holds two flops more (``runs/eco.rst``):
+(``make scan-flush-LEVEL`` shifts a pattern through every chain of a level). Each of chains 0 to 7 starts with a run of
+the top's own flops next to its bank's scan input pins, on the bank's side of the tracker, and goes on through one of
+the bank's two chains. The lengths below are the ``SCAN`` lines of each level's stitch log
+(``build/LEVEL/logs/stitch.log``) in a build of the work tree of commit ``5f3b191`` with these runs added to the top's
+stitch stage. The ECO bank's chain 1 holds two flops more (``runs/eco.rst``), so chains 1, 3, 5 and 7 do in the ECO
+revision:
 
-============ ================================= ======== ================
-Chains       Where                             Clock    Flops each
-============ ================================= ======== ================
-0 to 7       two in each bank                  tx_clk   2,614 or 2,615
-8            tracker                           tx_clk   6,078
-9            tracker                           rx_clk   417
-10 and 11    the top's own logic               tx_clk   12,201 or 12,202
-============ ================================= ======== ================
+=========== ============================================== ======== ================ ================
+Chains      Where                                          Clock    The top's flops  Flops each
+=========== ============================================== ======== ================ ================
+0, 1, 4, 5  the top north of the tracker, then ``u_bank0`` tx_clk   1,718            4,332 or 4,333
+            (0, 1) or ``u_bank2`` (4, 5)
+2, 3, 6, 7  the top south of the tracker, then ``u_bank1`` tx_clk   2,216 or 2,217   4,831 or 4,832
+            (2, 3) or ``u_bank3`` (6, 7)
+8           tracker                                        tx_clk   none             6,078
+9           tracker                                        rx_clk   none             417
+10 and 11   the top north of the tracker                   tx_clk   4,332            4,332
+=========== ============================================== ======== ================ ================
 
-The longest chain has 6,244 flops, so a full load takes 6,244 shift cycles, 31.2 us at 200 MHz.
+The longest chain is the tracker's chain 8 with 6,078 flops, so a full load takes 6,078 shift cycles, 30.4 us at
+200 MHz.
 
 Power
 -----

@@ -33,9 +33,12 @@ Port                      Dir   Edge   Description
 ``scan_out[11:0]``        out   south  Chain outputs
 ========================= ===== ====== ============================================================================
 
-The chains are numbered as follows: 0 and 1 in ``u_bank0``, 2 and 3 in ``u_bank1``, 4 and 5 in ``u_bank2``, 6 and 7
-in ``u_bank3``, 8 in ``u_tracker`` (``tx_clk``), 9 in ``u_tracker`` (``rx_clk``), 10 and 11 in the top's own logic.
-No chain mixes the two clocks. Chains are stitched after placement, so the RTL ties ``scan_out`` low.
+The chains are numbered as follows. Chains 0 to 7 each start with a run of the top's own flops and go on through a
+bank chain: 0 and 1 through ``u_bank0``'s chains 0 and 1, 2 and 3 through ``u_bank1``'s, 4 and 5 through ``u_bank2``'s
+and 6 and 7 through ``u_bank3``'s. Chain 8 is ``u_tracker``'s ``tx_clk`` chain and 9 its ``rx_clk`` chain, and 10 and
+11 hold only the top's own flops. No chain mixes the two clocks. Chains are stitched after placement: the RTL ties
+``scan_out[11:10]`` low and takes ``scan_in[7:0]`` straight to the banks, and the layout puts the runs in between. The
+lengths are given in ``doc/integration.rst``.
 
 Ingress (``in_*``), north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -154,3 +154,11 @@ flat-timing-eco: final-rtb_bank_eco final-calne_rtb_eco
 	  FLAT_NETLIST=$(ECO_FLAT)/LEVEL/views/LEVEL.v FLAT_SPEF=$(ECO_FLAT)/LEVEL/views/LEVEL_CORNER.spef \
 	  FLAT_RECORD=runs/flat_timing_eco.rst
 
+
+# SCAN SHIFT OF THE ECO TOP
+# The base top's shift check on the ECO top's database with the ECO bank's, in a folder of
+# its own: the ECO bank's chain 1 holds two flops more, so chains 1, 3, 5 and 7 do too.
+.PHONY: scan-flush-calne_rtb_eco
+scan-flush-calne_rtb_eco: $(BUILD)/calne_rtb_eco/final.odb $(BUILD)/rtb_bank_eco/final.odb
+	@$(MAKE) --no-print-directory scan-flush-calne_rtb SCAN_DB_rtb_bank=$(BUILD)/rtb_bank_eco/final.odb \
+	  SCAN_DB_calne_rtb=$(BUILD)/calne_rtb_eco/final.odb SCAN_DIR=$(BUILD)/checks/scan_eco_top

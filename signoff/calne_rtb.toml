@@ -99,8 +99,11 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # SCAN
+# The banks' scan inputs take the last flop of a run of the top's flops, which the layout
+# puts between them and the scan input ports, so they are held like scan_en: with scan_en
+# at 0 a bank reads them nowhere, as its own sign-off proves with them left free.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after placement, with runs of the top's flops ahead of the banks' chains"

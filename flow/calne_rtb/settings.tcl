@@ -33,8 +33,24 @@ set ir_budget 1.0
 
 # SCAN
 set scan_keep_patterns {*.stage1*}      ;# synchronizer first stages
-# The top's own flops; chains 0 to 9 pass through the partitions
+# Chains of the top's flops alone; chains 0 to 9 pass through the partitions
 set scan_chains {10 tx_clk 11 tx_clk} ;# chain number and clock port
+# Alone, chains 10 and 11 held all 24,403 of the top's flops, 12,202 each and twice the
+# tracker's chain 8 (6,078), which is the longest chain fixed inside a partition. Each bank
+# chain therefore starts with a run of the top's flops nearest its bank's scan input pins,
+# taken from the bank's own side of the tracker's band (see the stitch stage). The south
+# banks' runs take all 8,867 flops south of the band (the replay buffer and the egress),
+# 2,216 or 2,217 a chain, which with 2,614 or 2,615 bank flops makes 4,831 or 4,832 (4,834
+# with the ECO bank's chain 1). The north banks' runs take 1,718 a chain of the 15,536 north
+# of the band (the ingress and the steering with its write queue), and chains 10 and 11 the
+# other 8,664, so that those six chains hold 4,332 or 4,333 each and chain 8 stays the
+# longest. Chain 9 shifts on rx_clk, and none of the top's flops does.
+set scan_feed_chains {
+  0 tx_clk 1718  1 tx_clk 1718
+  2 tx_clk 2217  3 tx_clk 2217
+  4 tx_clk 1718  5 tx_clk 1718
+  6 tx_clk 2217  7 tx_clk 2216
+}                                       ;# chain number, clock port and the top's flops
 set scan_band_height 2.16               ;# rows of one pass of the chain order, 8 rows
 
 # PLACEMENT
