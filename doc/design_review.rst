@@ -309,3 +309,13 @@ Second review
        renamed figure. The bank's own wait stays the ECO bank's goal.
      - ``make test-top-eco`` (figure 7) and ``make test-top`` (158) at commit ``d9c2a05``; the ECO top's goals check
        in its whole sign-off run (release 1.2, ``runs/signoff.rst``); the old result in ``runs/eco.rst``
+   * - S12
+     - Since the write queue grew, the top's own 24,403 flops stood in two chains of 12,201 and 12,202 flops, so a
+       full scan load took 12,202 shift cycles, twice the longest chain inside a partition (the tracker's 6,078), and
+       the integration guide still gave 6,244.
+     - minor
+     - Chains 0 to 7 start with a run of the top's own flops next to their bank's scan input pins, on the bank's side
+       of the tracker's band, ordered by clock gate and place and ending at the flop nearest the pin; chains 10 and
+       11 keep the rest. No chain is longer than the tracker's chain 8, and no scan port was added.
+     - ``make scan-flush-calne_rtb`` and ``make scan-flush-calne_rtb_eco`` (release 1.2); the ``SCAN`` lines of the
+       top's stitch log, ``doc/integration.rst`` (Test)
