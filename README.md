@@ -109,9 +109,11 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 | `make equiv`, `make equiv-LEVEL` | each level's netlist proved equal to its RTL |
 | `make final-LEVEL` | one level from its netlist to GDS and hand-off views (the top on the partitions' views) |
 | `make final-rtb_bank_eco`, `make final-calne_rtb_eco` | the ECO revision: the scripted ECO on the base bank's routed database, and the top with the ECO bank |
-| `make signoff` | both revisions from a clean checkout to GDS, then `signoff run --record` of each configuration and the project's own checks |
+| `make signoff` | both revisions from a clean checkout to GDS, then `signoff run --record` of each configuration and the project's own checks; it ends with each configuration's verdict line and exits 1 unless every verdict is SIGNOFF PASS and the own checks pass |
 | `make measure-LEVEL` | the targets that sign-off does not measure: utilization, channels, skew, hold buffers by class, cells |
 | `make flat-timing`, `make flat-timing-eco` | the hierarchy timed flat in both modes at SS and FF, per revision |
+| `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco` | a pattern shifted through every scan chain of a level's final netlist |
+| `make probe-write-queue` | the top bench's runs of both revisions with a probe bound into the write queue and the replay module: longest stay of a flit, shortest gap to a replay request, requests that met a queued write (a measurement beside the bench, doc/spec.rst, Write queue hazard) |
 | `make model` | the two protocol models (outside CI) |
 
 `build/` holds everything built; make it a link to a folder outside the checkout.
