@@ -316,6 +316,8 @@ Second review
      - minor
      - Chains 0 to 7 start with a run of the top's own flops next to their bank's scan input pins, on the bank's side
        of the tracker's band, ordered by clock gate and place and ending at the flop nearest the pin; chains 10 and
-       11 keep the rest. No chain is longer than the tracker's chain 8, and no scan port was added.
+       11 keep the rest. No chain is longer than the tracker's chain 8, and no scan port was added. Hold buffers on
+       scan links: 84 at the top, against 83 before; the links of the top's chains total 177,504 um against
+       203,258 um.
      - ``make scan-flush-calne_rtb`` and ``make scan-flush-calne_rtb_eco`` (release 1.2); the ``SCAN`` lines of the
        top's stitch log, ``doc/integration.rst`` (Test)

@@ -136,9 +136,10 @@ two clocks. The scan flops of the kit have only an inverting output, so each cha
 (``make scan-flush-LEVEL`` shifts a pattern through every chain of a level). Each of chains 0 to 7 starts with a run of
 the top's own flops next to its bank's scan input pins, on the bank's side of the tracker, and goes on through one of
 the bank's two chains. The lengths below are the ``SCAN`` lines of each level's stitch log
-(``build/LEVEL/logs/stitch.log``) in a build of the work tree of commit ``5f3b191`` with these runs added to the top's
-stitch stage. The ECO bank's chain 1 holds two flops more (``runs/eco.rst``), so chains 1, 3, 5 and 7 do in the ECO
-revision:
+(``build/LEVEL/logs/stitch.log``) in the release 1.2 build (``make signoff`` of commit ``8ecb11f``), where ``make
+scan-flush-calne_rtb`` and ``make scan-flush-calne_rtb_eco`` shift through all twelve chains (51,814 and 51,822
+flops). The ECO bank's chain 1 holds two flops more (``runs/eco.rst``), so chains 1, 3, 5 and 7 do in the ECO
+revision (4,335, 4,834, 4,335 and 4,833):
 
 =========== ============================================== ======== ================ ================
 Chains      Where                                          Clock    The top's flops  Flops each

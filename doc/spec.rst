@@ -40,39 +40,42 @@ Placed cells
 ~~~~~~~~~~~~
 
 The statement of work gives the design as about 113,000 placed cells. The layout adds buffers to every level, so the
-placed count is well above the synthesized one. ``make measure-LEVEL`` on the build of commit ``5f3b191``, which
-repeats the release 1.1 build, counts the standard cells of each level's final layout, without taps, end caps and
-fillers:
+placed count is well above the synthesized one. ``make measure-LEVEL`` in the release 1.2 build (``make signoff`` of
+commit ``8ecb11f``, ``runs/signoff.rst``) counts the standard cells of each level's final layout, without taps, end
+caps and fillers:
 
 =================== ============ ============ ===========================
 Level               Synthesized  Placed       Copies
 =================== ============ ============ ===========================
-``calne_rtb``       44,697       63,649       1
+``calne_rtb``       44,697       64,041       1
 ``rtb_bank``        13,586       15,844       4
 ``rtb_tracker``     35,915       38,582       1
-All levels          134,956      165,607      63,649 + 4 x 15,844 + 38,582
+All levels          134,956      165,999      64,041 + 4 x 15,844 + 38,582
 =================== ============ ============ ===========================
 
-The top keeps 44,076 of its synthesized cells. The other 621, 334 of them inverters, were taken out by the setup
-repairs, which built 604 gates in place of synthesized logic, and one tie cell by the scan stitching. The 19,573
-cells that the flow added at the top fall in these classes (``runs/calne_rtb_measure.txt``):
+The top keeps 44,071 of its synthesized cells. The other 626 were taken out by the setup repairs, which built 631
+gates in place of synthesized logic, and one tie cell by the scan stitching. The 19,970 cells that the flow added at
+the top fall in these classes (``runs/calne_rtb_measure.txt``):
 
 =================== ======= ===================================================================================
 Class               Cells   Content
 =================== ======= ===================================================================================
-Band repeaters      3,967   the repeater pairs at the edges of the tracker's band (3,232, placement stage), and
-                            the repairs' buffers and inverters on nets that cross the band (732) or in it (3)
+Band repeaters      3,969   the repeater pairs at the edges of the tracker's band (3,232, placement stage), and
+                            the repairs' buffers and inverters on nets that cross the band (737)
 Port buffers        637     placement stage (635) and scan stitching (2)
-Hold buffers        1,609   hold repairs after the clock tree, on global routes and on the routed layout
-Clock tree          1,642   the tree builder
-Others              11,718  setup repair buffers and inverters off the band (10,718), slew and load repair
-                            buffers (395), gates that the setup repairs built in place of synthesized logic
-                            (604), and one tie cell that the repair gave a load of its own
+Hold buffers        2,256   hold repairs after the clock tree, on global routes and on the routed layout
+Clock tree          1,623   the tree builder
+Others              11,485  setup repair buffers and inverters off the band (10,525), slew and load repair
+                            buffers (328), gates that the setup repairs built in place of synthesized logic
+                            (631), and one tie cell that the repair gave a load of its own
 =================== ======= ===================================================================================
 
-Most of the top's growth is the setup repairs' buffers and inverters (10,718 of the 19,573). The counts follow the
+Most of the top's growth is the setup repairs' buffers and inverters (10,525 of the 19,970). The counts follow the
 names that each stage of the flow gives its cells, and the measurement fails on a cell that fits no class. No logic is
-added or removed to meet a size.
+added or removed to meet a size. In the build of commit ``5f3b191``, which repeats the release 1.1 build, the top
+placed 63,649 cells (165,607 in all), with 1,609 hold buffers; the restitched scan chains of release 1.2 came with a
+clock tree whose mean insertion delay at SS is 41 ps longer, and with 647 more hold buffers, most of them on the top's
+input ports and between registers (``runs/signoff.rst``, Release 1.2).
 
 Slot count
 ~~~~~~~~~~

@@ -9,13 +9,13 @@ Results
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup WNS (ps) Setup TNS (ps) Hold WNS (ps)  Hold TNS (ps)
 ====== ====== ============== ============== ============== ==============
-func   FF     203.5          0.0            4.8            0.0
-func   SS     11.9           0.0            25.2           0.0
-shift  FF     764.2          0.0            4.8            0.0
-shift  SS     604.5          0.0            25.2           0.0
+func   FF     195.9          0.0            7.9            0.0
+func   SS     9.9            0.0            25.1           0.0
+shift  FF     764.2          0.0            7.9            0.0
+shift  SS     604.5          0.0            25.1           0.0
 ====== ====== ============== ============== ============== ==============
 
-Drivers without parasitics: 3157 in func ss, 3157 in func ff, 3157 in shift ss, 3157 in shift ff.
+Drivers without parasitics: 3153 in func ss, 3153 in func ff, 3153 in shift ss, 3153 in shift ff.
 
 Worst paths across partition boundaries
 ---------------------------------------
@@ -25,15 +25,15 @@ The worst endpoints whose path starts in one level and ends in another.
 Setup, func, FF
 ~~~~~~~~~~~~~~~
 
-========== =============================================================== ===============================================================
+========== =============================================================== ============================================
 Slack (ps) Startpoint                                                      Endpoint
-========== =============================================================== ===============================================================
-203.5      ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
-206.3      ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
-212.5      ``u_bank0/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[1]``
-217.7      ``u_bank0/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[0]``
-219.6      ``scan_in[6]``                                                  ``u_bank3/u_response_queue.g_entry[2].entry_q[435]$_DFF_P_/SI``
-========== =============================================================== ===============================================================
+========== =============================================================== ============================================
+206.4      ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
+206.5      ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
+222.2      ``u_bank0/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[1]``
+225.2      ``u_bank0/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[0]``
+242.4      ``ack_slot[4]``                                                 ``u_tracker/u_ack_cdc.in_slot[4]$_DFF_P_/D``
+========== =============================================================== ============================================
 
 Hold, func, FF
 ~~~~~~~~~~~~~~
@@ -41,38 +41,38 @@ Hold, func, FF
 ========== =================================================== =============================================
 Slack (ps) Startpoint                                          Endpoint
 ========== =================================================== =============================================
-15.7       ``scan_in[1]``                                      ``u_bank0/rst_q$_DFF_P_/SI``
-17.5       ``u_tracker/u_replay_q.rp_dest[1]$_DFFE_PP_/QN``    ``u_replay.request_q[1]$_DFF_P_/D``
-94.5       ``u_tracker/u_ack_cdc.entry_slot[17]$_DFFE_PP_/QN`` ``scan_out[9]``
-106.5      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
-109.3      ``ack_slot[12]``                                    ``u_tracker/u_ack_cdc.in_slot[12]$_DFF_P_/D``
+80.7       ``u_tracker/u_ack_cdc.entry_slot[17]$_DFFE_PP_/QN`` ``scan_out[9]``
+109.7      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+124.1      ``ack_gen[7]``                                      ``u_tracker/u_ack_cdc.in_gen[7]$_DFF_P_/D``
+130.3      ``ack_slot[21]``                                    ``u_tracker/u_ack_cdc.in_slot[21]$_DFF_P_/D``
+132.9      ``ack_slot[29]``                                    ``u_tracker/u_ack_cdc.in_slot[29]$_DFF_P_/D``
 ========== =================================================== =============================================
 
 Setup, func, SS
 ~~~~~~~~~~~~~~~
 
-========== ======================================================= =====================================================
-Slack (ps) Startpoint                                              Endpoint
-========== ======================================================= =====================================================
-27.0       ``u_bank2/write_data_q[487]$_DFF_P_/QN``                ``scan_out[5]``
-34.4       ``u_bank2/u_response_queue.rs_data[478]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[10].data[478]$_DFF_P_/D``
-34.7       ``u_bank2/u_response_queue.rs_valid$_SDFF_PP0_/QN``     ``u_replay.evt_corr_valid$_DFF_P_/D``
-34.8       ``u_bank2/u_response_queue.rs_data[478]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[1].data[478]$_DFF_P_/D``
-34.9       ``u_bank2/u_response_queue.rs_data[478]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[2].data[478]$_DFF_P_/D``
-========== ======================================================= =====================================================
+========== =============================================================== ====================================================
+Slack (ps) Startpoint                                                      Endpoint
+========== =============================================================== ====================================================
+30.4       ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
+37.3       ``ack_slot[4]``                                                 ``u_tracker/u_ack_cdc.in_slot[4]$_DFF_P_/D``
+38.9       ``ack_slot[30]``                                                ``u_tracker/u_ack_cdc.in_slot[30]$_DFF_P_/D``
+45.1       ``u_bank2/u_response_queue.rs_data[262]$_SDFF_PP0_/QN``         ``u_replay.u_buffer.g_entry[8].data[262]$_DFF_P_/D``
+45.4       ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
+========== =============================================================== ====================================================
 
 Hold, func, SS
 ~~~~~~~~~~~~~~
 
-========== =========================================== ==================================
-Slack (ps) Startpoint                                  Endpoint
-========== =========================================== ==================================
-45.6       ``u_tracker/u_alloc.al_slot[5]$_DFF_P_/QN`` ``u_steer.al_slot_q[5]$_DFF_P_/D``
-46.9       ``scan_in[1]``                              ``u_bank0/rst_q$_DFF_P_/SI``
-48.7       ``u_tracker/u_alloc.al_gen[1]$_DFF_P_/QN``  ``u_steer.al_gen_q[1]$_DFF_P_/D``
-50.2       ``u_tracker/u_alloc.al_slot[0]$_DFF_P_/QN`` ``u_steer.al_slot_q[0]$_DFF_P_/D``
-51.2       ``u_tracker/u_alloc.al_slot[6]$_DFF_P_/QN`` ``u_steer.al_slot_q[6]$_DFF_P_/D``
-========== =========================================== ==================================
+========== =================================================== ==================================
+Slack (ps) Startpoint                                          Endpoint
+========== =================================================== ==================================
+41.4       ``u_tracker/u_alloc.al_slot[1]$_DFF_P_/QN``         ``u_steer.al_slot_q[1]$_DFF_P_/D``
+47.3       ``u_tracker/u_alloc.al_slot[7]$_DFF_P_/QN``         ``u_steer.al_slot_q[7]$_DFF_P_/D``
+50.8       ``u_tracker/u_alloc.al_slot[4]$_DFF_P_/QN``         ``u_steer.al_slot_q[4]$_DFF_P_/D``
+150.1      ``u_tracker/u_ack_cdc.entry_slot[17]$_DFFE_PP_/QN`` ``scan_out[9]``
+199.2      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+========== =================================================== ==================================
 
 Setup, shift, FF
 ~~~~~~~~~~~~~~~~
@@ -80,11 +80,11 @@ Setup, shift, FF
 ========== =============================================================== =================================================
 Slack (ps) Startpoint                                                      Endpoint
 ========== =============================================================== =================================================
-2249.0     ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
-2251.8     ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
-2258.0     ``u_bank0/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[1]``
-2262.3     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_valid[3]$_SDFF_PP0_/SI``
-2263.2     ``u_bank0/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[0]``
+2251.9     ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
+2252.0     ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
+2263.1     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_valid[3]$_SDFF_PP0_/SI``
+2267.7     ``u_bank0/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[1]``
+2270.7     ``u_bank0/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[0]``
 ========== =============================================================== =================================================
 
 Hold, shift, FF
@@ -93,37 +93,37 @@ Hold, shift, FF
 ========== =================================================== =============================================
 Slack (ps) Startpoint                                          Endpoint
 ========== =================================================== =============================================
-17.5       ``u_tracker/u_replay_q.rp_dest[1]$_DFFE_PP_/QN``    ``u_replay.request_q[1]$_DFF_P_/D``
-94.5       ``u_tracker/u_ack_cdc.entry_slot[17]$_DFFE_PP_/QN`` ``scan_out[9]``
-106.5      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
-109.3      ``ack_slot[12]``                                    ``u_tracker/u_ack_cdc.in_slot[12]$_DFF_P_/D``
-127.1      ``ack_slot[23]``                                    ``u_tracker/u_ack_cdc.in_slot[23]$_DFF_P_/D``
+80.7       ``u_tracker/u_ack_cdc.entry_slot[17]$_DFFE_PP_/QN`` ``scan_out[9]``
+109.7      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+124.1      ``ack_gen[7]``                                      ``u_tracker/u_ack_cdc.in_gen[7]$_DFF_P_/D``
+130.3      ``ack_slot[21]``                                    ``u_tracker/u_ack_cdc.in_slot[21]$_DFF_P_/D``
+132.9      ``ack_slot[29]``                                    ``u_tracker/u_ack_cdc.in_slot[29]$_DFF_P_/D``
 ========== =================================================== =============================================
 
 Setup, shift, SS
 ~~~~~~~~~~~~~~~~
 
-========== =============================================================== ===============================================================
+========== =============================================================== =================================================
 Slack (ps) Startpoint                                                      Endpoint
-========== =============================================================== ===============================================================
-2072.5     ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
-2077.7     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_valid[3]$_SDFF_PP0_/SI``
-2084.5     ``u_bank0/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[1]``
-2089.8     ``scan_in[6]``                                                  ``u_bank3/u_response_queue.g_entry[2].entry_q[435]$_DFF_P_/SI``
-2091.1     ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
-========== =============================================================== ===============================================================
+========== =============================================================== =================================================
+2075.9     ``u_bank2/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[5]``
+2079.3     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_valid[3]$_SDFF_PP0_/SI``
+2090.9     ``u_bank2/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[4]``
+2110.7     ``u_bank0/write_data_q[487]$_DFF_P_/QN``                        ``scan_out[1]``
+2121.7     ``u_bank0/u_response_queue.g_entry[1].entry_q[435]$_DFF_P_/QN`` ``scan_out[0]``
+========== =============================================================== =================================================
 
 Hold, shift, SS
 ~~~~~~~~~~~~~~~
 
-========== =========================================== ==================================
-Slack (ps) Startpoint                                  Endpoint
-========== =========================================== ==================================
-45.6       ``u_tracker/u_alloc.al_slot[5]$_DFF_P_/QN`` ``u_steer.al_slot_q[5]$_DFF_P_/D``
-48.7       ``u_tracker/u_alloc.al_gen[1]$_DFF_P_/QN``  ``u_steer.al_gen_q[1]$_DFF_P_/D``
-50.2       ``u_tracker/u_alloc.al_slot[0]$_DFF_P_/QN`` ``u_steer.al_slot_q[0]$_DFF_P_/D``
-51.2       ``u_tracker/u_alloc.al_slot[6]$_DFF_P_/QN`` ``u_steer.al_slot_q[6]$_DFF_P_/D``
-51.5       ``scan_in[1]``                              ``u_bank0/rst_q$_DFF_P_/SI``
-========== =========================================== ==================================
+========== =================================================== ==================================
+Slack (ps) Startpoint                                          Endpoint
+========== =================================================== ==================================
+41.4       ``u_tracker/u_alloc.al_slot[1]$_DFF_P_/QN``         ``u_steer.al_slot_q[1]$_DFF_P_/D``
+47.3       ``u_tracker/u_alloc.al_slot[7]$_DFF_P_/QN``         ``u_steer.al_slot_q[7]$_DFF_P_/D``
+50.8       ``u_tracker/u_alloc.al_slot[4]$_DFF_P_/QN``         ``u_steer.al_slot_q[4]$_DFF_P_/D``
+150.1      ``u_tracker/u_ack_cdc.entry_slot[17]$_DFFE_PP_/QN`` ``scan_out[9]``
+199.2      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
+========== =================================================== ==================================
 
 Verdict: FLAT PASS calne_rtb

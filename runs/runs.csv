@@ -63,3 +63,7 @@ calne_rtb,cts,-36.2,-88.5,10.2,,,12815,cb95e46
 calne_rtb,grt (setup repair),-38.9,,0.7,708,,12982,cb95e46
 calne_rtb,route (extracted),-26.9,-50.3,3.5,,0,12982,cb95e46
 calne_rtb,final (kept buffers to SLVT below 20 ps),11.9,0,3.5,,0,12982,cb95e46
+calne_rtb,cts (scan chains through the banks),-24.9,,10.1,,,12801,8ecb11f (release 1.2)
+calne_rtb,grt (setup repair),-37.9,,-0.5,,,12976,8ecb11f (release 1.2)
+calne_rtb,route (extracted),-17.0,-18.2,3.1,,0,12976,8ecb11f (release 1.2)
+calne_rtb,final (kept buffers to SLVT below 20 ps),17.4,0,6.5,,0,13027,8ecb11f (release 1.2)
