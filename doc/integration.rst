@@ -42,15 +42,15 @@ its own that reports the worst slacks. The worst setup and hold slacks were the 
 for the bank, +13.12 and +30.28 ps for the tracker and +11.07 and +27.87 ps for the top. The shift mode and the other
 corners were not compared.
 
-Every level has its views. In release 1.1 (``runs/signoff.rst``) both partitions and the ECO bank are signed off
+Every level has its views. In release 1.2 (``runs/signoff.rst``) both partitions and the ECO bank are signed off
 (SIGNOFF PASS), and both tops end SIGNOFF OPEN on their pending rows alone: mutants (25 of 30 caught, 26 needed) and
-ir, whose row is a ``tool:`` row, at both, and the goal of the ECO top. The top's slack, electrical and corners checks
-pass (setup +10.8 ps at SS, hold +5.9 ps at FF). Release 1.0's failures of the top's slack (``ack_ready``, -5.7 ps at
-SS) and electrical (``out_ready`` without a port buffer) checks were fixed in the flow before release 1.1. Views of
-the top built before that fix carry release 1.0's ``ack_ready`` timing. A parent that times the top on these views
-counts the acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk, while flat timing
-counts them from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed
-so that both readings pass (``runs/flat_timing.rst``).
+ir, whose row is a ``tool:`` row. The ECO top's goal passes. The top's slack, electrical and corners checks pass
+(setup +8.6 ps at SS, hold +9.0 ps at FF). Release 1.0's failures of the top's slack (``ack_ready``, -5.7 ps at SS)
+and electrical (``out_ready`` without a port buffer) checks were fixed in the flow before release 1.1. Views of the
+top built before that fix carry release 1.0's ``ack_ready`` timing. A parent that times the top on these views counts
+the acknowledgment ports from the rx_clk port, since no register of the top is on rx_clk, while flat timing counts
+them from the tracker's registers, about 173 ps later at SS; the top's hold buffers on those inputs are trimmed so
+that both readings pass (``runs/flat_timing.rst``).
 
 Revisions
 ~~~~~~~~~
@@ -162,12 +162,12 @@ Power
 Each level has one supply pin pair, ``VDD`` and ``VSS``. The partitions bring them up on M6 straps, which are their
 pins in the LEF, and the top adds M7 straps over the whole die, which are the top's pins in its LEF. The static
 IR-drop budget of 3% per rail is shared: 2.0% inside a partition and 1.0% in the top, with 4 mW for each SRAM. Both
-partitions pass the sign-off drop analysis within their 2.0% (release 1.1). The top's own analysis (``make
+partitions pass the sign-off drop analysis within their 2.0% (release 1.2). The top's own analysis (``make
 ir-calne_rtb``) draws each partition's current from the grid nodes on its supply pins, with the power of the
 partition's own analysis, and reports the top's drop at those pins, at most 0.41% on VDD and 0.34% on VSS (at
 ``u_bank2`` and ``u_bank3``), and 0.37% and 0.34% at the top's own cells; with the partition's own worst drop a bank's
-cells see at most 1.13% and 0.99% of the 3% (``runs/signoff.rst``, release 1.1 findings). Sign-off's ir check of the
-top reads 4.46% at a single node where it puts each hardened block's whole current, and stays open as a ``tool:`` row
+cells see at most 1.13% and 0.99% of the 3% (``runs/signoff.rst``, release 1.2). Sign-off's ir check of the top reads
+4.46% at a single node where it puts each hardened block's whole current, and stays open as a ``tool:`` row
 (``runs/signoff.rst``).
 
 SRAMs
