@@ -1,40 +1,42 @@
 name,figure,value
 calne_rtb,bench_link_flits_per_kcycle,1000
-calne_rtb,bench_max_replay_wait,351
+calne_rtb,bench_max_replay_link_delay,158
 calne_rtb,bench_starve_idle_cycles,3
 calne_rtb,bench_starve_in_ready_low_cycles,0
 calne_rtb,bench_starve_link_flits_per_kcycle,994
-calne_rtb,cell_area_um2,12980.6
+calne_rtb,bench_write_queue_hazards,0
+calne_rtb,cell_area_um2,13027
 calne_rtb,core_area_um2,64476.7
 calne_rtb,die_area_um2,91537.7
 calne_rtb,excepted_endpoints,12
 calne_rtb,exceptions,8
-calne_rtb,hold_slack_ns,0.005945
+calne_rtb,hold_slack_ns,0.008971
 calne_rtb,max_delays_ns,5.909
 calne_rtb,period_ns,0.909
-calne_rtb,power_mw,355.587
-calne_rtb,setup_slack_ns,0.010771
+calne_rtb,power_mw,355.449
+calne_rtb,setup_slack_ns,0.008567
 calne_rtb,synth_cells,44697
 calne_rtb,timed_endpoints,103554
-calne_rtb,wire_length_um,1.4315e+06
+calne_rtb,wire_length_um,1.38384e+06
 calne_rtb-eco,bench_link_flits_per_kcycle,1000
-calne_rtb-eco,bench_max_replay_wait,24
+calne_rtb-eco,bench_max_replay_link_delay,7
 calne_rtb-eco,bench_starve_idle_cycles,3
-calne_rtb-eco,bench_starve_in_ready_low_cycles,25
+calne_rtb-eco,bench_starve_in_ready_low_cycles,17
 calne_rtb-eco,bench_starve_link_flits_per_kcycle,994
-calne_rtb-eco,cell_area_um2,12980.6
+calne_rtb-eco,bench_write_queue_hazards,0
+calne_rtb-eco,cell_area_um2,13027
 calne_rtb-eco,core_area_um2,64476.7
 calne_rtb-eco,die_area_um2,91537.7
 calne_rtb-eco,excepted_endpoints,12
 calne_rtb-eco,exceptions,8
-calne_rtb-eco,hold_slack_ns,0.005945
+calne_rtb-eco,hold_slack_ns,0.008971
 calne_rtb-eco,max_delays_ns,5.909
 calne_rtb-eco,period_ns,0.909
-calne_rtb-eco,power_mw,351.707
-calne_rtb-eco,setup_slack_ns,0.010771
+calne_rtb-eco,power_mw,351.568
+calne_rtb-eco,setup_slack_ns,0.008567
 calne_rtb-eco,synth_cells,44697
 calne_rtb-eco,timed_endpoints,103554
-calne_rtb-eco,wire_length_um,1.4315e+06
+calne_rtb-eco,wire_length_um,1.38384e+06
 rtb_bank,bench_max_replay_wait,401
 rtb_bank,cell_area_um2,2905.6
 rtb_bank,core_area_um2,11375.8

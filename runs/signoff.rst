@@ -4,6 +4,90 @@ Sign-off runs
 Each entry is a whole ``signoff run signoff/LEVEL.toml``, one at a time, with 8 cores. The verdict lines of the last
 run of each level are in ``runs/signoff/LEVEL.txt`` and its figures in ``runs/signoff.csv``.
 
+Release 1.2
+-----------
+
+``make signoff`` from a clean clone of commit ``8ecb11f`` with an empty build folder (``build/`` linked to a new folder
+under ``/var/cache``) built both revisions of every level to GDS and views in 9.3 minutes (4 threads for the partitions
+and 8 for the top) and then ran the five sign-off runs one at a time with ``--record``, the project's own checks beside
+them; 74.8 minutes in all. The recipe ended with its summary, the five verdict lines and "own checks: passed", and
+exited non-zero ("not signed off"). The runs:
+
+=================== ========= ============================================================= =======================
+Configuration       Time      Verdict                                                       Failed or open
+=================== ========= ============================================================= =======================
+``rtb_bank``        5.1 min   SIGNOFF PASS, 28 passed                                       none
+``rtb_tracker``     9.6 min   SIGNOFF PASS, 28 passed                                       none
+``calne_rtb``       23.2 min  SIGNOFF OPEN, 27 passed                                       open: mutants, ir
+``rtb_bank-eco``    3.1 min   SIGNOFF PASS, 29 passed                                       none
+``calne_rtb-eco``   24.4 min  SIGNOFF FAIL, 27 passed                                       failed: goals; open:
+                                                                                            mutants, ir
+=================== ========= ============================================================= =======================
+
+The ECO top's goals check passed its renamed goal, ``bench_max_replay_link_delay`` 7 against the derived bound of 9
+(specification, Replay delay under starvation), and ``cells_added``; it failed only because the pending row
+``calne_rtb-eco:goals`` stood with nothing failing under it. The row was removed (commit ``da5a1c9``, which changes no
+file that the builds or the benches read), and ``calne_rtb-eco`` was signed off again in the same clone and build
+folder with ``--record``: SIGNOFF OPEN, 28 passed, open: mutants, ir, in 23.1 minutes
+(``runs/signoff/calne_rtb_eco.txt``). Its goals check passed 5 of 5 items.
+
+The project's own checks of the recipe, on the same build: four-state reset PASS at every level; flat timing FLAT PASS
+on both revisions (func setup +9.9 ps at SS, hold +7.9 ps at FF; ``runs/flat_timing.rst``,
+``runs/flat_timing_eco.rst``); scan shift PASS at every level, with the top's 12 chains (51,814 flops) and, new in this
+release, the ECO top's (51,822 flops, ``make scan-flush-calne_rtb_eco``); measurements PASS at every level
+(``runs/*_measure.txt``); hand-off SDC PASS for both modes of every level.
+
+Figures (``runs/signoff.csv``):
+
+=================== ============ ============ ============ =========== ================== ===================
+Configuration       Setup (SS)   Hold (FF)    Power        Cells       Die (um2)          Wire (um)
+=================== ============ ============ ============ =========== ================== ===================
+``rtb_bank``        +32.6 ps     +7.2 ps      73.2 mW      13,586      11,620             182,160
+``rtb_tracker``     +55.7 ps     +8.6 ps      27.9 mW      35,915      11,951             250,170
+``calne_rtb``       +8.6 ps      +9.0 ps      355.5 mW     44,697      91,538             1,383,800
+``rtb_bank-eco``    +32.7 ps     +7.2 ps      72.3 mW      14,173      11,620             182,230
+``calne_rtb-eco``   +8.6 ps      +9.0 ps      351.6 mW     44,697      91,538             1,383,800
+=================== ============ ============ ============ =========== ================== ===================
+
+The partitions' layouts are release 1.1's (no file that their builds read changed), and so are their figures. The top
+differs in its scan stitch alone (commit ``8ecb11f``): chains 0 to 7 begin with runs of the top's own flops ahead of the
+bank chains, so the longest chain is the tracker's 6,078 flops (12,202 before; ``doc/integration.rst``, Test). The
+layout from the stitch on came out as follows, against release 1.1:
+
+=============================== ======================= =======================
+Figure                          Release 1.1             Release 1.2
+=============================== ======================= =======================
+Longest scan chain              12,202 flops            6,078 flops
+Top's scan links                203,258 um              177,504 um
+Hold buffers on scan links      83                      84
+Hold buffers, top               1,609                   2,256
+(input ports / between          (153 / 1,230)           (414 / 1,531)
+registers)
+Clock insertion at SS, mean     406.4 ps                447.0 ps
+Skew among registers, top, SS   29.7 ps                 31.3 ps
+Cells placed, top               63,649                  64,041
+Setup / hold, top (sign-off)    +10.8 / +5.9 ps         +8.6 / +9.0 ps
+Flat timing, setup / hold       +11.9 / +4.8 ps         +9.9 / +7.9 ps
+=============================== ======================= =======================
+
+The restitched layout's clock tree came out 41 ps later on average; the stitch changes no clock net and no sink, and
+the cause within the tree builder was not found. A later clock at the registers that capture the top's inputs makes
+their hold harder, which matches the rise of that class from 153 to 414 buffers, and the last repair stage, which this
+time started under 2% of the period from meeting setup, added a hold round (659 buffers). The worst setup path is
+still ``ack_ready`` (rx_clk, from the tracker to the east pin).
+
+The top's ir check reads 4.44% on VDD and 4.46% on VSS at the node where it puts ``u_bank0``'s whole current, as in
+release 1.1; the lowest of the top's own cells reads 0.696370 V, 3.6 mV or 0.52%
+(``runs/signoff/calne_rtb_ir_nodes.txt``). The project's own analysis on this build (``make ir-rtb_bank ir-rtb_tracker
+ir-calne_rtb``, placed layouts, which the scan stitch does not change) gives the figures of the release 1.1 findings
+below: the top's drop at a partition's supply pins at most 0.41% on VDD and 0.34% on VSS (``u_bank2`` and
+``u_bank3``), so a bank's cells see at most 1.13% and 0.99%, and the tracker's 0.86% and 0.66%, of the 3% per rail.
+Both tops' mutants checks catch 25 of 30 with the five survivors traced in the section calne_rtb below.
+
+The top bench after this release is the one of commit ``d9c2a05``: the ``starve`` run's starved link delay phase
+(``max_replay_link_delay``: 158 in the base, 7 in the ECO revision) and its write queue hazard phase
+(``write_queue_hazards``: 0 in both; specification, Write queue hazard).
+
 Release 1.1
 -----------
 

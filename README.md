@@ -10,7 +10,7 @@ that has waited wins and drops the bank's write-ready (`eco/`).
 
 <img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The routed top of release 1.1 (`runs/calne_rtb_route.png`, from the release build of commit 5ec0a14; M6 and M7 shown):
+The routed top of release 1.2 (`runs/calne_rtb_route.png`, from the release build of commit 8ecb11f; M6 and M7 shown):
 banks 0 and 1 on the west and 2 and 3 mirrored on the east, the south banks also mirrored top to bottom so that every
 bank's pins face the spine away from the tracker in the middle band. The ingress, steering and write queue stand north
 of the tracker, the replay buffer and egress south of it, and the three buses that cross the band run over the tracker
@@ -18,43 +18,46 @@ on M7 between repeaters at its edges.
 
 ## Status
 
-**Not signed off.** In release 1.1 (below) both partitions and the ECO bank pass sign-off (SIGNOFF PASS for
-`rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` ends SIGNOFF OPEN on two rows of `signoff/pending`:
-mutants (25 of 30, 26 needed) and ir (a `tool:` row: the check puts each hardened block's whole current into one node
-at the block's centre); the ECO top `calne_rtb-eco` ends SIGNOFF OPEN on the same two rows and on its goal
-`bench_max_replay_wait` (24 against 9). Every other check of sign-off passes at every level, with slack, electrical,
-corners, drc and lvs at both tops. Flat timing, scan shift, the four-state reset check, the measurements and the
-hand-off SDC check pass on both revisions, and every routed partition lies inside the 53 to 59% utilization band.
+**Not signed off.** In release 1.2 (below) both partitions and the ECO bank pass sign-off (SIGNOFF PASS for
+`rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` and the ECO top `calne_rtb-eco` end SIGNOFF OPEN on
+the same two rows of `signoff/pending`: mutants (25 of 30, 26 needed) and ir (a `tool:` row: the check puts each
+hardened block's whole current into one node at the block's centre). The ECO top's goal, now the replay's extra link
+delay under starvation against the bound derived in doc/spec.rst, passes (7 against 9). Every other check of sign-off
+passes at every level, with slack, electrical, corners, drc and lvs at both tops. Flat timing, scan shift (longest chain
+6,078 flops), the four-state reset check, the measurements and the hand-off SDC check pass on both revisions, and every
+routed partition lies inside the 53 to 59% utilization band. `make signoff` therefore ends "not signed off" and exits
+non-zero.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.1, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.1 |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 pass; open: mutants (25 of 30), ir (tool row) | release 1.1 |
-| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.1 |
-| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 27 pass; open: mutants (25 of 30), ir (tool row), goal `bench_max_replay_wait` (24 against 9) | release 1.1 |
-| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +32.6 / +7.2 ps | release 1.1 |
-| Setup / hold slack, `rtb_tracker` | >= 0 | +55.7 / +8.6 ps | release 1.1 |
-| Setup / hold slack, `calne_rtb` | >= 0 | +10.8 / +5.9 ps | release 1.1 |
-| Setup / hold slack, `rtb_bank-eco` | >= 0 | +32.7 / +7.2 ps | release 1.1 |
-| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +11.9 ps (func SS), hold +4.8 ps (FF) | `make flat-timing flat-timing-eco`, release 1.1 build, runs/flat_timing.rst, runs/flat_timing_eco.rst |
-| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench; 401 in the base) | sign-off goal `bench_max_replay_wait`, release 1.1 |
-| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.1, runs/eco.rst |
-| Link flits per 1000 cycles, workload | >= 1000 | 1000 in both revisions; 994 in the starved phase, no idle link while a flit waits | top bench `+test=workload`, `+test=starve`, release 1.1 |
-| Utilization, routed partitions | 56%, within 53 to 59% | 58.7% bank, 58.0% tracker | `make measure-LEVEL`, runs/*_measure.txt, release 1.1 build |
-| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,620 / 11,951 / 91,538 um2 | sign-off goals, release 1.1 |
-| Skew among a level's registers, SS | <= 40 ps | bank 24.8, tracker 7.6 (rx 2.5), top 29.7 ps | `make measure-LEVEL`, release 1.1 build |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.2, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.2 |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 pass; open: mutants (25 of 30), ir (tool row) | release 1.2 |
+| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.2 |
+| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 28 pass; open: mutants (25 of 30), ir (tool row); goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.2 (second round of the ECO top, commit da5a1c9) |
+| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +32.6 / +7.2 ps | release 1.2 |
+| Setup / hold slack, `rtb_tracker` | >= 0 | +55.7 / +8.6 ps | release 1.2 |
+| Setup / hold slack, `calne_rtb` | >= 0 | +8.6 / +9.0 ps | release 1.2 |
+| Setup / hold slack, `rtb_bank-eco` | >= 0 | +32.7 / +7.2 ps | release 1.2 |
+| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +9.9 ps (func SS), hold +7.9 ps (FF) | `make flat-timing flat-timing-eco`, release 1.2 build, runs/flat_timing.rst, runs/flat_timing_eco.rst |
+| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench; 401 in the base) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.2 |
+| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (158 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.2 |
+| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.2, runs/eco.rst |
+| Link flits per 1000 cycles, workload | >= 1000 | 1000 in both revisions; 994 in the starved phase, no idle link while a flit waits | top bench `+test=workload`, `+test=starve`, release 1.2 |
+| Utilization, routed partitions | 56%, within 53 to 59% | 58.7% bank, 58.0% tracker | `make measure-LEVEL`, runs/*_measure.txt, release 1.2 build |
+| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,620 / 11,951 / 91,538 um2 | sign-off goals, release 1.2 |
+| Skew among a level's registers, SS | <= 40 ps | bank 24.8, tracker 7.6 (rx 2.5), top 31.3 ps | `make measure-LEVEL`, release 1.2 build |
 | Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 1, input ports 355, scan links 34, register to register 103 (3,169 in all in the layouts of commit dd51ddb, 493 now) | `make measure-rtb_bank`, runs/clock_hold.rst |
 | Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 141, scan links 44, register to register 4 (189 in all) | `make measure-rtb_tracker` |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS) at its cells and at most 0.41% / 0.34% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.13% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the build of commit 5f3b191, which repeats the release 1.1 build; runs/signoff.rst |
-| SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 8.4% top | runs/*_measure.txt |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS) at its cells and at most 0.41% / 0.34% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.13% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.52% (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the release 1.2 build; runs/signoff.rst |
+| SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 9.1% top | runs/*_measure.txt, release 1.2 build |
 | Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,586 / 35,915; 134,956 in all | runs/calne_rtb_measure.txt |
-| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 63,649 / 15,844 / 38,582; 165,607 in all (63,649 + 4 x 15,844 + 38,582), taps and fillers not counted | `make measure-LEVEL` on the build of commit 5f3b191, which repeats the release 1.1 build; runs/*_measure.txt, doc/spec.rst (Placed cells) |
-| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 and ECO top 25 (open) | release 1.1 |
-| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.1 |
-| Scan shift through every chain | passes | pass at every level of both revisions (the top: 12 chains, 51,814 flops) | `make scan-flush-LEVEL`, release 1.1 build |
-| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.1 build |
+| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 64,041 / 15,844 / 38,582; 165,999 in all (64,041 + 4 x 15,844 + 38,582), 1.47 times the statement's figure; taps and fillers not counted; at the top 19,970 beyond synthesis: setup and slew repairs 11,485, band repeaters 3,969, hold buffers 2,256, clock tree 1,623, port buffers 637 | `make measure-LEVEL`, release 1.2 build; runs/*_measure.txt, doc/spec.rst (Placed cells) |
+| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 and ECO top 25 (open) | release 1.2 |
+| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.2 |
+| Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions (the top: 12 chains, 51,814 flops, 51,822 in the ECO revision); longest chain 6,078 (the top's own flops run ahead of the bank chains, doc/integration.rst) | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.2 build |
+| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.2 build |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
@@ -62,18 +65,36 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   (`replay_sent` stuck at 1) changes only the order and cycle of replays, which the interface leaves to the design
   (runs/signoff.rst).
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
-  and reports 4.44% on VDD and 4.46% on VSS there, while the lowest of the top's own cells reads 0.47%
+  and reports 4.44% on VDD and 4.46% on VSS there, while the lowest of the top's own cells reads 0.52%
   (runs/signoff/calne_rtb_ir_nodes.txt); the top's figure rests on the project's own analysis, `make ir-calne_rtb`.
-- The ECO top's goal `bench_max_replay_wait` (at most 9) reads 24: the top bench infers a replay's wait from the link,
-  which holds the tracker's replay pick and the egress, while the bank's own wait (7, the ECO bank's goal) is not
-  visible at the top's ports, and a bench may not reach inside the design (`signoff/pending`, runs/eco.rst).
 - The partitions' input ports keep hold buffers: 355 a bank, 141 in the tracker, against the target of near zero.
   Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a port the 5%
   derates apply to the whole capture clock path with no common path to credit; the tracker's acknowledgment inputs
   of `rx_clk` have a least input delay of 0 (runs/clock_hold.rst).
 - No bench reaches a replay of a slot whose write is still queued, so the write-queue hazard logic of the replay is
-  not exercised (design review S5).
+  not exercised (design review S5). The `starve` run's last phase aims at the case with the shortest timeout and tick
+  and counts it (`write_queue_hazards`: 0 in both revisions). The case needs the slot's last flit to stay 18 cycles in
+  the write queue; the base revision's flits stay 1 cycle, so it cannot arise there, and the ECO revision's stay at
+  most 5 cycles in the bench's runs (`make probe-write-queue`). That the case is unreachable in the ECO revision is
+  not proven, and a copy of the ECO sources without the hazard compare passes every run (doc/spec.rst, Write queue
+  hazard).
+- The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
+  against 1,609 (414 of them on input ports); the cause within the tree builder was not found (runs/signoff.rst).
+- Placed cells: 165,999 in all, 1.47 times the statement of work's "about 113,000"; no logic is added or removed for
+  size, and the growth is the layout's buffers (doc/spec.rst, Placed cells).
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
+
+## Release 1.2
+
+Release 1.2 is commit 8ecb11f; the records of its runs are committed after it. `make signoff` from a clean clone of
+that commit with an empty build folder built both revisions of every level to GDS in 9 minutes and signed off each
+configuration with `--record` in 65 minutes, the project's own checks beside the runs (runs/signoff.rst,
+runs/signoff.csv, runs/signoff/*.txt); it ended with its summary and exited non-zero. The ECO top's goals check passed
+the renamed goal but failed on the pending row that still stood for it; the row was removed (da5a1c9, no build or
+bench input changed) and the ECO top was signed off again in the same clone and build folder. What changed against
+release 1.1: the top bench's `starve` run (the ECO goal's figure measured at equal tick phases, and the write queue
+hazard phase), the top's scan chains balanced against the tracker's chain 8, the ECO top's shift check, the sign-off
+summary of `make signoff`, placed cells and the top's drop at the partitions' supply pins in the measurements.
 
 ## Release 1.1
 
