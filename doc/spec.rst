@@ -290,6 +290,13 @@ at the egress.
 acknowledgments lost, less the largest calm delay, and so also held the tick's phase and the waits of replays that
 timed out together (24 in the ECO revision, 351 in the base; ``runs/eco.rst``).
 
+Bad inputs, on copies of the bench at commit ``d602ed4`` with ``+test=starve`` on the base revision: a copy that
+spaces the lost copies eight ticks apart fails with "3 of 6 measured replays seen" (measured replays missing). A copy
+that takes the phase modulo 32 instead of 64 passes: its calm copies fall on distinct phases, so the check that two
+calm replays at one phase have one delay does not fire, and it prints one delay of -9 cycles and a figure of 90. The
+bench does not fail a measured delay below the calm delay at its phase, which the derivation rules out; that is a
+listed weakness of the run, not changed after the release.
+
 Write queue hazard
 ~~~~~~~~~~~~~~~~~~
 
