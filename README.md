@@ -78,6 +78,8 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   most 5 cycles in the bench's runs (`make probe-write-queue`). That the case is unreachable in the ECO revision is
   not proven, and a copy of the ECO sources without the hazard compare passes every run (doc/spec.rst, Write queue
   hazard).
+- The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
+  rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
 - The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
   against 1,609 (414 of them on input ports); the cause within the tree builder was not found (runs/signoff.rst).
 - Placed cells: 165,999 in all, 1.47 times the statement of work's "about 113,000"; no logic is added or removed for
