@@ -17,6 +17,7 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/flow.mk
 include checks/probe/probe.mk
+include checks/formal/formal.mk
 
 test: test-tracker test-bank test-top
 

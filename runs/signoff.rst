@@ -84,6 +84,11 @@ below: the top's drop at a partition's supply pins at most 0.41% on VDD and 0.34
 ``u_bank3``), so a bank's cells see at most 1.13% and 0.99%, and the tracker's 0.86% and 0.66%, of the 3% per rail.
 Both tops' mutants checks catch 25 of 30 with the five survivors traced in the section calne_rtb below.
 
+The ir check was run again alone with the machine's signoff 1.6d on the release's clone and build
+(``signoff run signoff/calne_rtb.toml --only ir --out`` a folder of its own, 12.8 minutes): 4.442% on VDD and
+4.4629% on VSS, 31.1 and 31.2 mV at ``u_bank0`` (41.283, 233.877), the same node and figures as in the whole run,
+so the ``tool:`` rows stay.
+
 The top bench after this release is the one of commit ``d9c2a05``: the ``starve`` run's starved link delay phase
 (``max_replay_link_delay``: 158 in the base, 7 in the ECO revision) and its write queue hazard phase
 (``write_queue_hazards``: 0 in both; specification, Write queue hazard).

@@ -38,3 +38,34 @@ probe-write-queue: $(PROBE_DIR)/base/calne_rtb_tb $(PROBE_DIR)/eco/calne_rtb_tb
 	  done; \
 	done; \
 	exit $$failed
+
+# WRITE QUEUE STAY SEARCH
+# A measurement beside the proof of checks/formal/formal.mk, not a check: random policies of a tracker
+# stand-in (checks/probe/rtb_tracker_stand_in.sv) and of the ingress drive the ECO revision's top, and the
+# probe prints the longest stay of each run. The target prints how many seeds gave each longest stay. A run
+# without a probe line fails it.
+STAY_SEARCH_SEEDS := 800
+STAY_SEARCH_CYCLES := 50000
+STAY_SEARCH_FILES := $(filter-out $(ECO_DIR)/rtl/tracker/% $(ECO_DIR)/tb/top/%,$(ECO_TOP_TB_FILES)) \
+  checks/probe/rtb_tracker_stand_in.sv checks/probe/rtb_stay_search_tb.sv $(PROBE_FILE)
+
+$(PROBE_DIR)/search/rtb_stay_search_tb: $(ECO_DIR)/patched checks/probe/rtb_tracker_stand_in.sv \
+  checks/probe/rtb_stay_search_tb.sv $(PROBE_FILE)
+	mkdir -p $(PROBE_DIR)/search
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	  --top-module rtb_stay_search_tb -Mdir $(PROBE_DIR)/search/obj -o rtb_stay_search_tb $(STAY_SEARCH_FILES) \
+	  > $(PROBE_DIR)/search/build.log 2>&1 || { tail -n 40 $(PROBE_DIR)/search/build.log; exit 1; }
+	cp $(PROBE_DIR)/search/obj/rtb_stay_search_tb $@
+
+.PHONY: probe-stay-search
+probe-stay-search: $(PROBE_DIR)/search/rtb_stay_search_tb
+	@rm -f $(PROBE_DIR)/search/runs.txt
+	@for seed in $$(seq 1 $(STAY_SEARCH_SEEDS)); do \
+	  line=$$($(PROBE_DIR)/search/rtb_stay_search_tb +seed=$$seed +cycles=$(STAY_SEARCH_CYCLES) \
+	    | grep -E '^POLICY|^PROBE write queue' | tr '\n' ' '); \
+	  case "$$line" in *"longest stay"*) echo "$$line" >> $(PROBE_DIR)/search/runs.txt;; \
+	    *) echo "probe-stay-search: seed $$seed printed no probe line"; exit 1;; esac; \
+	done
+	@echo "longest stay (cycles), seeds"
+	@sed 's/.*longest stay \([0-9]*\) cycles.*/\1/' $(PROBE_DIR)/search/runs.txt | sort -n | uniq -c | awk '{print $$2 ", " $$1}'
+	@echo "longest: $$(sed 's/.*longest stay \([0-9]*\) cycles.*/\1 &/' $(PROBE_DIR)/search/runs.txt | sort -n | tail -1 | cut -d' ' -f2-)"
