@@ -233,9 +233,14 @@ Second review
        queued, ``write_queue_hazards``), and reaches none in either revision: the case needs a stay of 18 cycles in
        the queue, the base revision's flits stay 1 cycle, and the ECO revision's at most 5 in the twelve runs
        (``make probe-write-queue``). A copy of the ECO sources without the hazard compare passes all twelve runs
-       (specification, Write queue hazard).
+       (specification, Write queue hazard). A proof on the RTL with the tracker free within its credits shows the
+       base revision's stay at most 1 cycle for any traffic; in the ECO revision an annealing search with a tracker
+       stand-in reaches a stay of 15 cycles, and the proof of a bound of 17, which would rule the case out, is not
+       decided.
      - ``rtb_bank_tb +test=starve`` on the ECO revision (longest read wait 7 cycles, limit 9; 401 in the base
-       revision), ``make probe-write-queue`` (commit ``2cf5607``), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
+       revision), ``make probe-write-queue`` (commit ``2cf5607``), ``make formal-write-queue`` (base proved; ECO
+       bound 9 gives a trace at step 36; ECO bound 17 undecided), ``make probe-stay-search`` (longest stay 12),
+       ``make probe-stay-anneal`` (15), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
        on commit 7d43aa1 with this change): it fails
        on a link idle cycle after a cycle in which a data flit waited in the ingress, passes on both revisions with 3
        idle cycles, all before the starved phase's first flit, and fails in 5 cycles on the ECO revision with a queue

@@ -316,6 +316,48 @@ complete replay before the next fresh packet, so the fresh flits that fill the q
 refused reads leave. This keeps the stay short, but it is not a bound below 18 cycles: the bound of 26 flits (Pipeline,
 Top) covers all traffic, and whether any traffic reaches a stay of 18 cycles is not shown.
 
+Counted exactly: let the flit be pushed in cycle u and leave in cycle q, and let s be the last cycle up to u that
+began with the queue empty. From s + 1 to q the queue is never empty, so each of those cycles either pops the oldest
+flit or keeps it by a refusal, and the pops are the flits pushed from s to u. The stay q - u is then 1 plus the
+refusals from s + 1 to q less the cycles from s to u without a push. A cycle whose link carries a replayed flit has no
+push, and each refusal comes from its own read, so the stay is at most 1 plus the number of refusals in that stretch
+whose read's flit the egress takes after cycle u. Those reads are bounded only by the bank credits (four a bank, each
+back at the response's pull) and the reservation ring; no bound below 17 follows from these counts alone.
+
+Proof runs (``make formal-write-queue``, ``checks/formal/``). The harness holds the top of either revision in
+functional mode, with the tracker replaced by an empty cell, so that its outputs are free in every cycle within its
+credits (four replay requests and eight offers beyond the takes, ``rtb_replay_q`` and ``rtb_alloc``), the SRAMs' read
+data free, and the kit's clock gates rewritten as flop enables, which is exact for a gate that latches its enable
+while the clock is low (``checks/formal/icg_enable.py``). One pushed flit, chosen freely, is watched until it leaves,
+and the assertion fails when it has stayed more than the bound. On the RTL of commit ``4f1345b``:
+
+- base revision, bound 1: proved by abc pdr (``formal-write-queue-base``, 38 s with the model's build), so no flit
+  of the base revision stays longer than 1 cycle for any traffic;
+- ECO revision, bound 9: a trace at step 36 (``formal-write-queue-low-bound``, 36 s), a stay of 10 cycles from reset,
+  which shows that the check fails on a bound that the design exceeds;
+- ECO revision, bound 17, which with the request's earliest arrival in cycle u + 19 rules out the case: not decided.
+  abc pdr with the hazard compare cut ran 1 h 55 min (to frame 20), abc pdr with localization abstraction on the full
+  model 1 h 54 min (to frame 30), both stopped undecided. On a copy of the harness with invariants added, run here
+  and not kept, k-induction proved them (each bank's four read credits conserved over the issue register, the
+  bank's input register, read queue, read pipeline and the pull counters; the request, offer, descriptor and ring
+  counts; the queue's pointers; the occupancy at most 1 plus the refusals not yet matched by replayed flits), but
+  they did not close the proof: abc pdr with them assumed stopped undecided after 28 minutes, and k-induction to
+  depth 20 with them assumed fails from an unreachable state with 24 flits queued. A proved bound on the queue's
+  occupancy is the missing step. ``make formal-write-queue`` therefore fails.
+
+Searches with a tracker stand-in on the ECO revision's RTL, beside the proof: ``make probe-stay-search`` (800 random
+policies of offers, replay requests, packet lengths and link stalls, 50,000 cycles each) gives a longest stay of 12
+cycles with 8 flits queued. ``make probe-stay-anneal`` replays ``tests/cases/write_queue_stay_15.txt``, which an
+annealing search over 140-cycle input sequences within the tracker's credits wrote (``make
+probe-stay-anneal-search``, seed 22, writes it again byte for byte): a flit stays 15 cycles. In the replay's cycles
+(the first after reset is 0), flits enter the ingress in nearly every cycle up to 35, and the queue refuses its
+oldest flit in cycles 18 to 21 and 30 to 33 (reads of bank 1) while pushes go on, so that 7 flits are ahead of the
+flit pushed in cycle 34. Bank 2 refuses in cycles 35 to 37, the seven leave in 38 to 44 while replayed flits take the
+link, bank 2 refuses again in 45 to 48, and the flit leaves in cycle 49: 7 pops, 7 refusals and its own pop. The same
+stimulus pinned into a copy of the formal harness, run here and not kept, gives the same stay: a bound of 14 fails
+at step 56, and a bound of 15 holds over 100 steps. The ECO revision therefore comes within 3 cycles of the case at
+the shortest timeout and tick, and whether it reaches it is not decided.
+
 ``make probe-write-queue`` runs the top bench's twelve runs of each revision with a probe bound into the write queue
 and the replay module (``checks/probe/rtb_write_queue_probe.sv``, which reads inside the design and is therefore a
 measurement beside the bench). On the bench and RTL of commit ``d9c2a05`` the longest stay of a flit is 1 cycle in

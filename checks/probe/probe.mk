@@ -69,3 +69,32 @@ probe-stay-search: $(PROBE_DIR)/search/rtb_stay_search_tb
 	@echo "longest stay (cycles), seeds"
 	@sed 's/.*longest stay \([0-9]*\) cycles.*/\1/' $(PROBE_DIR)/search/runs.txt | sort -n | uniq -c | awk '{print $$2 ", " $$1}'
 	@echo "longest: $$(sed 's/.*longest stay \([0-9]*\) cycles.*/\1 &/' $(PROBE_DIR)/search/runs.txt | sort -n | tail -1 | cut -d' ' -f2-)"
+
+# WRITE QUEUE STAY ANNEALING
+# A measurement beside the proof, not a check: checks/probe/anneal/ drives the ECO revision's top cycle by
+# cycle, the tracker's outputs within its credits. probe-stay-anneal replays the stimulus of
+# tests/cases/write_queue_stay_15.txt and prints the longest stay; probe-stay-anneal-search runs the search
+# (ANNEAL_SEED, ANNEAL_ITERATIONS) and writes its best stimulus to the build folder.
+ANNEAL_DIR := $(PROBE_DIR)/anneal
+ANNEAL_SEED := 22
+ANNEAL_ITERATIONS := 4000000
+ANNEAL_FILES := $(filter-out $(ECO_DIR)/rtl/tracker/% $(ECO_DIR)/tb/top/%,$(ECO_TOP_TB_FILES)) \
+  checks/probe/anneal/rtb_tracker_pins.sv checks/probe/anneal/rtb_stay_anneal_top.sv
+
+$(ANNEAL_DIR)/rtb_stay_anneal: $(ECO_DIR)/patched checks/probe/anneal/rtb_tracker_pins.sv \
+  checks/probe/anneal/rtb_stay_anneal_top.sv checks/probe/anneal/rtb_stay_anneal.cpp
+	mkdir -p $(ANNEAL_DIR)
+	verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module rtb_stay_anneal_top \
+	  -Mdir $(ANNEAL_DIR)/obj -o rtb_stay_anneal $(ANNEAL_FILES) $(abspath checks/probe/anneal/rtb_stay_anneal.cpp) \
+	  > $(ANNEAL_DIR)/build.log 2>&1 || { tail -n 40 $(ANNEAL_DIR)/build.log; exit 1; }
+	cp $(ANNEAL_DIR)/obj/rtb_stay_anneal $@
+
+.PHONY: probe-stay-anneal probe-stay-anneal-search
+probe-stay-anneal: $(ANNEAL_DIR)/rtb_stay_anneal tests/cases/write_queue_stay_15.txt
+	@$(ANNEAL_DIR)/rtb_stay_anneal 0 0 tests/cases/write_queue_stay_15.txt > $(ANNEAL_DIR)/replay.log
+	@grep '^ANNEAL' $(ANNEAL_DIR)/replay.log || { echo "probe-stay-anneal: no result line"; exit 1; }
+
+probe-stay-anneal-search: $(ANNEAL_DIR)/rtb_stay_anneal
+	@cd $(ANNEAL_DIR) && ./rtb_stay_anneal $(ANNEAL_SEED) $(ANNEAL_ITERATIONS) 2> search_$(ANNEAL_SEED).log \
+	  | tee search_$(ANNEAL_SEED).out
+	@echo "best stimulus: $(ANNEAL_DIR)/best_$(ANNEAL_SEED).txt"

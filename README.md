@@ -74,10 +74,12 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 - No bench reaches a replay of a slot whose write is still queued, so the write-queue hazard logic of the replay is
   not exercised (design review S5). The `starve` run's last phase aims at the case with the shortest timeout and tick
   and counts it (`write_queue_hazards`: 0 in both revisions). The case needs the slot's last flit to stay 18 cycles in
-  the write queue; the base revision's flits stay 1 cycle, so it cannot arise there, and the ECO revision's stay at
-  most 5 cycles in the bench's runs (`make probe-write-queue`). That the case is unreachable in the ECO revision is
-  not proven, and a copy of the ECO sources without the hazard compare passes every run (doc/spec.rst, Write queue
-  hazard).
+  the write queue. The base revision's flits stay at most 1 cycle for any traffic (proved, `make
+  formal-write-queue-base`), so it cannot arise there. The ECO revision's flits stay at most 5 cycles in the bench's
+  runs (`make probe-write-queue`), but 15 cycles in a stimulus that an annealing search with a tracker stand-in found
+  (`make probe-stay-anneal`); the proof of a bound of 17 cycles, which would rule the case out, was not decided in
+  about two hours of abc pdr, so `make formal-write-queue` fails. A copy of the ECO sources without the hazard compare
+  passes every bench run (doc/spec.rst, Write queue hazard).
 - The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
 - The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
@@ -137,6 +139,8 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 | `make flat-timing`, `make flat-timing-eco` | the hierarchy timed flat in both modes at SS and FF, per revision |
 | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco` | a pattern shifted through every scan chain of a level's final netlist |
 | `make probe-write-queue` | the top bench's runs of both revisions with a probe bound into the write queue and the replay module: longest stay of a flit, shortest gap to a replay request, requests that met a queued write (a measurement beside the bench, doc/spec.rst, Write queue hazard) |
+| `make formal-write-queue` | proofs of a bound on a flit's stay in the top's write queue (doc/spec.rst, Write queue hazard): 1 cycle in the base revision (proved), 17 in the ECO revision (not decided; the target fails), and a run with a bound of 9 that must give a trace |
+| `make probe-stay-search`, `make probe-stay-anneal` | random policies, and the stimulus of an annealing search (`tests/cases/write_queue_stay_15.txt`), of a tracker stand-in on the ECO top: longest stays in the write queue (measurements beside the proof) |
 | `make model` | the two protocol models (outside CI) |
 
 `build/` holds everything built; make it a link to a folder outside the checkout.
