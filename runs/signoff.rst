@@ -86,8 +86,9 @@ Both tops' mutants checks catch 25 of 30 with the five survivors traced in the s
 
 The ir check was run again alone with the machine's signoff 1.6d on the release's clone and build
 (``signoff run signoff/calne_rtb.toml --only ir --out`` a folder of its own, 12.8 minutes): 4.442% on VDD and
-4.4629% on VSS, 31.1 and 31.2 mV at ``u_bank0`` (41.283, 233.877), the same node and figures as in the whole run,
-so the ``tool:`` rows stay.
+4.4629% on VSS, 31.1 and 31.2 mV at ``u_bank0`` (41.283, 233.877), the same node and figures as in the whole run;
+for ``signoff/calne_rtb_eco.toml`` likewise (14.2 minutes) 4.3831% and 4.4039%, 30.7 and 30.8 mV at the same node.
+The ``tool:`` rows stay.
 
 The top bench after this release is the one of commit ``d9c2a05``: the ``starve`` run's starved link delay phase
 (``max_replay_link_delay``: 158 in the base, 7 in the ECO revision) and its write queue hazard phase
