@@ -342,8 +342,12 @@ and the assertion fails when it has stayed more than the bound. On the RTL of co
   bank's input register, read queue, read pipeline and the pull counters; the request, offer, descriptor and ring
   counts; the queue's pointers; the occupancy at most 1 plus the refusals not yet matched by replayed flits), but
   they did not close the proof: abc pdr with them assumed stopped undecided after 28 minutes, and k-induction to
-  depth 20 with them assumed fails from an unreachable state with 24 flits queued. A proved bound on the queue's
-  occupancy is the missing step. ``make formal-write-queue`` therefore fails.
+  depth 20 with them assumed fails from an unreachable state with 24 flits queued. Further invariants of the replay
+  path, proved the same way (each pending read and capture stage names a valid descriptor of its bank, a replay
+  that the egress has opened has all its flits pulled, and each refusal still in the two ready registers belongs to
+  a read still in its bank), left k-induction to depth 20 failing from an unreachable state with 15 flits queued.
+  A proved bound on the queue's occupancy, near the 9 flits seen, is the missing step. ``make formal-write-queue``
+  therefore fails.
 
 Searches with a tracker stand-in on the ECO revision's RTL, beside the proof: ``make probe-stay-search`` (800 random
 policies of offers, replay requests, packet lengths and link stalls, 50,000 cycles each) gives a longest stay of 12
