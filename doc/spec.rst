@@ -359,8 +359,10 @@ oldest flit in cycles 18 to 21 and 30 to 33 (reads of bank 1) while pushes go on
 flit pushed in cycle 34. Bank 2 refuses in cycles 35 to 37, the seven leave in 38 to 44 while replayed flits take the
 link, bank 2 refuses again in 45 to 48, and the flit leaves in cycle 49: 7 pops, 7 refusals and its own pop. The same
 stimulus pinned into a copy of the formal harness, run here and not kept, gives the same stay: a bound of 14 fails
-at step 56, and a bound of 15 holds over 100 steps. The ECO revision therefore comes within 3 cycles of the case at
-the shortest timeout and tick, and whether it reaches it is not decided.
+at step 56, and a bound of 15 holds over 100 steps. Twelve more seeds of the same search (30 to 41, 4,000,000
+iterations each, half of them scoring the occupancy first; run here on commit ``0834590``, outputs not kept) reached
+longest stays of 12 to 15 cycles and at most 9 flits queued. The ECO revision therefore comes within 3 cycles of the
+case at the shortest timeout and tick, and whether it reaches it is not decided.
 
 ``make probe-write-queue`` runs the top bench's twelve runs of each revision with a probe bound into the write queue
 and the replay module (``checks/probe/rtb_write_queue_probe.sv``, which reads inside the design and is therefore a

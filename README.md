@@ -58,6 +58,7 @@ non-zero.
 | Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.2 |
 | Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions (the top: 12 chains, 51,814 flops, 51,822 in the ECO revision); longest chain 6,078 (the top's own flops run ahead of the bank chains, doc/integration.rst) | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.2 build |
 | Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.2 build |
+| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided (open) | `make formal-write-queue`, `make probe-stay-anneal`, commit 988236a; doc/spec.rst (Write queue hazard) |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
