@@ -236,7 +236,7 @@ Second review
        (specification, Write queue hazard). A proof on the RTL with the tracker free within its credits shows the
        base revision's stay at most 1 cycle for any traffic; in the ECO revision an annealing search with a tracker
        stand-in reaches a stay of 15 cycles, and the proof of a bound of 17, which would rule the case out, is not
-       decided.
+       decided by abc pdr, abc dprove or rIC3.
      - ``rtb_bank_tb +test=starve`` on the ECO revision (longest read wait 7 cycles, limit 9; 401 in the base
        revision), ``make probe-write-queue`` (commit ``2cf5607``), ``make formal-write-queue`` (base proved; ECO
        bound 9 gives a trace at step 36; ECO bound 17 undecided), ``make probe-stay-search`` (longest stay 12),

@@ -349,6 +349,26 @@ and the assertion fails when it has stayed more than the bound. On the RTL of co
   A proved bound on the queue's occupancy, near the 9 flits seen, is the missing step. ``make formal-write-queue``
   therefore fails.
 
+Further proof runs of the ECO revision with bound 17, on the RTL of commit ``0ea8a8c`` (run here, outputs not kept),
+all stopped undecided:
+
+- the harness as ``formal-write-queue-eco`` builds it, with the reservation's two hazard flags (``hazard`` and
+  ``arrival_hazard`` of ``rtb_replay``) cut to free inputs, which only adds behaviours, so that a proof would hold for
+  the design, and ABC's signal correspondence (``scorr``) first: 2,140 registers, about 650 after simplification.
+  abc pdr ran 4 h, its time limit (to frame 25), abc dprove 1 h 50 min, and rIC3 1.5.1 (an IC3 model checker,
+  tools/README.rst) 35 minutes to 1 h 30 min in each of six settings (its defaults, internal signals, dynamic
+  generalization, counterexamples to propagation, two other random seeds), to frame 19 at most. Bounds of 20 and 24
+  cycles were not decided in 45 minutes to 1 hour either, by abc pdr or by rIC3;
+- the same harness with the invariants of the copy above that were proved assumed: abc pdr with six seeds (1 h 20 min
+  to 1 h 45 min, frames 11 to 18) and rIC3's IC3 with four seeds (1 h 20 min to 2 h, frames 14 to 22); rIC3's
+  k-induction with simple paths reached depth 56 in 2 h 25 min, its induction step failing at every depth;
+- bounded model checking of the cut harness by rIC3 (with the kissat solver): no stay above 17 cycles in any run of
+  up to 52 steps from the harness's start, 7 of them in reset, in 2 h 35 min. The 15-cycle stimulus below needs 56
+  steps, so this bound does not reach the traffic that comes nearest the case.
+
+A stay above 17 cycles, if there is one, needs a longer build-up than these bounded runs cover, and none of the
+proof engines tried here found, within these runs, an invariant that bounds the queue's occupancy.
+
 Searches with a tracker stand-in on the ECO revision's RTL, beside the proof: ``make probe-stay-search`` (800 random
 policies of offers, replay requests, packet lengths and link stalls, 50,000 cycles each) gives a longest stay of 12
 cycles with 8 flits queued. ``make probe-stay-anneal`` replays ``tests/cases/write_queue_stay_15.txt``, which an

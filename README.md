@@ -58,7 +58,7 @@ non-zero.
 | Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.2 |
 | Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions (the top: 12 chains, 51,814 flops, 51,822 in the ECO revision); longest chain 6,078 (the top's own flops run ahead of the bank chains, doc/integration.rst) | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.2 build |
 | Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.2 build |
-| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided (open) | `make formal-write-queue`, `make probe-stay-anneal`, commit 988236a; doc/spec.rst (Write queue hazard) |
+| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided by abc pdr, dprove or rIC3, no stay above 17 in runs of up to 52 steps from reset (open) | `make formal-write-queue`, `make probe-stay-anneal`, commits 988236a and 0ea8a8c; doc/spec.rst (Write queue hazard) |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
@@ -78,9 +78,10 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   the write queue. The base revision's flits stay at most 1 cycle for any traffic (proved, `make
   formal-write-queue-base`), so it cannot arise there. The ECO revision's flits stay at most 5 cycles in the bench's
   runs (`make probe-write-queue`), but 15 cycles in a stimulus that an annealing search with a tracker stand-in found
-  (`make probe-stay-anneal`); the proof of a bound of 17 cycles, which would rule the case out, was not decided in
-  about two hours of abc pdr, so `make formal-write-queue` fails. A copy of the ECO sources without the hazard compare
-  passes every bench run (doc/spec.rst, Write queue hazard).
+  (`make probe-stay-anneal`); the proof of a bound of 17 cycles, which would rule the case out, was not decided by
+  abc pdr (up to 4 h, its time limit), abc dprove or rIC3 (IC3 in six settings; k-induction with the invariants
+  proved on a copy, to depth 56), so `make formal-write-queue` fails. A copy of the ECO sources without the hazard
+  compare passes every bench run (doc/spec.rst, Write queue hazard).
 - The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
 - The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
