@@ -384,6 +384,17 @@ iterations each, half of them scoring the occupancy first; run here on commit ``
 longest stays of 12 to 15 cycles and at most 9 flits queued. The ECO revision therefore comes within 3 cycles of the
 case at the shortest timeout and tick, and whether it reaches it is not decided.
 
+A further method was started and not brought to a result: bounded model checking of the formal harness with the inputs
+pinned to the 15-cycle stimulus up to a cut cycle and free after it, so that the solver searches only the extensions of
+that build-up. Its first run (cut at the watched flit's push in cycle 34, bound 14, abc bmc3) stopped before solving,
+since the pinned tables left undefined bits in the model, and no run with bound 17 was made; no file of it is kept. The
+replay of the 15-cycle case on the new build gave the same stay of 15 cycles and 9 flits queued. From the patch and the
+trace, without a run that checks it: a read issued in cycle i reaches the bank in i + 2, the queue sees the bank's
+refusal 4 cycles after the arrival, four reads of one bank refuse in a row only after three pops to that bank just
+before, and one bank's credits come back about 11 to 12 cycles after such a run, so a stay of 18 cycles needs about 8 or
+9 flits ahead at the push and blocking refusals in nearly half of the 18 cycles after it. Whether traffic reaches that
+stays undecided.
+
 ``make probe-write-queue`` runs the top bench's twelve runs of each revision with a probe bound into the write queue
 and the replay module (``checks/probe/rtb_write_queue_probe.sv``, which reads inside the design and is therefore a
 measurement beside the bench). On the bench and RTL of commit ``d9c2a05`` the longest stay of a flit is 1 cycle in

@@ -4,6 +4,33 @@ Sign-off runs
 Each entry is a whole ``signoff run signoff/LEVEL.toml``, one at a time, with 8 cores. The verdict lines of the last
 run of each level are in ``runs/signoff/LEVEL.txt`` and its figures in ``runs/signoff.csv``.
 
+Release 1.2 repeated on a replaced machine
+------------------------------------------
+
+``make signoff`` from a clean clone of commit ``5c769ec`` (release 1.2's design, benches, constraints and flow; the
+later commits change documents, run records, the pending list and the formal and probe targets only) with an empty build
+folder, on a new machine of the same kind (15 cores, 47 GB), ran from 09:38 to 12:15 UTC, 157.5 minutes in all, beside
+other jobs that kept the cores busy. It ended with its summary, the five verdict lines, "own checks: passed" and "not
+signed off", and exited non-zero, as in release 1.2:
+
+=================== ============================================================================
+Configuration       Verdict
+=================== ============================================================================
+``rtb_bank``        SIGNOFF PASS, 27 passed
+``rtb_tracker``     SIGNOFF PASS, 27 passed
+``calne_rtb``       SIGNOFF OPEN, 26 passed; open: mutants, ir
+``rtb_bank-eco``    SIGNOFF PASS, 28 passed
+``calne_rtb-eco``   SIGNOFF OPEN, 27 passed; open: mutants, ir
+=================== ============================================================================
+
+Each configuration passed one check fewer than in release 1.2: the lock check was not applicable, since the clone stood
+outside the project's workspace and had no locked limits beside it; ``signoff lock`` in the working checkout gave LOCK
+PASS the same day. After the recipe the clone's tracked files were unchanged (``git status`` clean): ``--record`` wrote
+``runs/signoff.csv`` byte for byte as committed, so every sign-off figure of the table above repeated exactly, including
+the ir rows: 4.442% on VDD and 4.4629% on VSS at ``u_bank0`` (41.283, 233.877) in the base top and 4.3831% and 4.4039%
+at the same node in the ECO top, where the check puts the bank's whole current. The ``tool:`` rows of
+``signoff/pending`` were tried again in these whole runs and stay.
+
 Release 1.2
 -----------
 

@@ -26,7 +26,10 @@ delay under starvation against the bound derived in doc/spec.rst, passes (7 agai
 passes at every level, with slack, electrical, corners, drc and lvs at both tops. Flat timing, scan shift (longest chain
 6,078 flops), the four-state reset check, the measurements and the hand-off SDC check pass on both revisions, and every
 routed partition lies inside the 53 to 59% utilization band. `make signoff` therefore ends "not signed off" and exits
-non-zero.
+non-zero. The same recipe from a clean clone of commit 5c769ec on a replaced machine gave release
+1.2's recorded verdicts (the lock check not applicable in the clone) and every sign-off figure exactly, the ir rows
+included (runs/signoff.rst, Release 1.2 repeated on a replaced
+machine).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
