@@ -18,6 +18,7 @@ include eco/eco.mk
 include eco/flow.mk
 include checks/probe/probe.mk
 include checks/formal/formal.mk
+include checks/unit/unit.mk
 
 test: test-tracker test-bank test-top
 
@@ -28,12 +29,12 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.odb flow/write_netlist.tcl
 
 # CONTINUOUS INTEGRATION
 # Sources, benches, coverage and mutants at every level, the flow of the bank (the partition placed four times)
-# through placement with its netlist proved equal to the RTL, and the early constraint
-# check on every level.
+# through placement with its netlist proved equal to the RTL, the early constraint
+# check on every level, and the write queue unit bench with its run on the copy without the hazard compare.
 CI_MAIN := rtb_bank
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci: ci-sources ci-flow ci-early check-xreset
+ci: ci-sources ci-flow ci-early check-xreset test-write-queue-unit test-write-queue-unit-mutant
 
 .PHONY: ci-sources ci-flow ci-early
 ci-sources:
