@@ -227,18 +227,27 @@ Second review
        and one because a full queue stops a push even in a cycle with a pop. Synthesized top cells 27,145 before,
        44,697 after (``make synth-calne_rtb``). The deeper queue's slot compares first missed placed timing by
        134 ps in the replay's reservation; a request's slot is now compared once, when it arrives, and its match
-       is kept against the queue's valid bits. Weakness: no bench run reaches a replay whose slot still has a
-       write queued, so neither the old nor the new hazard logic is exercised. The ``starve`` run's last phase aims
-       at the case (shortest timeout and tick, copies lost whose timeout falls while their last flit is surely
-       queued, ``write_queue_hazards``), and reaches none in either revision: the case needs a stay of 18 cycles in
+       is kept against the queue's valid bits. Weakness: no run of the top bench reaches a replay whose slot still
+       has a write queued, so the top bench exercises neither the old nor the new hazard logic. The ``starve`` run's
+       last phase aims at the case (shortest timeout and tick, copies lost whose timeout falls while their last flit
+       is surely queued, ``write_queue_hazards``), and reaches none in either revision: the case needs a stay of 18 cycles in
        the queue, the base revision's flits stay 1 cycle, and the ECO revision's at most 5 in the twelve runs
        (``make probe-write-queue``). A copy of the ECO sources without the hazard compare passes all twelve runs
        (specification, Write queue hazard). A proof on the RTL with the tracker free within its credits shows the
        base revision's stay at most 1 cycle for any traffic; in the ECO revision an annealing search with a tracker
        stand-in reaches a stay of 15 cycles, and the proof of a bound of 17, which would rule the case out, is not
        decided by abc pdr, abc dprove or rIC3.
+
+       A unit bench of the top's steering, write queue, replay and egress (``checks/unit/``, ``make
+       test-write-queue-unit``) replaces the tracker and the banks with stand-ins whose write-ready has long low
+       stretches, so a slot's flits stay queued while its replay request arrives. On commit ``2953108`` it reaches
+       1,501 such requests in 100,000 cycles and every replayed flit matches the data written. On the copy without
+       the hazard compare (``make test-write-queue-unit-mutant``) it fails at cycle 67, with 7,942 replayed flits
+       that differ from the data written (runs/write_queue_unit.rst). The compare is therefore shown to work when
+       the case arises; whether the full top reaches the case stays open.
      - ``rtb_bank_tb +test=starve`` on the ECO revision (longest read wait 7 cycles, limit 9; 401 in the base
-       revision), ``make probe-write-queue`` (commit ``2cf5607``), ``make formal-write-queue`` (base proved; ECO
+       revision), ``make test-write-queue-unit`` and ``make test-write-queue-unit-mutant`` (commit ``2953108``),
+       ``make probe-write-queue`` (commit ``2cf5607``), ``make formal-write-queue`` (base proved; ECO
        bound 9 gives a trace at step 36; ECO bound 17 undecided), ``make probe-stay-search`` (longest stay 12),
        ``make probe-stay-anneal`` (15), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
        on commit 7d43aa1 with this change): it fails

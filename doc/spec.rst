@@ -413,8 +413,12 @@ loses its first acknowledgment, and its first replay is counted in ``write_queue
 checked against the data sent. Since the queue is never full in these runs the bound never exceeds a flit's push by
 more than one cycle, and the figure is 0 in both revisions: the run does not reach the case, and the bench prints a
 note rather than failing. On a copy of the ECO revision's sources with the hazard check removed (the reservation and
-the early credit return without the slot compare) all twelve runs of the top bench pass, so no run shows what the
-check guards. The weakness stays listed (design review S5).
+the early credit return without the slot compare) all twelve runs of the top bench pass, so no run of the top bench
+shows what the check guards. The weakness stays listed (design review S5). A unit bench of the top's steering, write
+queue, replay and egress, with stand-ins for the tracker and the banks whose write-ready has long low stretches
+(``make test-write-queue-unit``, ``checks/unit/``), reaches the case 1,501 times in its run and fails on such a
+copy with replayed flits that differ from the data written (``make test-write-queue-unit-mutant``,
+``runs/write_queue_unit.rst``). ``rtb_replay.sv`` is the same in both revisions.
 
 Clocks and modes
 ----------------

@@ -75,8 +75,10 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a port the 5%
   derates apply to the whole capture clock path with no common path to credit; the tracker's acknowledgment inputs
   of `rx_clk` have a least input delay of 0 (runs/clock_hold.rst).
-- No bench reaches a replay of a slot whose write is still queued, so the write-queue hazard logic of the replay is
-  not exercised (design review S5). The `starve` run's last phase aims at the case with the shortest timeout and tick
+- No run of the top bench reaches a replay of a slot whose write is still queued, so the top bench does not exercise
+  the write-queue hazard logic of the replay (design review S5). The unit bench of `make test-write-queue-unit`
+  does, with stand-ins for the tracker and the banks (1,501 cases, runs/write_queue_unit.rst), but the full top
+  reaching the case is not shown. The `starve` run's last phase aims at the case with the shortest timeout and tick
   and counts it (`write_queue_hazards`: 0 in both revisions). The case needs the slot's last flit to stay 18 cycles in
   the write queue. The base revision's flits stay at most 1 cycle for any traffic (proved, `make
   formal-write-queue-base`), so it cannot arise there. The ECO revision's flits stay at most 5 cycles in the bench's
@@ -84,7 +86,7 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   (`make probe-stay-anneal`); the proof of a bound of 17 cycles, which would rule the case out, was not decided by
   abc pdr (up to 4 h, its time limit), abc dprove or rIC3 (IC3 in six settings; k-induction with the invariants
   proved on a copy, to depth 56), so `make formal-write-queue` fails. A copy of the ECO sources without the hazard
-  compare passes every bench run (doc/spec.rst, Write queue hazard).
+  compare passes every run of the top bench (doc/spec.rst, Write queue hazard); the unit bench fails on such a copy.
 - The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
 - The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
@@ -133,7 +135,7 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 |---|---|
 | `make test` | the three testbenches on the RTL |
 | `make test-bank-eco`, `make test-top-eco` | the bank and top benches on the ECO revision (patches of `eco/` applied to a copy) |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks at every level; the bank's flow through its stitched placement, with its netlist proved equal to the RTL and the floorplan targets checked; early constraint checks; the four-state reset check |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks at every level; the bank's flow through its stitched placement, with its netlist proved equal to the RTL and the floorplan targets checked; early constraint checks; the four-state reset check; the write queue unit bench and its bad input |
 | `make check-tools` | the machine's tools that the build calls are on PATH (`tools/check_tools.sh`, which CI runs first) |
 | `make synth` | synthesis of the three levels |
 | `make equiv`, `make equiv-LEVEL` | each level's netlist proved equal to its RTL |
@@ -143,6 +145,8 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 | `make measure-LEVEL` | the targets that sign-off does not measure: utilization, channels, skew, hold buffers by class, cells |
 | `make flat-timing`, `make flat-timing-eco` | the hierarchy timed flat in both modes at SS and FF, per revision |
 | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco` | a pattern shifted through every scan chain of a level's final netlist |
+| `make test-write-queue-unit` | the unit bench of the top's steering, write queue, replay and egress with stand-ins for the tracker and the banks, whose write-ready has long low stretches (`checks/unit/`): replay requests that meet a queued write of their slot, every replayed flit checked against the data written; it fails when no such request occurs, and covers the ECO revision while `eco/rtl.patch` changes none of its sources |
+| `make test-write-queue-unit-mutant` | the same bench on a copy of `rtb_replay.sv` without the hazard compare; it passes only when the bench fails there with replayed flits that differ from the data written |
 | `make probe-write-queue` | the top bench's runs of both revisions with a probe bound into the write queue and the replay module: longest stay of a flit, shortest gap to a replay request, requests that met a queued write (a measurement beside the bench, doc/spec.rst, Write queue hazard) |
 | `make formal-write-queue` | proofs of a bound on a flit's stay in the top's write queue (doc/spec.rst, Write queue hazard): 1 cycle in the base revision (proved), 17 in the ECO revision (not decided; the target fails), and a run with a bound of 9 that must give a trace |
 | `make probe-stay-search`, `make probe-stay-anneal` | random policies, and the stimulus of an annealing search (`tests/cases/write_queue_stay_15.txt`), of a tracker stand-in on the ECO top: longest stays in the write queue (measurements beside the proof) |
