@@ -28,7 +28,7 @@ endef
 define unit_run
 	start=$$(date +%s.%N); \
 	timeout 600 $(1)/rtb_write_queue_unit_tb +seed=$(UNIT_SEED) +cycles=$(UNIT_CYCLES) > $(1)/run.log 2>&1; \
-	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	seconds=$$(awk -v end=$$(date +%s.%N) -v start=$$start 'BEGIN { print end - start }'); \
 	grep -E '^UNIT' $(1)/run.log; \
 	printf 'run time %.1f s (%s)\n' $$seconds $(1)/run.log
 endef
