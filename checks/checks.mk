@@ -207,6 +207,44 @@ endef
 $(eval $(call flat_run,flat-timing,,$(FLAT_RECORD)))
 $(eval $(call flat_run,flat-timing-fault,tests/cases/flat_timing_slow_crossing.tcl,$(FLAT_DIR)/flat-timing-fault.rst))
 
+# TOP'S LAUNCH AT THE PARTITION INPUTS
+# The flat design of flat timing, in the functional mode at one corner, gives the least
+# arrival at each partition input against the mean clock arrival of that partition's
+# registers, and the flat hold slack of the paths through those inputs. Only the final
+# netlists and parasitics serve, since the figures need the built clock trees; the check
+# reads them where they are and rebuilds nothing.
+PORT_LAUNCH_CORNER ?= ff
+
+# Instance whose groups the bad input must leave without a figure
+PORT_LAUNCH_MISSES := u_bank4
+
+# $(1) run name, $(2) bad input or nothing
+define port_launch_run
+.PHONY: $(1)
+$(1): checks/port_launch.tcl constraints/$(FLAT_TOP).func.sdc $(foreach level,$(LEVELS),constraints/$(level).func.sdc) $(2)
+	@mkdir -p $(FLAT_DIR)/$(1)
+	@log=$(FLAT_DIR)/$(1)/func_$(PORT_LAUNCH_CORNER).log; \
+	  CORNER=$(PORT_LAUNCH_CORNER) FINAL=$(FLAT_FINAL) OUT=$(FLAT_DIR)/$(1)/func_$(PORT_LAUNCH_CORNER).txt FAULT=$(2) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+	  NETLISTS='$(foreach level,$(LEVELS),$(call flat_inputs,$(level),$(PORT_LAUNCH_CORNER)))' \
+	  $(CHECKS_TIMEOUT) $(LAYOUT_RUN) checks/port_launch.tcl > $$$$log 2>&1; \
+	  code=$$$$?; \
+	  grep -E '^(LAUNCH|bad input)' $$$$log; \
+	  if [ -z "$(2)" ]; then \
+	    if [ $$$$code -eq 0 ] && grep -qx 'LAUNCH PASS' $$$$log; then exit 0; fi; \
+	    grep -q '^LAUNCH FAIL' $$$$log || tail -5 $$$$log; \
+	    echo "$(1): FAIL"; exit 1; \
+	  fi; \
+	  if [ $$$$code -ne 0 ] && grep -q '^LAUNCH FAIL' $$$$log && grep -q '^LAUNCH $(PORT_LAUNCH_MISSES) .*no figure' $$$$log; then \
+	    echo "$(1): fails as expected"; \
+	  else \
+	    echo "$(1): FAIL (the bad input was not caught)"; exit 1; \
+	  fi
+endef
+
+$(eval $(call port_launch_run,port-launch,))
+$(eval $(call port_launch_run,port-launch-fault,tests/cases/port_launch_missing_instance.tcl))
+
 # SCAN SHIFT
 # Each level's latest database that the flow wrote (final back to place) is written
 # out as a netlist and simulated in shift mode with cell models made from the kit's Liberty
