@@ -136,6 +136,51 @@ $(eval $(call measure_run,calne_rtb,measure-fault-calne_rtb,tests/cases/measure_
 measure: $(addprefix measure-,$(LEVELS))
 measure-fault: measure-fault-rtb_bank measure-fault-calne_rtb
 
+# INSERTED CELLS BY ROOT
+# Each class of cells that the layout inserts in a level's final database, grouped by the
+# driver at the root of the net tree that they serve, with its loads and spread; the class
+# totals must equal those of the level's measurement in runs/<level>_measure.txt. The
+# terminal shows each class's largest groups, and build/checks/layout_cells/<run>.txt holds
+# all of them. The check reads the database as it is and rebuilds nothing.
+LAYOUT_CELLS_DIR := $(CHECKS_DIR)/layout_cells
+
+# Lines that the bad input must give
+LAYOUT_CELLS_MISSES := ^CELLS UNCLASSED stray_buffer |^CELLS NO ROOT hold999999: |^CELLS TOTAL class=setup_repair_buffers .* MISS|^CELLS TOTAL class=hold_buffers .* MISS
+
+# $(1) level, $(2) run name, $(3) bad input or nothing
+define layout_cells_run
+.PHONY: $(2)
+$(2): checks/layout_cells.tcl flow/$(1)/settings.tcl $(3)
+	@mkdir -p $(LAYOUT_CELLS_DIR)
+	@test -f $(BUILD)/$(1)/final.odb || { echo "CELLS $(1): no final database $(BUILD)/$(1)/final.odb"; exit 1; }
+	@LEVEL=$(1) ODB=$(BUILD)/$(1)/final.odb NETLIST=$(NETLIST_$(1)) MEASURE=runs/$(1)_measure.txt THREADS=$(LAYOUT_THREADS) \
+	  OUT=$(LAYOUT_CELLS_DIR)/$(2).txt FAULT=$(3) $(CHECKS_TIMEOUT) $(LAYOUT_RUN) checks/layout_cells.tcl \
+	  > $(LAYOUT_CELLS_DIR)/$(2).log 2>&1; \
+	  code=$$$$?; \
+	  grep -E '^(CELLS|bad input)' $(LAYOUT_CELLS_DIR)/$(2).log; \
+	  if [ -z "$(3)" ]; then \
+	    if [ $$$$code -eq 0 ] && grep -qx 'CELLS PASS $(1)' $(LAYOUT_CELLS_DIR)/$(2).log; then exit 0; fi; \
+	    grep -q '^CELLS FAIL' $(LAYOUT_CELLS_DIR)/$(2).log || tail -5 $(LAYOUT_CELLS_DIR)/$(2).log; \
+	    echo "$(2): FAIL"; exit 1; \
+	  fi; \
+	  missed=1; \
+	  IFS='|' read -ra rules <<< '$(LAYOUT_CELLS_MISSES)'; \
+	  for rule in "$$$${rules[@]}"; do \
+	    grep -qE "$$$$rule" $(LAYOUT_CELLS_DIR)/$(2).log || { echo "$(2): no line $$$$rule"; missed=0; }; \
+	  done; \
+	  if [ $$$$code -ne 0 ] && [ $$$$missed -eq 1 ] && grep -q '^CELLS FAIL $(1)' $(LAYOUT_CELLS_DIR)/$(2).log; then \
+	    echo "$(2): fails as expected"; \
+	  else \
+	    echo "$(2): FAIL (the bad input was not caught)"; exit 1; \
+	  fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_cells_run,$(level),layout-cells-$(level),)))
+$(eval $(call layout_cells_run,calne_rtb,layout-cells-fault,tests/cases/layout_cells_faults.tcl))
+
+.PHONY: layout-cells
+layout-cells: $(addprefix layout-cells-,$(LEVELS))
+
 # FLAT TIMING
 # The top is linked with every level's netlist and timed in each mode at the slow and fast
 # corners. Sign-off needs the final netlists and the parasitics extracted with each level's
