@@ -4,7 +4,7 @@ Inserted cells of release 1.2 by root
 The top of release 1.2 places 64,041 cells, of which 44,071 come from synthesis. The other 19,970 were inserted by
 the layout: band repeaters 3,969, hold buffers 2,256, clock tree 1,623, port buffers 637, and 11,485 others (setup
 repair buffers 10,525, slew and load repair buffers 328, rebuilt logic 631 and one tie cell), as
-``runs/calne_rtb_measure.txt`` counts them. We grouped each class by the driver at the root of the net tree that its
+``runs/calne_rtb_measure.txt`` counts them. Each class is grouped here by the driver at the root of the net tree that its
 cells serve, so that each group can be fixed at its cause.
 
 What was run
@@ -172,7 +172,7 @@ Where the "setup repair buffers" come from
 The layout tool numbers every inserted cell from one counter. At the top, the port buffers take 1 to 635 and the band
 repeaters of the placement stage start at 12,134. Between the two the placement stage runs only the global placement
 (``flow/place.tcl``), so a cell named ``rebuffer`` with a number below 12,134 was inserted by the timing-driven global
-placement, which keeps the buffers that it adds for the limits of slew, load and fanout, as its log states. We counted
+placement, which keeps the buffers that it adds for the limits of slew, load and fanout, as its log states. They were counted
 them with a copy of ``checks/layout_cells.tcl`` that adds to each group this count and the count of ``band_near`` and
 ``band_far`` cells, run once on the release 1.2 top and not committed: 7,467 of the 10,525 setup repair buffers and
 426 of the 737 band repeaters that are repair cells on crossing nets, 7,893 in all, have such numbers. The other 3,058
@@ -239,7 +239,7 @@ was tried.
   clock arrival at the ingress registers decides it.
 - Clock tree (1,623 cells). The write queue entries' gates drive 896 clock cells for 13,624 flops, each entry spread
   over about 210 um, and the replay buffer's 12 gates 397 cells. Grouping each entry's flops would shorten these trees
-  but lengthen each flit bit's net across the entries, the opposite of the ingress fix above. We propose no fix for
+  but lengthen each flit bit's net across the entries, the opposite of the ingress fix above. No fix is proposed for
   it.
 
 The partitions
