@@ -379,6 +379,7 @@ if {$level eq "calne_rtb"} {
 # a flop keeps when the scan stage swaps it for its twin), or inserted by a stage of the flow
 # under the name that the stage gives it. Sizing keeps a cell's name and adds none.
 # - port buffers: port_buffer<n> (placement stage), scan_in_buffer_<chain> (stitch stage)
+# - scan enable tree: scan_en_buffer<n> (placement stage)
 # - band repeaters: band_near<n> and band_far<n> (placement stage), and the repair buffers and
 #   inverters below that lie in the band partition's band or on a net that crosses it
 # - hold buffers: hold<n> (hold repairs of the clock-tree, global-route and last stages)
@@ -395,6 +396,7 @@ if {$level eq "calne_rtb"} {
 # A cell that fits none of these is unclassified, and the measurement fails on it.
 set inserted_patterns {
   "port buffers" {^port_buffer[0-9]+$ ^scan_in_buffer_[0-9]+$}
+  "scan enable tree" {^scan_en_buffer[0-9]+$}
   "band repeaters" {^band_(near|far)[0-9]+$}
   "hold buffers" {^hold[0-9]+$}
   "clock tree" {^clkbuf_ ^clock_lead2?_}
@@ -445,8 +447,9 @@ proc net_sides {net} {
 }
 set net_side_cache [dict create]
 
-set origin [dict create "from synthesis" 0 "port buffers" 0 "band repeaters" 0 "hold buffers" 0 "clock tree" 0 \
-  "others" 0]
+set origin [dict create "from synthesis" 0 "port buffers" 0 "scan enable tree" 0 "band repeaters" 0 "hold buffers" 0 \
+  "clock tree" 0 "others" 0]
+set origin_area [dict map {class count} $origin {expr {0.0}}]
 set others [dict create "setup repair buffers" 0 "slew and load repair buffers" 0 "rebuilt logic" 0 "tie cells" 0]
 set band_kinds [dict create pairs 0 "repairs on crossing nets" 0 "repairs in the band" 0]
 set physical [dict create "taps and end caps" 0 fillers 0]
@@ -462,8 +465,10 @@ foreach inst [$block getInsts] {
       "fillers" : "taps and end caps"}]
     continue
   }
+  set cell_area_um2 [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[dict exists $synthesized_names $name]} {
     dict incr origin "from synthesis"
+    dict set origin_area "from synthesis" [expr {[dict get $origin_area "from synthesis"] + $cell_area_um2}]
     continue
   }
   set class ""
@@ -509,6 +514,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr origin $class
+  dict set origin_area $class [expr {[dict get $origin_area $class] + $cell_area_um2}]
 }
 
 set kept [dict get $origin "from synthesis"]
@@ -524,6 +530,7 @@ if {[info exists band_y0]} {
     [join [lmap {kind count} $band_kinds {format "%s %d" $kind $count}] ", "] [expr {$band_y0 / $dbu}] \
     [expr {$band_y1 / $dbu}]]
 }
+report "cell area by origin" [join [lmap {class area} $origin_area {format "%s %.1f" $class $area}] ", "] "um2"
 report "cells placed, others" [join [lmap {kind count} $others {format "%s %d" $kind $count}] ", "]
 report "physical-only cells" [join [lmap {kind count} $physical {format "%s %d" $kind $count}] ", "] \
   "not in cells placed"

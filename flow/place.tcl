@@ -29,8 +29,10 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-# The level's settings may name the port buffer's cell (port_buffer_cell); BUFx2 otherwise.
+# The level's settings may name the port buffer's cell (port_buffer_cell), and another for the
+# outputs (port_output_buffer_cell); BUFx2 otherwise.
 set port_cell [expr {[info exists port_buffer_cell] ? $port_buffer_cell : "BUFx2_ASAP7_75t_R"}]
+set port_output_cell [expr {[info exists port_output_buffer_cell] ? $port_output_buffer_cell : $port_cell}]
 set port_buffers 0
 set port_buffer_insts [dict create]
 foreach bterm [$block getBTerms] {
@@ -58,7 +60,7 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -buffer_cell $port_cell -net [get_nets -of_objects $port] \
       -buffer_name port_buffer -net_name port_net]
   } else {
-    set buffer [insert_buffer -buffer_cell $port_cell -load_pins $port \
+    set buffer [insert_buffer -buffer_cell $port_output_cell -load_pins $port \
       -buffer_name port_buffer -net_name port_net]
   }
   set_dont_touch $buffer
@@ -252,6 +254,115 @@ if {[info exists place_regions]} {
  in $pass passes, $unplaced with no load on either side put north"
 }
 
+# SCAN ENABLE TREE
+# scan_en reaches the SE pin of every scan flop and clock gate, and at the top each
+# partition's scan_en pin. Sign-off times it in shift mode alone, at 200 MHz, where a tree
+# that keeps the slew limits meets it by far, and holds it at 0 in functional mode; the
+# flow leaves it untimed. The placer's and the repairs' buffering built such a net from
+# small buffers for slew: 289 cells in the bank of release 1.2, 368 in the tracker and 1,300
+# at the top. The tree is built here by place instead: the loads are cut across the longer
+# side of their bounding box, again and again, into parts of at most scan_tree_leaf_loads,
+# each part gets a buffer at its centre, and those buffers are cut the same way into parts
+# of at most scan_tree_fanout until the port buffer drives no more than that. The net is
+# kept from the placer's buffering until then, and the buffers keep their cells: a BUFx4
+# driving 48 scan enables (about 50 fF with the wire) stays far inside its 184 fF and
+# 320 ps limits.
+set scan_tree_leaf_loads [expr {[info exists scan_tree_leaf_loads] ? $scan_tree_leaf_loads : 48}]
+set scan_tree_fanout [expr {[info exists scan_tree_fanout] ? $scan_tree_fanout : 12}]
+set scan_tree_leaf_cell [expr {[info exists scan_tree_leaf_cell] ? $scan_tree_leaf_cell : "BUFx4_ASAP7_75t_R"}]
+set scan_tree_cell [expr {[info exists scan_tree_cell] ? $scan_tree_cell : "BUFx8_ASAP7_75t_R"}]
+
+proc scan_tree_parts {loads limit} {
+  set count [llength $loads]
+  set parts_needed [expr {($count + $limit - 1) / $limit}]
+  if {$parts_needed <= 1} {
+    return [list $loads]
+  }
+  # The loads are cut across the longer side of their bounding box, in proportion to the
+  # parts that each side will hold, so that every part comes near the limit.
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set first_parts [expr {$parts_needed / 2}]
+  set cut [expr {int(round(double($count) * $first_parts / $parts_needed))}]
+  return [concat [scan_tree_parts [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [scan_tree_parts [lrange $sorted $cut end] $limit]]
+}
+
+# The loads of a net as {iterm x y}, at their cells' centres.
+proc scan_tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return $loads
+}
+
+proc scan_tree_net {} {
+  global block
+  set bterm [$block findBTerm scan_en]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^port_buffer[0-9]+$} [$inst getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  error "SCAN scan_en has no port buffer"
+}
+
+proc build_scan_tree {net} {
+  global block scan_tree_leaf_loads scan_tree_fanout scan_tree_leaf_cell scan_tree_cell
+  set limit $scan_tree_leaf_loads
+  set cell $scan_tree_leaf_cell
+  set level 0
+  set counts {}
+  set buffers {}
+  while {[llength [$net getITerms]] - 1 > $scan_tree_fanout} {
+    set parts [scan_tree_parts [scan_tree_loads $net] $limit]
+    foreach part $parts {
+      set x 0.0
+      set y 0.0
+      foreach load $part {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $part {sta::db_to_sta_pin [lindex $load 0]}] \
+        -buffer_name scan_en_buffer -net_name scan_en_net]
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst setLocation [expr {int($x / [llength $part])}] [expr {int($y / [llength $part])}]
+      $inst setPlacementStatus PLACED
+      lappend buffers $buffer
+    }
+    lappend counts [llength $parts]
+    set limit $scan_tree_fanout
+    set cell $scan_tree_cell
+    incr level
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  puts "SCAN ENABLE TREE [join $counts { + }] buffers in $level levels, [expr {[llength [$net getITerms]] - 1}] at the port buffer"
+}
+
+set scan_net [scan_tree_net]
+if {$scan_net ne ""} {
+  set_dont_touch [get_nets [$scan_net getName]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 puts "TIME global placement [expr {[clock seconds] - $start}] s"
@@ -260,6 +371,12 @@ foreach region $place_region_list {
     $region removeInst $inst
   }
   odb::dbRegion_destroy $region
+}
+
+# The scan enable tree, now that the loads have places.
+if {$scan_net ne ""} {
+  unset_dont_touch [get_nets [$scan_net getName]]
+  build_scan_tree $scan_net
 }
 
 # PORT BUFFERS AT THEIR PINS

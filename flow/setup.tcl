@@ -41,8 +41,12 @@ proc corner_libs {corner} {
 }
 
 # CELL CHOICE
-# Repairs use no flop without a scan twin and no fractional drive. SLVT is allowed; its
-# share of the cells is reported after placement against the 28% cap.
+# Repairs use no flop without a scan twin. The fractional-drive cells (xp) are allowed, so
+# that sizing can take a cell on a path with slack down below x1 and hold repair takes the
+# delay cells (HB1xp67 and up, 20% smaller than BUFx2). Synthesis still maps without them:
+# a bank netlist mapped with them was 100 um2 smaller but took twice the setup repair in the
+# layout and ended no smaller. SLVT is allowed; its share of the cells is reported after
+# placement against the 28% cap.
 # A picture needs the layout only.
 if {![info exists ::env(PICTURE)]} {
   if {[llength $corners] > 1} {
@@ -57,7 +61,7 @@ if {![info exists ::env(PICTURE)]} {
       read_liberty $lib
     }
   }
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+  set_dont_use {*x1p*_ASAP7* DFFHQx4*}
 }
 
 # CONSTRAINTS OF THE LAYOUT

@@ -442,13 +442,18 @@ dict for {clock chains} $chains_by_clock {
         set out_driver [$iterm getInst]
       }
     }
-    if {$out_driver eq "" || ![string match BUF* [[$out_driver getMaster] getName]]} {
+    if {$out_driver eq "" || ![regexp {^(BUF|HB)} [[$out_driver getMaster] getName]]} {
       error "scan_out\[$chain\] is not driven by the netlist's output buffer"
     }
     set out_input [$out_driver findITerm A]
     set tie_net [$out_input getNet]
+    # The output's port buffer, where placement put one, is kept from repairs; it is freed
+    # while its input moves to the chain.
+    set kept [$out_driver isDoNotTouch]
+    $out_driver setDoNotTouch 0
     $out_input disconnect
     $out_input connect $previous_net
+    $out_driver setDoNotTouch $kept
     foreach iterm [$tie_net getITerms] {
       set tie [$iterm getInst]
       if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {

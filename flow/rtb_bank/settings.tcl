@@ -38,6 +38,12 @@ set strap_pitch_m6 10.8
 set ir_budget 2.0
 
 # PLACEMENT
+# An input's port buffer is the smallest buffer cell, the delay cell HB1xp67 (0.058 um2
+# against BUFx2's 0.073), since each drives a register or gate next to its pin. An output's
+# drives the top's wire, some 100 um to the tracker's ack_ready port (an HB1xp67 there missed
+# setup at the top by 101 ps), and stays a BUFx2.
+set port_buffer_cell HB1xp67_ASAP7_75t_R
+set port_output_buffer_cell BUFx2_ASAP7_75t_R
 set routing_layers M2-M6
 set abstract_open_layers {}
 set wire_layers_signal {M3 M4}

@@ -33,6 +33,13 @@ set scan_chains {0 tx_clk 1 rx_clk} ;# chain number and clock port
 set scan_band_height 2.16               ;# rows of one pass of the chain order, 8 rows
 
 # PLACEMENT
+# An input's port buffer is the smallest buffer cell, the delay cell HB1xp67 (0.058 um2
+# against BUFx2's 0.073), since each drives a register or gate next to its pin. An output's
+# drives the top's wire, some 100 um to the tracker's ack_ready port (an HB1xp67 there missed
+# setup at the top by 101 ps), and stays a BUFx2.
+set port_buffer_cell HB1xp67_ASAP7_75t_R
+set port_output_buffer_cell BUFx2_ASAP7_75t_R
+
 # The tracker routes on M2 to M5 and leaves M6 above it, but for its supply straps, to the
 # top: the top has no other horizontal layer across the tracker's band, which every bank
 # pin beside the band and every net between the two bank columns there needs.
