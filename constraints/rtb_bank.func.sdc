@@ -42,14 +42,21 @@ set outside_time [expr {0.75 * $period}]
 # least 20 ps (SDFHx1 clock-to-Q at FF 31.6 ps with the 0.95 early derate, less 11.6 ps
 # for the top's register spread about its mean and its balance to the partition's
 # registers at FF), which the scan inputs keep. The functional inputs come from the
-# steering registers through the top's wires and repeaters: in the flat design they reach
-# the pins at least 31.2 ps after the mean arrival of the bank's registers at FF (the
-# write data of the nearest bank, u_bank2). They take 30 ps. The bank's views carry the
-# hold that this leaves at each pin, so the top's timing holds the budget.
-set top_launch_min 30
+# write queue's registers through the top's wires and repeaters: in the flat design of
+# release 1.2 they reach the pins at least 45.5 ps after the mean arrival of the bank's
+# registers at FF, 42.5 ps after the register that this budget counts from (the write data
+# of u_bank2; make port-launch, runs/clock_hold.rst). They take 40 ps, which leaves the
+# bank's write data registers without hold buffers. The bank's views carry the hold that
+# this leaves at each pin, so the top's timing holds the budget.
+set top_launch_min 40
 set scan_launch_min 20
 set_input_delay {*}$outside -max $outside_time [concat $inputs $scan_inputs]
 set_input_delay {*}$outside -min $top_launch_min $inputs
 set_input_delay {*}$outside -min $scan_launch_min $scan_inputs
+# The write's valid also opens the clock gate of the write input registers, whose enable
+# must arrive ahead of the gate's clock, about 120 ps before the registers' mean arrival.
+# The top drives wr_valid from a register of its write queue, so it takes 55% of the period
+# for it and leaves the bank 45%.
+set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports wr_valid]
 set_output_delay {*}$outside -max $outside_time [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

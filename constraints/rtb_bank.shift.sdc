@@ -39,10 +39,12 @@ set inputs [get_ports {rst_n wr_valid wr_row* wr_data* wr_inj* rd_valid rd_row* 
 set scan_inputs [get_ports {scan_in*}]
 set outside_time [expr {0.75 * $period}]
 # The least input delay is the top's launch, as in functional mode.
-set top_launch_min 30
+set top_launch_min 40
 set scan_launch_min 20
 set_input_delay {*}$outside -max $outside_time [concat $inputs $scan_inputs]
 set_input_delay {*}$outside -min $top_launch_min $inputs
 set_input_delay {*}$outside -min $scan_launch_min $scan_inputs
+# The write's valid takes the functional mode's budget.
+set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports wr_valid]
 set_output_delay {*}$outside -max $outside_time [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

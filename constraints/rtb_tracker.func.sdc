@@ -47,11 +47,12 @@ set tx_outputs [get_ports {sweep_done al_valid al_slot* al_gen* rp_valid rp_slot
 # least 20 ps (SDFHx1 clock-to-Q at FF 31.6 ps with the 0.95 early derate, less 11.6 ps
 # for the top's register spread about its mean and its balance to the partition's
 # registers at FF), which the scan input keeps. The functional inputs come through the
-# top's wires and repeaters: in the flat design they reach the pins at least 31.3 ps after
-# the mean arrival of the tracker's registers at FF (rpd_slot). They take 30 ps. The
-# tracker's views carry the hold that this leaves at each pin, so the top's timing holds
-# the budget.
-set top_launch_min 30
+# top's wires and repeaters: in the flat design of release 1.2 they reach the pins at least
+# 50.0 ps after the mean arrival of the tracker's registers at FF, 50.9 ps after the register
+# that this budget counts from (rpd_slot; make port-launch, runs/clock_hold.rst). They take
+# 45 ps. The tracker's views carry the hold that this leaves at each pin, so the top's timing
+# holds the budget.
+set top_launch_min 45
 set scan_launch_min 20
 set_input_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] [concat $tx_inputs $tx_scan_inputs]
 set_input_delay {*}$outside_tx -min $top_launch_min $tx_inputs
@@ -62,8 +63,15 @@ set_output_delay {*}$outside_tx -min 0 $tx_outputs
 # Acknowledgments, rx_clk
 set rx_inputs [get_ports {ack_valid* ack_slot* ack_gen* scan_in[1]}]
 set rx_outputs [get_ports {ack_ready scan_out[1]}]
+# The acknowledgments come from the top's ports through its port buffers and the hold
+# buffers that the top's own budget at those ports (a least delay of 0) needs in front of
+# the tracker's rx_clk registers: in the flat design of release 1.2 they reach the pins at
+# least 103.9 ps after the mean arrival of the tracker's rx_clk registers at FF (ack_slot),
+# and the scan input of the rx_clk chain 119.1 ps (make port-launch). They take 40 ps, so
+# the tracker no longer pads them a second time.
+set rx_launch_min 40
 set_input_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_inputs
-set_input_delay {*}$outside_rx -min 0 $rx_inputs
+set_input_delay {*}$outside_rx -min $rx_launch_min $rx_inputs
 set_output_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_outputs
 set_output_delay {*}$outside_rx -min 0 $rx_outputs
 

@@ -44,7 +44,7 @@ set tx_inputs [get_ports {rst_n al_take md_* sn_* rp_take rpd_* cf_*}]
 set tx_scan_inputs [get_ports {scan_in[0]}]
 set tx_outputs [get_ports {sweep_done al_valid al_slot* al_gen* rp_valid rp_slot* rp_gen* rp_len* rp_seq* rp_dest* ev_* scan_out[0]}]
 # The least input delay is the top's launch, as in functional mode.
-set top_launch_min 30
+set top_launch_min 45
 set scan_launch_min 20
 set_input_delay {*}$outside_tx -max [expr {0.75 * $tx_period}] [concat $tx_inputs $tx_scan_inputs]
 set_input_delay {*}$outside_tx -min $top_launch_min $tx_inputs
@@ -56,7 +56,9 @@ set_output_delay {*}$outside_tx -min 0 $tx_outputs
 set rx_inputs [get_ports {ack_valid* ack_slot* ack_gen* scan_in[1]}]
 set rx_outputs [get_ports {ack_ready scan_out[1]}]
 set_input_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_inputs
-set_input_delay {*}$outside_rx -min 0 $rx_inputs
+# The acknowledgments' least delay is that of functional mode.
+set rx_launch_min 40
+set_input_delay {*}$outside_rx -min $rx_launch_min $rx_inputs
 set_output_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_outputs
 set_output_delay {*}$outside_rx -min 0 $rx_outputs
 

@@ -564,10 +564,15 @@ the 10 ps hold uncertainty, the flow's 10 ps hold margin and the derates on the 
 A partition's inputs come from the top's registers. Their least delay is that launch. A register next to the partition
 gives at least 20 ps: its clock-to-Q at FF (31.6 ps with the derate) less 11.6 ps for the top's register spread and its
 balance to the partition at FF; the scan inputs keep these 20 ps. The functional inputs come from the steering and port
-registers through the top's wires and repeaters, and in the flat design (the release build of commit ``9d32c57``, read
-as ``make flat-timing`` reads it, ``runs/clock_hold.rst``) the earliest of them reaches a bank's pin 31.2 ps after the
-mean arrival of that bank's registers at FF, and the tracker's 31.3 ps; the partitions' constraints state 30 ps for them
-(commit ``cb95e46``). The tracker's acknowledgment inputs come from the top's pins and keep 0.
+registers through the top's wires and repeaters. In the flat design of release 1.2 (``make port-launch``,
+``runs/clock_hold.rst``) the earliest of them reaches a bank's pin 45.5 ps after the mean arrival of that bank's
+registers at FF, 42.5 ps after the register that the bank's budget counts from (the write data of ``u_bank2``), and the
+tracker's 50.0 ps (50.9 ps from its reference register); the partitions' constraints state 40 ps for the bank's and
+45 ps for the tracker's. The tracker's acknowledgment inputs come from the top's ports through the top's port and hold
+buffers and reach its pins at least 103.9 ps after the mean arrival of its ``rx_clk`` registers; they take 40 ps. The
+earlier figures (31.2 and 31.3 ps read in the release build of commit ``9d32c57``, 30 ps in the constraints from commit
+``cb95e46``, and 0 for the acknowledgments) are superseded. The bank's ``wr_valid`` also opens the clock gate of its
+write input registers, so the top takes 55% of the period for it rather than 75% (below, RTL freeze).
 
 The target is a skew of at most 40 ps at SS among each level's own registers, counted from each register's latency
 midway between early and late, with the SRAMs' lead stated apart (``make measure-LEVEL``).
@@ -754,3 +759,15 @@ Since the freeze:
   queue's valid bits, and the write queue selects its head by a one-hot copy of its pointer, since the slot compares
   of 26 entries in the reservation missed placed timing by 134 ps. The top's synthesized cells rise from 27,145 to
   44,697 and its registers from 12,490 to 24,405 (``make synth-calne_rtb``), within the ceiling of 54,000 cells.
+- the bank's write input registers (``write_row_q``, ``write_data_q``, ``write_inject_q``, 522 bits) take their
+  clock through a clock gate that ``wr_valid`` opens (``u_write_input_gate`` in ``rtb_bank``), and the top takes 55%
+  of the period for ``wr_valid`` so that its enable meets the gate. Reason: sign-off's power report of the bank on its
+  workload (``signoff run signoff/rtb_bank.toml --only power`` on the release 1.2 layout, ``runs/area_power.rst``):
+  the sequential group, 4.75 mW, is the largest besides the SRAMs, and ``write_data_q`` took 1.26 mW of it while
+  loading in every cycle, though only the encode stage reads it, in the cycle after a write. With the gate it takes
+  0.87 mW and the bank 72.46 mW against 73.23 mW.
+- the tracker's 1,320 timer bucket registers (``bucket`` in ``rtb_meta``) take their clock through a clock gate that
+  ``sn_valid`` opens, since a slot is armed only in such a cycle; each register keeps its slot's arm enable. Reason:
+  the tracker's power report on its workload (same run, ``runs/area_power.rst``): the sequential group, 8.60 mW, is
+  the largest besides the SRAMs, and the bucket registers took 1.61 mW of it while holding in most cycles. With the
+  gate they take 0.53 mW and the tracker 26.32 mW against 27.89 mW.

@@ -19,12 +19,21 @@ sdc = ["constraints/rtb_bank.shift.sdc"]
 # The bank keeps 25% of the period between a port and its register; the top
 # takes the rest. Inputs are driven by a BUFx4 in the top, and each output sees
 # about 20 um of wire and a register pin.
-# The least input delay is the top's launch, derived in the constraints: 30 ps (3.3% of
+# The least input delay is the top's launch, derived in the constraints: 40 ps (4.4% of
 # tx_clk) for the functional inputs, 20 ps for the scan inputs; rx_clk's inputs come from
 # the top's pins and keep 0.
+# wr_valid opens the clock gate of the bank's write input registers, so the top takes 55%
+# of the period for it and the bank 45%.
+[[timing.port]]
+name = "wr_valid"
+input_pct = [4.41, 55]
+output_pct = [0, 75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
-input_pct = [3.31, 75]
+input_pct = [4.41, 75]
 output_pct = [0, 75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -19,12 +19,12 @@ sdc = ["constraints/rtb_tracker.shift.sdc"]
 # The tracker keeps 25% of the period between a port and its register; the top
 # takes the rest. Inputs are driven by a BUFx4 in the top, and each output sees
 # about 20 um of wire and a register pin.
-# The least input delay is the top's launch, derived in the constraints: 30 ps (3.3% of
-# tx_clk) for the functional inputs, 20 ps for the scan inputs; rx_clk's inputs come from
-# the top's pins and keep 0.
+# The least input delay is the top's launch, derived in the constraints: 45 ps (5.0% of
+# tx_clk) for the functional inputs, 20 ps for the scan inputs; rx_clk's inputs take 40 ps
+# (4.0% of rx_clk), behind the top's port and hold buffers.
 [[timing.port]]
 name = "*"
-input_pct = [3.31, 75]
+input_pct = [5.0, 75]
 output_pct = [0, 75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -41,6 +41,7 @@ module rtb_bank (
   logic         read_valid_q;
   logic [7:0]   read_row_q;
   logic         pull_q;
+  logic         write_input_clk;
 
   logic [63:0]  write_check;
   logic [511:0] inject_mask;
@@ -96,10 +97,22 @@ module rtb_bank (
     end
   end
 
-  always_ff @(posedge tx_clk) begin
+  // The write's row, data and injection code are read only by the encode stage, in the cycle after wr_valid, so
+  // their 522 registers take a clock edge only when a write arrives rather than in every cycle.
+  rtb_icg u_write_input_gate (
+    .clk       (tx_clk),
+    .enable    (wr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_input_clk)
+  );
+
+  always_ff @(posedge write_input_clk) begin
     write_row_q <= wr_row;
     write_data_q <= wr_data;
     write_inject_q <= wr_inj;
+  end
+
+  always_ff @(posedge tx_clk) begin
     read_row_q <= rd_row;
   end
 

@@ -4,6 +4,7 @@ module rtb_meta #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  md_valid,     // registered
   input  logic [rtb_pkg::SLOT_W-1:0]            md_slot,
   input  logic [rtb_pkg::LEN_W-1:0]             md_len,
@@ -54,13 +55,29 @@ module rtb_meta #(
     end
   end
 
-  // The retry count steps with the metadata read of a replay, one cycle after the pin is
-  // set. The slot stays live meanwhile, since an acknowledgment now finds it pinned.
-  always_ff @(posedge clk) begin
+  // A slot is armed only in a cycle of sn_valid, so the 1,320 bucket registers take a clock
+  // edge only in those cycles rather than in every cycle; each keeps its slot's arm enable.
+  logic bucket_clk;
+
+  rtb_icg u_bucket_gate (
+    .clk       (clk),
+    .enable    (sn_valid),
+    .scan_en   (scan_en),
+    .gated_clk (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (arm_set[s]) begin
         bucket[s] <= arm_bucket;
       end
+    end
+  end
+
+  // The retry count steps with the metadata read of a replay, one cycle after the pin is
+  // set. The slot stays live meanwhile, since an acknowledgment now finds it pinned.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (grant[s]) begin
         retry[s] <= '0;
       end else if (read_valid && read_slot == 8'(s)) begin

@@ -222,6 +222,7 @@ module rtb_tracker #(
   ) u_meta (
     .clk        (tx_clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .md_valid   (md_valid_q),
     .md_slot    (md_slot_q),
     .md_len     (md_len_q),
