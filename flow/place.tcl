@@ -364,7 +364,12 @@ if {$scan_net ne ""} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The timing-driven placer buffers and sizes while it spreads the cells, and keeps those
+# changes unless the level's settings say otherwise (place_keep_resize, the overflow up to
+# which they are kept; 0 keeps none, and the repairs after placement buffer what still needs
+# it).
+set keep_resize [expr {[info exists place_keep_resize] ? [list -keep_resize_below_overflow $place_keep_resize] : {}}]
+global_placement -timing_driven {*}$keep_resize -density $place_density
 puts "TIME global placement [expr {[clock seconds] - $start}] s"
 foreach region $place_region_list {
   foreach inst [$region getRegionInsts] {

@@ -59,6 +59,13 @@ set abstract_open_layers {}
 set wire_layers_signal {M4 M5}
 set wire_layer_clock M5
 set place_density 0.60
+# Global placement keeps none of the buffers that its own repair adds on the way: in release
+# 1.2 it kept 7,467 at the top (378 um2) for slew, load and fanout, 1,299 of them on scan_en
+# (runs/layout_cells.rst). Without them the top placed 54,688 cells against 57,889, met setup
+# by 20.1 ps against 4.3 after the last stage, and kept 16,509 cells beyond synthesis against
+# 19,009 (runs/area_power.rst). In the partitions the later repairs added as much as they
+# saved, so they keep the placer's default.
+set place_keep_resize 0
 # The top's pins lie up to 100 um from the logic behind them (the acknowledgment port from the
 # tracker), so each port buffer is moved to its pin after global placement and the wire
 # behind it is repaired like any other.
