@@ -31,6 +31,17 @@ non-zero. The same recipe from a clean clone of commit 5c769ec on a replaced mac
 included (runs/signoff.rst, Release 1.2 repeated on a replaced
 machine).
 
+**After release 1.2 (not a release yet).** Area and power recovery is under way (runs/area_power.rst): the
+partitions' input budgets follow the top's launch measured in the flat design (`make port-launch`), the layout's
+repairs may use the fractional-drive and delay cells, the partitions' input port buffers are delay cells, the scan
+enable net gets a tree planned by place, the top's placer keeps none of its own buffers, and two clock gates (the
+bank's write input registers, the tracker's timer buckets) stop registers that hold from taking every clock edge.
+Measured on the working build: routed utilization 57.6% in the bank (above the 57% bound, open) and 56.5% in the
+tracker, against 58.7% and 58.0%; the top's cells beyond synthesis 16,509 against 19,970 (aim: at most 15,000, open),
+161,888 or 159,785 placed cells in all against 165,999; power on the workloads 72.46 mW a bank, 26.32 mW in the tracker
+and 34.43 mW in the top's own cells, against 73.23, 27.89 and 34.63 mW. The table below is still release 1.2's.
+Release 1.3, one `make signoff` from a clean clone beside the locked limits, has not been run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.2, runs/signoff.rst |
@@ -47,16 +58,16 @@ machine).
 | ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (158 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.2 |
 | ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.2, runs/eco.rst |
 | Link flits per 1000 cycles, workload | >= 1000 | 1000 in both revisions; 994 in the starved phase, no idle link while a flit waits | top bench `+test=workload`, `+test=starve`, release 1.2 |
-| Utilization, routed partitions | 56%, within 53 to 59% | 58.7% bank, 58.0% tracker | `make measure-LEVEL`, runs/*_measure.txt, release 1.2 build |
+| Utilization, routed partitions | 56%, within 53 to 59% | 58.7% bank, 58.0% tracker | `make measure-LEVEL`, runs/*_measure.txt at commit 5321c6f (release 1.2 build) |
 | Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,620 / 11,951 / 91,538 um2 | sign-off goals, release 1.2 |
 | Skew among a level's registers, SS | <= 40 ps | bank 24.8, tracker 7.6 (rx 2.5), top 31.3 ps | `make measure-LEVEL`, release 1.2 build |
 | Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 1, input ports 355, scan links 34, register to register 103 (3,169 in all in the layouts of commit dd51ddb, 493 now) | `make measure-rtb_bank`, runs/clock_hold.rst |
 | Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 141, scan links 44, register to register 4 (189 in all) | `make measure-rtb_tracker` |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
 | Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS) at its cells and at most 0.41% / 0.34% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.13% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.52% (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the release 1.2 build; runs/signoff.rst |
-| SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 9.1% top | runs/*_measure.txt, release 1.2 build |
-| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,586 / 35,915; 134,956 in all | runs/calne_rtb_measure.txt |
-| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 64,041 / 15,844 / 38,582; 165,999 in all (64,041 + 4 x 15,844 + 38,582), 1.47 times the statement's figure; taps and fillers not counted; at the top 19,970 beyond synthesis: setup and slew repairs 11,485, band repeaters 3,969, hold buffers 2,256, clock tree 1,623, port buffers 637 | `make measure-LEVEL`, release 1.2 build; runs/*_measure.txt, doc/spec.rst (Placed cells) |
+| SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 9.1% top | runs/*_measure.txt at commit 5321c6f (release 1.2 build) |
+| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,586 / 35,915; 134,956 in all | runs/calne_rtb_measure.txt at commit 5321c6f |
+| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 64,041 / 15,844 / 38,582; 165,999 in all (64,041 + 4 x 15,844 + 38,582), 1.47 times the statement's figure; taps and fillers not counted; at the top 19,970 beyond synthesis: setup and slew repairs 11,485, band repeaters 3,969, hold buffers 2,256, clock tree 1,623, port buffers 637 | `make measure-LEVEL`, release 1.2 build; runs/*_measure.txt at commit 5321c6f, doc/spec.rst (Placed cells) |
 | Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 and ECO top 25 (open) | release 1.2 |
 | Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.2 |
 | Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions (the top: 12 chains, 51,814 flops, 51,822 in the ECO revision); longest chain 6,078 (the top's own flops run ahead of the bank chains, doc/integration.rst) | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.2 build |
@@ -71,10 +82,14 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
   and reports 4.44% on VDD and 4.46% on VSS there, while the lowest of the top's own cells reads 0.52%
   (runs/signoff/calne_rtb_ir_nodes.txt); the top's figure rests on the project's own analysis, `make ir-calne_rtb`.
-- The partitions' input ports keep hold buffers: 355 a bank, 141 in the tracker, against the target of near zero.
-  Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a port the 5%
-  derates apply to the whole capture clock path with no common path to credit; the tracker's acknowledgment inputs
-  of `rx_clk` have a least input delay of 0 (runs/clock_hold.rst).
+- The partitions' input ports keep hold buffers: 355 a bank, 141 in the tracker in release 1.2, against the target
+  of near zero. Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a
+  port the 5% derates apply to the whole capture clock path with no common path to credit (runs/clock_hold.rst).
+  With the budgets from the top's measured launch the working build keeps 218 in the bank, all hold at SS, where a
+  port's least delay does not grow with the corner, and none in the tracker (runs/area_power.rst).
+- The bank's routed utilization is 57.6% in the working build, above the 57% bound of the specification's 56%; the
+  flops are 1,906 of its 2,910 um2 of cells, and without any input-port hold buffer it would read 57.3%
+  (runs/area_power.rst).
 - No run of the top bench reaches a replay of a slot whose write is still queued, so the top bench does not exercise
   the write-queue hazard logic of the replay (design review S5). The unit bench of `make test-write-queue-unit`
   does, with stand-ins for the tracker and the banks (1,501 cases, runs/write_queue_unit.rst), but the full top
@@ -91,8 +106,10 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
 - The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
   against 1,609 (414 of them on input ports); the cause within the tree builder was not found (runs/signoff.rst).
-- Placed cells: 165,999 in all, 1.47 times the statement of work's "about 113,000"; no logic is added or removed for
-  size, and the growth is the layout's buffers (doc/spec.rst, Placed cells).
+- Placed cells: 165,999 in all in release 1.2, 1.47 times the statement of work's "about 113,000"; no logic is added
+  or removed for size, and the growth is the layout's buffers (doc/spec.rst, Placed cells). The working build places
+  159,785, with 16,509 cells beyond synthesis at the top against the aim of 15,000 (runs/area_power.rst,
+  runs/layout_cells.rst).
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
 
 ## Release 1.2
@@ -145,6 +162,8 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 | `make measure-LEVEL` | the targets that sign-off does not measure: utilization, channels, skew, hold buffers by class, cells |
 | `make flat-timing`, `make flat-timing-eco` | the hierarchy timed flat in both modes at SS and FF, per revision |
 | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco` | a pattern shifted through every scan chain of a level's final netlist |
+| `make port-launch` | the top's launch at every partition input in the flat design (FF), against each partition's least input delay, with the flat hold slack behind each pin group (`checks/port_launch.tcl`); `make port-launch-fault` shows it failing on a bad input |
+| `make layout-cells-LEVEL` | a level's inserted cells by class, grouped by the driver at the root of the net tree that they serve, with loads and spread (`checks/layout_cells.tcl`); `make layout-cells-fault` shows it failing on a bad input |
 | `make test-write-queue-unit` | the unit bench of the top's steering, write queue, replay and egress with stand-ins for the tracker and the banks, whose write-ready has long low stretches (`checks/unit/`): replay requests that meet a queued write of their slot, every replayed flit checked against the data written; it fails when no such request occurs, and covers the ECO revision while `eco/rtl.patch` changes none of its sources |
 | `make test-write-queue-unit-mutant` | the same bench on a copy of `rtb_replay.sv` without the hazard compare; it passes only when the bench fails there with replayed flits that differ from the data written |
 | `make probe-write-queue` | the top bench's runs of both revisions with a probe bound into the write queue and the replay module: longest stay of a flit, shortest gap to a replay request, requests that met a queued write (a measurement beside the bench, doc/spec.rst, Write queue hazard) |
