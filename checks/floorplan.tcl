@@ -413,7 +413,7 @@ proc clock_root {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set iterm [$inst findITerm CLK]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set iterm [$inst findITerm A]
     } else {
       return "[$inst getName] ($master)"
@@ -485,7 +485,7 @@ foreach flop $scan_flops {
       set source tie
     } elseif {[string match SDF* $master_name] || [[$inst getMaster] isSequential]} {
       set source $inst
-    } elseif {[string match BUF* $master_name] || [string match INV* $master_name]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
       set net [[$inst findITerm A] getNet]
     } else {
       set source none

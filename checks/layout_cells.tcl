@@ -155,7 +155,7 @@ foreach inst [$block getInsts] {
     set class "tie cells"
   }
   if {$class in {"setup repair buffers" "slew and load repair buffers"} && [info exists band_y0] &&
-      [regexp {^(BUF|INV)} [$master getName]]} {
+      [regexp {^(BUF|HB|INV)} [$master getName]]} {
     set box [$inst getBBox]
     set crossing 0
     foreach iterm [$inst getITerms] {

@@ -488,7 +488,7 @@ foreach inst [$block getInsts] {
   }
   if {$class eq "band repeaters"} {
     dict incr band_kinds pairs
-  } elseif {[string match *repair* $class] && [info exists band_y0] && [regexp {^(BUF|INV)} [$master getName]]} {
+  } elseif {[string match *repair* $class] && [info exists band_y0] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
     set box [$inst getBBox]
     set crossing 0
     foreach iterm [$inst getITerms] {

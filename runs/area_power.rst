@@ -139,10 +139,10 @@ Beyond synthesis                             19,970           19,009           1
 Port buffers                                 637              637              637
 Scan enable tree                             1,300 in the     557 (60.3)       557 (60.3)
                                              repairs
-Band repeaters                               3,969 (410.9)    3,973 (410.4)    4,059 (416.0)
+Band repeaters                               3,969 (410.9)    3,973 (410.4)    4,060 (416.1)
 Hold buffers                                 2,256 (195.9)    1,260 (93.5)     2,151 (148.3)
 Clock tree                                   1,623 (291.1)    1,598 (290.4)    1,728 (304.6)
-Setup repair, slew repair, rebuilt logic     10,525, 328, 631 9,646, 276,      3,735, 2,988,
+Setup repair, slew repair, rebuilt logic     10,525, 328, 631 9,646, 276,      3,735, 2,987,
                                                               1,061            653
 Other repairs' area                          (898.3)          (832.8)          (664.4)
 Cells placed, all levels                     165,999          161,888          159,785
