@@ -63,13 +63,13 @@ set_output_delay {*}$outside_tx -min 0 $tx_outputs
 # Acknowledgments, rx_clk
 set rx_inputs [get_ports {ack_valid* ack_slot* ack_gen* scan_in[1]}]
 set rx_outputs [get_ports {ack_ready scan_out[1]}]
-# The acknowledgments come from the top's ports through its port buffers and the hold
-# buffers that the top's own budget at those ports (a least delay of 0) needs in front of
-# the tracker's rx_clk registers: in the flat design of release 1.2 they reach the pins at
-# least 103.9 ps after the mean arrival of the tracker's rx_clk registers at FF (ack_slot),
-# and the scan input of the rx_clk chain 119.1 ps (make port-launch). They take 40 ps, so
-# the tracker no longer pads them a second time.
-set rx_launch_min 40
+# The acknowledgments come from the top's ports, whose own least delay is 0, and keep 0:
+# in the flat design of release 1.2 they reach the pins at least 103.9 ps after the mean
+# arrival of the tracker's rx_clk registers at FF, most of it the top's hold buffers (make
+# port-launch). With 40 ps here the tracker dropped its own 80 hold buffers on them, the top
+# padded the same paths on its estimated wires instead, and flat timing then missed setup
+# behind them by 42.5 ps at SS (runs/area_power.rst).
+set rx_launch_min 0
 set_input_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_inputs
 set_input_delay {*}$outside_rx -min $rx_launch_min $rx_inputs
 set_output_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_outputs

@@ -57,7 +57,7 @@ set rx_inputs [get_ports {ack_valid* ack_slot* ack_gen* scan_in[1]}]
 set rx_outputs [get_ports {ack_ready scan_out[1]}]
 set_input_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_inputs
 # The acknowledgments' least delay is that of functional mode.
-set rx_launch_min 40
+set rx_launch_min 0
 set_input_delay {*}$outside_rx -min $rx_launch_min $rx_inputs
 set_output_delay {*}$outside_rx -max [expr {0.75 * $rx_period}] $rx_outputs
 set_output_delay {*}$outside_rx -min 0 $rx_outputs

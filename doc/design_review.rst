@@ -288,9 +288,10 @@ Second review
        about 30 ps after the budget's reference register at FF. Moving them to early branches of their own cleared
        those inputs but moved the misses to the next stage and the outputs, and took more buffers; not kept. The
        functional inputs now take the top's real launch, 30 ps (355 buffers in a bank); the class stays open.
-       After release 1.2 the budgets follow ``make port-launch`` (40 ps for the bank, 45 ps for the tracker, 40 ps
-       for its acknowledgments): the tracker's input class is empty and the bank keeps 218, hold at SS, where the
-       least input delay does not grow with the corner (``runs/area_power.rst``).
+       After release 1.2 the budgets follow ``make port-launch`` (40 ps for the bank, 45 ps for the tracker; its
+       acknowledgments keep 0, since at 40 ps the top padded them instead and flat setup failed): the tracker keeps
+       46 on its acknowledgment inputs and the bank 218, hold at SS, where the least input delay does not grow with
+       the corner (``runs/area_power.rst``).
      - ``make measure-rtb_bank measure-rtb_tracker`` (hold buffers by class, routed utilization 58.7% and 58.0% on the
        release 1.1 build);
        ``runs/clock_hold.rst`` (with the experiment and its counts)

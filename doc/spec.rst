@@ -569,9 +569,10 @@ registers through the top's wires and repeaters. In the flat design of release 1
 registers at FF, 42.5 ps after the register that the bank's budget counts from (the write data of ``u_bank2``), and the
 tracker's 50.0 ps (50.9 ps from its reference register); the partitions' constraints state 40 ps for the bank's and
 45 ps for the tracker's. The tracker's acknowledgment inputs come from the top's ports through the top's port and hold
-buffers and reach its pins at least 103.9 ps after the mean arrival of its ``rx_clk`` registers; they take 40 ps. The
-earlier figures (31.2 and 31.3 ps read in the release build of commit ``9d32c57``, 30 ps in the constraints from commit
-``cb95e46``, and 0 for the acknowledgments) are superseded. The bank's ``wr_valid`` also opens the clock gate of its
+buffers and reach its pins at least 103.9 ps after the mean arrival of its ``rx_clk`` registers, most of it those hold
+buffers; they keep 0, since with 40 ps the top padded them on its estimated wires instead of the tracker and flat
+timing missed setup behind them by 42.5 ps at SS (``runs/area_power.rst``). The earlier figures (31.2 and 31.3 ps read
+in the release build of commit ``9d32c57``, 30 ps in the constraints from commit ``cb95e46``) are superseded. The bank's ``wr_valid`` also opens the clock gate of its
 write input registers, so the top takes 55% of the period for it rather than 75% (below, RTL freeze).
 
 The target is a skew of at most 40 ps at SS among each level's own registers, counted from each register's latency
@@ -770,4 +771,4 @@ Since the freeze:
   ``sn_valid`` opens, since a slot is armed only in such a cycle; each register keeps its slot's arm enable. Reason:
   the tracker's power report on its workload (same run, ``runs/area_power.rst``): the sequential group, 8.60 mW, is
   the largest besides the SRAMs, and the bucket registers took 1.61 mW of it while holding in most cycles. With the
-  gate they take 0.53 mW and the tracker 26.32 mW against 27.89 mW.
+  gate they take 0.53 mW and the tracker 26.34 mW against 27.89 mW.

@@ -62,6 +62,9 @@ if {![info exists ::env(PICTURE)]} {
     }
   }
   set_dont_use {*x1p*_ASAP7* DFFHQx4*}
+  if {[info exists repair_dont_use]} {
+    set_dont_use $repair_dont_use
+  }
 }
 
 # CONSTRAINTS OF THE LAYOUT

@@ -66,14 +66,21 @@ Hold repair at FF alone, SS on global routes          the bank's SS port misses 
                                                       routes (163 buffers there); no gain
 ``HB1xp67`` as the port buffer of outputs too         the tracker's ``ack_ready`` missed setup at the top by
                                                       100.8 ps (an ``HB1xp67`` driving the top's wire)
+A least delay of 40 ps on the tracker's               the tracker dropped its 80 hold buffers there and the top
+acknowledgment inputs (commit ``f2e88b1``)            padded the same paths instead; ``make flat-timing`` on
+                                                      build (1) missed setup at SS by 42.5 ps behind them
+HB delay cells in the top's hold repair               an ``HB2xp67`` on a long net to the tracker's
+                                                      ``ack_slot[24]`` took 115 ps at FF and 230 ps at SS;
+                                                      flat timing of build (2b) missed setup by 66.8 ps there
 ===================================================== ============================================================
 
 Kept
 ----
 
 - Partition input budgets from the top's measured launch: 40 ps for the bank's functional inputs, 45 ps for the
-  tracker's, 40 ps for the tracker's acknowledgment inputs (constraints and ``signoff/rtb_*.toml``).
-- The fractional-drive cells are allowed in the layout's repairs (``flow/setup.tcl``), not in synthesis.
+  tracker's; the tracker's acknowledgment inputs keep 0 (constraints and ``signoff/rtb_*.toml``).
+- The fractional-drive cells are allowed in the layout's repairs (``flow/setup.tcl``), not in synthesis; the top's
+  repairs take no HB delay cell (``repair_dont_use`` in ``flow/calne_rtb/settings.tcl``).
 - Input port buffers are ``HB1xp67``; output port buffers stay ``BUFx2`` (``flow/rtb_*/settings.tcl``).
 - A planned scan enable tree at the placement stage (``flow/place.tcl``): the loads are cut into parts of at most 48,
   a ``BUFx4`` at each part's centre, ``BUFx8`` above them, the net kept from the placer's buffering.
@@ -108,47 +115,55 @@ Flow's last slack, setup / hold              +18.1 / +7.3 ps        +14.0 / +5.3
 ============================================ ====================== ======================
 Tracker                                      Release 1.2            After
 ============================================ ====================== ======================
-Routed utilization                           58.0% (5,482 of 9,458) 56.5% (5,348 of 9,463)
-Cells placed                                 38,582                 38,238
-Beyond synthesis                             4,347                  4,938
+Routed utilization                           58.0% (5,482 of 9,458) 56.7% (5,369 of 9,463)
+Cells placed                                 38,582                 38,525
+Beyond synthesis                             4,347                  4,862
 Port buffers                                 149 (10.9)             149 (8.7)
 Scan enable tree                             in the repairs         148 (16.0)
-Hold buffers                                 189 (13.8)             55 (3.2)
+Hold buffers                                 189 (13.8)             117 (7.5)
 Clock tree                                   287 (44.2)             302 (49.4)
-Setup repair, slew repair, rebuilt logic,    2,025, 15, 1,628, 54   1,728, 16, 2,487, 53
-tie cells                                    (314.3)                (344.1)
-Cell area from synthesis                     5,059.2                4,886.9
-Hold buffers: input ports, scan links,       141, 44, 4             0, 55, 0
+Setup repair, slew repair, rebuilt logic,    2,025, 15, 1,628, 54   1,677, 21, 2,395, 53
+tie cells                                    (314.3)                (332.8)
+Cell area from synthesis                     5,059.2                4,914.7
+Hold buffers: input ports, scan links,       141, 44, 4             46, 71, 0
 register to register
-Flow's last slack, setup / hold              +34.1 / +9.1 ps        +29.3 / +7.8 ps
+Flow's last slack, setup / hold              +34.1 / +9.1 ps        +14.2 / +8.4 ps
 ============================================ ====================== ======================
 
-The tracker's sizing took cells on paths with slack down to the ``xp`` cells, so the area kept from synthesis fell by
-172 um2 while the repairs rebuilt more cones; its die grew by one site (108.540 against 108.486 um, 11,957 um2), since
+The tracker's figures after are those of its layout with the acknowledgment inputs at a least delay of 0 (build (3)
+below); with 40 ps it read 56.5% and had no input-port hold buffer. The tracker's sizing took cells on paths with slack
+down to the ``xp`` cells, so the area kept from synthesis fell by 145 um2 while the repairs rebuilt more cones; its die grew by one site (108.540 against 108.486 um, 11,957 um2), since
 the outline follows the netlist.
 
-Two builds of the top follow: (1) at commit ``f2e88b1``, on the partitions above, in the build folder that the whole
-sign-off run below read; (2) the same sources with the top's placer keeping none of its buffers, in a work tree on
-copies of the same partitions (``make final-calne_rtb``, then ``make measure-calne_rtb``).
+Three builds of the top follow: (1) at commit ``f2e88b1``, on the partitions above with the tracker's
+acknowledgment inputs at 40 ps, in the build folder that the whole sign-off run below read; (2) the same with the
+top's placer keeping none of its buffers, in a work tree on copies of those partitions; (3) the sources of this
+record's commit: as (2), the tracker's acknowledgment inputs back at 0, and no HB delay cell in the top's repairs
+(``make final-calne_rtb``, ``make measure-calne_rtb``, ``make flat-timing`` in a work tree).
 
-============================================ ================ ================ ================
-Top                                          Release 1.2      (1)              (2)
-============================================ ================ ================ ================
-Cells placed                                 64,041           62,794           60,691
-Beyond synthesis                             19,970           19,009           16,509
-Port buffers                                 637              637              637
-Scan enable tree                             1,300 in the     557 (60.3)       557 (60.3)
+============================================ ============== ============== ============== ==============
+Top                                          Release 1.2    (1)            (2)            (3)
+============================================ ============== ============== ============== ==============
+Cells placed                                 64,041         62,794         60,691         60,431
+Beyond synthesis                             19,970         19,009         16,509         16,533
+Port buffers                                 637            637            637            637
+Scan enable tree                             1,300 in the   557 (60.3)     557 (60.3)     557 (60.3)
                                              repairs
-Band repeaters                               3,969 (410.9)    3,973 (410.4)    4,060 (416.1)
-Hold buffers                                 2,256 (195.9)    1,260 (93.5)     2,151 (148.3)
-Clock tree                                   1,623 (291.1)    1,598 (290.4)    1,728 (304.6)
-Setup repair, slew repair, rebuilt logic     10,525, 328, 631 9,646, 276,      3,735, 2,987,
-                                                              1,061            653
-Other repairs' area                          (898.3)          (832.8)          (664.4)
-Cells placed, all levels                     165,999          161,888          159,785
-Flow's last setup slack (after the SLVT      +17.4 ps         +4.3 ps          +20.1 ps
+Band repeaters                               3,969 (410.9)  3,973 (410.4)  4,060 (416.1)  4,051 (413.3)
+Hold buffers                                 2,256 (195.9)  1,260 (93.5)   2,151 (148.3)  1,572 (140.1)
+Clock tree                                   1,623 (291.1)  1,598 (290.4)  1,728 (304.6)  1,773 (302.0)
+Setup repair, slew repair, rebuilt logic     10,525, 328,   9,646, 276,    3,735, 2,987,  3,943, 2,915,
+                                             631            1,061          653            1,084
+Other repairs' area                          (898.3)        (832.8)        (664.4)        (701.2)
+Cells placed, all levels                     165,999        161,888        159,785        159,812
+Flow's last setup slack (after the SLVT      +17.4 ps       +4.3 ps        +20.1 ps       +5.4 ps
 swap of kept buffers)
-============================================ ================ ================ ================
+Flat timing, func: setup SS / hold FF        +9.9 / +7.9 ps -42.5 / +7.8   not run        +5.4 / 0.0 ps
+============================================ ============== ============== ============== ==============
+
+``make flat-timing`` of build (3) passes (``runs/flat_timing.rst``): setup +5.4 ps at SS and hold 0.0 ps at FF in
+functional mode, against +9.9 and +7.9 ps in release 1.2; build (1) missed setup by 42.5 ps and build (2b), (2) with
+the acknowledgments back at 0 but the HB cells still allowed, by 66.8 ps, both behind the acknowledgment inputs.
 
 The top's areas before are those of ``make layout-cells-calne_rtb`` (``runs/layout_cells.rst``).
 
@@ -169,13 +184,14 @@ Level           Build            Total Clock Sequential Comb. Macro
 ``rtb_bank``    release 1.2      73.23 1.63  4.75       2.87  63.99
 ``rtb_bank``    after            72.46 1.60  4.29       2.55  64.02
 ``rtb_tracker`` release 1.2      27.89 3.50  8.60       1.58  14.21
-``rtb_tracker`` after            26.32 3.21  7.47       1.43  14.21
+``rtb_tracker`` after            26.34 3.21  7.47       1.45  14.21
 ``calne_rtb``   release 1.2, own 34.63 3.08  10.08      21.48 0
 ``calne_rtb``   (2), own         34.43 3.31  10.01      21.11 0
 =============== ================ ===== ===== ========== ===== =====
 
-With each partition's own figure added, as a whole run counts it, the top reads 350.59 mW for build (2) against
-355.45 mW.
+The tracker's row is its layout of build (3); with the acknowledgments at 40 ps it read 26.32 mW. The top's own
+power was measured on build (2); build (3) was not measured. The whole sign-off run of build (1) read 349.94 mW for
+the top with its partitions, against 355.45 mW in release 1.2.
 
 Largest groups besides the SRAMs: bank sequential (``write_data_q`` 1.26 to 0.87 mW), tracker sequential
 (``u_meta.bucket`` 1.61 to 0.53 mW), top combinational (21.48 to 21.11 mW). In build (2) the band repeaters take 6.6 mW of it,
@@ -190,7 +206,22 @@ Open
   (31.4, one at each switching port, as sign-off asks), the clock tree (59.7), the input-port hold at SS (218 buffers),
   the scan enable tree (13.0) and 462 setup repair buffers. The flops alone are 1,906 um2 (5,229 ``SDFHx1``) of the
   2,910. Even with no input-port hold buffer the bank would read 57.3%.
-- The top's cells beyond synthesis are 16,509 in build (2) against the aim of at most 15,000; the classes and their
-  roots are in ``runs/layout_cells.rst``. Its hold buffers rose to 2,151 (1,668 register to register) once the
-  placer kept no buffers. Its combinational power fell by 0.37 mW only.
+- The top's cells beyond synthesis are 16,533 in build (3) against the aim of at most 15,000; the classes and their
+  roots are in ``runs/layout_cells.rst``. Its combinational power fell by 0.37 mW only (build (2)); build (3)'s power
+  was not measured.
+- Flat hold at FF is 0.0 ps in build (3), against +7.9 ps in release 1.2; its setup at SS +5.4 ps against +9.9 ps.
+
+Whole sign-off run of build (1)
+-------------------------------
+
+``make signoff`` in the working build folder at commit ``f2e88b1`` (sources of build (1); the top's placer setting
+of commit ``2793ea8`` came in while it ran, after its layouts were built), 17:55 to 19:29 UTC beside other jobs:
+``rtb_bank`` SIGNOFF PASS (28; setup +10.6 ps, hold +8.2 ps, 72.46 mW), ``rtb_tracker`` SIGNOFF PASS (28; +44.6 /
++7.5 ps, 26.32 mW), ``calne_rtb`` SIGNOFF OPEN (27; open: mutants 25 of 30, ir; +13.7 / +8.7 ps, 349.94 mW),
+``rtb_bank-eco`` SIGNOFF PASS (29), ``calne_rtb-eco`` SIGNOFF OPEN (28; open: mutants, ir): the verdicts of release
+1.2. The project's own checks failed: ``make flat-timing`` (setup -42.5 ps, above, which also stopped
+``flat-timing-eco``) and ``make scan-flush-calne_rtb``, whose simulation did not build within its 40 minutes while
+the machine ran two layouts and CI beside it; the ECO top's scan flush (12 chains, 51,822 flops), the partitions' scan
+flushes, the four-state reset check, the measurements and the hand-off SDC check passed. ``runs/signoff.csv`` was
+restored afterwards, since this was not a release run.
 - Release 1.3 has not been run.

@@ -20,8 +20,8 @@ sdc = ["constraints/rtb_tracker.shift.sdc"]
 # takes the rest. Inputs are driven by a BUFx4 in the top, and each output sees
 # about 20 um of wire and a register pin.
 # The least input delay is the top's launch, derived in the constraints: 45 ps (5.0% of
-# tx_clk) for the functional inputs, 20 ps for the scan inputs; rx_clk's inputs take 40 ps
-# (4.0% of rx_clk), behind the top's port and hold buffers.
+# tx_clk) for the functional inputs, 20 ps for the scan inputs; rx_clk's inputs come from
+# the top's pins and keep 0.
 [[timing.port]]
 name = "*"
 input_pct = [5.0, 75]

@@ -66,6 +66,10 @@ set place_density 0.60
 # 19,009 (runs/area_power.rst). In the partitions the later repairs added as much as they
 # saved, so they keep the placer's default.
 set place_keep_resize 0
+# The top's repairs take no HB delay cell. Its hold repair padded the acknowledgment inputs,
+# on long nets to the tracker's pins, with them: an HB2xp67 there took 115 ps at FF and 230 ps
+# at SS, where flat timing then missed setup behind it by 66.8 ps (runs/area_power.rst).
+set repair_dont_use {HB*_ASAP7*}
 # The top's pins lie up to 100 um from the logic behind them (the acknowledgment port from the
 # tracker), so each port buffer is moved to its pin after global placement and the wire
 # behind it is repaired like any other.

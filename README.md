@@ -36,10 +36,11 @@ partitions' input budgets follow the top's launch measured in the flat design (`
 repairs may use the fractional-drive and delay cells, the partitions' input port buffers are delay cells, the scan
 enable net gets a tree planned by place, the top's placer keeps none of its own buffers, and two clock gates (the
 bank's write input registers, the tracker's timer buckets) stop registers that hold from taking every clock edge.
-Measured on the working build: routed utilization 57.6% in the bank (above the 57% bound, open) and 56.5% in the
-tracker, against 58.7% and 58.0%; the top's cells beyond synthesis 16,509 against 19,970 (aim: at most 15,000, open),
-161,888 or 159,785 placed cells in all against 165,999; power on the workloads 72.46 mW a bank, 26.32 mW in the tracker
-and 34.43 mW in the top's own cells, against 73.23, 27.89 and 34.63 mW. The table below is still release 1.2's.
+Measured on the working build: routed utilization 57.6% in the bank (above the 57% bound, open) and 56.7% in the
+tracker, against 58.7% and 58.0%; the top's cells beyond synthesis 16,533 against 19,970 (aim: at most 15,000, open),
+159,812 placed cells in all against 165,999; power on the workloads 72.46 mW a bank, 26.34 mW in the tracker and
+34.43 mW in the top's own cells (an earlier build of the top), against 73.23, 27.89 and 34.63 mW. Flat timing passes
+with setup +5.4 ps at SS and hold 0.0 ps at FF (runs/flat_timing.rst). The table below is still release 1.2's.
 Release 1.3, one `make signoff` from a clean clone beside the locked limits, has not been run.
 
 | Target | Limit | Measured | Run |
@@ -53,7 +54,7 @@ Release 1.3, one `make signoff` from a clean clone beside the locked limits, has
 | Setup / hold slack, `rtb_tracker` | >= 0 | +55.7 / +8.6 ps | release 1.2 |
 | Setup / hold slack, `calne_rtb` | >= 0 | +8.6 / +9.0 ps | release 1.2 |
 | Setup / hold slack, `rtb_bank-eco` | >= 0 | +32.7 / +7.2 ps | release 1.2 |
-| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +9.9 ps (func SS), hold +7.9 ps (FF) | `make flat-timing flat-timing-eco`, release 1.2 build, runs/flat_timing.rst, runs/flat_timing_eco.rst |
+| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +9.9 ps (func SS), hold +7.9 ps (FF) | `make flat-timing flat-timing-eco`, release 1.2 build, runs/flat_timing_eco.rst and runs/flat_timing.rst at commit 5321c6f (runs/flat_timing.rst now holds the working build's run) |
 | ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench; 401 in the base) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.2 |
 | ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (158 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.2 |
 | ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.2, runs/eco.rst |
@@ -86,7 +87,8 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   of near zero. Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a
   port the 5% derates apply to the whole capture clock path with no common path to credit (runs/clock_hold.rst).
   With the budgets from the top's measured launch the working build keeps 218 in the bank, all hold at SS, where a
-  port's least delay does not grow with the corner, and none in the tracker (runs/area_power.rst).
+  port's least delay does not grow with the corner, and 46 in the tracker, on its acknowledgment inputs, whose least
+  delay stays 0 (runs/area_power.rst).
 - The bank's routed utilization is 57.6% in the working build, above the 57% bound of the specification's 56%; the
   flops are 1,906 of its 2,910 um2 of cells, and without any input-port hold buffer it would read 57.3%
   (runs/area_power.rst).
@@ -108,7 +110,7 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   against 1,609 (414 of them on input ports); the cause within the tree builder was not found (runs/signoff.rst).
 - Placed cells: 165,999 in all in release 1.2, 1.47 times the statement of work's "about 113,000"; no logic is added
   or removed for size, and the growth is the layout's buffers (doc/spec.rst, Placed cells). The working build places
-  159,785, with 16,509 cells beyond synthesis at the top against the aim of 15,000 (runs/area_power.rst,
+  159,812, with 16,533 cells beyond synthesis at the top against the aim of 15,000 (runs/area_power.rst,
   runs/layout_cells.rst).
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
 
