@@ -210,6 +210,8 @@ Open
   roots are in ``runs/layout_cells.rst``. Its combinational power fell by 0.37 mW only (build (2)); build (3)'s power
   was not measured.
 - Flat hold at FF is 0.0 ps in build (3), against +7.9 ps in release 1.2; its setup at SS +5.4 ps against +9.9 ps.
+  ``make scan-flush-calne_rtb`` on build (3) passes (12 chains, 51,814 flops, run alone after the whole run's copy
+  timed out). The whole sign-off run of build (3)'s sources has not been made.
 
 Whole sign-off run of build (1)
 -------------------------------
