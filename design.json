@@ -55,7 +55,9 @@
       "+test=rxreset",
       "+test=starve",
       "+test=backpressure",
-      "+test=workload +seed=2"
+      "+test=workload +seed=2",
+      "+test=cfglock",
+      "+test=cfglock1"
     ]
   },
   "spec": "doc/spec.rst",

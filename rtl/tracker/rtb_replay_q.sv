@@ -50,7 +50,8 @@ module rtb_replay_q #(
   logic [SLOTS-1:0] issue_onehot;
   logic [rtb_pkg::GEN_W-1:0] issue_gen;
 
-  // The rotation start follows the issue register, one pick behind.
+  // The rotation starts after the slot picked last. The pick runs whether or not replay
+  // is enabled: with replay off, the commit drops each slot it picks.
   rtb_rotate_pick #(
     .WIDTH  (SLOTS),
     .DATA_W (rtb_pkg::GEN_W)
@@ -59,9 +60,7 @@ module rtb_replay_q #(
     .rst_n         (rst_n),
     .request       (tmo & live & ~pin),
     .data          (gen),
-    .enable        (cf_replay_en & (credit_ok | take) & reads_ok & queue_low),
-    .advance       (issue_valid),
-    .advance_index (issue_slot),
+    .enable        ((credit_ok | take) & reads_ok & queue_low),
     .grant         (pick),
     .found         (found),
     .index         (index),
@@ -95,21 +94,23 @@ module rtb_replay_q #(
   // COMMIT
   // The picked slot is checked one cycle after the pick, slot by slot. An acknowledgment
   // that released it in the pick cycle left it not live, and one in this cycle shows in
-  // ack_hit, so a release always wins over the replay and over the drop.
-  logic [SLOTS-1:0] at_limit;
+  // ack_hit, so a release always wins over the replay and over the drop. A slot is
+  // dropped at its retry limit, and also when replay is off, so that timed-out packets
+  // whose acknowledgments are lost free their slots and the ingress never waits for ever.
+  logic [SLOTS-1:0] drop_due;
   logic [SLOTS-1:0] drop_set;
   logic replay_ok;
   logic drop_ok;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      at_limit[s] = retry[s] >= cf_retry_limit;
+      drop_due[s] = (retry[s] >= cf_retry_limit) | ~cf_replay_en;
     end
   end
 
-  assign pin_set = issue_onehot & live & ~ack_hit & ~at_limit;
-  assign drop_set = issue_onehot & live & ~ack_hit & at_limit;
-  assign drop_clear = issue_onehot & live & at_limit;
+  assign pin_set = issue_onehot & live & ~ack_hit & ~drop_due;
+  assign drop_set = issue_onehot & live & ~ack_hit & drop_due;
+  assign drop_clear = issue_onehot & live & drop_due;
   assign replay_ok = |pin_set;
   assign drop_ok = |drop_set;
 

@@ -112,6 +112,17 @@ module calne_rtb_tb;
   // c + timeout * tick + REPLAY_LATENCY: the tick that fires it, then the tracker, the bank reads and the egress.
   localparam int REPLAY_LATENCY = 32;
   localparam int CONFIG_SETTLE = 600;    // tx cycles in which old and new settings may both apply
+  // With replay_en 0 a timed-out packet is dropped at its replay issue (doc/interface.rst, table of configuration
+  // fields), so a copy that left in cycle c is dropped by c + timeout * tick + DROP_SETTLE. The issue picks in
+  // rotating order, and with no replay in flight it gets a pick about every cycle; two cycles are allowed for each
+  // other slot picked first, and 32 cycles for the fall of the timeout (TIMEOUT_FALL_LATENCY) and the event's
+  // registers.
+  localparam int DROP_SETTLE = 2 * SLOTS + 32;
+  // A configuration packet that follows data must reach the decoder. 30,000 tx cycles exceed the longest timeout of
+  // any setting (63 ticks of 255 cycles, 16,065 cycles) plus DROP_SETTLE, so by then every slot has been freed by
+  // an acknowledgment, a replay that is acknowledged or a drop, whatever the setting.
+  localparam int CONFIG_TAKE_BOUND = 30000;
+  localparam int CFGLOCK_PROBES = 4;     // packets sent after replay_en returns to 1, each losing its first ack
   localparam int EVENT_RESET_CYCLES = 6; // cycles into a tx reset after which events must be idle
   localparam int MIN_TX_RESET = 4;       // shortest tx_rst_n pulse
   localparam int TX_RESET_TAIL = 5;      // cycles after tx_rst_n rises in which the tx logic is still in reset
@@ -176,6 +187,7 @@ module calne_rtb_tb;
     bit           calm_sample;        // its first replay gives the calm delay at its tick phase
     bit           delay_sample;       // its first replay is measured in the starved link delay phase
     int           pop_low;            // earliest cycle in which its last flit can leave the write queue
+    bit           drop_late;          // reported once as not dropped while replay_en is 0
   endclass
 
   typedef struct {
@@ -252,6 +264,10 @@ module calne_rtb_tb;
   int          in_index;
   bit          in_presented;
   packet_c     config_queue [$];
+  packet_c     tail_config [$];       // offered once the data budget is spent, right after the last data packet
+  int          tail_offer_cycle;      // tx cycle in which the first flit of the last tail configuration was offered
+  bit          collect_packets;       // new data packets are also kept in collected
+  packet_c     collected [$];
   int unsigned data_packets_taken;
   int unsigned discarded_packets;
   int unsigned config_packets_taken;
@@ -272,6 +288,7 @@ module calne_rtb_tb;
   int unsigned replay_window;         // out_ready cycles after an ack in which an issued replay may still appear
   bit          first_access_after_reset;
   bit          timed_packets;         // new data packets get the upper bound check of their timeout
+  bit          lose_first_new;        // new data packets lose the ack of their first copy
   int          data_budget;           // data packets still to send, or -1 for no limit
   packet_c     last_data_packet;
 
@@ -293,6 +310,8 @@ module calne_rtb_tb;
   int unsigned stale_expected_high;
   int unsigned stale_seen;
   int unsigned drops_seen;
+  int unsigned drops_replay_off;      // drops before the retry limit, which only replay_en 0 allows
+  int          max_drop_age;          // largest cycles from a copy leaving to its drop while replay_en is 0
   int unsigned corr_total;
   int unsigned uncorr_total;
   int unsigned max_replay_delay;
@@ -378,6 +397,7 @@ module calne_rtb_tb;
              config_packets_taken);
     $display("events: drop %0d corrected %0d uncorrectable %0d stale %0d (expected %0d to %0d), acks sent %0d",
              drops_seen, corr_total, uncorr_total, stale_seen, stale_expected_low, stale_expected_high, acks_sent);
+    $display("drops before the retry limit with replay_en 0: %0d", drops_replay_off);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -453,6 +473,10 @@ module calne_rtb_tb;
 
   function automatic bit replay_enabled_surely_off();
     return !cfg_replay_en && !(config_recent() && old_replay_en);
+  endfunction
+
+  function automatic bit replay_enabled_surely_on();
+    return cfg_replay_en && !(config_recent() && !old_replay_en);
   endfunction
 
   function automatic int clamp_timeout(int value);
@@ -572,11 +596,14 @@ module calne_rtb_tb;
     cfg_replay_en = p.data[0][25];
     cfg_inject = int'(p.data[0][33:32]);
     cfg_change_cycle = tx_cycle;
-    // A shorter tick speeds up the wheel for packets already armed.
+    // A shorter tick speeds up the wheel for packets already armed, and a longer one slows it down.
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_owner[s] != null) begin
         if (slot_owner[s].tick_low > tick) begin
           slot_owner[s].tick_low = tick;
+        end
+        if (slot_owner[s].tick_high < tick) begin
+          slot_owner[s].tick_high = tick;
         end
       end
     end
@@ -843,8 +870,8 @@ module calne_rtb_tb;
     if (tx_cycle + ACK_SETTLE >= earliest_timeout(p)) begin
       p.release_sure = 32'h7fff_ffff;
     end
-    // The retry limit may drop the packet in the same cycle; then the ack is stale.
-    if (p.replays >= retry_low() && tx_cycle + ACK_SETTLE >= earliest_timeout(p)) begin
+    // The retry limit, or replay_en 0, may drop the packet in the same cycle; then the ack is stale.
+    if ((p.replays >= retry_low() || !replay_enabled_surely_on()) && tx_cycle + ACK_SETTLE >= earliest_timeout(p)) begin
       p.ack_uncertain = 1'b1;
       return ACK_EITHER;
     end
@@ -1057,9 +1084,17 @@ module calne_rtb_tb;
       if (!holds_live(p, -1) || p.dropped) begin
         fail($sformatf("drop event for slot %0d, which holds no live packet", s), "drop of a free slot");
       end else begin
+        // With replay_en 0 a timed-out packet is dropped whatever its retry count.
         if (p.replays < retry_low()) begin
-          fail($sformatf("drop of packet %0d in slot %0d after %0d replays, retry limit %0d", p.id, s, p.replays,
-                         cfg_retry), "drop before the retry limit");
+          if (replay_enabled_surely_on()) begin
+            fail($sformatf("drop of packet %0d in slot %0d after %0d replays, retry limit %0d, replay_en 1", p.id, s,
+                           p.replays, cfg_retry), "drop before the retry limit");
+          end else begin
+            drops_replay_off++;
+          end
+        end
+        if (!cfg_replay_en && tx_cycle - p.last_send > max_drop_age) begin
+          max_drop_age = tx_cycle - p.last_send;
         end
         if (p.acked && !p.ack_uncertain && tx_cycle > p.ack_cycle + ACK_SETTLE) begin
           fail($sformatf("drop of packet %0d in slot %0d, acknowledged in tx cycle %0d", p.id, s, p.ack_cycle),
@@ -1087,6 +1122,27 @@ module calne_rtb_tb;
       end else begin
         stale_seen += int'(evt_stale_count);
         stale_event(int'(evt_stale_count), int'(evt_stale_slot));
+      end
+    end
+  endtask
+
+  // REPLAY OFF: while replay_en is surely 0, a copy that has timed out is dropped (an evt_drop for its slot) within
+  // DROP_SETTLE cycles of its latest timeout, unless it was acknowledged. Each packet is reported once.
+  task automatic check_drops_due();
+    packet_c p;
+    if (!replay_enabled_surely_off()) begin
+      return;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      p = slot_owner[s];
+      if (p != null) begin
+        if (!p.released && !p.dropped && !p.acked && !p.drop_late && p.copies > 0 && link_packet != p &&
+            tx_cycle > p.last_send + p.timeout_high * p.tick_high + DROP_SETTLE) begin
+          p.drop_late = 1'b1;
+          fail($sformatf("packet %0d in slot %0d not dropped %0d cycles after it was sent with replay_en 0, %s %0d",
+                         p.id, s, tx_cycle - p.last_send, "timeout at most", p.timeout_high * p.tick_high),
+               "timed-out packet not dropped while replay_en is 0");
+        end
       end
     end
   endtask
@@ -1199,6 +1255,7 @@ module calne_rtb_tb;
 
     // EVENTS
     check_events();
+    check_drops_due();
     age_transfers();
   endtask
 
@@ -1265,6 +1322,10 @@ module calne_rtb_tb;
       return config_queue.pop_front();
     end
     if (!send_data || data_budget == 0) begin
+      if (tail_config.size() > 0) begin
+        tail_offer_cycle = tx_cycle;
+        return tail_config.pop_front();
+      end
       return null;
     end
     if (data_budget > 0) begin
@@ -1285,7 +1346,11 @@ module calne_rtb_tb;
     p.epoch = epoch;
     p.release_sure = 32'h7fff_ffff;
     p.timed = timed_packets;
+    p.lose_first = lose_first_new;
     last_data_packet = p;
+    if (collect_packets) begin
+      collected.push_back(p);
+    end
     return p;
   endfunction
 
@@ -1468,6 +1533,14 @@ module calne_rtb_tb;
 
   task automatic send_config(int timeout, int tick, int retry, bit store_en, bit replay_en, int inject,
                              int flits = 1);
+    config_queue.push_back(make_config(timeout, tick, retry, store_en, replay_en, inject, flits));
+    while (config_queue.size() > 0 || config_at_ingress()) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  function automatic packet_c make_config(int timeout, int tick, int retry, bit store_en, bit replay_en, int inject,
+                                          int flits = 1);
     packet_c p;
     p = new();
     p.id = -1;
@@ -1486,11 +1559,8 @@ module calne_rtb_tb;
     p.data[0][24] = store_en;
     p.data[0][25] = replay_en;
     p.data[0][33:32] = 2'(inject);
-    config_queue.push_back(p);
-    while (config_queue.size() > 0 || config_at_ingress()) begin
-      wait_cycles(1);
-    end
-  endtask
+    return p;
+  endfunction
 
   task automatic set_acks(int loss, int dup, int delay_min, int delay_max, int bogus);
     ack_loss_percent = loss;
@@ -1613,13 +1683,21 @@ module calne_rtb_tb;
     drain();
   endtask
 
-  // A replay-heavy phase, then a replay-only phase: packets whose acks are lost time out while replays are disabled,
-  // and when replays are enabled again the backlog alone must fill the link.
+  // A replay-heavy phase, then a replay-off phase, then a replay-only phase. With replay_en 0, packets whose acks
+  // are lost time out and are dropped, none replayed (doc/interface.rst, table of configuration fields). Then packets
+  // whose acks are lost are sent with replay_en 0 and a timeout far longer than the phase; a configuration packet
+  // enables replays and shortens the tick, so that they all time out within a few ticks, and the backlog alone must
+  // fill the link.
+  localparam int REPLAY_OFF_PACKETS = 160;
+
   task automatic test_replay();
     int start;
     int start_flits;
     int start_cycle;
+    int start_drops;
+    int start_replays;
     int rate;
+    int waited;
     send_config(4, 8, 3, 1'b1, 1'b1, 0);
     set_acks(60, 5, 10, 40, 0);
     traffic(1, 4);
@@ -1627,17 +1705,48 @@ module calne_rtb_tb;
     $display("replay-heavy: replayed %0d of %0d packets", replay_packets, replay_packets + fresh_packets);
     drain();
 
+    // REPLAY OFF: the setting is surely in force before the first packet, so every packet must be dropped and none
+    // replayed.
     send_config(4, 8, 3, 1'b1, 1'b0, 0);
+    wait_cycles(CONFIG_SETTLE);
     lose_all_percent = 100;
     set_acks(0, 0, 10, 40, 0);
-    traffic(1, 4);
     start = fresh_packets;
-    while (fresh_packets - start < 160) begin
+    start_drops = drops_seen;
+    start_replays = replay_packets;
+    data_budget = REPLAY_OFF_PACKETS;
+    traffic(1, 4);
+    while (fresh_packets - start < REPLAY_OFF_PACKETS) begin
+      wait_cycles(1);
+    end
+    waited = 0;
+    while (drops_seen - start_drops < REPLAY_OFF_PACKETS && waited < 4 * 8 + DROP_SETTLE) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("replay-off: %0d packets whose acks were lost, %0d drops, %0d replays", REPLAY_OFF_PACKETS,
+             drops_seen - start_drops, replay_packets - start_replays);
+    if (drops_seen - start_drops != REPLAY_OFF_PACKETS || replay_packets != start_replays) begin
+      fail($sformatf("replay-off: %0d drops and %0d replays of %0d packets whose acks were lost, replay_en 0",
+                     drops_seen - start_drops, replay_packets - start_replays, REPLAY_OFF_PACKETS));
+    end
+    send_data = 1'b0;
+    data_budget = -1;
+
+    // BACKLOG: 63 ticks of 255 cycles, so none of these packets times out while replays are disabled. The setting
+    // is surely in force before the first packet is armed. The tick of 8 cycles then brings the armed packets of the
+    // two or three buckets used to their timeouts a few cycles apart.
+    send_config(63, 255, 3, 1'b1, 1'b0, 0);
+    wait_cycles(CONFIG_SETTLE);
+    start = fresh_packets;
+    data_budget = REPLAY_OFF_PACKETS;
+    traffic(1, 4);
+    while (fresh_packets - start < REPLAY_OFF_PACKETS) begin
       wait_cycles(1);
     end
     send_data = 1'b0;
-    lose_all_percent = 0;
     wait_cycles(200);
+    lose_all_percent = 0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_owner[s] != null) begin
         slot_owner[s].lose_all = 1'b0;
@@ -1657,6 +1766,8 @@ module calne_rtb_tb;
     if (rate < 1000) begin
       fail($sformatf("replay-only: the link carried %0d flits per 1000 cycles, not one every cycle", rate));
     end
+    send_data = 1'b0;
+    data_budget = -1;
     drain();
   endtask
 
@@ -2126,6 +2237,171 @@ module calne_rtb_tb;
     drain();
   endtask
 
+  // CONFIGURATION AFTER LOST PACKETS
+  // From reset, a configuration packet turns replay off (timeout 2, tick 16, retry limit 3); then data packets of
+  // `flits` flits follow back to back with the link always ready, and no acknowledgment ever arrives. Every slot
+  // fills with a packet that times out, which replay_en 0 must drop, so the ingress keeps taking packets. Once SLOTS
+  // (220) packets have left on the link, the next data packet whose first flit the ingress takes is the last one,
+  // and the configuration packet with replay_en 1 is offered as soon as that packet is complete. It must be taken
+  // within CONFIG_TAKE_BOUND cycles and must act: packets that time out afterwards are replayed.
+  // The first configuration packet and the traffic are set up by cfglock_start before the reset ends.
+  packet_c cfglock_off;
+  packet_c cfglock_on;
+
+  task automatic cfglock_start(int flits);
+    cfglock_off = make_config(2, 16, 3, 1'b1, 1'b0, 0);
+    config_queue.push_back(cfglock_off);
+    lose_all_percent = 100;
+    set_acks(0, 0, 5, 30, 0);
+    out_ready_percent = 100;
+    collect_packets = 1'b1;
+    traffic(flits, flits);
+  endtask
+
+  task automatic test_cfglock(int flits);
+    int      decision;
+    int      taken;
+    int      left;
+    int      dropped;
+    int      late;
+    int      deadline;
+    int      waited;
+    int      replayed;
+    int      sent;
+    packet_c phase [$];
+    packet_c probes [$];
+    packet_c p;
+
+    // REPLAY OFF, EVERY PACKET LOST
+    while (fresh_packets < SLOTS && tx_cycle < CONFIG_TAKE_BOUND) begin
+      wait_cycles(1);
+    end
+    if (fresh_packets < SLOTS) begin
+      fail($sformatf("cfglock: %0d of %0d data packets on the link after %0d cycles", fresh_packets, SLOTS,
+                     tx_cycle), "data packets held at the ingress");
+      finish_run();
+    end
+    decision = tx_cycle;
+    cfglock_on = make_config(2, 16, 3, 1'b1, 1'b1, 0);
+    tail_config.push_back(cfglock_on);
+    if (in_packet != null && in_index == 0) begin
+      data_budget = 0;
+    end else begin
+      data_budget = 1;
+    end
+    $display("cfglock: %0d packets of %0d flits left on the link by tx cycle %0d; %0d drops so far", fresh_packets,
+             flits, decision, drops_seen);
+
+    // THE CONFIGURATION PACKET WITH REPLAY_EN 1
+    while (cfglock_on.taken_flits == 0 && tx_cycle - decision < CONFIG_TAKE_BOUND) begin
+      wait_cycles(1);
+    end
+    if (cfglock_on.taken_flits == 0) begin
+      fail($sformatf("cfglock: configuration packet with replay_en 1 not taken within %0d cycles; %s %0d of %0d %s, %s",
+                     CONFIG_TAKE_BOUND, "the last data packet has", last_data_packet.taken_flits,
+                     last_data_packet.flits, "flits taken", (tail_config.size() == 0) ?
+                     "the configuration packet was offered" : "the configuration packet was never offered"),
+           "configuration packet after data not taken");
+      $display("cfglock: in_ready %b, %0d packets on the link, %0d data packets taken, %0d drops", in_ready,
+               fresh_packets, data_packets_taken, drops_seen);
+      $display("FIGURE cfglock_config_taken_cycles none");
+      finish_run();
+    end
+    taken = cfglock_on.taken_cycle[0];
+    collect_packets = 1'b0;
+    phase = collected;
+    collected.delete();
+    $display("cfglock: configuration packet offered %0d cycles and taken %0d cycles after packet %0d left",
+             tail_offer_cycle - decision, taken - decision, SLOTS);
+    $display("FIGURE cfglock_config_taken_cycles %0d", taken - decision);
+
+    // The replay_en 0 setting was taken before the first data flit and reaches the tracker two cycles after it leaves
+    // the ingress buffer (doc/interface.rst, configuration), before any data packet can time out, one tick after it
+    // left at the earliest. So none of these packets may be replayed, and each one whose timeout has passed, by the
+    // model's upper bound, is dropped.
+    left = 0;
+    dropped = 0;
+    late = 0;
+    foreach (phase[i]) begin
+      p = phase[i];
+      if (p.copies > 0) begin
+        left++;
+        if (p.dropped) begin
+          dropped++;
+        end else if (taken > p.last_send + p.timeout_high * p.tick_high + DROP_SETTLE) begin
+          late++;
+        end
+      end
+    end
+    $display("cfglock: replay_en 0: %0d data packets left on the link, %0d dropped, %0d replays, %0d %s", left,
+             dropped, replay_packets, late, "timed out long before and not dropped");
+    $display("FIGURE cfglock_drops_replay_off %0d", dropped);
+    $display("FIGURE cfglock_max_drop_age %0d", max_drop_age);
+    if (replay_packets != 0) begin
+      fail($sformatf("cfglock: %0d replays while replay_en was 0", replay_packets));
+    end
+    if (late != 0 || dropped == 0) begin
+      fail($sformatf("cfglock: %0d of %0d packets timed out with replay_en 0 and not dropped, %0d dropped", late,
+                     left, dropped));
+    end
+
+    // REPLAY ON: once the setting is surely in force, packets that lose their first ack are replayed within their
+    // timeout (each is held to its upper bound). The lost packets still held are replayed and then dropped at the
+    // retry limit.
+    wait_cycles(CONFIG_SETTLE);
+    lose_all_percent = 0;
+    timed_packets = 1'b1;
+    lose_first_new = 1'b1;
+    collect_packets = 1'b1;
+    data_budget = CFGLOCK_PROBES;
+    send_data = 1'b1;
+    waited = 0;
+    sent = 0;
+    while (sent < CFGLOCK_PROBES && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+      sent = 0;
+      foreach (collected[i]) begin
+        if (collected[i].copies > 0) begin
+          sent++;
+        end
+      end
+    end
+    probes = collected;
+    collected.delete();
+    collect_packets = 1'b0;
+    lose_first_new = 1'b0;
+    if (sent < CFGLOCK_PROBES) begin
+      fail($sformatf("cfglock: %0d of %0d packets on the link 1000 cycles after replay_en 1 was in force", sent,
+                     CFGLOCK_PROBES));
+    end
+    deadline = tx_cycle;
+    foreach (probes[i]) begin
+      if (probes[i].copies > 0 && probes[i].last_send + 2 * 16 + REPLAY_LATENCY > deadline) begin
+        deadline = probes[i].last_send + 2 * 16 + REPLAY_LATENCY;
+      end
+    end
+    while (tx_cycle <= deadline) begin
+      wait_cycles(1);
+    end
+    replayed = 0;
+    foreach (probes[i]) begin
+      if (probes[i].replays > 0) begin
+        replayed++;
+      end else begin
+        fail($sformatf("cfglock: packet %0d, sent %0d cycles after replay_en 1 was taken, lost its ack and was %s",
+                       probes[i].id, probes[i].last_send - taken, "not replayed within its timeout"),
+             "no replay after replay_en returned to 1");
+      end
+    end
+    $display("cfglock: replay_en 1: %0d of %0d packets that lost their first ack were replayed; %0d replays in all",
+             replayed, CFGLOCK_PROBES, replay_packets);
+    $display("FIGURE cfglock_probes_replayed %0d", replayed);
+    timed_packets = 1'b0;
+    data_budget = -1;
+    drain();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2192,6 +2468,10 @@ module calne_rtb_tb;
     out_fields_prev = '0;
     skip_packet = 1'b0;
     config_queue.delete();
+    tail_config.delete();
+    tail_offer_cycle = 0;
+    collect_packets = 1'b0;
+    collected.delete();
     data_packets_taken = 0;
     discarded_packets = 0;
     config_packets_taken = 0;
@@ -2210,6 +2490,7 @@ module calne_rtb_tb;
     replay_window = 400;
     first_access_after_reset = 1'b0;
     timed_packets = 1'b0;
+    lose_first_new = 1'b0;
     data_budget = -1;
     last_data_packet = null;
     ack_presented = 1'b0;
@@ -2228,6 +2509,8 @@ module calne_rtb_tb;
     stale_expected_high = 0;
     stale_seen = 0;
     drops_seen = 0;
+    drops_replay_off = 0;
+    max_drop_age = 0;
     corr_total = 0;
     uncorr_total = 0;
     max_replay_delay = 0;
@@ -2275,6 +2558,13 @@ module calne_rtb_tb;
       end
     join_none
 
+    // The configuration runs offer their first packet from the first cycle after the reset.
+    if (test_name == "cfglock") begin
+      cfglock_start(4);
+    end else if (test_name == "cfglock1") begin
+      cfglock_start(1);
+    end
+
     // Outputs are judged once the reset, which reaches the partitions through register stages, has acted.
     wait_cycles(10);
     checking = 1'b1;
@@ -2295,6 +2585,8 @@ module calne_rtb_tb;
       "rxreset":      test_rx_reset();
       "starve":       test_starve();
       "backpressure": test_backpressure();
+      "cfglock":      test_cfglock(4);
+      "cfglock1":     test_cfglock(1);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
