@@ -26,8 +26,8 @@ module rtb_alloc #(
 
   // PICK
   // The loop from live through the pick back into live closes in one cycle. The rotation
-  // start follows the offer register, one pick behind; the slot picked last is live by
-  // then and is skipped anyway.
+  // starts after the slot picked last, so a slot released behind the rotation is taken
+  // only once the rotation comes round.
   rtb_rotate_pick #(
     .WIDTH  (SLOTS),
     .DATA_W (rtb_pkg::GEN_W)
@@ -37,8 +37,6 @@ module rtb_alloc #(
     .request       (~live),
     .data          (gen),
     .enable        (has_credit & sweep_done),
-    .advance       (al_valid),
-    .advance_index (al_slot),
     .grant         (grant),
     .found         (found),
     .index         (index),

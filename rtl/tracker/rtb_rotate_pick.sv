@@ -1,4 +1,6 @@
 // Picks the first request after the last pick, wrapping to index 0, in two levels of sixteen.
+// The start moves in the cycle of each pick, so the next cycle's search begins after it;
+// after reset the search begins at index 0.
 module rtb_rotate_pick #(
   parameter int WIDTH = 256,
   parameter int DATA_W = 2
@@ -8,8 +10,6 @@ module rtb_rotate_pick #(
   input  logic [WIDTH-1:0]              request,
   input  logic [WIDTH-1:0][DATA_W-1:0]  data,
   input  logic                          enable,
-  input  logic                          advance,        // a pick was made, one cycle ago or more
-  input  logic [7:0]                    advance_index,
   output logic [WIDTH-1:0]              grant,
   output logic                          found,
   output logic [7:0]                    index,
@@ -41,10 +41,15 @@ module rtb_rotate_pick #(
 
   // START
   // The start is kept decoded: groups above the last pick, its group, and the bits
-  // above it within that group.
+  // above it within that group. It is loaded from the pick's own one-hot selects
+  // (next start, below), not from an encoded index.
   logic [15:0] group_above;
   logic [15:0] group_at;
   logic [15:0] bit_above;
+  logic [15:0] group_select;
+  logic [15:0] bit_select;
+  logic [15:0] group_above_next;
+  logic [15:0] bit_above_next;
   localparam int LAST_GROUP = (WIDTH - 1) / 16;
   localparam int LAST_BIT = (WIDTH - 1) % 16;
 
@@ -55,12 +60,10 @@ module rtb_rotate_pick #(
         group_at[g] <= g == LAST_GROUP;
         bit_above[g] <= g > LAST_BIT;
       end
-    end else if (advance) begin
-      for (int g = 0; g < 16; g++) begin
-        group_above[g] <= 4'(g) > advance_index[7:4];
-        group_at[g] <= 4'(g) == advance_index[7:4];
-        bit_above[g] <= 4'(g) > advance_index[3:0];
-      end
+    end else if (found) begin
+      group_above <= group_above_next;
+      group_at <= group_select;
+      bit_above <= bit_above_next;
     end
   end
 
@@ -112,7 +115,6 @@ module rtb_rotate_pick #(
   logic upper_found;
   logic [15:0] upper_select;
   logic [15:0] all_select;
-  logic [15:0] group_select;
 
   assign upper_found = |upper_any;
   assign upper_select = first_of_16(upper_any) & {16{upper_found & enable}};
@@ -133,6 +135,25 @@ module rtb_rotate_pick #(
       index[3:0] = index[3:0] | (upper_select[g] ? upper_low[g] : 4'd0) | (all_select[g] ? all_low[g] : 4'd0);
       picked_data = picked_data | (upper_select[g] ? upper_data[g] : '0) | (all_select[g] ? all_data[g] : '0);
     end
+  end
+
+  // NEXT START
+  // The picked bit's position within its group, then every group and bit above the pick.
+  always_comb begin
+    bit_select = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      bit_select = bit_select | (upper_select[g] ? upper_first[g] : 16'd0) | (all_select[g] ? all_first[g] : 16'd0);
+    end
+    group_above_next = {group_select[14:0], 1'b0};
+    group_above_next = group_above_next | {group_above_next[14:0], 1'b0};
+    group_above_next = group_above_next | {group_above_next[13:0], 2'b0};
+    group_above_next = group_above_next | {group_above_next[11:0], 4'b0};
+    group_above_next = group_above_next | {group_above_next[7:0], 8'b0};
+    bit_above_next = {bit_select[14:0], 1'b0};
+    bit_above_next = bit_above_next | {bit_above_next[14:0], 1'b0};
+    bit_above_next = bit_above_next | {bit_above_next[13:0], 2'b0};
+    bit_above_next = bit_above_next | {bit_above_next[11:0], 4'b0};
+    bit_above_next = bit_above_next | {bit_above_next[7:0], 8'b0};
   end
 
 endmodule

@@ -454,6 +454,10 @@ module rtb_tracker_env #(
   int        take_delay_max;
   bit        rx_silent;
   bit        noack [256] = '{default: 0};
+  // directed takes: the top takes this many of the oldest offers, one a cycle, and returns this many replay
+  // credits in consecutive cycles
+  int        take_burst = 0;
+  int        rp_take_burst = 0;
 
   // drop counts of the slots of a directed set before their packets were sent
   int        drop_base [256] = '{default: 0};
@@ -466,6 +470,185 @@ module rtb_tracker_env #(
   int        race_replayed = 0;
   int        race_released = 0;
   int        race_dropped = 0;
+
+  // ROTATING ORDER OF THE TWO PICKS
+  // Allocator: every pick is seen, as al_valid one cycle later. al_free_prev holds the slots that were surely free
+  // in the cycle of the pick shown now: not live in the model for at least six cycles.
+  // Replay issue: a pick is seen as rp_valid six cycles later or as ev_drop_valid two cycles later. A pick whose slot
+  // an acknowledgment releases in the pick cycle or the next one is not seen. For each of the last PH cycles,
+  // rp_run_hist holds for each slot the cycle from which it had been surely waiting for the issue without a break
+  // (tmo, live and not pin in the model), or -1, and rp_hidden_hist the last cycle up to then in which such an unseen
+  // pick was possible: a live slot that may have timed out with an acknowledgment in flight.
+  localparam int PH = 16;
+  localparam longint PICK_RP_TX = 6;
+  localparam longint PICK_DROP_TX = 2;
+
+  typedef struct packed {
+    longint     c;
+    logic [7:0] slot;
+    logic       drop;
+  } pick_t;
+
+  int        al_last = SLOTS - 1;
+  bit        al_free_prev [256] = '{default: 0};
+  int        rp_last = SLOTS - 1;
+  longint    rp_last_c = 0;
+  longint    rp_picked_c [256] = '{default: -1000000};
+  longint    rp_run_now [256] = '{default: -1};
+  longint    rp_run_hist [PH][256] = '{default: '{default: -1}};
+  longint    rp_hidden_c = -1;
+  longint    rp_hidden_hist [PH] = '{default: -1};
+  pick_t     pk_q [$];
+  offer_t    al_recent [$];
+  offer_t    rp_recent [$];
+  bit        rp_log_on = 1'b0;
+  offer_t    rp_log [$];
+  int        n_order_al = 0;
+  int        n_order_rp = 0;
+  int        n_order_drop = 0;
+  int        n_order_strict = 0;
+
+  // The last picks, for the messages.
+  function automatic string recent_text(offer_t q [$]);
+    string txt;
+    txt = "";
+    foreach (q[i]) begin
+      txt = {txt, $sformatf(" %0d (cycle %0d)", q[i].slot, q[i].cyc)};
+    end
+    return txt;
+  endfunction
+
+  function automatic int ph(longint c);
+    return int'(c % longint'(PH));
+  endfunction
+
+  // Slot x lies strictly after p and strictly before s in rotating order; with s equal to p, every other slot does.
+  function automatic bit rot_between(int p, int s, int x);
+    int dx;
+    int ds;
+    dx = (x - p - 1 + 2 * SLOTS) % SLOTS;
+    ds = (s - p - 1 + 2 * SLOTS) % SLOTS;
+    return dx < ds;
+  endfunction
+
+  function automatic bit seq_is(int got [4], int a, int b, int c, int d);
+    return got[0] == a && got[1] == b && got[2] == c && got[3] == d;
+  endfunction
+
+  task automatic order_reset();
+    al_last = SLOTS - 1;
+    rp_last = SLOTS - 1;
+    rp_last_c = cycle;
+    rp_hidden_c = -1;
+    for (int s = 0; s < 256; s++) begin
+      al_free_prev[s] = 1'b0;
+      rp_picked_c[s] = -1000000;
+      rp_run_now[s] = -1;
+      for (int k = 0; k < PH; k++) begin
+        rp_run_hist[k][s] = -1;
+      end
+    end
+    for (int k = 0; k < PH; k++) begin
+      rp_hidden_hist[k] = -1;
+    end
+    pk_q.delete();
+    al_recent.delete();
+    rp_recent.delete();
+  endtask
+
+  // Offer of slot s, picked in the previous cycle: no slot surely free in that cycle lies between the last pick and s.
+  task automatic check_alloc_order(int s);
+    for (int x = 0; x < SLOTS; x++) begin
+      if (x != s && al_free_prev[x] && rot_between(al_last, s, x)) begin
+        fail($sformatf("slot %0d offered after slot %0d, passing over slot %0d, free since %0d ps; last offers:%0s",
+                       s, al_last, x, m_free_t[x], recent_text(al_recent)));
+      end
+    end
+    al_last = s;
+    al_recent.push_back('{cyc: cycle, slot: 8'(s), gen: 2'd0});
+    if (al_recent.size() > 4) begin
+      void'(al_recent.pop_front());
+    end
+    n_order_al++;
+  endtask
+
+  // A replay issue or drop seen now: its pick cycle, kept in pick order until every pick of that cycle is seen.
+  task automatic note_pick(int s, bit drop);
+    pick_t p;
+    int i;
+    p.c = cycle - (drop ? PICK_DROP_TX : PICK_RP_TX);
+    p.slot = 8'(s);
+    p.drop = drop;
+    i = pk_q.size();
+    while (i > 0 && pk_q[i - 1].c > p.c) begin
+      i--;
+    end
+    if (i > 0 && pk_q[i - 1].c == p.c) begin
+      fail($sformatf("replay issue of slot %0d and of slot %0d seen for the same pick cycle %0d", s, pk_q[i - 1].slot, p.c));
+    end
+    pk_q.insert(i, p);
+  endtask
+
+  // The pick of slot s in cycle c, after the last seen pick p in cycle cp. If no unseen pick was possible since cp,
+  // no slot between p and s may be surely waiting in cycle c. Otherwise no slot between them may have been surely
+  // waiting in every cycle from cp + 1 to c: unseen picks lie on the same rotation, so one of them or this pick would
+  // have taken it. The model learns of a pick only when it is seen, so a wait counts only if it began after the
+  // slot's own last pick was seen.
+  task automatic check_replay_order(pick_t p);
+    int s;
+    longint r;
+    bit strict;
+    s = int'(p.slot);
+    strict = rp_hidden_hist[ph(p.c)] <= rp_last_c;
+    for (int x = 0; x < SLOTS; x++) begin
+      r = rp_run_hist[ph(p.c)][x];
+      if (x != s && r >= 0 && r > rp_picked_c[x] + PICK_RP_TX && (strict || r <= rp_last_c + 1) && rot_between(rp_last, s, x)) begin
+        fail($sformatf("replay issue picked slot %0d in cycle %0d after slot %0d in cycle %0d, passing over slot %0d, waiting since cycle %0d; last picks:%0s",
+                       s, p.c, rp_last, rp_last_c, x, r, recent_text(rp_recent)));
+      end
+    end
+    rp_last = s;
+    rp_recent.push_back('{cyc: p.c, slot: p.slot, gen: 2'd0});
+    if (rp_recent.size() > 4) begin
+      void'(rp_recent.pop_front());
+    end
+    rp_last_c = p.c;
+    rp_picked_c[s] = p.c;
+    if (strict) begin
+      n_order_strict++;
+    end
+    if (p.drop) begin
+      n_order_drop++;
+    end else begin
+      n_order_rp++;
+    end
+  endtask
+
+  task automatic run_pick_checks();
+    while (pk_q.size() > 0 && pk_q[0].c <= cycle - PICK_RP_TX) begin
+      check_replay_order(pk_q.pop_front());
+    end
+  endtask
+
+  // State of this cycle for the order checks, after the model has taken this cycle's events.
+  task automatic order_scan();
+    bit waiting;
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting = m_live[s] && m_armed[s] && m_sure[s] && pos_t >= m_sure_t[s] && m_rel[s] == 0 && !m_pin[s]
+                && pos_t > m_rpd_t[s] + 3 * t_tx;
+      if (!waiting) begin
+        rp_run_now[s] = -1;
+      end else if (rp_run_now[s] < 0) begin
+        rp_run_now[s] = cycle;
+      end
+      rp_run_hist[ph(cycle)][s] = rp_run_now[s];
+      al_free_prev[s] = !m_live[s] && pos_t >= m_free_t[s] + 6 * t_tx;
+      if (m_live[s] && m_rel[s] != 0 && replay_possible(s)) begin
+        rp_hidden_c = cycle;
+      end
+    end
+    rp_hidden_hist[ph(cycle)] = rp_hidden_c;
+  endtask
 
   // DRIVE DEFAULTS
   task automatic drive_idle_tx();
@@ -525,6 +708,9 @@ module rtb_tracker_env #(
     rp_stall = 0;
     al_stall = 0;
     recent_n = 0;
+    take_burst = 0;
+    rp_take_burst = 0;
+    order_reset();
   endtask
 
   // WHEEL WINDOW OF ONE SLOT
@@ -553,9 +739,9 @@ module rtb_tracker_env #(
     return (m_rel[s] != 0) && (t >= m_rel_lo[s] + t_tx) && !m_pin[s] && (t >= m_rpd_t[s] + t_tx);
   endfunction
 
-  // A lane may race a retry-limit drop of its slot.
+  // A lane may race a drop of its slot, at the retry limit or with replay_en 0.
   function automatic bit drop_possible(int s);
-    return m_armed[s] && (m_retries[s] >= lim_min()) && (ub_ticks(s) + 3 >= m_to_lo[s]);
+    return m_armed[s] && (m_retries[s] >= lim_min() || !ren_on_stable()) && (ub_ticks(s) + 3 >= m_to_lo[s]);
   endfunction
 
   // A replay may be issued, and the slot pinned, before a lane in flight is processed.
@@ -575,6 +761,7 @@ module rtb_tracker_env #(
     if (s >= SLOTS) begin
       fail($sformatf("slot %0d offered, beyond SLOTS = %0d", s, SLOTS));
     end
+    check_alloc_order(s);
     if (m_live[s]) begin
       if (release_possible(s, pos_t)) begin
         finalize_release(s);
@@ -711,6 +898,10 @@ module rtb_tracker_env #(
     end
     ev_rp_n[s]++;
     n_rp++;
+    note_pick(s, 1'b0);
+    if (rp_log_on) begin
+      rp_log.push_back('{cyc: cycle - PICK_RP_TX, slot: 8'(s), gen: 2'(g)});
+    end
     if (verbose) begin
       $display("%0d ps: replay slot %0d gen %0d retries %0d", pos_t, s, g, m_retries[s]);
     end
@@ -720,11 +911,9 @@ module rtb_tracker_env #(
     end
   endtask
 
+  // With replay_en 0 the issue drops every slot it takes, whatever its retry count.
   task automatic on_drop(int s);
     int g;
-    if (ren_off_stable()) begin
-      fail($sformatf("drop of slot %0d while replay_en is 0", s));
-    end
     if (s >= SLOTS || !m_live[s]) begin
       fail($sformatf("drop event of slot %0d, which is not live", s));
     end
@@ -737,8 +926,8 @@ module rtb_tracker_env #(
     if (ub_ticks(s) < m_to_lo[s]) begin
       fail($sformatf("drop of slot %0d after at most %0d tick boundaries, timeout %0d", s, ub_ticks(s), m_to_lo[s]));
     end
-    if (m_retries[s] < lim_min()) begin
-      fail($sformatf("drop of slot %0d with %0d replays done, limit %0d", s, m_retries[s], lim_min()));
+    if (m_retries[s] < lim_min() && ren_on_stable()) begin
+      fail($sformatf("drop of slot %0d with %0d replays done, limit %0d, replay_en 1", s, m_retries[s], lim_min()));
     end
     if ((m_rel[s] == 1) && (pos_t > m_rel_hi[s] + EV_SLACK_TX * t_tx)) begin
       fail($sformatf("drop of slot %0d after its acknowledgment was processed", s));
@@ -758,6 +947,7 @@ module rtb_tracker_env #(
     end
     ev_drop_n[s]++;
     n_drop++;
+    note_pick(s, 1'b1);
     if (verbose) begin
       $display("%0d ps: drop slot %0d", pos_t, s);
     end
@@ -1054,8 +1244,8 @@ module rtb_tracker_env #(
             m_sure[s] = 1'b1;
             m_sure_t[s] = pos_t + (longint'(tick_max()) + 8) * t_tx;
           end
-          if (m_sure[s] && pos_t >= m_sure_t[s] && m_rel[s] == 0 && !m_pin[s] && pos_t > m_rpd_t[s] + 3 * t_tx
-              && ren_on_stable()) begin
+          // The issue takes timed-out slots whether replay_en is 1 or 0.
+          if (m_sure[s] && pos_t >= m_sure_t[s] && m_rel[s] == 0 && !m_pin[s] && pos_t > m_rpd_t[s] + 3 * t_tx) begin
             owed_n++;
             if (issued) begin
               m_owed_n[s]++;
@@ -1255,6 +1445,15 @@ module rtb_tracker_env #(
       link_free = cycle + 1;
     end
 
+    // directed takes of the oldest offers, held unsent
+    if (take_burst > 0 && !taken && ofq.size() > 0) begin
+      take_slot(s);
+      taken = 1'b1;
+      hold_q.push_back(s);
+      link_free = lmax(link_free, cycle + 1);
+      take_burst--;
+    end
+
     // sn when the last flit has left
     if (sn_q.size() > 0 && sn_q[0].cyc <= cycle) begin
       sn_t p;
@@ -1279,8 +1478,12 @@ module rtb_tracker_env #(
       end
     end
 
-    // replay credits return once the replay has been sent
-    if (pend_rp_take > 0 && chance(70)) begin
+    // replay credits return once the replay has been sent, or in a directed run of consecutive cycles
+    if (rp_take_burst > 0) begin
+      rp_take = 1'b1;
+      rp_take_burst--;
+      cr_rp++;
+    end else if (pend_rp_take > 0 && chance(70)) begin
       rp_take = 1'b1;
       pend_rp_take--;
       cr_rp++;
@@ -1395,6 +1598,8 @@ module rtb_tracker_env #(
     end
     run_matcher();
     slot_scan(issued);
+    order_scan();
+    run_pick_checks();
     tx_top();
   endtask
 
@@ -1956,6 +2161,8 @@ module rtb_tracker_env #(
     $display("  sweep_done rose %0d cycles after the last tx reset", sweep_at);
     $display("  longest wait for an offer %0d cycles, for a replay issue %0d cycles", al_stall_max, rp_stall_max);
     $display("  ack_ready rose at most %0.3f ns after the later reset release", real'(rdy_wait_max) / 1000.0);
+    $display("  rotating order checked on %0d offers and %0d replay-issue picks (%0d replays, %0d drops), %0d of the picks with no unseen pick possible before them",
+             n_order_al, n_order_rp + n_order_drop, n_order_rp, n_order_drop, n_order_strict);
     if (reuse_n > 0) begin
       $display("  ack edge to offer of the same slot: %0d samples, %0.3f to %0.3f ns", reuse_n,
                real'(reuse_min) / 1000.0, real'(reuse_max) / 1000.0);
@@ -2235,6 +2442,7 @@ module rtb_tracker_env #(
     int s;
     int g;
     int waiting [$];
+    int held [$];
     int x;
     int rp_x;
     set_cfg(6, 4, 3, 1'b1);
@@ -2277,31 +2485,57 @@ module rtb_tracker_env #(
     noack[x] = 1'b0;
     send_slot(x);
 
-    // drop: replay disabled, retry limit 0, packets wait timed out
+    // drop: retry limit 0, replay disabled while the packets wait and enabled when the credits come back. Four
+    // requests held by the bench take every replay credit, and the issue takes a credit for a drop too, so the
+    // timed-out packets wait.
     wait_tx(200);
+    rq_hold = 1'b1;
+    held.delete();
+    for (int i = 0; i < 4; i++) begin
+      s = hold_pick();
+      send_quiet(s, g);
+      held.push_back(s);
+    end
+    for (int c = 0; c < 400 && rq_size() < 4; c++) begin
+      wait_tx(1);
+    end
+    if (rq_size() != 4) begin
+      fail("the four replay credits were not used before the drop part");
+    end
     set_cfg(6, 4, 0, 1'b0);
     waiting.delete();
     for (int i = 0; i < 21; i++) begin
       s = hold_pick();
+      drop_base[s] = ev_drop_n[s];
       send_quiet(s, g);
       waiting.push_back(s);
     end
     wait_tx(4 * 6 * 2 + 40);
+    foreach (waiting[i]) begin
+      if (ev_drop_n[waiting[i]] != drop_base[waiting[i]]) begin
+        fail($sformatf("slot %0d dropped while the bench held every replay credit: the drop part needs the timed-out packets to wait",
+                       waiting[i]));
+      end
+    end
     x = waiting[7];
     release_and_regrab(x, int'(m_gen[x]), 1'b0);
     begin
       int d0;
       d0 = ev_drop_n[x];
       set_cfg(6, 4, 0, 1'b1);
+      rq_hold = 1'b0;
       wait_tx(300);
       foreach (waiting[i]) begin
-        if (waiting[i] != x && ev_drop_n[waiting[i]] == 0) begin
+        if (waiting[i] != x && ev_drop_n[waiting[i]] == drop_base[waiting[i]]) begin
           fail($sformatf("slot %0d timed out at the retry limit but was not dropped", waiting[i]));
         end
       end
       if (ev_drop_n[x] != d0) begin
         fail($sformatf("slot %0d dropped after its release", x));
       end
+    end
+    foreach (held[i]) begin
+      noack[held[i]] = 1'b0;
     end
     hold_q.push_back(x);
     set_cfg(6, 4, 3, 1'b1);
@@ -2490,25 +2724,29 @@ module rtb_tracker_env #(
       fail("the ack-against-drop sweep did not reach both outcomes");
     end
 
-    // replay disabled: timed-out packets wait, neither replayed nor dropped
+    // replay disabled: each timed-out packet is dropped once, below its retry limit, and none is replayed
     set_cfg(3, 4, 1, 1'b0);
     wait_tx(8);
     set.delete();
     for (int i = 0; i < 8; i++) begin
       s = hold_pick();
-      rp0[s] = ev_rp_n[s] + ev_drop_n[s];
+      rp0[s] = ev_rp_n[s];
       drop_base[s] = ev_drop_n[s];
       send_quiet(s, g);
       set.push_back(s);
     end
+    wait_drops(set, 4 * 3 * 6);
     wait_tx(4 * 3 * 6);
     foreach (set[i]) begin
-      if (ev_rp_n[set[i]] + ev_drop_n[set[i]] != rp0[set[i]]) begin
-        fail($sformatf("slot %0d replayed or dropped while replay_en is 0", set[i]));
+      if (ev_rp_n[set[i]] != rp0[set[i]]) begin
+        fail($sformatf("slot %0d replayed while replay_en is 0", set[i]));
+      end
+      if (ev_drop_n[set[i]] != drop_base[set[i]] + 1) begin
+        fail($sformatf("slot %0d dropped %0d times while replay_en is 0, once expected", set[i],
+                       ev_drop_n[set[i]] - drop_base[set[i]]));
       end
     end
     set_cfg(3, 4, 1, 1'b1);
-    wait_drops(set, 1000);
     drain_and_check(1'b0);
   endtask
 
@@ -2737,6 +2975,327 @@ module rtb_tracker_env #(
     drain_and_check(1'b0);
   endtask
 
+  // RUN: ROTATING ORDER OF THE ALLOCATOR
+  // Every slot is live and no slot credit is left: the top has taken every offer but the last eight and has sent
+  // those packets, which are not acknowledged. In a block of six slots from b, acknowledgments release b, b + 2 and
+  // b + 5 in one transfer, and 55 cycles later b + 1 is presented on the acknowledgment port; after a wait from then,
+  // the top takes four offers in consecutive cycles.
+  // The rotation starts after the slot taken last, so the four offers are b, b + 1, b + 2, b + 5 when b + 1 is free
+  // at the second pick, and b, b + 2, b + 5, b + 1 otherwise. The wait is swept nine times over 0 to 6 cycles, so
+  // that the release of b + 1 falls before, among and after the four picks, at several phases of rx_clk. Every third
+  // round uses the block of slot 156, with each of the seven waits.
+  task automatic run_alloc_order();
+    int others [$];
+    int k;
+    int b;
+    int d;
+    int n0;
+    int s;
+    int lane;
+    int rel [4];
+    int got [4];
+    longint got_c [4];
+    int n_second;
+    int n_last_next;
+    int n_last_later;
+    lanes_t x;
+    if (SLOTS < 176) begin
+      fail("run alloc_order needs at least 176 slots");
+    end
+    set_cfg(63, 255, 3, 1'b1);
+    len_max = 1;
+    take_delay_max = 0;
+    start_reset();
+    hold_mode = 1'b1;
+    take_stop = 1'b1;
+    take_burst = SLOTS - 8;
+    for (int c = 0; c < 4 * SLOTS && !(take_burst == 0 && live_count() == SLOTS && ofq.size() == 8); c++) begin
+      wait_tx(1);
+    end
+    wait_tx(20);
+    if (live_count() != SLOTS || ofq.size() != 8 || cr_al != 0) begin
+      fail($sformatf("alloc_order start: %0d live, %0d offers held, %0d slot credits left", live_count(), ofq.size(), cr_al));
+    end
+    while (hold_q.size() > 0) begin
+      s = hold_q.pop_front();
+      noack[s] = 1'b1;
+      send_slot(s);
+    end
+    for (int c = 0; c < 4 * SLOTS && (send_q.size() > 0 || sn_q.size() > 0); c++) begin
+      wait_tx(1);
+    end
+    // blocks of six among the slots taken at the start, the block of 156 apart
+    for (int j = 0; 6 * j + 5 < SLOTS - 8; j++) begin
+      if (j != 26) begin
+        others.push_back(j);
+      end
+    end
+    n_second = 0;
+    n_last_next = 0;
+    n_last_later = 0;
+    for (int i = 0; i < 63; i++) begin
+      k = (i % 3 == 0) ? 26 : others[(i - 1 - i / 3) % others.size()];
+      b = 6 * k;
+      d = i % 7;
+      // released in this order: three in one transfer, the fourth 55 cycles later
+      rel = '{b, b + 2, b + 5, b + 1};
+      foreach (rel[j]) begin
+        if (!m_live[rel[j]] || !m_sent[rel[j]] || m_rel[rel[j]] != 0) begin
+          fail($sformatf("alloc_order round %0d: slot %0d is not live and sent", i, rel[j]));
+        end
+      end
+      x = '0;
+      for (int l = 0; l < 3; l++) begin
+        x.v[l] = 1'b1;
+        x.slot[8*l +: 8] = 8'(rel[l]);
+        x.gen[2*l +: 2] = m_gen[rel[l]];
+      end
+      force_q.push_back(x);
+      wait_forced_sent();
+      wait_tx(55);
+      lane = sq_urange(0, 3);
+      ack_now(rel[3], int'(m_gen[rel[3]]), lane, 1'b0);
+      wait_tx(d);
+      n0 = n_alloc;
+      take_burst = 4;
+      for (int c = 0; c < 200 && n_alloc < n0 + 4; c++) begin
+        wait_tx(1);
+      end
+      wait_forced_sent();
+      if (n_alloc != n0 + 4) begin
+        fail($sformatf("alloc_order round %0d: %0d offers after the four takes, 4 expected", i, n_alloc - n0));
+      end
+      for (int j = 0; j < 4; j++) begin
+        got[j] = int'(ofq[ofq.size() - 4 + j].slot);
+        got_c[j] = ofq[ofq.size() - 4 + j].cyc;
+      end
+      $display("alloc_order round %0d, wait %0d: offers %0d %0d %0d %0d in cycles %0d %0d %0d %0d", i, d,
+               got[0], got[1], got[2], got[3], got_c[0], got_c[1], got_c[2], got_c[3]);
+      if (seq_is(got, b, b + 1, b + 2, b + 5)) begin
+        n_second++;
+      end else if (seq_is(got, b, b + 2, b + 5, b + 1)) begin
+        if (got_c[3] == got_c[2] + 1) begin
+          n_last_next++;
+        end else begin
+          n_last_later++;
+        end
+      end else begin
+        fail($sformatf("alloc_order round %0d: offers %0d %0d %0d %0d, expected %0d %0d %0d %0d or %0d %0d %0d %0d", i,
+                       got[0], got[1], got[2], got[3], b, b + 1, b + 2, b + 5, b, b + 2, b + 5, b + 1));
+      end
+      // the slots just taken are sent as well
+      while (hold_q.size() > 0) begin
+        s = hold_q.pop_front();
+        noack[s] = 1'b1;
+        send_slot(s);
+      end
+      for (int c = 0; c < 100 && (send_q.size() > 0 || sn_q.size() > 0); c++) begin
+        wait_tx(1);
+      end
+    end
+    $display("alloc_order: 63 rounds; slot b + 1 offered second in %0d, last in the cycle after b + 5 in %0d, last and later in %0d",
+             n_second, n_last_next, n_last_later);
+    if (n_second == 0 || n_last_next == 0 || n_last_later == 0) begin
+      fail("alloc_order: the sweep did not place the release of slot b + 1 before, among and after the four picks");
+    end
+    // a short timeout, so that the packets sent without acknowledgment are replayed and acknowledged in the drain
+    set_cfg(8, 4, 3, 1'b1);
+    drain_and_check(1'b0);
+  endtask
+
+  // RUN: ROTATING ORDER OF THE REPLAY ISSUE
+  // Timeout of 2 ticks of 4 cycles. Every slot is live and held by the top, unsent. In each round four replays that
+  // the bench holds take every replay credit; slots 88, 91 and 94 are sent without acknowledgment and time out, and
+  // 89 is sent in a fixed phase of the tick. After a wait the bench hands the four held requests to the top's replay
+  // engine, which returns four credits in consecutive cycles, so the issue picks in four consecutive cycles. The
+  // rotation starts after the slot picked last, so the picks are 88, 89, 91, 94 when 89 waits at the second pick,
+  // and 88, 91, 94, 89 otherwise. The wait is swept over 0 to 19 cycles.
+  task automatic run_replay_order();
+    int quad [4];
+    int held [$];
+    int d;
+    int g;
+    int s;
+    int n0;
+    int phase;
+    int nh;
+    longint t_sn;
+    int got [4];
+    longint got_c [4];
+    int offers0 [256];
+    int n_second;
+    int n_last_next;
+    int n_last_later;
+    bit done;
+    quad = '{88, 89, 91, 94};
+    if (SLOTS < 128) begin
+      fail("run replay_order needs at least 128 slots");
+    end
+    set_cfg(2, 4, 7, 1'b1);
+    len_max = 1;
+    ack_dmin = 2;
+    ack_dmax = 6;
+    start_reset();
+    fill_all();
+    foreach (quad[j]) begin
+      grab_held(quad[j]);
+    end
+    phase = -1;
+    n_second = 0;
+    n_last_next = 0;
+    n_last_later = 0;
+    for (int i = 0; i < 20; i++) begin
+      d = i;
+      rq_hold = 1'b1;
+      // four replays held by the bench take every replay credit
+      held.delete();
+      for (int k = 0; k < 4; k++) begin
+        s = hold_pick();
+        send_quiet(s, g);
+        held.push_back(s);
+      end
+      for (int c = 0; c < 400 && rq_size() < 4; c++) begin
+        wait_tx(1);
+      end
+      if (rq_size() != 4) begin
+        fail($sformatf("replay_order round %0d: the four replay credits were not used", i));
+      end
+      // 88, 91 and 94 time out and wait
+      send_quiet(88, g);
+      send_quiet(91, g);
+      send_quiet(94, g);
+      done = 1'b0;
+      for (int c = 0; c < 200 && !done; c++) begin
+        wait_tx(1);
+        done = rp_run_now[88] >= 0 && rp_run_now[91] >= 0 && rp_run_now[94] >= 0;
+      end
+      if (!done) begin
+        fail($sformatf("replay_order round %0d: slots 88, 91 and 94 did not time out", i));
+      end
+      // 89 starts on the link in a cycle that is a multiple of four
+      while ((cycle + 1) % 4 != 0 || link_free > cycle + 1) begin
+        wait_tx(1);
+      end
+      noack[89] = 1'b1;
+      send_slot(89);
+      for (int c = 0; c < 20 && !m_sent[89]; c++) begin
+        wait_tx(1);
+      end
+      if (!m_sent[89]) begin
+        fail($sformatf("replay_order round %0d: slot 89 not sent", i));
+      end
+      t_sn = cycle;
+      if (phase < 0) begin
+        phase = int'(t_sn % 4);
+      end else if (int'(t_sn % 4) != phase) begin
+        fail($sformatf("replay_order round %0d: sn of slot 89 in cycle %0d, not in phase %0d of four", i, t_sn, phase));
+      end
+      wait_tx(d);
+      // the four held requests are handed to the top's replay engine: four credits in consecutive cycles
+      nh = 0;
+      for (int j = 0; j < RQ_N; j++) begin
+        if (rq_v[j] && !rq_taken[j]) begin
+          rq_taken[j] = 1'b1;
+          nh++;
+        end
+      end
+      if (nh != 4) begin
+        fail($sformatf("replay_order round %0d: %0d held requests, 4 expected", i, nh));
+      end
+      rp_log.delete();
+      rp_log_on = 1'b1;
+      n0 = n_rp;
+      rp_take_burst = 4;
+      for (int c = 0; c < 200 && n_rp < n0 + 4; c++) begin
+        wait_tx(1);
+      end
+      rp_log_on = 1'b0;
+      if (rp_log.size() != 4) begin
+        fail($sformatf("replay_order round %0d: %0d replays after the four credits, 4 expected", i, rp_log.size()));
+      end
+      for (int j = 0; j < 4; j++) begin
+        got[j] = int'(rp_log[j].slot);
+        got_c[j] = rp_log[j].cyc;
+      end
+      $display("replay_order round %0d, wait %0d: picks %0d %0d %0d %0d in cycles %0d %0d %0d %0d, sn of 89 in cycle %0d", i, d,
+               got[0], got[1], got[2], got[3], got_c[0], got_c[1], got_c[2], got_c[3], t_sn);
+      if (seq_is(got, 88, 89, 91, 94)) begin
+        n_second++;
+      end else if (seq_is(got, 88, 91, 94, 89)) begin
+        if (got_c[3] == got_c[2] + 1) begin
+          n_last_next++;
+        end else begin
+          n_last_later++;
+        end
+      end else begin
+        fail($sformatf("replay_order round %0d: picks %0d %0d %0d %0d, expected 88 89 91 94 or 88 91 94 89", i,
+                       got[0], got[1], got[2], got[3]));
+      end
+      // every request is sent and acknowledged; the slots are offered again and held by the top
+      foreach (quad[j]) begin
+        offers0[quad[j]] = ev_offer_n[quad[j]];
+        noack[quad[j]] = 1'b0;
+      end
+      foreach (held[j]) begin
+        offers0[held[j]] = ev_offer_n[held[j]];
+        noack[held[j]] = 1'b0;
+      end
+      rq_hold = 1'b0;
+      done = 1'b0;
+      for (int c = 0; c < 2000 && !done; c++) begin
+        wait_tx(1);
+        done = rq_size() == 0;
+        foreach (quad[j]) begin
+          if (ev_offer_n[quad[j]] == offers0[quad[j]] || !m_taken[quad[j]]) begin
+            done = 1'b0;
+          end
+        end
+        foreach (held[j]) begin
+          if (ev_offer_n[held[j]] == offers0[held[j]] || !m_taken[held[j]]) begin
+            done = 1'b0;
+          end
+        end
+      end
+      if (!done) begin
+        fail($sformatf("replay_order round %0d: the slots were not released and taken again", i));
+      end
+      foreach (quad[j]) begin
+        grab_held(quad[j]);
+      end
+    end
+    $display("replay_order: 20 rounds; slot 89 picked second in %0d, last in the cycle after 94 in %0d, last and later in %0d",
+             n_second, n_last_next, n_last_later);
+    if (n_second == 0 || n_last_next == 0 || n_last_later == 0) begin
+      fail("replay_order: the sweep did not place the timeout of slot 89 before, among and after the four picks");
+    end
+    foreach (quad[j]) begin
+      hold_q.push_back(quad[j]);
+    end
+    set_cfg(8, 4, 3, 1'b1);
+    drain_and_check(1'b0);
+  endtask
+
+  // RUN: ROTATING ORDER UNDER LOAD
+  // Random traffic with a timeout of 2 ticks of 4 cycles and half of the acknowledgments lost, so that the replay
+  // issue picks often and in consecutive cycles while slots time out; the order checks watch every pick.
+  task automatic run_order_load();
+    set_cfg(2, 4, 3, 1'b1);
+    start_reset();
+    gen_on = 1'b1;
+    gen_pct = 75;
+    stall_pct = 10;
+    lost_pct = 50;
+    ack_dmin = 5;
+    ack_dmax = 120;
+    stale_pct = 4;
+    dup_pct = 4;
+    oor_pct = (SLOTS < 256) ? 4 : 0;
+    batch_pct = 20;
+    wait_tx(16000);
+    lost_pct = 10;
+    drain_and_check(1'b0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "random": run_random();
@@ -2752,6 +3311,9 @@ module rtb_tracker_env #(
       "rxreset": run_rxreset();
       "range": run_random();
       "workload": run_random();
+      "alloc_order": run_alloc_order();
+      "replay_order": run_replay_order();
+      "order_load": run_order_load();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask

@@ -11,8 +11,9 @@ TRACKER_SOURCES := rtl/common/rtb_pkg.sv \
 # Runs of the default bench: test name, then seed
 TRACKER_RUNS := random:1 random:2 full:1 r4:1 r5:1 r6:1 r7:1 retry:1 races:1 meta:1 txreset:1 rxreset:1
 
-# Runs of the bench at SLOTS = 192
-TRACKER_192_RUNS := range:1 range:2
+# Runs of the bench at SLOTS = 192; alloc_order, replay_order and order_load test the rotating order of the
+# allocator and of the replay issue
+TRACKER_192_RUNS := range:1 range:2 alloc_order:1 replay_order:1 order_load:1 order_load:2
 
 TRACKER_BIN := $(TRACKER_DIR)/rtb_tracker_tb/rtb_tracker_tb
 TRACKER_192_BIN := $(TRACKER_DIR)/rtb_tracker_192_tb/rtb_tracker_192_tb
@@ -41,9 +42,9 @@ test-tracker: $(TRACKER_BIN) $(TRACKER_192_BIN)
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
-	    pass=$$((pass + 1)); printf '%-20s %-8s seed %s  pass  %5.2f s\n' $$top $$test $$seed $$seconds; \
+	    pass=$$((pass + 1)); printf '%-20s %-12s seed %s  pass  %5.2f s\n' $$top $$test $$seed $$seconds; \
 	  else \
-	    fail=$$((fail + 1)); printf '%-20s %-8s seed %s  FAIL  %5.2f s  %s\n' $$top $$test $$seed $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    fail=$$((fail + 1)); printf '%-20s %-12s seed %s  FAIL  %5.2f s  %s\n' $$top $$test $$seed $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	  fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
