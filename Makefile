@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 all: test
 
 include tb/tracker/tracker.mk
+include tb/tracker/ack_cdc.mk
 include tb/bank/bank.mk
 include tb/top/top.mk
 include model/model.mk
@@ -20,7 +21,7 @@ include checks/probe/probe.mk
 include checks/formal/formal.mk
 include checks/unit/unit.mk
 
-test: test-tracker test-bank test-top
+test: test-tracker test-ack-cdc test-bank test-top
 
 # PLACED NETLIST
 $(BUILD)/%/place.v: $(BUILD)/%/place.odb flow/write_netlist.tcl
@@ -34,7 +35,7 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.odb flow/write_netlist.tcl
 CI_MAIN := rtb_bank
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci: ci-sources ci-flow ci-early check-xreset test-write-queue-unit test-write-queue-unit-mutant
+ci: ci-sources ci-flow ci-early check-xreset test-ack-cdc test-write-queue-unit test-write-queue-unit-mutant
 
 .PHONY: ci-sources ci-flow ci-early
 ci-sources:

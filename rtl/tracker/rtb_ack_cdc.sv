@@ -48,6 +48,17 @@ module rtb_ack_cdc (
   logic [DEPTH-1:0][LANES-1:0][7:0] entry_slot;
   logic [DEPTH-1:0][LANES-1:0][1:0] entry_gen;
 
+  // RX RESET REGISTER
+  // The synchronized rx reset asserts at any point of the rx_clk cycle. Registered once,
+  // it resets every rx-side register at the same edge, so that none of them can take the
+  // reset in a cycle in which another keeps its value. Only ack_ready is gated by the
+  // reset directly, so that the port falls at once.
+  logic rx_reset_q;
+
+  always_ff @(posedge rx_clk) begin
+    rx_reset_q <= rx_rst_n;
+  end
+
   // RX RESET HANDSHAKE
   // An rx reset raises rx_request and keeps it until the tx side is seen down. The
   // write pointer keeps its value until then and is cleared while the tx side is seen
@@ -69,7 +80,7 @@ module rtb_ack_cdc (
   );
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_reset_q) begin
       rx_request <= 1'b1;
     end else if (tx_down_rx) begin
       rx_request <= 1'b0;
@@ -89,11 +100,13 @@ module rtb_ack_cdc (
 
   // The ready register is also gated by both resets, so it falls in the first cycle of either.
   // tx_up falls as soon as the tx side enters reset, so no acknowledgment is taken in the
-  // rx cycles before tx_down has crossed.
+  // rx cycles before tx_down has crossed. Either fall can land close to an rx_clk edge, so
+  // in_valid and in_any may then disagree for one cycle; the write side therefore takes
+  // both the entry's write and the pointer's advance from in_any alone.
   assign ack_ready = ready_q & rx_rst_n & tx_up & ~tx_down_rx;
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_reset_q) begin
       in_valid <= '0;
     end else begin
       in_valid <= ack_valid & {LANES{ack_ready}};
@@ -106,17 +119,16 @@ module rtb_ack_cdc (
   end
 
   // RX WRITE SIDE
-  // The count of free entries uses its own copy of the input valid and a registered
-  // read pointer, away from the write enables of the entries.
+  // One register, in_any, writes the entry and advances the write pointer. An entry
+  // written while in_valid reads 0 on every lane carries no acknowledgment.
   logic in_any;
-  logic count_push;
   logic [3:0] read_binary_rx;
   logic [3:0] write_next;
   logic [3:0] used_next;
   logic [4:0] claim;
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_reset_q) begin
       in_any <= 1'b0;
     end else begin
       in_any <= (|ack_valid) & ack_ready;
@@ -127,9 +139,8 @@ module rtb_ack_cdc (
     read_binary_rx <= gray_to_binary(read_gray_rx);
   end
 
-  assign push = (|in_valid) & ~tx_down_rx;
-  assign count_push = in_any & ~tx_down_rx;
-  assign write_next = write_binary + {3'b0, count_push};
+  assign push = in_any & ~tx_down_rx;
+  assign write_next = write_binary + {3'b0, push};
   assign used_next = write_next - read_binary_rx;
 
   // The ready register counts the entry in the input register and one more transfer.
@@ -146,7 +157,7 @@ module rtb_ack_cdc (
   end
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
+    if (!rx_reset_q) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ~rx_request & ~rx_cleared & ~tx_down_rx & (claim <= 5'(DEPTH - 1));
