@@ -5,10 +5,10 @@ source flow/$level/settings.tcl
 
 # TARGETS
 # From the statement of work, Requirements: 56% utilization in the partitions (held within
-# three points), banks about 2:1, tracker and top near square, channels between partitions
+# one point, 55 to 57%), banks about 2:1, tracker and top near square, channels between partitions
 # at most 12 um, partitions routed to M6 and the top to M7. Port edges follow the interface
 # specification.
-set utilization_range {0.53 0.59}
+set utilization_range {0.55 0.57}
 set aspect_range [dict create rtb_bank {1.7 2.3} rtb_tracker {0.8 1.25} calne_rtb {0.8 1.25}]
 set top_layer [dict create rtb_bank 6 rtb_tracker 6 calne_rtb 7]
 set channel_max 12.0

@@ -7,12 +7,12 @@ source flow/$level/settings.tcl
 
 # TARGETS
 # From the statement of work, Requirements: 56% utilization in both partitions (held within
-# three points), channels between partitions at most 12 um, SLVT at most 28% of the cells.
+# one point, 55 to 57%), channels between partitions at most 12 um, SLVT at most 28% of the cells.
 # The cell plan is the specification's size of each level from synthesis at SLOTS = 220 (the
 # first estimates of 20,000, 22,000 and 11,000 cells left out the top's replay buffer, write
 # queue and per-bank response queues). The cell ceilings and die area goals are the locked
 # limits.
-set utilization_range {0.53 0.59}
+set utilization_range {0.55 0.57}
 set channel_max 12.0
 set slvt_max 0.28
 # Skew among each level's own registers at SS, the target of the clock plan (doc/spec.rst).

@@ -3,14 +3,15 @@ set sram_masters {fakeram_256x64}
 set partitions {}
 
 # FLOORPLAN
-# The core is sized for 53.5% of the free area at the scan netlist. Placement adds port
-# buffers and repairs (57.3% with the taps), the tree, hold buffers and the repairs on
-# global routes about two points more; the routed design must stay inside 53 to 59%. The
-# height that this gives (147.96 um of core) keeps the top inside its outline goal.
-set utilization 0.535
+# The core is sized for 52.8% of the free area at the scan netlist. Placement adds port
+# buffers and repairs, the tree, hold buffers and the repairs on global routes about three
+# and a half points more; the routed design must stay inside 55 to 57%. The height that this
+# gives (147.96 um of core) and the logic strip's 280 sites keep the die under its 11,700 um2
+# goal and the top inside its outline goal.
+set utilization 0.528
 set core_margin 0.54                     ;# die edge to core, two rows
 set channel_width 12.0                  ;# between the west and middle SRAM columns
-set strip_width 15.0                    ;# logic along the east (pin) edge
+set strip_width 15.12                   ;# logic along the east (pin) edge, 280 sites
 set macro_halo {1.0 0.54}              ;# rows kept off the SRAM edges, x and y
 set arb_patterns {u_arb.* u_read_queue.*} ;# rtb_bank_arb and the read queue whose ages it will count
 set eco_area 300.0                      ;# um2 of whitespace kept beside them

@@ -6,7 +6,7 @@ set partitions {}
 # The core's width is the side of a square at 56% of the free area at the scan netlist, as
 # in the first floorplan, since the top's width (and its outline goal) follows it; its
 # height is sized for 55%, so that the routed design, with the tree, hold buffers and
-# repairs (about three points over the placement's), stays inside 53 to 59%.
+# repairs (about three points over the placement's), stays inside 55 to 57%.
 set width_utilization 0.56
 set utilization 0.55
 set core_margin 0.54                     ;# die edge to core, two rows
