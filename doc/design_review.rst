@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work began: concrete cases were worked through
 it and its budgets recomputed. Each fault below is given with its failing case. A second review of the plan found the
-cases S1 to S6; the review of the first full pass added S7 to S10, and the review of release 1.1 S11 and S12. No
+cases S1 to S6; the review of the first full pass added S7 to S10, and the review of release 1.1 S11 and S12, and a
+check of the laid-out design against the interface specification and the statement of work S13 to S16. No
 requirement was eased.
 
 Runs of ``rtb_tracker_tb``, ``rtb_bank_tb`` and ``calne_rtb_tb`` are testbench runs selected by ``+test``. The runs of
@@ -119,7 +120,8 @@ First review, minor faults
      - Covered by
    * - An rx reset of one cycle, in which the read side restarts before the cleared write pointer crosses.
      - minor
-     - Each side's reset is stretched until the other has seen it. The minimum pulse is two cycles.
+     - Each side's reset is stretched until the other has seen it. The minimum pulses are given in *Interfaces of
+       calne-rtb*, section Resets.
      - ``rtb_tracker_tb +test=rxreset``, ``calne_rtb_tb +test=rxreset``
    * - Ready outputs still 1 in the first cycle of a synchronized reset.
      - minor
@@ -339,3 +341,39 @@ Second review
        203,258 um.
      - ``make scan-flush-calne_rtb`` and ``make scan-flush-calne_rtb_eco`` (release 1.2); the ``SCAN`` lines of the
        top's stitch log, ``doc/integration.rst`` (Test)
+   * - S13
+     - With ``replay_en`` 0 and lost acknowledgments every slot filled with a timed-out packet that waited for
+       replay; the ingress held the next data packet's first flit for a slot, and the configuration packet behind it,
+       which would turn replay on, was never decoded. Only ``tx_rst_n`` recovered, losing every stored packet.
+     - serious
+     - The replay issue's pick runs whether or not replay is enabled and drops each slot it picks while
+       ``replay_en`` is 0, as at the retry limit (``evt_drop``); *Interfaces of calne-rtb* states the rule in the table
+       of configuration fields.
+     - ``calne_rtb_tb +test=cfglock``, ``+test=cfglock1`` (both fail on the sources before the repair,
+       ``runs/repair_replay_en.rst``); ``+test=replay`` checks that every packet is dropped and none replayed while
+       replay is off
+   * - S14
+     - The allocator's and the replay issue's rotations started one pick behind: the start followed the registered
+       offer or issue, so a pick in the next cycle searched from the pick before and took a slot just behind it
+       (offers 156, 158, 157 where the rotation gives 156, 158, 161).
+     - minor
+     - The rotating pick moves its start in the cycle of the pick, from the pick's own one-hot selects.
+     - ``rtb_tracker_192_tb +test=alloc_order``, ``+test=replay_order``, ``+test=order_load``
+       (``runs/repair_rotation.rst``)
+   * - S15
+     - An rx reset whose fall landed close to an ``rx_clk`` edge could leave ``in_any`` (which advanced the FIFO's
+       write pointer) set while ``in_valid`` (which wrote the entry) cleared; the tx side then read an old entry, an
+       acknowledgment from before a tx reset, which could release a live packet that was never acknowledged.
+     - serious
+     - The rx side's registers take the reset from one register of the synchronized reset, and one register,
+       ``in_any``, both writes the entry and advances the pointer; ``ack_ready`` alone keeps the direct gating.
+     - ``make test-ack-cdc`` (the split forced at the reset's edge; fails on the sources before the repair,
+       ``runs/repair_ack_reset.rst``)
+   * - S16
+     - The utilization checks accepted 53 to 59% against the statement's 56%, and release 1.2's partitions (58.7%
+       and 58.0%) passed them.
+     - minor
+     - ``checks/floorplan.tcl`` and ``checks/measure.tcl`` hold the partitions to 55 to 57%; the bank's core is
+       sized anew (52.8% at the scan netlist, a logic strip of 280 sites) and routes at 56.4%.
+     - ``make measure-rtb_bank`` (fails at 57.1% on a layout sized at 53.1%), ``make measure-rtb_tracker``
+       (``runs/repair_utilization.rst``)

@@ -88,11 +88,11 @@ Pin              Edge   Functional mode                         Shift mode  Note
 ================ ====== ======================================= =========== =====================================
 ``tx_clk``       north  909 ps (1.1 GHz)                        5 ns        every port but ``ack_*``
 ``rx_clk``       east   1,000 ps, asynchronous to ``tx_clk``    5 ns        ``ack_*`` and scan chain 9
-``tx_rst_n``     north  active low, asserted asynchronously,    held off    released through the top's reset
-                        at least four ``tx_clk`` cycles         inside by   synchronizer
+``tx_rst_n``     north  active low, asserted asynchronously     held off    released through the top's reset
+                                                                inside by   synchronizer
                                                                 scan_mode
-``rx_rst_n``     east   active low, asserted asynchronously,    held off    released through the tracker's
-                        at least two ``rx_clk`` cycles          inside by   reset synchronizer
+``rx_rst_n``     east   active low, asserted asynchronously     held off    released through the tracker's
+                                                                inside by   reset synchronizer
                                                                 scan_mode
 ================ ====== ======================================= =========== =====================================
 
@@ -101,6 +101,7 @@ Pin              Edge   Functional mode                         Shift mode  Note
   Gray pointers and two-flop synchronizers. The constraints bound its paths with
   ``set_max_delay -ignore_clock_latency`` and take them out of the hold check.
 - The paths from the reset pins are bounded to one ``tx_clk`` period (909 ps) and have no hold check.
+- The minimum pulse of each reset pin is given in ``doc/interface.rst`` (Resets).
 - The link partner is reset together with the port: acknowledgments of packets sent before a ``tx_clk`` reset must not
   be delivered after it.
 - Acknowledgments must keep the ordering bound of ``doc/interface.rst``: each arrives before its slot has been

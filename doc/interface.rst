@@ -70,15 +70,21 @@ Bits           Field              Reset value   Meaning
 ``[5:0]``      ``timeout``        32            Timeout in wheel ticks; values below 2 are taken as 2
 ``[15:8]``     ``tick``           16            Cycles per wheel tick; values below 4 are taken as 4
 ``[19:16]``    ``retry_limit``    3             Replays allowed per packet; at a timeout with this many replays
-                                                done, the packet is dropped
+                                                done, the packet is dropped (``evt_drop``)
 ``[24]``       ``store_en``       1             0: data packets are taken and discarded, neither stored nor sent
-``[25]``       ``replay_en``      1             0: timed-out packets wait and are not replayed
+``[25]``       ``replay_en``      1             0: timed-out packets are dropped (``evt_drop``) and not replayed,
+                                                whatever their retry count
 ``[33:32]``    ``ecc_inject``     0             Error injection into stored flits: 0 none, 1 one bit in lane 0,
                                                 2 two bits in lane 0, 3 one bit in every lane
 ============== ================== ============= ===================================================================
 
-The new settings take effect for packets whose first flit is taken after the configuration packet. A new timeout
-or tick length takes effect at the next tick boundary, so that one tick never mixes two timeouts.
+A configuration packet acts when its first flit leaves the ingress buffer, behind the packets ahead of it. That can
+be long after the flit was taken at ``in_*``, while the packets ahead of it wait for a slot, the write queue or the
+link. ``store_en`` and ``ecc_inject`` then apply to the data packets after it. The tracker registers the other fields
+once more, so they reach it two cycles after the configuration packet leaves the buffer. From then on,
+``retry_limit`` and ``replay_en`` apply to every stored packet, at its next replay issue. A new ``timeout`` applies
+to the slots armed from the next tick boundary on, and armed slots keep their buckets. A new ``tick`` applies to
+every tick from the next tick boundary on, so it also changes the time left to slots already armed.
 
 Discarding rather than holding data while ``store_en`` is 0 lets a later configuration packet, which follows the held
 data in the same stream, turn the store on again. While ``store_en`` is 1, a data packet needs a free slot. ``in_ready`` is low while the ingress holds a flit that it
@@ -138,11 +144,15 @@ Each event class has its own outputs, valid for one cycle, with no back-pressure
 ========================== ===== ==============================================================================
 Port                       Dir   Description
 ========================== ===== ==============================================================================
-``evt_drop_valid``         out   A packet reached the retry limit at a timeout and its slot was released
+``evt_drop_valid``         out   A timed-out packet was dropped (retry limit reached, or ``replay_en`` 0) and its
+                                 slot released
 ``evt_drop_slot[7:0]``     out   Its slot
-``evt_corr_valid``         out   A replayed flit had a single-bit error, corrected
+``evt_corr_valid``         out   A replayed flit had a single-bit error, corrected. Raised in the cycle after
+                                 the bank's response with the flit (``rs_valid``), at least one cycle before
+                                 the flit is on ``out_*``
 ``evt_corr_slot[7:0]``     out   Its slot
-``evt_uncorr_valid``       out   A replayed flit had an uncorrectable error (the flit goes out with ``out_err``)
+``evt_uncorr_valid``       out   A replayed flit had an uncorrectable error (the flit goes out with ``out_err``),
+                                 with the timing of ``evt_corr_valid``
 ``evt_uncorr_slot[7:0]``   out   Its slot
 ``evt_stale_count[2:0]``   out   Number of stale or out-of-range acknowledgments processed in this cycle, 0 to 4
 ``evt_stale_slot[7:0]``    out   Slot of the lowest-numbered stale lane in this cycle
@@ -191,8 +201,10 @@ Resets
   it: the link partner is reset with the port.
 - ``rx_rst_n`` alone: ``ack_ready`` falls in the first ``rx_clk`` cycle of the reset, and acknowledgments in flight are
   lost. The write side of the clock-crossing FIFO keeps its pointer until the read side confirms that it is in reset,
-  then both clear, so that no acknowledgment is read twice. The lost acknowledgments' packets time out, are replayed and
-  are acknowledged again.
+  then both clear, so that no acknowledgment is read twice. The rx side's registers take the reset together, one
+  ``rx_clk`` edge after it asserts, and an entry is written and counted by one register, so that wherever the reset's
+  edge lands, no acknowledgment is delivered except one transferred before it. The lost acknowledgments' packets time
+  out and are replayed and acknowledged again, or dropped at the retry limit or while ``replay_en`` is 0.
 - After either reset ends, ``ack_ready`` stays low for about 25 ``tx_clk`` cycles while the two sides of the clock
   crossing confirm that both have left reset.
 - ``in_ready``, ``out_valid`` and ``ack_ready`` fall in the first cycle of their domain's reset, so a packet on the
@@ -338,12 +350,14 @@ the retry count.
 - At each tick the current bucket is read and cleared. A slot in it times out (``tmo`` set, ``armed`` cleared) when it is
   armed and its arming bucket is the current one.
 - Replay issue takes a slot with ``tmo``, ``live`` and not ``pin``, in rotating order. If its retry count has reached the
-  limit (compared with >=), the slot is released and a drop event raised. Otherwise the count is incremented, ``pin`` is
+  limit (compared with >=), or ``cf_replay_en`` is 0, the slot is released and a drop event raised. Otherwise the count is incremented, ``pin`` is
   set, ``tmo`` cleared, and the metadata is read and sent on ``rp_*``.
 - Release clears ``live``, ``armed``, ``tmo`` and ``rel_pend``. A release of a pinned slot sets ``rel_pend`` and clears
   ``armed`` and ``tmo`` instead.
-- Latencies: ``al_take`` returns its credit in the next cycle; a replay is on ``rp_*`` six cycles after it was picked.
-  The allocator's rotation starts after the slot it took last. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
+- Latencies: the tracker registers ``al_take`` at its edge, so a credit returned by ``al_take`` in cycle n can be
+  spent by ``al_valid`` from cycle n+3; a replay is on ``rp_*`` six cycles after it was picked. The allocator's
+  rotation starts after the slot it took last; after a reset, the allocator's and the replay issue's rotations both
+  begin at slot 0. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
 - Metadata reads for replays win the metadata SRAM's port over queued metadata writes. A read of a slot whose
   write is still queued returns the youngest queued write of that slot. A replay is picked only while
   at most four writes are queued, so the queue of eight never overflows. At most twelve replays may be read and not

@@ -188,7 +188,9 @@ Tracker
    timeouts, below). A tick takes four wheel accesses, so it is at least 4 cycles long. The timeout is 2 to 63 ticks.
 #. ``rtb_replay_q`` keeps the timed-out slots as the ``tmo`` bitmap. The issue takes a slot with ``tmo`` and ``live``
    and not ``pin`` in rotating order, reads its metadata and sends the request. At the retry limit, compared with >=,
-   it releases the slot and raises a drop event instead. A release of the slot in the same cycle cancels the issue.
+   or while replay is off, it releases the slot and raises a drop event instead, so that slots whose acknowledgments
+   are lost free themselves and the ingress never waits for ever. A release of the slot in the same cycle cancels the
+   issue. Both this pick and the allocator's move their rotation's start in the cycle of the pick.
 
 Wheel timeouts
 ~~~~~~~~~~~~~~
@@ -450,8 +452,9 @@ must not be delivered after it.
 
 A reset of ``rx_rst_n`` alone drops ``ack_ready`` in its first cycle and loses the acknowledgments in flight. The
 FIFO's write side keeps its pointer until the read side is in reset, and then both clear, so no acknowledgment is read
-twice. The lost acknowledgments' packets time out and are replayed. The minimum pulse of either reset is two cycles of
-its clock.
+twice. The lost acknowledgments' packets time out and are replayed, or dropped at the retry limit or while replay
+is off. *Interfaces of calne-rtb*, section Resets, gives
+the minimum pulse of each reset.
 
 Floorplan
 ---------
@@ -772,3 +775,17 @@ Since the freeze:
   the tracker's power report on its workload (same run, ``runs/area_power.rst``): the sequential group, 8.60 mW, is
   the largest besides the SRAMs, and the bucket registers took 1.61 mW of it while holding in most cycles. With the
   gate they take 0.53 mW and the tracker 26.34 mW against 27.89 mW.
+- the replay issue (``rtb_replay_q``) picks timed-out slots whether or not replay is enabled, and drops each slot it
+  picks while ``replay_en`` is 0, as at the retry limit. Reason: a failing test (``calne_rtb_tb +test=cfglock`` and
+  ``+test=cfglock1``, ``runs/repair_replay_en.rst``): with ``replay_en`` 0 and acknowledgments lost, every slot
+  filled with a timed-out packet, the ingress waited for a slot, and the configuration packet behind the data that
+  would turn replay on was never decoded.
+- the rotating pick (``rtb_rotate_pick``) moves its start in the cycle of each pick, from the pick's own one-hot
+  selects, for both the allocator and the replay issue; before, the start followed the registered offer and issue,
+  one pick behind. Reason: failing tests (``rtb_tracker_192_tb`` runs ``alloc_order``, ``replay_order`` and
+  ``order_load``, ``runs/repair_rotation.rst``) against *Interfaces of calne-rtb*, ``rtb_tracker``.
+- the acknowledgment crossing (``rtb_ack_cdc``) resets its rx-side registers from one register of the synchronized rx
+  reset, and writes an entry and advances its write pointer from one register (``in_any``). Reason: a failing test
+  (``make test-ack-cdc``, ``runs/repair_ack_reset.rst``): a reset whose edge split ``in_valid`` from ``in_any`` and
+  ``rx_request`` advanced the pointer over an unwritten entry, and the tx side read an acknowledgment from before a
+  tx reset.
