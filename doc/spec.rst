@@ -3,9 +3,12 @@ Specification of calne-rtb
 
 calne-rtb is the retransmit store of one port of a 400 Gb/s fabric NIC. Every packet that the transmit pipeline sends
 to the link layer is kept in a slot until the receiver acknowledges it. A packet that is not acknowledged within the
-timeout is replayed from its slot, and after the retry limit it is dropped with an event. Packets are up to 256 bytes,
+timeout is replayed from its slot, and after the retry limit, or at once while replay is off, it is dropped with
+an event. Packets are up to 256 bytes,
 carried as 64-byte flits on 512-bit buses. The link bus carries a flit in every cycle under any mix of fresh and
-replayed packets. Acknowledgments come on their own clock, up to four in a cycle, in any order.
+replayed packets, except a backlog of short replays alone, which misses it: the tracker starts at most one replay
+every two cycles, so runs of one- and two-flit replays leave the link idle (``runs/repair_replay_en.rst``, a listed
+miss). Acknowledgments come on their own clock, up to four in a cycle, in any order.
 
 The design is built in ASAP7 for 1.1 GHz at the slow corner. The ports, their timing and the outcome of every
 collision are specified in *Interfaces of calne-rtb*, which this document does not repeat.

@@ -98,3 +98,32 @@ specification states that the link bus carries a flit in every cycle under any m
   cycles. The recorded run uses seed 1.
 - The present bench on the mended sources, seeds 1 to 12: seeds 5, 7, 9, 11 and 12 pass, and the other seven fail with
   980 to 996 flits per 1000 cycles.
+
+Cause of the replay-only check's idle cycles
+--------------------------------------------
+
+Read from a per-cycle probe bound into a copy of the sources of commit ``8ea5d16`` (``+test=replay``, seed 1,
+``+period_ns=0.909``); the copy was deleted afterwards and no project file carries the probe. The bench counts a flit
+when ``out_valid`` and ``out_ready`` are high at a ``tx_clk`` edge; ``out_ready`` is high throughout the phase. The
+window, tx cycles 5,120 to 5,419, carried 298 flits: the link idled in cycles 5,141 and 5,142, with ``out_valid`` low.
+
+- Around the gap the link carried slots 66 (1 flit), 67 (2), 68 (2) and 69 (1), then slot 70 (4 flits) from cycle
+  5,143. Every stage after slot 70's pick ran at its least latency: pick in 5,126, ``rp_valid`` in 5,132, reads issued
+  one a cycle from 5,134 with the bank's credits free, pulls four cycles after each issue, the first flit on the link
+  in 5,143, 17 cycles after the pick.
+- The pick waited on the tracker's replay credits. In cycles 5,122 to 5,125 more than 140 slots waited for replay
+  while the replay credit count was 0 (reads in flight and ``queue_low`` allowed a pick). The picks came in groups of
+  four, eight cycles apart.
+- The credit loop, from ``rtb_replay_q`` and ``rtb_replay``: a pick in cycle t is committed in t + 1, reads its
+  metadata from t + 2, is on ``rp_*`` in t + 6, is taken in t + 7 and reaches the tracker's ``rp_take`` register in
+  t + 8, where its credit allows the next pick. Four credits (``REPLAY_REQ_DEPTH``) in eight cycles allow one replay
+  packet every two cycles: the link stays full only while any four replays in a row carry eight flits or more. A copy
+  of the bench whose backlog was one-flit packets only carried 503 flits per 1000 cycles.
+- On the sources of ``8f7572c`` the old bench's replay run at seed 2 failed the same check at 996 (one idle cycle);
+  there the pick waited on the other limit of ``rtb_replay_q``, twelve replays read and not yet sent
+  (``READS_MAX``), after two cycles without a credit.
+
+The specification's "a flit in every cycle under any mix of fresh and replayed packets" therefore does not hold for a
+backlog of short replays alone. Meeting it needs a shorter credit loop or more replay credits in the tracker and the
+top's request queue, a design change outside this repair; the miss stays listed (``signoff/pending``,
+``calne_rtb:bench``).
