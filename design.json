@@ -55,9 +55,7 @@
       "+test=rxreset",
       "+test=starve",
       "+test=backpressure",
-      "+test=workload +seed=2",
-      "+test=cfglock",
-      "+test=cfglock1"
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,12 +11,18 @@ replayed, whatever its retry count; at the retry limit it is dropped as before. 
 Top bench (``tb/top/calne_rtb_tb.sv``)
 --------------------------------------
 
-- Runs ``test=cfglock`` (data packets of four flits, ``in_len`` 192 to 255) and ``test=cfglock1`` (one flit). From
-  reset, a configuration packet (timeout 2, tick 16, retry limit 3, ``store_en`` 1, ``replay_en`` 0) is offered from
-  the first cycle, then data packets back to back, ``out_ready`` high, no acknowledgment of any data packet. Once 220
+- Configuration phases (task ``test_cfglock``): data packets of four flits (``in_len`` 192 to 255) as the last phase
+  of ``test=full``, and of one flit as the last phase of ``test=oneflit``. The sign-off run's bench allows at most 12
+  runs, so the phases run inside these two runs rather than as runs of their own. Each phase begins with a tx reset
+  (``tx_rst_n`` low for 16 cycles) after the run's earlier phases have drained; the bench's model clears its slots,
+  pending acknowledgments and configuration history at the reset, and the phase counts its packets, drops and replays
+  from the reset on, with a watchdog of 40,000 cycles of its own. The plusargs ``+test=cfglock`` and
+  ``+test=cfglock1`` still run a phase alone from the power-on reset, and are not in the listed runs. From the reset,
+  a configuration packet (timeout 2, tick 16, retry limit 3, ``store_en`` 1, ``replay_en`` 0) is offered from the
+  first cycle, then data packets back to back, ``out_ready`` high, no acknowledgment of any data packet. Once 220
   packets have left on the link, the next data packet whose first flit is taken is the last, and the same
-  configuration with ``replay_en`` 1 is offered as soon as that packet is complete. The run fails when that packet is
-  not taken within 30,000 cycles (longer than the longest timeout of any setting, 63 ticks of 255 cycles, plus the
+  configuration with ``replay_en`` 1 is offered as soon as that packet is complete. The phase fails when that packet
+  is not taken within 30,000 cycles (longer than the longest timeout of any setting, 63 ticks of 255 cycles, plus the
   bench's drop bound), when any packet was replayed before it, and when a packet whose timeout had passed was not
   dropped. Four packets are then sent with their first acknowledgment lost, and each must be replayed within its
   timeout.
@@ -36,51 +42,56 @@ Run on 2026-12-23, seed 1, ``+period_ns=0.909``. Each run's simulation took unde
 
 Mended sources (working tree after 8f7572c)::
 
-  make test-top BUILD=/var/cache/calne-rtb/h1
+  make test-top BUILD=/var/cache/calne-rtb/h6
 
 ======================== ====== =====================================================================================
 Run                      Result Figures and first error
 ======================== ====== =====================================================================================
 ``test=workload``        pass   link_flits_per_kcycle 1000
-``test=oneflit``         pass
+``test=oneflit``         pass   configuration phase: configuration packet taken 1 cycle after the 220th packet
+                                left; 171 drops with ``replay_en`` 0, 0 replays; largest drop 42 cycles after the
+                                copy left; 4 of 4 packets replayed afterwards
 ``test=replay``          FAIL   replay-off: 160 drops, 0 replays; replay-only: 993 flits per 1000 cycles (122 replays)
 ``test=timeout``         pass
 ``test=retry``           pass
 ``test=ecc``             pass
-``test=full``            pass
+``test=full``            pass   configuration phase: configuration packet taken 6 cycles after the 220th packet
+                                left; 214 drops with ``replay_en`` 0, 0 replays; largest drop 516 cycles after the
+                                copy left; 4 of 4 packets replayed afterwards
 ``test=txreset``         pass
 ``test=rxreset``         pass
 ``test=starve``          pass   starve_link_flits_per_kcycle 994, starve_idle_cycles 3, max_replay_link_delay 211
 ``test=backpressure``    pass
 ``test=workload,seed=2`` pass   link_flits_per_kcycle 1000
-``test=cfglock``         pass   configuration packet taken 6 cycles after the 220th packet left; 214 drops with
-                                ``replay_en`` 0, 0 replays; largest drop 516 cycles after the copy left; 4 of 4
-                                packets replayed afterwards
-``test=cfglock1``        pass   configuration packet taken 1 cycle after the 220th packet left; 171 drops with
-                                ``replay_en`` 0, 0 replays; largest drop 42 cycles after the copy left; 4 of 4
-                                packets replayed afterwards
 ======================== ====== =====================================================================================
 
-The largest drop age of 516 cycles in ``test=cfglock`` belongs to the first packets, armed before the tick boundary
-at which the timeout of 2 replaced the reset value of 32 ticks of 16 cycles.
+The figures of the two configuration phases equal those of ``+test=cfglock`` and ``+test=cfglock1`` run alone from
+the power-on reset on the same build. The largest drop age of 516 cycles in the phase of ``test=full`` belongs to the
+first packets, armed before the tick boundary at which the timeout of 2 replaced the reset value of 32 ticks of 16
+cycles.
 
 Sources of 8f7572c (a worktree of that commit with the two bench files above copied in)::
 
-  git -C /work/main worktree add --detach /var/cache/calne-rtb/wt/h1 8f7572c
-  make test-top BUILD=/var/cache/calne-rtb/h1/wt TOP_TB_RUNS="test=cfglock test=cfglock1"
+  git -C /work/main worktree add --detach /var/cache/calne-rtb/wt/h6 8f7572c
+  make test-top BUILD=/var/cache/calne-rtb/h6old TOP_TB_RUNS="test=full test=oneflit"
 
 ==================== ====== =========================================================================================
 Run                  Result Figures and errors
 ==================== ====== =========================================================================================
-``test=cfglock``     FAIL   0 drops; configuration packet not taken within 30,000 cycles (tx cycle 30,971): the last
-                            data packet has 2 of 4 flits taken, ``in_ready`` 0, 220 packets on the link, 221 taken;
-                            220 packets not dropped (first: packet 0, tx cycle 1,079)
-``test=cfglock1``    FAIL   0 drops; configuration packet not taken within 30,000 cycles (tx cycle 30,311): the last
-                            data packet has 0 of 1 flits taken, ``in_ready`` 0, 220 packets on the link, 222 taken;
-                            220 packets not dropped (first: packet 0, tx cycle 1,076)
+``test=full``        FAIL   earlier phases without error; configuration phase from the tx reset in tx cycle 4,738:
+                            0 drops; first error in tx cycle 5,816: packet 887 in slot 0 not dropped 985 cycles
+                            after it left, timeout at most 512 (220 packets not dropped); configuration packet not
+                            taken within 30,000 cycles (tx cycle 35,708): the last data packet has 2 of 4 flits
+                            taken, ``in_ready`` 0, 220 packets on the link, 221 taken
+``test=oneflit``     FAIL   earlier phases without error (1000 flits per 1000 cycles); configuration phase from the
+                            tx reset in tx cycle 2,750: 0 drops; first error in tx cycle 3,825: packet 2500 in slot 0
+                            not dropped 985 cycles after it left, timeout at most 512 (220 packets not dropped);
+                            configuration packet not taken within 30,000 cycles (tx cycle 33,060): the last data
+                            packet has 0 of 1 flits taken, ``in_ready`` 0, 220 packets on the link, 222 taken
 ==================== ====== =========================================================================================
 
-On the same build, ``test=replay`` fails at its replay-off phase (0 drops of 160 packets) and stops at the watchdog.
+On the same build (``calne_rtb_tb +test=replay``), ``test=replay`` fails at its replay-off phase (0 drops of 160
+packets) and stops at the watchdog.
 
 Open: replay-only link rate
 ---------------------------

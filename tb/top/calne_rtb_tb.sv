@@ -125,6 +125,8 @@ module calne_rtb_tb;
   localparam int CFGLOCK_PROBES = 4;     // packets sent after replay_en returns to 1, each losing its first ack
   localparam int EVENT_RESET_CYCLES = 6; // cycles into a tx reset after which events must be idle
   localparam int MIN_TX_RESET = 4;       // shortest tx_rst_n pulse
+  localparam int POWER_ON_RESET = 16;    // tx cycles of tx_rst_n low at power-on, and before a configuration phase
+  localparam int RUN_CYCLES = 40000;     // watchdog of a run, and of a configuration phase from its reset
   localparam int TX_RESET_TAIL = 5;      // cycles after tx_rst_n rises in which the tx logic is still in reset
   // The tracker enters reset three tx cycles after tx_rst_n falls and asserts the rx side at once; four rx cycles
   // cover that and one rx register.
@@ -1663,7 +1665,8 @@ module calne_rtb_tb;
     drain();
   endtask
 
-  // Back-to-back one-flit packets, link always ready.
+  // Back-to-back one-flit packets, link always ready. The run ends with the configuration phase of one-flit packets
+  // (cfglock_after_reset).
   task automatic test_oneflit();
     int start_flits;
     int start_cycle;
@@ -1825,7 +1828,8 @@ module calne_rtb_tb;
 
   // Every slot full: acks are held, exactly SLOTS packets leave, and the ingress stops until acks return.
   // Configuration packets of one and of several flits pass meanwhile; replays are disabled and then enabled. Then
-  // store_en is cleared and set again.
+  // store_en is cleared and set again. The run ends with the configuration phase of four-flit packets
+  // (cfglock_after_reset).
   task automatic test_full();
     int start;
     int discard_start;
@@ -2238,24 +2242,58 @@ module calne_rtb_tb;
   endtask
 
   // CONFIGURATION AFTER LOST PACKETS
-  // From reset, a configuration packet turns replay off (timeout 2, tick 16, retry limit 3); then data packets of
-  // `flits` flits follow back to back with the link always ready, and no acknowledgment ever arrives. Every slot
+  // From a tx reset, a configuration packet turns replay off (timeout 2, tick 16, retry limit 3); then data packets
+  // of `flits` flits follow back to back with the link always ready, and no acknowledgment ever arrives. Every slot
   // fills with a packet that times out, which replay_en 0 must drop, so the ingress keeps taking packets. Once SLOTS
   // (220) packets have left on the link, the next data packet whose first flit the ingress takes is the last one,
   // and the configuration packet with replay_en 1 is offered as soon as that packet is complete. It must be taken
   // within CONFIG_TAKE_BOUND cycles and must act: packets that time out afterwards are replayed.
-  // The first configuration packet and the traffic are set up by cfglock_start before the reset ends.
+  // The first configuration packet and the traffic are set up by cfglock_start while tx_rst_n is low or before its
+  // first low cycle, so that the packet is offered from the first cycle after the reset: tx_drive fetches no packet
+  // while it drives tx_rst_n low. The runs cfglock and cfglock1 use the power-on reset; the runs full and oneflit
+  // end with the phase after a tx reset of their own (cfglock_after_reset). The phase counts packets, drops and
+  // replays from its set-up and cycles from the first cycle of its reset, so it checks the same in both.
   packet_c cfglock_off;
   packet_c cfglock_on;
+  int      cfglock_fresh_base;        // fresh_packets when the phase was set up
+  int      cfglock_replay_base;       // replay_packets when the phase was set up
+  int      cfglock_drop_base;         // drops_seen when the phase was set up
+  int      cfglock_taken_base;        // data_packets_taken when the phase was set up
 
   task automatic cfglock_start(int flits);
+    cfglock_fresh_base = fresh_packets;
+    cfglock_replay_base = replay_packets;
+    cfglock_drop_base = drops_seen;
+    cfglock_taken_base = data_packets_taken;
+    max_drop_age = 0;
     cfglock_off = make_config(2, 16, 3, 1'b1, 1'b0, 0);
     config_queue.push_back(cfglock_off);
+    tail_config.delete();
     lose_all_percent = 100;
     set_acks(0, 0, 5, 30, 0);
+    ack_hold = 1'b0;
     out_ready_percent = 100;
+    in_gap_percent = 0;
+    timed_packets = 1'b0;
+    lose_first_new = 1'b0;
+    data_budget = -1;
+    collected.delete();
     collect_packets = 1'b1;
     traffic(flits, flits);
+  endtask
+
+  // The configuration phase as the last phase of a run, after the run's own drain. The phase is set up and the tx
+  // reset is requested at the same falling edge, so tx_rst_n falls at the next rising edge before any packet is
+  // fetched. The model clears its slots, pending acks and configuration history at the reset (clear_model), as in
+  // the run txreset, and the phase gets the watchdog of a run of its own, counted from its set-up.
+  task automatic cfglock_after_reset(int flits);
+    cycle_limit = tx_cycle + RUN_CYCLES;
+    cfglock_start(flits);
+    tx_reset_pulse(POWER_ON_RESET);
+    $display("cfglock: phase of %0d-flit packets after a tx reset of %0d cycles from tx cycle %0d", flits,
+             POWER_ON_RESET, tx_reset_start);
+    wait_in_ready(400);
+    test_cfglock(flits);
   endtask
 
   task automatic test_cfglock(int flits);
@@ -2273,12 +2311,13 @@ module calne_rtb_tb;
     packet_c p;
 
     // REPLAY OFF, EVERY PACKET LOST
-    while (fresh_packets < SLOTS && tx_cycle < CONFIG_TAKE_BOUND) begin
+    while (fresh_packets - cfglock_fresh_base < SLOTS && tx_cycle - tx_reset_start < CONFIG_TAKE_BOUND) begin
       wait_cycles(1);
     end
-    if (fresh_packets < SLOTS) begin
-      fail($sformatf("cfglock: %0d of %0d data packets on the link after %0d cycles", fresh_packets, SLOTS,
-                     tx_cycle), "data packets held at the ingress");
+    if (fresh_packets - cfglock_fresh_base < SLOTS) begin
+      fail($sformatf("cfglock: %0d of %0d data packets on the link %0d cycles after the reset",
+                     fresh_packets - cfglock_fresh_base, SLOTS, tx_cycle - tx_reset_start),
+           "data packets held at the ingress");
       finish_run();
     end
     decision = tx_cycle;
@@ -2289,8 +2328,9 @@ module calne_rtb_tb;
     end else begin
       data_budget = 1;
     end
-    $display("cfglock: %0d packets of %0d flits left on the link by tx cycle %0d; %0d drops so far", fresh_packets,
-             flits, decision, drops_seen);
+    $display("cfglock: %0d packets of %0d flits left on the link by tx cycle %0d (%0d after the reset); %0d drops %s",
+             fresh_packets - cfglock_fresh_base, flits, decision, decision - tx_reset_start,
+             drops_seen - cfglock_drop_base, "so far");
 
     // THE CONFIGURATION PACKET WITH REPLAY_EN 1
     while (cfglock_on.taken_flits == 0 && tx_cycle - decision < CONFIG_TAKE_BOUND) begin
@@ -2303,7 +2343,8 @@ module calne_rtb_tb;
                      "the configuration packet was offered" : "the configuration packet was never offered"),
            "configuration packet after data not taken");
       $display("cfglock: in_ready %b, %0d packets on the link, %0d data packets taken, %0d drops", in_ready,
-               fresh_packets, data_packets_taken, drops_seen);
+               fresh_packets - cfglock_fresh_base, data_packets_taken - cfglock_taken_base,
+               drops_seen - cfglock_drop_base);
       $display("FIGURE cfglock_config_taken_cycles none");
       finish_run();
     end
@@ -2334,11 +2375,11 @@ module calne_rtb_tb;
       end
     end
     $display("cfglock: replay_en 0: %0d data packets left on the link, %0d dropped, %0d replays, %0d %s", left,
-             dropped, replay_packets, late, "timed out long before and not dropped");
+             dropped, replay_packets - cfglock_replay_base, late, "timed out long before and not dropped");
     $display("FIGURE cfglock_drops_replay_off %0d", dropped);
     $display("FIGURE cfglock_max_drop_age %0d", max_drop_age);
-    if (replay_packets != 0) begin
-      fail($sformatf("cfglock: %0d replays while replay_en was 0", replay_packets));
+    if (replay_packets != cfglock_replay_base) begin
+      fail($sformatf("cfglock: %0d replays while replay_en was 0", replay_packets - cfglock_replay_base));
     end
     if (late != 0 || dropped == 0) begin
       fail($sformatf("cfglock: %0d of %0d packets timed out with replay_en 0 and not dropped, %0d dropped", late,
@@ -2395,7 +2436,7 @@ module calne_rtb_tb;
       end
     end
     $display("cfglock: replay_en 1: %0d of %0d packets that lost their first ack were replayed; %0d replays in all",
-             replayed, CFGLOCK_PROBES, replay_packets);
+             replayed, CFGLOCK_PROBES, replay_packets - cfglock_replay_base);
     $display("FIGURE cfglock_probes_replayed %0d", replayed);
     timed_packets = 1'b0;
     data_budget = -1;
@@ -2449,7 +2490,7 @@ module calne_rtb_tb;
     tx_cycle = 0;
     rx_cycle = 0;
     ready_count = 0;
-    tx_reset_hold = 16;
+    tx_reset_hold = POWER_ON_RESET;
     tx_reset_start = 0;
     tx_reset_end = 0;
     tx_in_reset = 1'b1;
@@ -2530,7 +2571,7 @@ module calne_rtb_tb;
     hazard_full_cycles = 0;
     hazard_lost = 0;
     hazard_cases = 0;
-    cycle_limit = 40000;
+    cycle_limit = RUN_CYCLES;
     clear_model();
 
     tx_half_high = period_ns * 0.5ns;
@@ -2558,7 +2599,8 @@ module calne_rtb_tb;
       end
     join_none
 
-    // The configuration runs offer their first packet from the first cycle after the reset.
+    // The configuration runs offer their first packet from the first cycle after the power-on reset; the runs full
+    // and oneflit end with the same phase after a tx reset.
     if (test_name == "cfglock") begin
       cfglock_start(4);
     end else if (test_name == "cfglock1") begin
@@ -2575,12 +2617,18 @@ module calne_rtb_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "oneflit":      test_oneflit();
+      "oneflit": begin
+        test_oneflit();
+        cfglock_after_reset(1);
+      end
       "replay":       test_replay();
       "timeout":      test_timeout();
       "retry":        test_retry();
       "ecc":          test_ecc();
-      "full":         test_full();
+      "full": begin
+        test_full();
+        cfglock_after_reset(4);
+      end
       "txreset":      test_tx_reset();
       "rxreset":      test_rx_reset();
       "starve":       test_starve();

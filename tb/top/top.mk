@@ -11,7 +11,7 @@ TOP_TB_PERIOD_NS := 0.909
 
 # One run a word; commas separate the plusargs of a run. The workload comes first.
 TOP_TB_RUNS := test=workload test=oneflit test=replay test=timeout test=retry test=ecc test=full test=txreset \
-  test=rxreset test=starve test=backpressure test=workload,seed=2 test=cfglock test=cfglock1
+  test=rxreset test=starve test=backpressure test=workload,seed=2
 
 .PHONY: test-top
 test-top: $(TOP_TB_DIR)/calne_rtb_tb
