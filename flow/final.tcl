@@ -199,6 +199,44 @@ if {[worst_slack max] < $kept_margin} {
     $kept_margin \
     [worst_slack max]]
 }
+
+# BAND REPEATERS WITH SLOW EDGES
+# Each net that crosses the band runs between a repeater at each edge (place.tcl), and a route
+# that detours lengthens a few of them. Where the slew at the far repeater's input exceeds
+# band_slew_limit (settings) on the extracted routed wires, the near repeater takes the SLVT
+# cell of the same size, which keeps every wire. Sign-off's extraction read these nets up to
+# 1.5% slower than the flow's: 321.7 ps against 317.2 ps at one far repeater, over the 320 ps
+# limit, in the whole run of commit 8ea5d16, where the SLVT twin reads 304.0 ps in the flow.
+if {[info exists band_slew_limit] && [llength [get_cells -quiet band_far*]] > 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/final_eco.spef
+  read_spef $results/final_eco.spef
+  set db [ord::get_db]
+  set fast_drivers {}
+  set worst_after 0.0
+  foreach far [get_cells band_far*] {
+    set pin [get_pins [get_full_name $far]/A]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $band_slew_limit} {
+      continue
+    }
+    set driver_pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set driver [sta::sta_to_db_inst [get_property $driver_pin instance]]
+    set master [[$driver getMaster] getName]
+    set twin [$db findMaster [regsub {_(R|L)$} $master _SL]]
+    if {$twin eq "NULL" || $master eq [$twin getName]} {
+      continue
+    }
+    $driver setDoNotTouch 0
+    $driver swapMaster $twin
+    $driver setDoNotTouch 1
+    set after [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst_after [expr {max($worst_after, $after)}]
+    lappend fast_drivers [$driver getName]
+  }
+  puts [format "ECO %d band repeaters over %.0f ps of slew at the far input took SLVT cells, worst now %.1f ps" \
+    [llength $fast_drivers] $band_slew_limit $worst_after]
+}
 puts "TIME eco [expr {[clock seconds] - $start}] s"
 
 write_db $results/final.odb

@@ -90,6 +90,7 @@ set band_partition rtb_tracker
 # Each net that crosses the band gets a repeater 1.08 um (four rows) off each of its edges and
 # runs straight across between the two (see the placement stage).
 set band_repeater_cell BUFx4_ASAP7_75t_L
+set band_slew_limit 288.0                ;# ps at the far repeater, 90% of the 320 ps limit (final.tcl)
 set band_repeater_gap 1.08
 set band_pitch_over 0.08                ;# M7 at 0.064 um, less the straps and a fifth in hand
 set band_pitch_channel 0.025            ;# M3, M5 and M7 together at about 55 tracks an um
