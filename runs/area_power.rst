@@ -226,4 +226,14 @@ of commit ``2793ea8`` came in while it ran, after its layouts were built), 17:55
 the machine ran two layouts and CI beside it; the ECO top's scan flush (12 chains, 51,822 flops), the partitions' scan
 flushes, the four-state reset check, the measurements and the hand-off SDC check passed. ``runs/signoff.csv`` was
 restored afterwards, since this was not a release run.
-- Release 1.3 has not been run.
+
+Release 1.3
+-----------
+
+The whole run of release 1.3 (commit ``11cd4d4``, ``runs/signoff.rst``) carries this work together with the repairs
+of ``runs/repair_*.rst``, among them the bank's new core sizing. Sign-off's ``power_mw`` on each level's workload,
+release 1.2 against release 1.3: bank 73.23 against 72.21 mW, tracker 27.89 against 26.32 mW, top (the partitions
+counted with their own runs) 355.45 against 350.28 mW, ECO bank 72.26 against 71.11 mW. Routed utilization: bank 58.7
+against 56.4%, tracker 58.0 against 56.7%. Placed cells: 165,999 against 160,020 in all; at the top 19,970 against
+18,304 beyond synthesis, with hold buffers 2,256 against 2,185 and band repeaters 3,969 against 4,053. The split of
+release 1.3's power by group was not measured.

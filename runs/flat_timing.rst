@@ -9,13 +9,13 @@ Results
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup WNS (ps) Setup TNS (ps) Hold WNS (ps)  Hold TNS (ps)
 ====== ====== ============== ============== ============== ==============
-func   FF     170.6          0.0            0.0            0.0
-func   SS     5.4            0.0            21.0           0.0
-shift  FF     754.8          0.0            0.0            0.0
-shift  SS     574.9          0.0            21.0           0.0
+func   FF     208.7          0.0            6.4            0.0
+func   SS     5.0            0.0            27.6           0.0
+shift  FF     751.4          0.0            6.4            0.0
+shift  SS     564.9          0.0            27.6           0.0
 ====== ====== ============== ============== ============== ==============
 
-Drivers without parasitics: 3055 in func ss, 3055 in func ff, 3055 in shift ss, 3055 in shift ff.
+Drivers without parasitics: 3054 in func ss, 3054 in func ff, 3054 in shift ss, 3054 in shift ff.
 
 Worst paths across partition boundaries
 ---------------------------------------
@@ -28,38 +28,38 @@ Setup, func, FF
 ========== =============================================================== ===========================================
 Slack (ps) Startpoint                                                      Endpoint
 ========== =============================================================== ===========================================
-199.1      ``u_bank2/u_response_queue.rs_data[511]$_SDFF_PP0_/QN``         ``scan_out[5]``
-200.3      ``u_bank0/u_response_queue.rs_data[511]$_SDFF_PP0_/QN``         ``scan_out[1]``
-207.2      ``u_bank2/u_response_queue.g_entry[2].entry_q[421]$_DFF_P_/QN`` ``scan_out[4]``
-208.8      ``u_bank0/u_response_queue.g_entry[2].entry_q[421]$_DFF_P_/QN`` ``scan_out[0]``
-243.1      ``ack_valid[0]``                                                ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
+208.7      ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
+208.8      ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
+209.8      ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
+219.3      ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+239.6      ``ack_valid[1]``                                                ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
 ========== =============================================================== ===========================================
 
 Hold, func, FF
 ~~~~~~~~~~~~~~
 
-========== =================================================== =============================================
-Slack (ps) Startpoint                                          Endpoint
-========== =================================================== =============================================
-18.0       ``u_tracker/u_replay_q.rp_dest[14]$_DFFE_PP_/QN``   ``u_replay.request_q[14]$_DFF_P_/D``
-18.2       ``u_tracker/u_replay_q.rp_gen[0]$_DFFE_PP_/QN``     ``u_replay.request_q[48]$_DFF_P_/D``
-18.5       ``u_tracker/u_replay_q.rp_seq[16]$_DFFE_PP_/QN``    ``u_replay.request_q[32]$_DFF_P_/D``
-89.5       ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
-100.0      ``ack_slot[29]``                                    ``u_tracker/u_ack_cdc.in_slot[29]$_DFF_P_/D``
-========== =================================================== =============================================
+========== ==================================================== =============================================
+Slack (ps) Startpoint                                           Endpoint
+========== ==================================================== =============================================
+95.7       ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
+103.8      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
+122.9      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
+125.4      ``ack_slot[30]``                                     ``u_tracker/u_ack_cdc.in_slot[30]$_DFF_P_/D``
+126.4      ``ack_slot[7]``                                      ``u_tracker/u_ack_cdc.in_slot[7]$_DFF_P_/D``
+========== ==================================================== =============================================
 
 Setup, func, SS
 ~~~~~~~~~~~~~~~
 
-========== ======================================================= ====================================================
+========== ======================================================= =====================================================
 Slack (ps) Startpoint                                              Endpoint
-========== ======================================================= ====================================================
-19.9       ``ack_slot[31]``                                        ``u_tracker/u_ack_cdc.in_slot[31]$_DFF_P_/D``
-23.1       ``u_bank2/u_response_queue.rs_data[511]$_SDFF_PP0_/QN`` ``scan_out[5]``
-24.2       ``ack_valid[0]``                                        ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
-26.4       ``u_bank0/u_response_queue.rs_data[511]$_SDFF_PP0_/QN`` ``scan_out[1]``
-35.5       ``u_bank0/u_response_queue.rs_data[170]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[1].data[170]$_DFF_P_/D``
-========== ======================================================= ====================================================
+========== ======================================================= =====================================================
+27.9       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[9].data[106]$_DFF_P_/D``
+28.5       ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                 ``scan_out[1]``
+29.3       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[4].data[106]$_DFF_P_/D``
+29.3       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[10].data[106]$_DFF_P_/D``
+30.4       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[3].data[106]$_DFF_P_/D``
+========== ======================================================= =====================================================
 
 Hold, func, SS
 ~~~~~~~~~~~~~~
@@ -67,51 +67,51 @@ Hold, func, SS
 ========== ==================================================== =============================================
 Slack (ps) Startpoint                                           Endpoint
 ========== ==================================================== =============================================
-56.1       ``u_tracker/u_alloc.al_slot[3]$_DFF_P_/QN``          ``u_steer.al_slot_q[3]$_DFF_P_/D``
-177.3      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
-191.7      ``u_tracker/u_ack_cdc.entry_valid[28]$_DFFE_PP_/QN`` ``scan_out[9]``
-215.7      ``ack_slot[29]``                                     ``u_tracker/u_ack_cdc.in_slot[29]$_DFF_P_/D``
-226.2      ``ack_slot[8]``                                      ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/D``
+55.8       ``u_tracker/u_alloc.al_slot[3]$_DFF_P_/QN``          ``u_steer.al_slot_q[3]$_DFF_P_/D``
+160.8      ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
+188.5      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
+254.4      ``scan_in[9]``                                       ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
+258.5      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
 ========== ==================================================== =============================================
 
 Setup, shift, FF
 ~~~~~~~~~~~~~~~~
 
-========== =============================================================== =================================================
+========== =============================================================== =============================================
 Slack (ps) Startpoint                                                      Endpoint
-========== =============================================================== =================================================
-2244.6     ``u_bank2/u_response_queue.rs_data[511]$_SDFF_PP0_/QN``         ``scan_out[5]``
-2245.8     ``u_bank0/u_response_queue.rs_data[511]$_SDFF_PP0_/QN``         ``scan_out[1]``
-2252.7     ``u_bank2/u_response_queue.g_entry[2].entry_q[421]$_DFF_P_/QN`` ``scan_out[4]``
-2254.3     ``u_bank0/u_response_queue.g_entry[2].entry_q[421]$_DFF_P_/QN`` ``scan_out[0]``
-2256.3     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_valid[3]$_SDFF_PP0_/SI``
-========== =============================================================== =================================================
+========== =============================================================== =============================================
+2254.2     ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
+2254.3     ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
+2255.3     ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
+2264.8     ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+2269.1     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
+========== =============================================================== =============================================
 
 Hold, shift, FF
 ~~~~~~~~~~~~~~~
 
-========== =================================================== =============================================
-Slack (ps) Startpoint                                          Endpoint
-========== =================================================== =============================================
-18.0       ``u_tracker/u_replay_q.rp_dest[14]$_DFFE_PP_/QN``   ``u_replay.request_q[14]$_DFF_P_/D``
-18.2       ``u_tracker/u_replay_q.rp_gen[0]$_DFFE_PP_/QN``     ``u_replay.request_q[48]$_DFF_P_/D``
-18.5       ``u_tracker/u_replay_q.rp_seq[16]$_DFFE_PP_/QN``    ``u_replay.request_q[32]$_DFF_P_/D``
-89.5       ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN`` ``ack_ready``
-100.0      ``ack_slot[29]``                                    ``u_tracker/u_ack_cdc.in_slot[29]$_DFF_P_/D``
-========== =================================================== =============================================
+========== ==================================================== =============================================
+Slack (ps) Startpoint                                           Endpoint
+========== ==================================================== =============================================
+95.7       ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
+103.8      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
+122.9      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
+125.4      ``ack_slot[30]``                                     ``u_tracker/u_ack_cdc.in_slot[30]$_DFF_P_/D``
+126.4      ``ack_slot[7]``                                      ``u_tracker/u_ack_cdc.in_slot[7]$_DFF_P_/D``
+========== ==================================================== =============================================
 
 Setup, shift, SS
 ~~~~~~~~~~~~~~~~
 
-========== =============================================================== =================================================
+========== =============================================================== =============================================
 Slack (ps) Startpoint                                                      Endpoint
-========== =============================================================== =================================================
-2052.3     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_valid[3]$_SDFF_PP0_/SI``
-2068.6     ``u_bank2/u_response_queue.rs_data[511]$_SDFF_PP0_/QN``         ``scan_out[5]``
-2071.9     ``u_bank0/u_response_queue.rs_data[511]$_SDFF_PP0_/QN``         ``scan_out[1]``
-2090.2     ``u_bank2/u_response_queue.g_entry[2].entry_q[421]$_DFF_P_/QN`` ``scan_out[4]``
-2096.9     ``u_bank0/u_response_queue.g_entry[2].entry_q[421]$_DFF_P_/QN`` ``scan_out[0]``
-========== =============================================================== =================================================
+========== =============================================================== =============================================
+2074.0     ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
+2093.4     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
+2099.6     ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
+2100.7     ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
+2101.5     ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+========== =============================================================== =============================================
 
 Hold, shift, SS
 ~~~~~~~~~~~~~~~
@@ -119,11 +119,11 @@ Hold, shift, SS
 ========== ==================================================== =============================================
 Slack (ps) Startpoint                                           Endpoint
 ========== ==================================================== =============================================
-56.1       ``u_tracker/u_alloc.al_slot[3]$_DFF_P_/QN``          ``u_steer.al_slot_q[3]$_DFF_P_/D``
-177.3      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
-191.7      ``u_tracker/u_ack_cdc.entry_valid[28]$_DFFE_PP_/QN`` ``scan_out[9]``
-215.7      ``ack_slot[29]``                                     ``u_tracker/u_ack_cdc.in_slot[29]$_DFF_P_/D``
-226.2      ``ack_slot[8]``                                      ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/D``
+55.8       ``u_tracker/u_alloc.al_slot[3]$_DFF_P_/QN``          ``u_steer.al_slot_q[3]$_DFF_P_/D``
+160.8      ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
+188.5      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
+254.4      ``scan_in[9]``                                       ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
+258.5      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
 ========== ==================================================== =============================================
 
 Verdict: FLAT PASS calne_rtb

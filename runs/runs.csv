@@ -67,3 +67,13 @@ calne_rtb,cts (scan chains through the banks),-24.9,,10.1,,,12801,8ecb11f (relea
 calne_rtb,grt (setup repair),-37.9,,-0.5,,,12976,8ecb11f (release 1.2)
 calne_rtb,route (extracted),-17.0,-18.2,3.1,,0,12976,8ecb11f (release 1.2)
 calne_rtb,final (kept buffers to SLVT below 20 ps),17.4,0,6.5,,0,13027,8ecb11f (release 1.2)
+rtb_bank,cts,21.0,0,10.0,,,,11cd4d4 (release 1.3)
+rtb_bank,grt,24.1,0,5.6,,,,11cd4d4 (release 1.3)
+rtb_bank,final (before its repair),30.7,,9.7,,0,2825,11cd4d4 (release 1.3)
+rtb_tracker,cts,32.0,0,10.1,,,,11cd4d4 (release 1.3)
+rtb_tracker,grt,22.5,0,4.9,,,,11cd4d4 (release 1.3)
+rtb_tracker,final (before its repair),32.8,,1.8,,0,5328,11cd4d4 (release 1.3)
+calne_rtb,cts,-17.6,-17.6,10.2,,,,11cd4d4 (release 1.3)
+calne_rtb,grt (setup repair),-41.4,,1.1,,,,11cd4d4 (release 1.3)
+calne_rtb,route (extracted),-20.4,,5.8,,0,,11cd4d4 (release 1.3)
+calne_rtb,final (kept buffers to SLVT below 20 ps; band repeaters over 288 ps of slew to SLVT),5.0,,,,0,12982,11cd4d4 (release 1.3)

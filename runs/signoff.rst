@@ -4,6 +4,54 @@ Sign-off runs
 Each entry is a whole ``signoff run signoff/LEVEL.toml``, one at a time, with 8 cores. The verdict lines of the last
 run of each level are in ``runs/signoff/LEVEL.txt`` and its figures in ``runs/signoff.csv``.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``11cd4d4``. ``make signoff`` from a clean clone of it, placed beside a ``shared`` folder that
+holds the locked limits and benches (so that the lock check is judged: LOCK PASS), with an empty build folder
+(``build/`` linked to a new folder under ``/var/cache``), ran from 04:35 to 05:41 UTC on 2026-12-23, 65.9 minutes in
+all, with no other job on the machine: both revisions of every level to GDS and views, then the five sign-off runs one
+at a time with ``--record`` and the project's own checks beside them. It ended with its summary, the five verdict
+lines, "own checks: passed" and "not signed off", and exited non-zero:
+
+=================== ============================================================================
+Configuration       Verdict
+=================== ============================================================================
+``rtb_bank``        SIGNOFF PASS, 28 passed
+``rtb_tracker``     SIGNOFF PASS, 28 passed
+``calne_rtb``       SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants, gatesim, ir
+``rtb_bank-eco``    SIGNOFF PASS, 29 passed
+``calne_rtb-eco``   SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants, gatesim, ir
+=================== ============================================================================
+
+- Slack (sign-off's own, SS setup / FF hold): bank +44.5 / +9.3 ps, tracker +47.8 / +1.6 ps, top +8.5 / +9.2 ps,
+  ECO bank +44.5 / +9.3 ps. Power on the workloads: bank 72.21 mW, tracker 26.32 mW, top 350.28 mW, ECO bank
+  71.11 mW, ECO top 345.89 mW. Die areas: 11,686, 11,957 and 91,989 um2.
+- Mutants: bank 29 of 30 and 20 of 20 in control logic (one set aside by rule), tracker 27 of 30 and 19 of 20, ECO
+  bank as the bank. At the two tops the mutants check, the coverage check and the gate-level check could not run:
+  each needs every run of the bench to pass, and the top bench's ``replay`` run fails its replay-only check (993
+  flits per 1000 cycles against one in every cycle; cause in ``runs/repair_replay_en.rst``), which
+  ``signoff/pending`` lists with the three rows that follow from it.
+- Goals: the ECO bank's ``bench_max_replay_wait`` 7 (at most 9); the ECO top's ``bench_max_replay_link_delay`` 7
+  (at most 9; 211 in the base, which has no bound), ``bench_link_flits_per_kcycle`` 1000 in both tops.
+- ir at the top: the ``tool:`` rows were tried again in both whole runs and stay: 4.3887% on VDD at ``u_bank0``
+  (41.364, 234.261), where the check puts the bank's whole current, while the lowest of the top's own cells reads
+  0.47% on VDD and 0.56% on VSS (``runs/signoff/calne_rtb_ir_nodes.txt``).
+- Own checks: flat timing of both revisions passes (func SS setup +5.0 ps, FF hold +6.4 ps; ``runs/flat_timing.rst``,
+  ``runs/flat_timing_eco.rst``), scan shift through every chain at every level, the four-state reset check, the
+  measurements (``runs/*_measure.txt``: routed utilization 56.4% in the bank and 56.7% in the tracker, both inside the
+  55 to 57% that the checks now hold) and the hand-off SDC check.
+- Placed cells: 62,230 at the top, 14,934 a bank and 38,054 in the tracker, 160,020 in all (165,999 in release
+  1.2); 18,304 beyond synthesis at the top (release 1.2: 19,970).
+
+The first whole run of these sources, at commit ``8ea5d16`` (03:26 to 04:17 UTC, 51.2 minutes, also from a clean
+clone beside the locked limits), found three faults that commit ``11cd4d4`` mends: the top's design check failed on
+14 bench runs (at most 12; the two runs of the replay_en 0 lock-up became the last phases of ``full`` and
+``oneflit``), the top's electrical check failed on one pin (321.7 ps of slew at a band repeater's input against
+320 ps; the final stage now gives the near repeater of such a net its SLVT cell), and the ECO top's run stopped with
+SIGNOFF ERROR on a pending row whose reason had two words. Its other verdicts were those above: ``rtb_bank``,
+``rtb_tracker`` and ``rtb_bank-eco`` SIGNOFF PASS, and the own checks passed.
+
 Release 1.2 repeated on a replaced machine
 ------------------------------------------
 

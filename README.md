@@ -10,7 +10,7 @@ that has waited wins and drops the bank's write-ready (`eco/`).
 
 <img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The routed top of release 1.2 (`runs/calne_rtb_route.png`, from the release build of commit 8ecb11f; M6 and M7 shown):
+The routed top of release 1.3 (`runs/calne_rtb_route.png`, from the release build of commit 11cd4d4; M6 and M7 shown):
 banks 0 and 1 on the west and 2 and 3 mirrored on the east, the south banks also mirrored top to bottom so that every
 bank's pins face the spine away from the tracker in the middle band. The ingress, steering and write queue stand north
 of the tracker, the replay buffer and egress south of it, and the three buses that cross the band run over the tracker
@@ -18,101 +18,116 @@ on M7 between repeaters at its edges.
 
 ## Status
 
-**Not signed off.** In release 1.2 (below) both partitions and the ECO bank pass sign-off (SIGNOFF PASS for
-`rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` and the ECO top `calne_rtb-eco` end SIGNOFF OPEN on
-the same two rows of `signoff/pending`: mutants (25 of 30, 26 needed) and ir (a `tool:` row: the check puts each
-hardened block's whole current into one node at the block's centre). The ECO top's goal, now the replay's extra link
-delay under starvation against the bound derived in doc/spec.rst, passes (7 against 9). Every other check of sign-off
-passes at every level, with slack, electrical, corners, drc and lvs at both tops. Flat timing, scan shift (longest chain
-6,078 flops), the four-state reset check, the measurements and the hand-off SDC check pass on both revisions, and every
-routed partition lies inside the 53 to 59% utilization band. `make signoff` therefore ends "not signed off" and exits
-non-zero. The same recipe from a clean clone of commit 5c769ec on a replaced machine gave release
-1.2's recorded verdicts (the lock check not applicable in the clone) and every sign-off figure exactly, the ir rows
-included (runs/signoff.rst, Release 1.2 repeated on a replaced
-machine).
+**Not signed off.** In release 1.3 (commit 11cd4d4, below) both partitions and the ECO bank pass sign-off (SIGNOFF
+PASS for `rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` and the ECO top `calne_rtb-eco` end
+SIGNOFF OPEN on the rows of `signoff/pending`: bench, coverage, mutants and gatesim, all from one failing run of the
+top bench, and ir (a `tool:` row: the check puts each hardened block's whole current into one node at the block's
+centre). The failing run is `replay`: its replay-only check finds the link idle in 2 cycles of 300 (993 flits per
+1000 cycles) under a backlog of short replays, because the tracker's four replay credits come back eight cycles after
+each pick (runs/repair_replay_en.rst). The run built its backlog from packets that waited while replay was off, which
+the replay_en repair of this release rules out; the same check had failed at seeds 2, 3, 4, 5 and 7 before, and passed
+at the one seed that sign-off runs. Since the coverage, mutants and gate-level checks need every run to pass, they
+are not measured at the tops in this release (release 1.2: coverage and gate level passed, mutants 25 of 30). Every
+other check of sign-off passes at every level, with slack, electrical, corners, drc and lvs at both tops. Flat timing,
+scan shift (longest chain 6,078 flops), the four-state reset check, the measurements and the hand-off SDC check pass on
+both revisions, and both partitions route inside the 55 to 57% utilization that the checks now hold. `make signoff`
+therefore ends "not signed off" and exits non-zero.
 
-**After release 1.2 (not a release yet).** Area and power recovery is under way (runs/area_power.rst): the
-partitions' input budgets follow the top's launch measured in the flat design (`make port-launch`), the layout's
-repairs may use the fractional-drive and delay cells, the partitions' input port buffers are delay cells, the scan
-enable net gets a tree planned by place, the top's placer keeps none of its own buffers, and two clock gates (the
-bank's write input registers, the tracker's timer buckets) stop registers that hold from taking every clock edge.
-Measured on the working build: routed utilization 57.6% in the bank (above the 57% bound, open) and 56.7% in the
-tracker, against 58.7% and 58.0%; the top's cells beyond synthesis 16,533 against 19,970 (aim: at most 15,000, open),
-159,812 placed cells in all against 165,999; power on the workloads 72.46 mW a bank, 26.34 mW in the tracker and
-34.43 mW in the top's own cells (an earlier build of the top), against 73.23, 27.89 and 34.63 mW. Flat timing passes
-with setup +5.4 ps at SS and hold 0.0 ps at FF (runs/flat_timing.rst). The table below is still release 1.2's.
-Release 1.3, one `make signoff` from a clean clone beside the locked limits, has not been run.
+What changed against release 1.2:
+
+- Repairs of the RTL, each with a test that fails on the sources before it (runs/repair_*.rst, design review S13 to
+  S15): with `replay_en` 0 a timed-out packet is now dropped (`evt_drop`), so that lost packets can no longer fill
+  every slot and stop the configuration packet that turns replay on; the allocator's and the replay issue's rotations
+  move their start in the cycle of the pick, not one pick behind; the acknowledgment crossing's rx-side registers take
+  the rx reset at one edge, and one register both writes an entry and advances the write pointer, so that a reset
+  landing near an `rx_clk` edge can no longer deliver an acknowledgment from before a tx reset.
+- The utilization checks hold the partitions to 55 to 57% (they accepted 53 to 59%), and the bank's core is sized so
+  that it routes at 56.4% (runs/repair_utilization.rst; design review S16).
+- Area and power recovery (runs/area_power.rst): the partitions' input budgets follow the top's launch measured in
+  the flat design (`make port-launch`), the layout's repairs may use the fractional-drive and delay cells, the
+  partitions' input port buffers are delay cells, the scan enable net gets a tree planned by place, the top's placer
+  keeps none of its own buffers, and clock gates stop the bank's write input registers and the tracker's timer
+  buckets from taking every clock edge while they hold. Power on the workloads: 72.21 mW a bank, 26.32 mW in the
+  tracker and 350.28 mW at the top, against 73.23, 27.89 and 355.45 mW; 160,020 placed cells in all against
+  165,999.
+- The top's final stage gives a band repeater the SLVT cell of its size where the slew at the far end of its crossing
+  net exceeds 288 ps (the limit is 320 ps).
+- The interface specification states when a configuration packet acts, the tracker's credit return, where the
+  rotations begin, when the ECC events come, and the minimum reset pulses once.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.2, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.2 |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 27 pass; open: mutants (25 of 30), ir (tool row) | release 1.2 |
-| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.2 |
-| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 28 pass; open: mutants (25 of 30), ir (tool row); goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.2 (second round of the ECO top, commit da5a1c9) |
-| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +32.6 / +7.2 ps | release 1.2 |
-| Setup / hold slack, `rtb_tracker` | >= 0 | +55.7 / +8.6 ps | release 1.2 |
-| Setup / hold slack, `calne_rtb` | >= 0 | +8.6 / +9.0 ps | release 1.2 |
-| Setup / hold slack, `rtb_bank-eco` | >= 0 | +32.7 / +7.2 ps | release 1.2 |
-| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +9.9 ps (func SS), hold +7.9 ps (FF) | `make flat-timing flat-timing-eco`, release 1.2 build, runs/flat_timing_eco.rst and runs/flat_timing.rst at commit 5321c6f (runs/flat_timing.rst now holds the working build's run) |
-| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench; 401 in the base) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.2 |
-| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (158 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.2 |
-| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.2, runs/eco.rst |
-| Link flits per 1000 cycles, workload | >= 1000 | 1000 in both revisions; 994 in the starved phase, no idle link while a flit waits | top bench `+test=workload`, `+test=starve`, release 1.2 |
-| Utilization, routed partitions | 56%, within 53 to 59% | 58.7% bank, 58.0% tracker | `make measure-LEVEL`, runs/*_measure.txt at commit 5321c6f (release 1.2 build) |
-| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,620 / 11,951 / 91,538 um2 | sign-off goals, release 1.2 |
-| Skew among a level's registers, SS | <= 40 ps | bank 24.8, tracker 7.6 (rx 2.5), top 31.3 ps | `make measure-LEVEL`, release 1.2 build |
-| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 1, input ports 355, scan links 34, register to register 103 (3,169 in all in the layouts of commit dd51ddb, 493 now) | `make measure-rtb_bank`, runs/clock_hold.rst |
-| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 141, scan links 44, register to register 4 (189 in all) | `make measure-rtb_tracker` |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.3, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.3 |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 24 pass; open: bench (the replay run, 993 flits per 1000 cycles), coverage, mutants and gatesim (not measured while that run fails), ir (tool row) | release 1.3 |
+| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.3 |
+| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 25 pass; open: the base top's five rows; goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.3 |
+| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +44.5 / +9.3 ps | release 1.3 |
+| Setup / hold slack, `rtb_tracker` | >= 0 | +47.8 / +1.6 ps | release 1.3 |
+| Setup / hold slack, `calne_rtb` | >= 0 | +8.5 / +9.2 ps | release 1.3 |
+| Setup / hold slack, `rtb_bank-eco` | >= 0 | +44.5 / +9.3 ps | release 1.3 |
+| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +5.0 ps (func SS), hold +6.4 ps (FF) | `make flat-timing flat-timing-eco`, release 1.3, runs/flat_timing.rst, runs/flat_timing_eco.rst |
+| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.3 |
+| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (211 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.3 |
+| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.3 |
+| Link flits per 1000 cycles | a flit in every cycle under any mix (doc/spec.rst) | 1000 in the workload runs of both revisions; 994 in the starved phase; 993 under a backlog of short replays alone (miss) | top bench `+test=workload`, `+test=starve`, `+test=replay`, release 1.3 |
+| Configuration in band with replay off and every packet lost | the configuration packet that turns replay on is taken | taken 6 cycles (four-flit packets) and 1 cycle (one-flit) after the 220th packet left; never within 30,000 cycles before the repair | top bench `full` and `oneflit`, runs/repair_replay_en.rst |
+| Utilization, routed partitions | 56%, within 55 to 57% | 56.4% bank, 56.7% tracker | `make measure-LEVEL`, runs/*_measure.txt (release 1.3) |
+| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,686 / 11,957 / 91,989 um2 | sign-off goals, release 1.3 |
+| Skew among a level's registers, SS | <= 40 ps | bank 20.7, tracker 11.4 (rx 2.1), top 36.1 ps | `make measure-LEVEL`, release 1.3 |
+| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 0, input ports 95, scan links 33, register to register 1 (129 in all) | `make measure-rtb_bank`, release 1.3 |
+| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 41, scan links 58, register to register 4 (103 in all) | `make measure-rtb_tracker`, release 1.3 |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: own analysis 0.37% / 0.34% (VDD / VSS) at its cells and at most 0.41% / 0.34% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.13% / 0.99%; sign-off's top check reads 4.44% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.52% (tool row) | `make ir-rtb_bank ir-rtb_tracker ir-calne_rtb` on the release 1.2 build; runs/signoff.rst |
-| SLVT share | <= 28% | 0.4% bank, 2.6% tracker, 9.1% top | runs/*_measure.txt at commit 5321c6f (release 1.2 build) |
-| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,586 / 35,915; 134,956 in all | runs/calne_rtb_measure.txt at commit 5321c6f |
-| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 64,041 / 15,844 / 38,582; 165,999 in all (64,041 + 4 x 15,844 + 38,582), 1.47 times the statement's figure; taps and fillers not counted; at the top 19,970 beyond synthesis: setup and slew repairs 11,485, band repeaters 3,969, hold buffers 2,256, clock tree 1,623, port buffers 637 | `make measure-LEVEL`, release 1.2 build; runs/*_measure.txt at commit 5321c6f, doc/spec.rst (Placed cells) |
-| Mutants | 26 of 30, 14 of 20 control | bank 29, tracker and ECO bank pass, top 25 and ECO top 25 (open) | release 1.2 |
-| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.2 |
-| Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions (the top: 12 chains, 51,814 flops, 51,822 in the ECO revision); longest chain 6,078 (the top's own flops run ahead of the bank chains, doc/integration.rst) | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.2 build |
-| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.2 build |
-| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided by abc pdr, dprove or rIC3, no stay above 17 in runs of up to 52 steps from reset (open) | `make formal-write-queue`, `make probe-stay-anneal`, commits 988236a and 0ea8a8c; doc/spec.rst (Write queue hazard) |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.47% on VDD and 0.56% on VSS (tool row); the project's own analysis (`make ir-calne_rtb`) was last run on the release 1.2 build (at most 0.41% at a partition's supply pins) | release 1.3, runs/signoff/calne_rtb_ir_nodes.txt; runs/signoff.rst |
+| SLVT share | <= 28% | 2.0% bank, 3.0% tracker, 8.6% top | runs/*_measure.txt (release 1.3) |
+| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,459 / 35,658 | runs/*_measure.txt (release 1.3) |
+| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 62,230 / 14,934 / 38,054; 160,020 in all (62,230 + 4 x 14,934 + 38,054), 1.42 times the statement's figure; taps and fillers not counted; at the top 18,304 beyond synthesis: setup and slew repairs 8,694, band repeaters 4,053, hold buffers 2,185, clock tree 2,178, port buffers 637, scan enable tree 557 | `make measure-LEVEL`, release 1.3 |
+| Mutants | 26 of 30, 14 of 20 control | bank 29 and 20, tracker 27 and 19, ECO bank as the bank; tops not measured (open) | release 1.3 |
+| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.3 |
+| Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.3 |
+| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.3 |
+| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided (open); the unit bench reaches the case 1,501 times | `make formal-write-queue`, `make probe-stay-anneal`, `make test-write-queue-unit`; doc/spec.rst (Write queue hazard) |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-- The top's mutants check catches 25 of 30, 26 needed, in both revisions: four survivors show at no port and one
-  (`replay_sent` stuck at 1) changes only the order and cycle of replays, which the interface leaves to the design
-  (runs/signoff.rst).
+- The top bench's `replay` run fails its replay-only check in both revisions: 993 flits per 1000 cycles under a
+  backlog of short replays, against a flit in every cycle. The tracker's four replay credits come back eight cycles
+  after each pick, so replays start at most one every two cycles; a backlog of one-flit replays alone carries about
+  500 flits per 1000 cycles. Meeting the specification needs a shorter credit loop or more credits in the tracker and
+  the top's request queue (runs/repair_replay_en.rst). While the run fails, sign-off's coverage, mutants and gate-level
+  checks of the two tops do not run.
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
-  and reports 4.44% on VDD and 4.46% on VSS there, while the lowest of the top's own cells reads 0.52%
-  (runs/signoff/calne_rtb_ir_nodes.txt); the top's figure rests on the project's own analysis, `make ir-calne_rtb`.
-- The partitions' input ports keep hold buffers: 355 a bank, 141 in the tracker in release 1.2, against the target
-  of near zero. Most serve the bank's write data, whose registers hang on the tree's deepest ungated leaves, and at a
-  port the 5% derates apply to the whole capture clock path with no common path to credit (runs/clock_hold.rst).
-  With the budgets from the top's measured launch the working build keeps 218 in the bank, all hold at SS, where a
-  port's least delay does not grow with the corner, and 46 in the tracker, on its acknowledgment inputs, whose least
-  delay stays 0 (runs/area_power.rst).
-- The bank's routed utilization is 57.6% in the working build, above the 57% bound of the specification's 56%; the
-  flops are 1,906 of its 2,910 um2 of cells, and without any input-port hold buffer it would read 57.3%
-  (runs/area_power.rst).
-- No run of the top bench reaches a replay of a slot whose write is still queued, so the top bench does not exercise
-  the write-queue hazard logic of the replay (design review S5). The unit bench of `make test-write-queue-unit`
-  does, with stand-ins for the tracker and the banks (1,501 cases, runs/write_queue_unit.rst), but the full top
-  reaching the case is not shown. The `starve` run's last phase aims at the case with the shortest timeout and tick
-  and counts it (`write_queue_hazards`: 0 in both revisions). The case needs the slot's last flit to stay 18 cycles in
-  the write queue. The base revision's flits stay at most 1 cycle for any traffic (proved, `make
-  formal-write-queue-base`), so it cannot arise there. The ECO revision's flits stay at most 5 cycles in the bench's
-  runs (`make probe-write-queue`), but 15 cycles in a stimulus that an annealing search with a tracker stand-in found
-  (`make probe-stay-anneal`); the proof of a bound of 17 cycles, which would rule the case out, was not decided by
-  abc pdr (up to 4 h, its time limit), abc dprove or rIC3 (IC3 in six settings; k-induction with the invariants
-  proved on a copy, to depth 56), so `make formal-write-queue` fails. A copy of the ECO sources without the hazard
-  compare passes every run of the top bench (doc/spec.rst, Write queue hazard); the unit bench fails on such a copy.
+  and reports 4.39% on VDD there, while the lowest of the top's own cells reads 0.47% (runs/signoff/calne_rtb_ir_nodes.txt);
+  the top's figure rests on the project's own analysis, `make ir-calne_rtb`, not run on the release 1.3 build.
+- The partitions' input ports keep hold buffers: 95 a bank and 41 in the tracker, against the target of near zero;
+  the bank's serve the write data, hold at SS where a port's least delay does not grow with the corner, and the
+  tracker's its acknowledgment inputs, whose least delay stays 0 (runs/clock_hold.rst, runs/area_power.rst).
+- The tracker's hold slack is +1.6 ps at FF in sign-off, against +8.6 ps in release 1.2.
+- `make check-floorplan-rtb_tracker` fails on one row, which `make signoff` does not run: the wheel SRAM stands
+  0.012 um out of the core, as it has since the tracker's floorplan was made (runs/repair_utilization.rst).
+- The acknowledgment crossing's unit bench forces one split outcome at the reset's edge and models no metastability;
+  `in_any` and `rx_reset_q` still sample signals that an asynchronous reset can change just before the edge
+  (runs/repair_ack_reset.rst).
+- No run of the top bench reaches a replay of a slot whose write is still queued (design review S5). The unit bench of
+  `make test-write-queue-unit` does, with stand-ins for the tracker and the banks (1,501 cases,
+  runs/write_queue_unit.rst). The base revision's flits stay at most 1 cycle (proved); the ECO revision's bound of 17
+  cycles, which would rule the case out, was not decided by abc pdr, abc dprove or rIC3, so `make formal-write-queue`
+  fails (doc/spec.rst, Write queue hazard).
 - The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
-- The restitched top of release 1.2 has a clock tree 41 ps later on average than release 1.1's and 2,256 hold buffers
-  against 1,609 (414 of them on input ports); the cause within the tree builder was not found (runs/signoff.rst).
-- Placed cells: 165,999 in all in release 1.2, 1.47 times the statement of work's "about 113,000"; no logic is added
-  or removed for size, and the growth is the layout's buffers (doc/spec.rst, Placed cells). The working build places
-  159,812, with 16,533 cells beyond synthesis at the top against the aim of 15,000 (runs/area_power.rst,
-  runs/layout_cells.rst).
+- Placed cells: 160,020 in all, 1.42 times the statement of work's "about 113,000"; no logic is added or removed for
+  size, and the growth is the layout's buffers; the top keeps 18,304 cells beyond synthesis against the aim of 15,000
+  (runs/area_power.rst, runs/layout_cells.rst).
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
+
+## Release 1.3
+
+Release 1.3 is commit 11cd4d4; the records of its run are committed after it. `make signoff` from a clean clone of that
+commit beside the locked limits, with an empty build folder, built both revisions of every level to GDS and signed
+off each configuration with `--record`, the project's own checks beside the runs, in 65.9 minutes (runs/signoff.rst,
+runs/signoff.csv, runs/signoff/*.txt, the layout pictures runs/*_place.png and runs/*_route.png). A first whole run at
+commit 8ea5d16 showed three faults that 11cd4d4 mends: 14 bench runs at the top against sign-off's 12, one pin over
+the slew limit at the top, and a pending row that stopped the ECO top's run (runs/signoff.rst, Release 1.3).
 
 ## Release 1.2
 
@@ -152,9 +167,9 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 
 | Command | What it does |
 |---|---|
-| `make test` | the three testbenches on the RTL |
+| `make test` | the three testbenches on the RTL and the acknowledgment crossing's unit bench (`make test-ack-cdc`: a reset's edge split forced in the crossing, every delivered word checked) |
 | `make test-bank-eco`, `make test-top-eco` | the bank and top benches on the ECO revision (patches of `eco/` applied to a copy) |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks at every level; the bank's flow through its stitched placement, with its netlist proved equal to the RTL and the floorplan targets checked; early constraint checks; the four-state reset check; the write queue unit bench and its bad input |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks at every level; the bank's flow through its stitched placement, with its netlist proved equal to the RTL and the floorplan targets checked; early constraint checks; the four-state reset check; the acknowledgment crossing's unit bench; the write queue unit bench and its bad input |
 | `make check-tools` | the machine's tools that the build calls are on PATH (`tools/check_tools.sh`, which CI runs first) |
 | `make synth` | synthesis of the three levels |
 | `make equiv`, `make equiv-LEVEL` | each level's netlist proved equal to its RTL |
