@@ -37,6 +37,9 @@ Configuration       Verdict
 - ir at the top: the ``tool:`` rows were tried again in both whole runs and stay: 4.3887% on VDD at ``u_bank0``
   (41.364, 234.261), where the check puts the bank's whole current, while the lowest of the top's own cells reads
   0.47% on VDD and 0.56% on VSS (``runs/signoff/calne_rtb_ir_nodes.txt``).
+  The project's own analysis, ``make ir-calne_rtb`` in the release clone after the run, reads 0.37% (VDD) and
+  0.35% (VSS) at the top's cells and at most 0.38% and 0.32% at a partition's supply pins (``u_bank2``,
+  ``u_bank3``), 1.19% and 1.06% with the bank's own drop.
 - Own checks: flat timing of both revisions passes (func SS setup +5.0 ps, FF hold +6.4 ps; ``runs/flat_timing.rst``,
   ``runs/flat_timing_eco.rst``), scan shift through every chain at every level, the four-state reset check, the
   measurements (``runs/*_measure.txt``: routed utilization 56.4% in the bank and 56.7% in the tracker, both inside the

@@ -78,7 +78,7 @@ What changed against release 1.2:
 | Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 0, input ports 95, scan links 33, register to register 1 (129 in all) | `make measure-rtb_bank`, release 1.3 |
 | Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 41, scan links 58, register to register 4 (103 in all) | `make measure-rtb_tracker`, release 1.3 |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.47% on VDD and 0.56% on VSS (tool row); the project's own analysis (`make ir-calne_rtb`) was last run on the release 1.2 build (at most 0.41% at a partition's supply pins) | release 1.3, runs/signoff/calne_rtb_ir_nodes.txt; runs/signoff.rst |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.47% on VDD and 0.56% on VSS (tool row); the project's own analysis: 0.37% / 0.35% (VDD / VSS) at the top's cells and at most 0.38% / 0.32% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.19% / 1.06% | release 1.3, runs/signoff/calne_rtb_ir_nodes.txt; `make ir-calne_rtb` on the release 1.3 build; runs/signoff.rst |
 | SLVT share | <= 28% | 2.0% bank, 3.0% tracker, 8.6% top | runs/*_measure.txt (release 1.3) |
 | Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,459 / 35,658 | runs/*_measure.txt (release 1.3) |
 | Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 62,230 / 14,934 / 38,054; 160,020 in all (62,230 + 4 x 14,934 + 38,054), 1.42 times the statement's figure; taps and fillers not counted; at the top 18,304 beyond synthesis: setup and slew repairs 8,694, band repeaters 4,053, hold buffers 2,185, clock tree 2,178, port buffers 637, scan enable tree 557 | `make measure-LEVEL`, release 1.3 |
@@ -98,7 +98,8 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   checks of the two tops do not run.
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
   and reports 4.39% on VDD there, while the lowest of the top's own cells reads 0.47% (runs/signoff/calne_rtb_ir_nodes.txt);
-  the top's figure rests on the project's own analysis, `make ir-calne_rtb`, not run on the release 1.3 build.
+  the top's figure rests on the project's own analysis, `make ir-calne_rtb` (at most 0.38% at a partition's supply
+  pins on the release 1.3 build).
 - The partitions' input ports keep hold buffers: 95 a bank and 41 in the tracker, against the target of near zero;
   the bank's serve the write data, hold at SS where a port's least delay does not grow with the corner, and the
   tracker's its acknowledgment inputs, whose least delay stays 0 (runs/clock_hold.rst, runs/area_power.rst).
