@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work before design work began: concrete cases were worked through
 it and its budgets recomputed. Each fault below is given with its failing case. A second review of the plan found the
 cases S1 to S6; the review of the first full pass added S7 to S10, and the review of release 1.1 S11 and S12, and a
-check of the laid-out design against the interface specification and the statement of work S13 to S16. No
+check of the laid-out design against the interface specification and the statement of work S13 to S17. No
 requirement was eased.
 
 Runs of ``rtb_tracker_tb``, ``rtb_bank_tb`` and ``calne_rtb_tb`` are testbench runs selected by ``+test``. The runs of
@@ -205,8 +205,8 @@ Second review
      - 1-flit packets every cycle write the metadata SRAM in every cycle. If writes win, replays never read their
        metadata and timed-out packets are never sent.
      - serious
-     - Metadata writes are queued and replay reads win; a replay is picked only while at most four writes are queued,
-       and at most twelve replays are read and not yet sent. The protocol
+     - Metadata writes are queued and replay reads win; a replay is picked only while at most four writes are queued
+       (nine of twelve since S17), and at most twelve replays are read and not yet sent (24 since S17). The protocol
        model then found a write starved until its own packet timed out, so a replay read also takes the data of the
        youngest queued write to its slot.
      - ``rtb_tracker_tb +test=meta``, ``calne_rtb_tb +test=oneflit``, ``make model`` run ``pipeline_no_forwarding``,
@@ -377,3 +377,18 @@ Second review
        sized anew (52.8% at the scan netlist, a logic strip of 280 sites) and routes at 56.4%.
      - ``make measure-rtb_bank`` (fails at 57.1% on a layout sized at 53.1%), ``make measure-rtb_tracker``
        (``runs/repair_utilization.rst``)
+   * - S17
+     - A sustained mix of one-flit packets with 40% of the acknowledgments lost (timeout 4 ticks of 64 cycles, a
+       packet offered in every cycle) left the link idle in 11 cycles of the worst 1,000, and a backlog of 150
+       one-flit replays took 298 cycles. The tracker's four replay credits went round a loop of eight cycles, so a
+       replay started at most every second cycle; the top's eight descriptors, each held about ten cycles by a
+       one-flit replay, and the limit of twelve replays read and not sent, over a loop of about twenty cycles, capped
+       it too. With one-flit packets the metadata SRAM's port serves every flit on the link, and a read ran only
+       while at most four writes waited, too few for the twenty cycles between a replay's read and its flit.
+     - serious
+     - Eight replay credits and a request queue of eight; 16 descriptors, whose issue reads both candidates' fields
+       beside the choice; up to 24 replays read and not yet sent; a metadata write queue of twelve, read while at
+       most nine writes wait. The write queue's entries and the per-slot timer buckets sit behind clock gates, which
+       keeps the tracker inside its outline.
+     - ``calne_rtb_tb +test=oneflit`` (the mix phase) and ``+test=replay`` (the backlog phase), both revisions; both
+       fail on the sources before the repair (``runs/repair_link_rate.rst``)

@@ -335,7 +335,7 @@ Port                            Dir   Description
 ``ev_stale_slot``
 =============================== ===== =========================================================================
 
-Credits. The tracker starts with eight slot credits (the depth of the top's slot FIFO) and four replay credits (the
+Credits. The tracker starts with eight slot credits (the depth of the top's slot FIFO) and eight replay credits (the
 depth of the top's replay request queue). Each ``al_valid`` spends a slot credit and each ``rp_valid`` a replay credit;
 ``al_take`` and ``rp_take`` return one. The tracker allocates in every cycle in which it holds a credit and a slot is
 free, after ``sweep_done``.
@@ -360,5 +360,6 @@ the retry count.
   begin at slot 0. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
 - Metadata reads for replays win the metadata SRAM's port over queued metadata writes. A read of a slot whose
   write is still queued returns the youngest queued write of that slot. A replay is picked only while
-  at most four writes are queued, so the queue of eight never overflows. At most twelve replays may be read and not
-  yet sent (``sn`` with ``sn_replay``), which covers the loop through the top's replay queue and buffer.
+  at most nine writes are queued, so the queue of twelve never overflows. At most 24 replays may be read and not
+  yet sent (``sn`` with ``sn_replay``), which covers the loop of about twenty cycles through the top's replay queue
+  and buffer.

@@ -6,9 +6,7 @@ to the link layer is kept in a slot until the receiver acknowledges it. A packet
 timeout is replayed from its slot, and after the retry limit, or at once while replay is off, it is dropped with
 an event. Packets are up to 256 bytes,
 carried as 64-byte flits on 512-bit buses. The link bus carries a flit in every cycle under any mix of fresh and
-replayed packets, except a backlog of short replays alone, which misses it: the tracker starts at most one replay
-every two cycles, so runs of one- and two-flit replays leave the link idle (``runs/repair_replay_en.rst``, a listed
-miss). Acknowledgments come on their own clock, up to four in a cycle, in any order.
+replayed packets. Acknowledgments come on their own clock, up to four in a cycle, in any order.
 
 The design is built in ASAP7 for 1.1 GHz at the slow corner. The ports, their timing and the outcome of every
 collision are specified in *Interfaces of calne-rtb*, which this document does not repeat.
@@ -130,7 +128,10 @@ The flits pass the top in this order:
    first. It adds the slot tags and drives the output registers next to the south pins.
 
 The slot FIFO holds eight slots, one credit each, which covers the registered round trip to the tracker. The replay
-request queue holds four requests.
+request queue holds eight requests, one for each of the tracker's replay credits. A credit goes round a loop of eight
+cycles (the pick, the request six cycles later, its take in the top, and the take registered in the tracker), so
+eight credits let a replay start in every cycle. A one-flit replay holds its descriptor for about ten cycles, from its
+reservation until the egress takes its flit, so ``rtb_replay`` keeps 16 descriptors.
 
 The write queue takes a flit in every cycle in which the fresh path takes one, and a flit leaves it in every cycle in
 which the input register of ``wr_ready`` is high for the bank of its oldest flit. Its depth of 26 flits comes from the
@@ -181,9 +182,14 @@ Tracker
 #. ``rtb_alloc`` picks a free slot, sets ``live`` and advances the 2-bit generation in one cycle. It takes slots in
    rotating order with a rotating bank preference, and it reads the ``live`` bitmap of the last edge, so a slot
    released in cycle n can be taken from cycle n+1.
-#. ``rtb_meta`` writes the metadata of each fresh packet through a write queue of 8 entries and reads it for each
-   replay. Reads win the port, and a replay read starts only while the queue holds at most 4 entries, so the queue
-   never overflows. A read takes the data of the youngest queued write to its slot when there is one.
+#. ``rtb_meta`` writes the metadata of each fresh packet through a write queue of 12 entries and reads it for each
+   replay. Reads win the port, and a replay read starts only while the queue holds at most 9 entries, so the queue
+   never overflows. A read takes the data of the youngest queued write to its slot when there is one. With one-flit
+   packets every flit on the link takes one access of the port, a write for a fresh packet or a read for a replay,
+   so the port is busy in every cycle. A replay is read about twenty cycles before its flit takes the link, and only
+   then does it displace a fresh packet, whose write it saves; the queue holds the writes of that lag. With at most 6
+   entries before a read the link idled in the sustained one-flit mix of ``calne_rtb_tb +test=oneflit``
+   (``runs/repair_link_rate.rst``).
 #. ``rtb_wheel`` collects the slots armed during a tick in an insertion register together with their target bucket,
    which is fixed at the tick boundary. In the next tick the register is added to that bucket by read, OR and write,
    because the wheel SRAM has no write mask. At each tick the current bucket is read and cleared. A slot times out
@@ -266,7 +272,7 @@ The stages from c to the replay's first flit, and what the starved traffic chang
    the comparison at equal phases removes.
 #. Tracker. The replay queue, the rotating pick, the metadata read and the request's registers to the top. The
    metadata writes of the fresh packets queue behind the read (metadata write queue, Tracker above), no other timeout
-   is pending, and all four replay credits are free: the calm number of cycles.
+   is pending, and all eight replay credits are free: the calm number of cycles.
 #. Reservation. The replay buffer and the descriptors are empty. The slot's flit was pushed at least 79 cycles
    before the request arrives ((T - 1) x 64 cycles and 15 more, Write queue hazard below), while with one replay in
    progress at most one read refuses a write, so the write queue holds at most the flit of the last cycle and one

@@ -8,7 +8,7 @@ const
   -- wheel and every stored bucket number move down by one.
   CURRENT: 0;
   TICK: 4;               -- cycles per tick, the minimum
-  READS_MAX: 2;          -- replays read and not yet sent (4 in the design)
+  READS_MAX: 2;          -- replays read and not yet sent (24 in the design)
   HELD_MAX: 2;           -- packets taken at the ingress and not yet on the link
   QUEUE_DEPTH: 3;        -- metadata write queue
   BOUND: 3;              -- ordering bound of acknowledgments, in allocations

@@ -22,7 +22,7 @@ package rtb_pkg;
 
   // FLOW CONTROL
   localparam int OFFER_DEPTH = 8;      // slot FIFO in the top, one credit each
-  localparam int REPLAY_REQ_DEPTH = 4; // replay request queue in the top
+  localparam int REPLAY_REQ_DEPTH = 8; // replay request queue in the top
   localparam int BANK_READS = 4;       // reads outstanding per bank, issue to pull
 
   // SCAN

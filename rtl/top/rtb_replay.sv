@@ -59,7 +59,7 @@ module rtb_replay
   localparam int BUF_DEPTH = 12;
   localparam int BUF_W = $clog2(BUF_DEPTH);
   localparam int SPAN = 2 * BUF_DEPTH;
-  localparam int DESC_DEPTH = 8;
+  localparam int DESC_DEPTH = 16;  // a descriptor lives about ten cycles, from reservation to send
   localparam int DESC_W = $clog2(DESC_DEPTH);
   localparam int REQ_W = $clog2(REPLAY_REQ_DEPTH);
   localparam int CREDIT_W = $clog2(BANK_READS + 1);
@@ -258,8 +258,8 @@ module rtb_replay
   end
 
   // EARLY CREDIT RETURN
-  // The four replay credits cover the loop through the tracker's metadata read, so the loop sets the
-  // replay rate. A request that arrives while the queue is empty, a descriptor is free for it and the
+  // The eight replay credits cover the loop of eight cycles through the tracker's metadata read, so a
+  // replay can start in every cycle. A request that arrives while the queue is empty, a descriptor is free for it and the
   // ring has room for four flits more than the request ahead of it is sure to be reserved in the next
   // cycle, so its credit goes back at once, a cycle before its reservation. Its slot is checked
   // against the write queue here, and a write of a slot waiting for replay can only leave that
@@ -302,6 +302,11 @@ module rtb_replay
   logic [DESC_W-1:0]     candidate [2];
   logic [1:0]            eligible;
   logic [1:0]            preferred;
+  logic [1:0]            candidate_bank [2];
+  logic [1:0]            candidate_flit [2];
+  logic [BUF_W:0]        candidate_entry [2];
+  logic [SLOT_W-3:0]     candidate_row [2];
+  logic [1:0]            candidate_last;
   logic                  issue;
   logic                  issue_second;
   logic [DESC_W-1:0]     issue_desc;
@@ -315,12 +320,17 @@ module rtb_replay
 
   assign candidate[1] = issue_ptr_q + DESC_W'(1);
 
+  // Both candidates' fields are read beside the choice, which then selects one set of them, so
+  // no descriptor lookup waits for the choice.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic [1:0] bank;
-      bank = desc_header_q[candidate[c]].slot[1:0];
-      eligible[c] = desc_pending_q[candidate[c]] && credit_q[bank] != '0;
-      preferred[c] = eligible[c] && !write_busy_q[bank];
+      candidate_bank[c] = desc_header_q[candidate[c]].slot[1:0];
+      candidate_flit[c] = desc_issued_q[candidate[c]];
+      candidate_entry[c] = desc_entry_q[candidate[c]];
+      candidate_row[c] = desc_header_q[candidate[c]].slot[SLOT_W-1:2];
+      candidate_last[c] = candidate_flit[c] == desc_header_q[candidate[c]].len[LEN_W-1:LEN_W-2];
+      eligible[c] = desc_pending_q[candidate[c]] && credit_q[candidate_bank[c]] != '0;
+      preferred[c] = eligible[c] && !write_busy_q[candidate_bank[c]];
     end
   end
 
@@ -343,13 +353,13 @@ module rtb_replay
     end
   end
 
-  assign issue_bank = desc_header_q[issue_desc].slot[1:0];
+  assign issue_bank = issue_second ? candidate_bank[1] : candidate_bank[0];
 
-  assign issue_flit = desc_issued_q[issue_desc];
+  assign issue_flit = issue_second ? candidate_flit[1] : candidate_flit[0];
 
-  assign issue_entry = desc_entry_q[issue_desc];
+  assign issue_entry = issue_second ? candidate_entry[1] : candidate_entry[0];
 
-  assign issue_last = issue_flit == desc_header_q[issue_desc].len[LEN_W-1:LEN_W-2];
+  assign issue_last = issue_second ? candidate_last[1] : candidate_last[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,7 +373,7 @@ module rtb_replay
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rd_row <= {desc_header_q[issue_desc].slot[SLOT_W-1:2], issue_flit};
+      rd_row <= {issue_second ? candidate_row[1] : candidate_row[0], issue_flit};
     end
   end
 

@@ -34,8 +34,10 @@ module rtb_meta #(
 );
 
   localparam int DATA_W = rtb_pkg::LEN_W + rtb_pkg::SEQ_W + rtb_pkg::DEST_W;
-  localparam int DEPTH = 8;
-  localparam int LOW_MARK = 4;
+  localparam int DEPTH = 12;
+  localparam int LOW_MARK = 9;
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = PTR_W + 1;
 
   // ARMING
   always_comb begin
@@ -55,23 +57,25 @@ module rtb_meta #(
     end
   end
 
-  // A slot is armed only in a cycle of sn_valid, so the 1,320 bucket registers take a clock
-  // edge only in those cycles rather than in every cycle; each keeps its slot's arm enable.
-  logic bucket_clk;
+  // Each slot's six bucket registers take a clock edge only when the slot is armed. A gate per
+  // slot takes less area than an enable on each register, since the library has no enable
+  // flip-flop.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_bucket
+    logic bucket_clk;
+    logic [5:0] slot_bucket;
 
-  rtb_icg u_bucket_gate (
-    .clk       (clk),
-    .enable    (sn_valid),
-    .scan_en   (scan_en),
-    .gated_clk (bucket_clk)
-  );
+    rtb_icg u_gate (
+      .clk       (clk),
+      .enable    (arm_set[s]),
+      .scan_en   (scan_en),
+      .gated_clk (bucket_clk)
+    );
 
-  always_ff @(posedge bucket_clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (arm_set[s]) begin
-        bucket[s] <= arm_bucket;
-      end
+    always_ff @(posedge bucket_clk) begin
+      slot_bucket <= arm_bucket;
     end
+
+    assign bucket[s] = slot_bucket;
   end
 
   // The retry count steps with the metadata read of a replay, one cycle after the pin is
@@ -91,18 +95,23 @@ module rtb_meta #(
   // only while this queue holds at most LOW_MARK entries, and that read takes the port
   // two cycles later. With at most one write arriving a cycle, the queue grows by at most
   // three during those two cycles and the cycle of the read, so a run of back-to-back reads
-  // leaves at most LOW_MARK + 3 = 7 entries. Once the run ends the queue drains at least as
-  // fast as it fills, so DEPTH = 8 never overflows.
-  logic [DEPTH-1:0][rtb_pkg::SLOT_W-1:0] queue_slot;
-  logic [DEPTH-1:0][DATA_W-1:0] queue_data;
-  logic [2:0] head;
-  logic [2:0] tail;
-  logic [3:0] count;
-  logic [3:0] count_next;
+  // leaves at most LOW_MARK + 3 = 12 entries. Once the run ends the queue drains at least as
+  // fast as it fills, so DEPTH = 12 never overflows.
+  // With one-flit packets every flit on the link costs one access of the port, a write for a
+  // fresh packet or a read for a replay, so the port is busy in every cycle. A replay is read
+  // about twenty cycles before it takes the link, and the fresh packets that it displaces stop
+  // writing only then, so the queue must hold the writes of that lag. With LOW_MARK at 6 the
+  // link idled in a sustained one-flit mix; LOW_MARK is the most that DEPTH allows.
+  logic [rtb_pkg::SLOT_W-1:0] queue_slot [DEPTH];
+  logic [DATA_W-1:0] queue_data [DEPTH];
+  logic [PTR_W-1:0] head;
+  logic [PTR_W-1:0] tail;
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_next;
   logic pop;
 
-  assign pop = (count != 4'd0) & ~read_valid;
-  assign count_next = count + {3'b0, md_valid} - {3'b0, pop};
+  assign pop = (count != '0) & ~read_valid;
+  assign count_next = count + COUNT_W'(md_valid) - COUNT_W'(pop);
 
   // ASSERTION QUALIFIER
   // The assertion judges nothing before the reset has been low once: from a random start of the
@@ -116,7 +125,7 @@ module rtb_meta #(
     end
   end
 
-  write_queue_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(count)) count_next <= 4'(DEPTH));
+  write_queue_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown(count)) count_next <= COUNT_W'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,21 +135,36 @@ module rtb_meta #(
       queue_low <= 1'b1;
     end else begin
       count <= count_next;
-      queue_low <= count_next <= 4'(LOW_MARK);
+      queue_low <= count_next <= COUNT_W'(LOW_MARK);
       if (md_valid) begin
-        tail <= tail + 1'b1;
+        tail <= (tail == PTR_W'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
       if (pop) begin
-        head <= head + 1'b1;
+        head <= (head == PTR_W'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (md_valid) begin
-      queue_slot[tail] <= md_slot;
-      queue_data[tail] <= {md_len, md_seq, md_dest};
+  // Each entry takes a clock edge only when it is written.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+    logic [rtb_pkg::SLOT_W-1:0] entry_slot;
+    logic [DATA_W-1:0] entry_data;
+
+    rtb_icg u_gate (
+      .clk       (clk),
+      .enable    (md_valid && tail == PTR_W'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_slot <= md_slot;
+      entry_data <= {md_len, md_seq, md_dest};
     end
+
+    assign queue_slot[e] = entry_slot;
+    assign queue_data[e] = entry_data;
   end
 
   // FORWARDING
@@ -157,9 +181,9 @@ module rtb_meta #(
       queue_latest <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (md_valid && tail == 3'(e)) begin
+        if (md_valid && tail == PTR_W'(e)) begin
           queue_latest[e] <= 1'b1;
-        end else if ((pop && head == 3'(e)) || (md_valid && queue_slot[e] == md_slot)) begin
+        end else if ((pop && head == PTR_W'(e)) || (md_valid && queue_slot[e] == md_slot)) begin
           queue_latest[e] <= 1'b0;
         end
       end
@@ -221,18 +245,14 @@ module rtb_meta #(
     end
   end
 
+  // The stages shift in every cycle, without enables: read_done comes exactly three cycles after
+  // read_valid, so the stages then hold that read's forwarded data and the SRAM's output.
   always_ff @(posedge clk) begin
     hit_stage <= {hit_stage[1:0], forward_hit};
-    if (read_valid) begin
-      forward_stage[0] <= forward_data;
-    end
-    if (read_stage[0]) begin
-      forward_stage[1] <= forward_stage[0];
-    end
-    if (read_stage[1]) begin
-      forward_last <= forward_stage[1];
-      ram_rdata_q <= ram_rdata[DATA_W-1:0];
-    end
+    forward_stage[0] <= forward_data;
+    forward_stage[1] <= forward_stage[0];
+    forward_last <= forward_stage[1];
+    ram_rdata_q <= ram_rdata[DATA_W-1:0];
   end
 
   assign read_done = read_stage[2];

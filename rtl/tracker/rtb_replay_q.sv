@@ -34,7 +34,7 @@ module rtb_replay_q #(
 );
 
   localparam int CREDITS = rtb_pkg::REPLAY_REQ_DEPTH;
-  localparam int READS_MAX = 12;          // replays read and not yet sent: the loop through the top
+  localparam int READS_MAX = 24;          // replays read and not yet sent: the loop through the top
   localparam int READS_W = $clog2(READS_MAX + 1) + 1;   // top bit marks an underflow
 
   // PICK
@@ -118,8 +118,10 @@ module rtb_replay_q #(
   // A pick reserves a replay credit and a read; a drop or a cancelled pick gives both
   // back one cycle later. The pick arrives late, so it only selects between two
   // counts prepared from registers. credit_ok leaves out the credit that take returns
-  // in the same cycle, so the pick uses that credit at once; this shortens the loop
-  // through the top, whose four credits set the replay rate.
+  // in the same cycle, so the pick uses that credit at once. A credit goes round a loop
+  // of eight cycles (pick, rp_* six cycles later, rp_take in the top, rp_take registered
+  // here), so the eight credits let a replay start in every cycle. READS_MAX covers the
+  // loop from the metadata read to the sent notice, about twenty cycles.
   logic issue_valid_q;
   logic refund;
   logic [3:0] credit;

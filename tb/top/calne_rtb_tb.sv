@@ -1686,6 +1686,132 @@ module calne_rtb_tb;
     drain();
   endtask
 
+  // SUSTAINED ONE-FLIT MIX
+  // From a tx reset: timeout 4, tick 64, retry limit 15; one-flit packets offered in every cycle, the link always
+  // ready, each copy (fresh or replayed) acknowledged 2 to 30 rx cycles after it leaves, 40% of the acknowledgments
+  // lost copy by copy. Lost copies time out together at each tick boundary, so the replay issue must start replays
+  // as fast as the link takes them whenever the ingress waits for a slot. After 3,000 cycles the link must carry a
+  // flit in every cycle of each of 20 windows of 1,000 cycles. The phase has the watchdog of a run of its own.
+  localparam int MIX_SETTLE = 3000;
+  localparam int MIX_WINDOWS = 20;
+  localparam int MIX_WINDOW = 1000;
+
+  task automatic mix_after_reset();
+    int start_flits;
+    int start_replays;
+    int start_packets;
+    int window_flits;
+    int worst;
+    int worst_window;
+    cycle_limit = tx_cycle + RUN_CYCLES;
+    send_data = 1'b0;
+    data_budget = -1;
+    lose_all_percent = 0;
+    lose_first_new = 1'b0;
+    timed_packets = 1'b0;
+    ack_hold = 1'b0;
+    in_gap_percent = 0;
+    out_ready_percent = 100;
+    tx_reset_pulse(POWER_ON_RESET);
+    $display("mix: one-flit phase after a tx reset of %0d cycles from tx cycle %0d", POWER_ON_RESET, tx_reset_start);
+    wait_in_ready(400);
+    send_config(4, 64, 15, 1'b1, 1'b1, 0);
+    set_acks(40, 0, 2, 30, 0);
+    traffic(1, 1);
+    wait_cycles(MIX_SETTLE);
+    worst = MIX_WINDOW;
+    worst_window = -1;
+    start_replays = replay_packets;
+    start_packets = replay_packets + fresh_packets;
+    for (int w = 0; w < MIX_WINDOWS; w++) begin
+      start_flits = link_flits;
+      wait_cycles(MIX_WINDOW);
+      window_flits = link_flits - start_flits;
+      if (window_flits < worst) begin
+        worst = window_flits;
+        worst_window = w;
+      end
+    end
+    $display("mix: worst window %0d of %0d carried %0d flits in %0d cycles; %0d of %0d packets on the link replayed",
+             worst_window, MIX_WINDOWS, worst, MIX_WINDOW, replay_packets - start_replays,
+             replay_packets + fresh_packets - start_packets);
+    $display("FIGURE mix_worst_window_flits %0d", worst);
+    if (worst < MIX_WINDOW) begin
+      fail($sformatf("mix: window %0d carried %0d flits in %0d cycles, not one every cycle", worst_window, worst,
+                     MIX_WINDOW), "link idle under the one-flit mix");
+    end
+    drain();
+  endtask
+
+  // ONE-FLIT REPLAY BACKLOG
+  // Timeout 2 ticks of 255 cycles, retry limit 15. 200 one-flit packets are offered back to back from three cycles
+  // after a tick boundary, so that all are armed in one bucket; the acknowledgment of each first copy is lost and
+  // each replay is acknowledged 2 rx cycles after it leaves. After the first replay, the next 150 replayed flits
+  // must take 150 cycles. The tick boundary is found from a probe packet: with the link idle, a replay leaves
+  // BACKLOG_REPLAY_DELAY cycles after the tick boundary at which it times out (measured on the RTL: the wheel's
+  // tick, the replay issue, the metadata read, the bank read and the egress).
+  localparam int BACKLOG_PACKETS = 200;
+  localparam int BACKLOG_MEASURED = 150;
+  localparam int BACKLOG_TICK = 255;
+  localparam int BACKLOG_REPLAY_DELAY = 24;
+
+  task automatic backlog_oneflit();
+    int start;
+    int start_replays;
+    int first_cycle;
+    int replay_cycle;
+    int boundary;
+    int measured_flits;
+    int measured_cycles;
+    send_config(2, BACKLOG_TICK, 15, 1'b1, 1'b1, 0);
+    wait_cycles(CONFIG_SETTLE);
+    set_acks(0, 0, 2, 2, 0);
+    lose_first_new = 1'b1;
+    start_replays = replay_packets;
+    data_budget = 1;
+    traffic(1, 1);
+    while (replay_packets == start_replays) begin
+      wait_cycles(1);
+    end
+    replay_cycle = tx_cycle;
+    send_data = 1'b0;
+    data_budget = -1;
+    boundary = replay_cycle - BACKLOG_REPLAY_DELAY;
+    while (boundary + 3 < tx_cycle) begin
+      boundary += BACKLOG_TICK;
+    end
+    wait_cycles(boundary + 3 - tx_cycle);
+    $display("backlog: probe replayed at tx cycle %0d, packets offered from tx cycle %0d", replay_cycle, tx_cycle);
+    start = fresh_packets;
+    start_replays = replay_packets;
+    data_budget = BACKLOG_PACKETS;
+    traffic(1, 1);
+    while (fresh_packets - start < BACKLOG_PACKETS) begin
+      wait_cycles(1);
+    end
+    send_data = 1'b0;
+    data_budget = -1;
+    lose_first_new = 1'b0;
+    while (replay_packets == start_replays) begin
+      wait_cycles(1);
+    end
+    first_cycle = tx_cycle;
+    start = link_flits;
+    while (link_flits - start < BACKLOG_MEASURED && tx_cycle - first_cycle < 4 * BACKLOG_TICK) begin
+      wait_cycles(1);
+    end
+    measured_flits = link_flits - start;
+    measured_cycles = tx_cycle - first_cycle;
+    $display("backlog: after the first replay, %0d replayed flits took %0d cycles (%0d replays in all so far)",
+             measured_flits, measured_cycles, replay_packets - start_replays);
+    $display("FIGURE backlog_cycles_per_150_flits %0d", measured_cycles);
+    if (measured_flits < BACKLOG_MEASURED || measured_cycles > BACKLOG_MEASURED) begin
+      fail($sformatf("backlog: after the first replay, %0d replayed flits took %0d cycles, not one every cycle",
+                     measured_flits, measured_cycles), "link idle under a one-flit replay backlog");
+    end
+    drain();
+  endtask
+
   // A replay-heavy phase, then a replay-off phase, then a replay-only phase. With replay_en 0, packets whose acks
   // are lost time out and are dropped, none replayed (doc/interface.rst, table of configuration fields). Then packets
   // whose acks are lost are sent with replay_en 0 and a timeout far longer than the phase; a configuration packet
@@ -2619,9 +2745,13 @@ module calne_rtb_tb;
       "workload":     test_workload();
       "oneflit": begin
         test_oneflit();
+        mix_after_reset();
         cfglock_after_reset(1);
       end
-      "replay":       test_replay();
+      "replay": begin
+        test_replay();
+        backlog_oneflit();
+      end
       "timeout":      test_timeout();
       "retry":        test_retry();
       "ecc":          test_ecc();

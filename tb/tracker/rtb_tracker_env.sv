@@ -72,9 +72,11 @@ module rtb_tracker_env #(
   localparam int RELEASE_AFTER_RPD_TX = 7;
   // Replay issue with a credit and a timed-out slot waiting, and allocation with a credit and a free slot.
   localparam int RP_STALL_MAX = 12;
+  // Replay credits at reset, one for each entry of the top's replay request queue
+  localparam int RP_CREDITS = rtb_pkg::REPLAY_REQ_DEPTH;
   // Replays read and not yet sent, and the bench's own room for replay requests taken from the tracker
-  localparam int READS_MAX = 12;
-  localparam int RQ_N = 16;
+  localparam int READS_MAX = 24;
+  localparam int RQ_N = READS_MAX + 4;
   localparam int AL_STALL_MAX = 1;
   localparam longint GS = 64'd1048576;
 
@@ -360,7 +362,7 @@ module rtb_tracker_env #(
 
   // CREDITS AS THE BENCH COUNTS THEM
   int        cr_al = 8;
-  int        cr_rp = 4;
+  int        cr_rp = RP_CREDITS;
   bit [3:0]  al_take_hist = '0;
   bit [3:0]  rp_take_hist = '0;
   int        rp_stall = 0;
@@ -535,6 +537,27 @@ module rtb_tracker_env #(
     return got[0] == a && got[1] == b && got[2] == c && got[3] == d;
   endfunction
 
+  function automatic bit picks_are(int got [$], int want [$]);
+    if (got.size() != want.size()) begin
+      return 1'b0;
+    end
+    foreach (want[i]) begin
+      if (got[i] != want[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string slots_text(int q [$]);
+    string txt;
+    txt = "";
+    foreach (q[i]) begin
+      txt = {txt, $sformatf(" %0d", q[i])};
+    end
+    return txt;
+  endfunction
+
   task automatic order_reset();
     al_last = SLOTS - 1;
     rp_last = SLOTS - 1;
@@ -702,7 +725,7 @@ module rtb_tracker_env #(
     rp_unsent = 0;
     link_free = 0;
     cr_al = 8;
-    cr_rp = 4;
+    cr_rp = RP_CREDITS;
     al_take_hist = '0;
     rp_take_hist = '0;
     rp_stall = 0;
@@ -1262,7 +1285,7 @@ module rtb_tracker_env #(
 
     // replay progress
     eff = cr_rp - int'(rp_take_hist[0]) - int'(rp_take_hist[1]) - int'(rp_take_hist[2]);
-    // With twelve replays read and not yet sent the tracker waits for a send, one registered cycle late.
+    // With READS_MAX replays read and not yet sent the tracker waits for a send, one registered cycle late.
     if (owed_n > 0 && eff > 0 && !issued && rp_unsent < READS_MAX - 1) begin
       rp_stall++;
     end else begin
@@ -2274,12 +2297,13 @@ module rtb_tracker_env #(
         3: set_cfg(to_cur, tick_cur, lim_cur, 1'b1);
         5: set_cfg(sq_urange(2, 9), sq_urange(0, 6), sq_urange(0, 3), 1'b1);
         6: begin
-          // replay credits back at once and slow sends, up to twelve replays read and not yet sent
+          // replay credits back at once and slow sends, up to READS_MAX replays read and not yet sent. Sends 40 to
+          // 160 cycles after rpd reach READS_MAX = 24 in every run; 20 to 80 cycles reached only 21 in some.
           set_cfg(3, 4, 7, 1'b1);
           lost_pct = 50;
           early_take = 1'b1;
-          rsend_dmin = 20;
-          rsend_dmax = 80;
+          rsend_dmin = 40;
+          rsend_dmax = 160;
         end
         default: ;
       endcase
@@ -2287,6 +2311,10 @@ module rtb_tracker_env #(
         wait_tx(sq_urange(100, 300));
         set_cfg(to_cur, tick_cur, lim_cur, 1'b1);
       end
+    end
+    if (rp_unsent_max < READS_MAX) begin
+      fail($sformatf("at most %0d replays were read and not yet sent, so the limit of %0d was not reached", rp_unsent_max,
+                     READS_MAX));
     end
     lost_pct = 10;
     early_take = 1'b0;
@@ -2449,17 +2477,17 @@ module rtb_tracker_env #(
     start_reset();
     fill_all();
 
-    // replay: four requests held by the bench take every replay credit
+    // replay: one request held by the bench for each replay credit takes every credit
     rq_hold = 1'b1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RP_CREDITS; i++) begin
       s = hold_pick();
       send_quiet(s, g);
     end
-    for (int c = 0; c < 400 && rq_size() < 4; c++) begin
+    for (int c = 0; c < 400 && rq_size() < RP_CREDITS; c++) begin
       wait_tx(1);
     end
-    if (rq_size() != 4) begin
-      fail("the four replay credits were not used");
+    if (rq_size() != RP_CREDITS) begin
+      fail($sformatf("the %0d replay credits were not used: %0d requests held", RP_CREDITS, rq_size()));
     end
     waiting.delete();
     for (int i = 0; i < 21; i++) begin
@@ -2485,22 +2513,23 @@ module rtb_tracker_env #(
     noack[x] = 1'b0;
     send_slot(x);
 
-    // drop: retry limit 0, replay disabled while the packets wait and enabled when the credits come back. Four
-    // requests held by the bench take every replay credit, and the issue takes a credit for a drop too, so the
-    // timed-out packets wait.
+    // drop: retry limit 0, replay disabled while the packets wait and enabled when the credits come back. One
+    // request held by the bench for each replay credit takes every credit, and the issue takes a credit for a drop
+    // too, so the timed-out packets wait.
     wait_tx(200);
     rq_hold = 1'b1;
     held.delete();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RP_CREDITS; i++) begin
       s = hold_pick();
       send_quiet(s, g);
       held.push_back(s);
     end
-    for (int c = 0; c < 400 && rq_size() < 4; c++) begin
+    for (int c = 0; c < 400 && rq_size() < RP_CREDITS; c++) begin
       wait_tx(1);
     end
-    if (rq_size() != 4) begin
-      fail("the four replay credits were not used before the drop part");
+    if (rq_size() != RP_CREDITS) begin
+      fail($sformatf("the %0d replay credits were not used before the drop part: %0d requests held", RP_CREDITS,
+                     rq_size()));
     end
     set_cfg(6, 4, 0, 1'b0);
     waiting.delete();
@@ -2807,13 +2836,17 @@ module rtb_tracker_env #(
     // ack against timeout while no replay credit is free: nothing acknowledged is replayed
     rq_hold = 1'b1;
     held.delete();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RP_CREDITS; i++) begin
       s = hold_pick();
       send_quiet(s, g);
       held.push_back(s);
     end
-    for (int c = 0; c < 400 && rq_size() < 4; c++) begin
+    for (int c = 0; c < 400 && rq_size() < RP_CREDITS; c++) begin
       wait_tx(1);
+    end
+    if (rq_size() != RP_CREDITS) begin
+      fail($sformatf("the %0d replay credits were not used before the ack-against-timeout part: %0d requests held", RP_CREDITS,
+                     rq_size()));
     end
     set.delete();
     for (int i = 0; i < 24; i++) begin
@@ -3104,14 +3137,19 @@ module rtb_tracker_env #(
   endtask
 
   // RUN: ROTATING ORDER OF THE REPLAY ISSUE
-  // Timeout of 2 ticks of 4 cycles. Every slot is live and held by the top, unsent. In each round four replays that
-  // the bench holds take every replay credit; slots 88, 91 and 94 are sent without acknowledgment and time out, and
-  // 89 is sent in a fixed phase of the tick. After a wait the bench hands the four held requests to the top's replay
-  // engine, which returns four credits in consecutive cycles, so the issue picks in four consecutive cycles. The
-  // rotation starts after the slot picked last, so the picks are 88, 89, 91, 94 when 89 waits at the second pick,
-  // and 88, 91, 94, 89 otherwise. The wait is swept over 0 to 19 cycles.
+  // Timeout of 2 ticks of 4 cycles. Every slot is live and held by the top, unsent. In each round one replay that
+  // the bench holds for each replay credit takes every credit; the early slots, one fewer than the credits and three
+  // apart from 88 (88 to 106 with eight credits), are sent without acknowledgment and time out, and 89 is sent in a
+  // fixed phase of the tick. After a wait the bench hands the held requests to the top's replay engine, which returns
+  // every credit in consecutive cycles, so the issue picks in as many consecutive cycles. The rotation starts after
+  // the slot picked last, so the picks are 88, 89, 91, 94 and on when 89 waits at the second pick, and 88, 91, 94 and
+  // on, then 89, otherwise. The other slots from 88 to the last early slot stay held and unsent, so that no held
+  // replay moves the rotation into that range. The wait is swept over 0 to 19 cycles.
   task automatic run_replay_order();
-    int quad [4];
+    int early [$];
+    int span [$];
+    int expect_second [$];
+    int expect_last [$];
     int held [$];
     int d;
     int g;
@@ -3119,17 +3157,32 @@ module rtb_tracker_env #(
     int n0;
     int phase;
     int nh;
+    int last_early;
     longint t_sn;
-    int got [4];
-    longint got_c [4];
+    int got [$];
+    longint got_c [$];
     int offers0 [256];
     int n_second;
     int n_last_next;
     int n_last_later;
     bit done;
-    quad = '{88, 89, 91, 94};
-    if (SLOTS < 128) begin
-      fail("run replay_order needs at least 128 slots");
+    string txt;
+    // one early slot for each credit but the last, which 89 takes
+    for (int k = 0; k < RP_CREDITS - 1; k++) begin
+      early.push_back(88 + 3 * k);
+    end
+    last_early = early[early.size() - 1];
+    expect_second = '{88, 89};
+    expect_last.delete();
+    for (int k = 0; k < early.size(); k++) begin
+      if (k > 0) begin
+        expect_second.push_back(early[k]);
+      end
+      expect_last.push_back(early[k]);
+    end
+    expect_last.push_back(89);
+    if (SLOTS < 128 || last_early >= SLOTS) begin
+      fail($sformatf("run replay_order needs at least 128 slots and more than %0d", last_early));
     end
     set_cfg(2, 4, 7, 1'b1);
     len_max = 1;
@@ -3137,8 +3190,11 @@ module rtb_tracker_env #(
     ack_dmax = 6;
     start_reset();
     fill_all();
-    foreach (quad[j]) begin
-      grab_held(quad[j]);
+    for (int x = 88; x <= last_early; x++) begin
+      grab_held(x);
+      if (x != 89 && (x - 88) % 3 != 0) begin
+        span.push_back(x);
+      end
     end
     phase = -1;
     n_second = 0;
@@ -3147,30 +3203,36 @@ module rtb_tracker_env #(
     for (int i = 0; i < 20; i++) begin
       d = i;
       rq_hold = 1'b1;
-      // four replays held by the bench take every replay credit
+      // one replay held by the bench for each replay credit takes every credit
       held.delete();
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < RP_CREDITS; k++) begin
         s = hold_pick();
         send_quiet(s, g);
         held.push_back(s);
       end
-      for (int c = 0; c < 400 && rq_size() < 4; c++) begin
+      for (int c = 0; c < 400 && rq_size() < RP_CREDITS; c++) begin
         wait_tx(1);
       end
-      if (rq_size() != 4) begin
-        fail($sformatf("replay_order round %0d: the four replay credits were not used", i));
+      if (rq_size() != RP_CREDITS) begin
+        fail($sformatf("replay_order round %0d: the %0d replay credits were not used: %0d requests held", i, RP_CREDITS,
+                       rq_size()));
       end
-      // 88, 91 and 94 time out and wait
-      send_quiet(88, g);
-      send_quiet(91, g);
-      send_quiet(94, g);
+      // the early slots time out and wait
+      foreach (early[j]) begin
+        send_quiet(early[j], g);
+      end
       done = 1'b0;
       for (int c = 0; c < 200 && !done; c++) begin
         wait_tx(1);
-        done = rp_run_now[88] >= 0 && rp_run_now[91] >= 0 && rp_run_now[94] >= 0;
+        done = 1'b1;
+        foreach (early[j]) begin
+          if (rp_run_now[early[j]] < 0) begin
+            done = 1'b0;
+          end
+        end
       end
       if (!done) begin
-        fail($sformatf("replay_order round %0d: slots 88, 91 and 94 did not time out", i));
+        fail($sformatf("replay_order round %0d: the early slots 88 to %0d did not time out", i, last_early));
       end
       // 89 starts on the link in a cycle that is a multiple of four
       while ((cycle + 1) % 4 != 0 || link_free > cycle + 1) begin
@@ -3191,7 +3253,7 @@ module rtb_tracker_env #(
         fail($sformatf("replay_order round %0d: sn of slot 89 in cycle %0d, not in phase %0d of four", i, t_sn, phase));
       end
       wait_tx(d);
-      // the four held requests are handed to the top's replay engine: four credits in consecutive cycles
+      // the held requests are handed to the top's replay engine: every credit back in consecutive cycles
       nh = 0;
       for (int j = 0; j < RQ_N; j++) begin
         if (rq_v[j] && !rq_taken[j]) begin
@@ -3199,42 +3261,48 @@ module rtb_tracker_env #(
           nh++;
         end
       end
-      if (nh != 4) begin
-        fail($sformatf("replay_order round %0d: %0d held requests, 4 expected", i, nh));
+      if (nh != RP_CREDITS) begin
+        fail($sformatf("replay_order round %0d: %0d held requests, %0d expected", i, nh, RP_CREDITS));
       end
       rp_log.delete();
       rp_log_on = 1'b1;
       n0 = n_rp;
-      rp_take_burst = 4;
-      for (int c = 0; c < 200 && n_rp < n0 + 4; c++) begin
+      rp_take_burst = RP_CREDITS;
+      for (int c = 0; c < 200 && n_rp < n0 + RP_CREDITS; c++) begin
         wait_tx(1);
       end
       rp_log_on = 1'b0;
-      if (rp_log.size() != 4) begin
-        fail($sformatf("replay_order round %0d: %0d replays after the four credits, 4 expected", i, rp_log.size()));
+      if (rp_log.size() != RP_CREDITS) begin
+        fail($sformatf("replay_order round %0d: %0d replays after the %0d credits, %0d expected", i, rp_log.size(), RP_CREDITS,
+                       RP_CREDITS));
       end
-      for (int j = 0; j < 4; j++) begin
-        got[j] = int'(rp_log[j].slot);
-        got_c[j] = rp_log[j].cyc;
+      got.delete();
+      got_c.delete();
+      txt = "";
+      foreach (rp_log[j]) begin
+        got.push_back(int'(rp_log[j].slot));
+        got_c.push_back(rp_log[j].cyc);
+        txt = {txt, $sformatf(" %0d (cycle %0d)", rp_log[j].slot, rp_log[j].cyc)};
       end
-      $display("replay_order round %0d, wait %0d: picks %0d %0d %0d %0d in cycles %0d %0d %0d %0d, sn of 89 in cycle %0d", i, d,
-               got[0], got[1], got[2], got[3], got_c[0], got_c[1], got_c[2], got_c[3], t_sn);
-      if (seq_is(got, 88, 89, 91, 94)) begin
+      $display("replay_order round %0d, wait %0d: picks%0s, sn of 89 in cycle %0d", i, d, txt, t_sn);
+      if (picks_are(got, expect_second)) begin
         n_second++;
-      end else if (seq_is(got, 88, 91, 94, 89)) begin
-        if (got_c[3] == got_c[2] + 1) begin
+      end else if (picks_are(got, expect_last)) begin
+        if (got_c[RP_CREDITS - 1] == got_c[RP_CREDITS - 2] + 1) begin
           n_last_next++;
         end else begin
           n_last_later++;
         end
       end else begin
-        fail($sformatf("replay_order round %0d: picks %0d %0d %0d %0d, expected 88 89 91 94 or 88 91 94 89", i,
-                       got[0], got[1], got[2], got[3]));
+        fail($sformatf("replay_order round %0d: picks%0s, expected%0s or%0s", i, txt, slots_text(expect_second),
+                       slots_text(expect_last)));
       end
       // every request is sent and acknowledged; the slots are offered again and held by the top
-      foreach (quad[j]) begin
-        offers0[quad[j]] = ev_offer_n[quad[j]];
-        noack[quad[j]] = 1'b0;
+      offers0[89] = ev_offer_n[89];
+      noack[89] = 1'b0;
+      foreach (early[j]) begin
+        offers0[early[j]] = ev_offer_n[early[j]];
+        noack[early[j]] = 1'b0;
       end
       foreach (held[j]) begin
         offers0[held[j]] = ev_offer_n[held[j]];
@@ -3244,9 +3312,9 @@ module rtb_tracker_env #(
       done = 1'b0;
       for (int c = 0; c < 2000 && !done; c++) begin
         wait_tx(1);
-        done = rq_size() == 0;
-        foreach (quad[j]) begin
-          if (ev_offer_n[quad[j]] == offers0[quad[j]] || !m_taken[quad[j]]) begin
+        done = rq_size() == 0 && ev_offer_n[89] != offers0[89] && m_taken[89];
+        foreach (early[j]) begin
+          if (ev_offer_n[early[j]] == offers0[early[j]] || !m_taken[early[j]]) begin
             done = 1'b0;
           end
         end
@@ -3259,17 +3327,23 @@ module rtb_tracker_env #(
       if (!done) begin
         fail($sformatf("replay_order round %0d: the slots were not released and taken again", i));
       end
-      foreach (quad[j]) begin
-        grab_held(quad[j]);
+      grab_held(89);
+      foreach (early[j]) begin
+        grab_held(early[j]);
       end
     end
-    $display("replay_order: 20 rounds; slot 89 picked second in %0d, last in the cycle after 94 in %0d, last and later in %0d",
-             n_second, n_last_next, n_last_later);
+    $display("replay_order: 20 rounds; slot 89 picked second in %0d, last in the cycle after %0d in %0d, last and later in %0d",
+             n_second, last_early, n_last_next, n_last_later);
     if (n_second == 0 || n_last_next == 0 || n_last_later == 0) begin
-      fail("replay_order: the sweep did not place the timeout of slot 89 before, among and after the four picks");
+      fail($sformatf("replay_order: the sweep did not place the timeout of slot 89 before, among and after the %0d picks",
+                     RP_CREDITS));
     end
-    foreach (quad[j]) begin
-      hold_q.push_back(quad[j]);
+    hold_q.push_back(89);
+    foreach (early[j]) begin
+      hold_q.push_back(early[j]);
+    end
+    foreach (span[j]) begin
+      hold_q.push_back(span[j]);
     end
     set_cfg(8, 4, 3, 1'b1);
     drain_and_check(1'b0);
