@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $results/stitch.odb
+set_repair_tradeoff
 read_flow_sdc
 set block [ord::get_db_block]
 set start [clock seconds]

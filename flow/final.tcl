@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $results/fill.odb
+set_repair_tradeoff
 set ::clock_tree_built 1
 read_flow_sdc
 set block [ord::get_db_block]
@@ -236,6 +237,74 @@ if {[info exists band_slew_limit] && [llength [get_cells -quiet band_far*]] > 0}
   }
   puts [format "ECO %d band repeaters over %.0f ps of slew at the far input took SLVT cells, worst now %.1f ps" \
     [llength $fast_drivers] $band_slew_limit $worst_after]
+
+  # A net whose route detours round a full stretch of the band can stay over the limit with
+  # the SLVT twin. Its near repeater then takes the smallest larger SLVT buffer that meets the
+  # limit (band_upsize_cells), the legalizer makes room, and every net on a cell that changed
+  # or moved is routed again.
+  if {[info exists band_upsize_cells] && $worst_after > $band_slew_limit} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set upsized {}
+    foreach far [get_cells band_far*] {
+      set pin [get_pins [get_full_name $far]/A]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $band_slew_limit} {
+        continue
+      }
+      set driver_pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      set driver [sta::sta_to_db_inst [get_property $driver_pin instance]]
+      $driver setDoNotTouch 0
+      foreach cell $band_upsize_cells {
+        $driver swapMaster [$db findMaster $cell]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $band_slew_limit} {
+          break
+        }
+      }
+      $driver setDoNotTouch 1
+      lappend upsized [$driver getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    set rerouted 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+    }
+    global_route -end_incremental
+    set bottom_layer [lindex [split $routing_layers -] 0]
+    set top_layer [lindex [split $routing_layers -] 1]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $results/band_drc.rpt -verbose 1
+    filler_placement $filler_masters
+    global_connect
+    check_placement
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/final_eco.spef
+    read_spef $results/final_eco.spef
+    set worst_after 0.0
+    foreach far [get_cells band_far*] {
+      set pin [get_pins [get_full_name $far]/A]
+      set worst_after [expr {max($worst_after, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set report [open $results/band_drc.rpt]
+    puts [format "ECO %d band repeaters took a larger SLVT buffer, %d nets rerouted, ROUTE %d violations; worst %.1f ps, setup WNS %.1f ps" \
+      [llength $upsized] $rerouted [regexp -all -line {^\s*violation type} [read $report]] $worst_after [worst_slack max]]
+    close $report
+  }
 }
 puts "TIME eco [expr {[clock seconds] - $start}] s"
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $results/cts.odb
+set_repair_tradeoff
 set ::clock_tree_built 1
 read_flow_sdc
 set block [ord::get_db_block]

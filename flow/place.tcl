@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $results/scan.odb
+set_repair_tradeoff
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set start [clock seconds]

@@ -67,6 +67,17 @@ if {![info exists ::env(PICTURE)]} {
   }
 }
 
+# REPAIR TRADE-OFF
+# Where a level's settings give repair_area_per_period, the repairs may spend that many
+# percent of the area for one percent of the period. It applies to a loaded design, so each
+# stage that repairs calls this after reading its checkpoint.
+proc set_repair_tradeoff {} {
+  global repair_area_per_period
+  if {[info exists repair_area_per_period]} {
+    set_opt_config -area_per_period $repair_area_per_period
+  }
+}
+
 # CONSTRAINTS OF THE LAYOUT
 # The layout is timed with scan_en and scan_mode free, so that the shift paths through
 # the scan inputs get hold repair beside the functional ones; sign-off times each mode

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $results/place.odb
+set_repair_tradeoff
 read_flow_sdc
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -70,6 +70,9 @@ set place_keep_resize 0
 # on long nets to the tracker's pins, with them: an HB2xp67 there took 115 ps at FF and 230 ps
 # at SS, where flat timing then missed setup behind it by 66.8 ps (runs/area_power.rst).
 set repair_dont_use {HB*_ASAP7*}
+# The top's channels keep about 12,000 um2 free, as much as its cells take, so its repairs may
+# trade more area for slack than the tool's default.
+set repair_area_per_period 20
 # The top's pins lie up to 100 um from the logic behind them (the acknowledgment port from the
 # tracker), so each port buffer is moved to its pin after global placement and the wire
 # behind it is repaired like any other.
@@ -88,9 +91,15 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # about 2,000 nets crossed.
 set band_partition rtb_tracker
 # Each net that crosses the band gets a repeater 1.08 um (four rows) off each of its edges and
-# runs straight across between the two (see the placement stage).
-set band_repeater_cell BUFx4_ASAP7_75t_L
+# runs straight across between the two (see the placement stage). With 2,063 nets on 2,082
+# lanes about 450 routes detour round a full stretch of M7 over the tracker, to 200 to 390 um
+# for a crossing of 113 um. A BUFx4 there left the routed top at -87 ps, on paths that cross
+# the band, and 35 far inputs over the slew margin; a BUFx6f left it at +22 ps.
+set band_repeater_cell BUFx6f_ASAP7_75t_L
 set band_slew_limit 288.0                ;# ps at the far repeater, 90% of the 320 ps limit (final.tcl)
+# Where the SLVT twin of the near repeater still leaves more than that, the final stage tries
+# these in turn and routes the changed nets again: 28 nets, worst 385.7 ps before, 285.1 after.
+set band_upsize_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set band_repeater_gap 1.08
 set band_pitch_over 0.08                ;# M7 at 0.064 um, less the straps and a fifth in hand
 set band_pitch_channel 0.025            ;# M3, M5 and M7 together at about 55 tracks an um
