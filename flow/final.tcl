@@ -19,6 +19,16 @@ proc worst_slack {delay} {
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 puts [format "ECO before: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+# Pins over the library's slew or load limits (320 ps of slew) on the extracted wires also
+# call for the repair: at the top, where global routes get setup repair alone, the routed
+# wires left 91 such pins on nets from the north banks' outputs and across the band. A level
+# may hold its slew below the library's limit here (final_slew_limit, ps), since sign-off's
+# extraction reads some nets up to 1.5% slower than the flow's.
+if {[info exists final_slew_limit]} {
+  set_max_transition $final_slew_limit [current_design]
+}
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO before: $limits_before pins over their slew or load limits"
 
 # HOLD BUFFERS TRIMMED AT PORTS
 # Where the settings name input ports (trim_hold_ports), the hold buffers on each one's path
@@ -87,7 +97,7 @@ if {[info exists trim_hold_ports]} {
   }
 }
 
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   set bottom_layer [lindex [split $routing_layers -] 0]
   set top_layer [lindex [split $routing_layers -] 1]
   set time_limit [expr {[info exists route_time_limit] ? [list -droute_time_limit $route_time_limit] : {}}]
@@ -119,6 +129,9 @@ if {$setup_before < 0 || $hold_before < 0} {
     # that the repair touched.
     remove_fillers
     global_route -start_incremental
+    if {$limits_before > 0} {
+      repair_design
+    }
     if {$setup_before < 0} {
       repair_timing -setup -setup_margin 0
     }

@@ -145,6 +145,9 @@ set route_time_limit 540
 # layers first.
 set final_repair routed
 set final_repair_rounds 4
+# The repair of the routed top met the library's 320 ps with 2.4 ps to spare at one pin
+# (317.6 ps); it now works to 300 ps.
+set final_slew_limit 300
 # Kept port buffers and band repeaters on paths with less than 20 ps of setup slack take SLVT
 # cells in the last stage: the release run's sign-off read ack_ready at -5.7 ps, against
 # +9.3 ps or more in the flow, on a wire of 21 fF from the tracker to the east pin.
