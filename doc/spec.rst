@@ -337,7 +337,8 @@ back at the response's pull) and the reservation ring; no bound below 17 follows
 
 Proof runs (``make formal-write-queue``, ``checks/formal/``). The harness holds the top of either revision in
 functional mode, with the tracker replaced by an empty cell, so that its outputs are free in every cycle within its
-credits (four replay requests and eight offers beyond the takes, ``rtb_replay_q`` and ``rtb_alloc``), the SRAMs' read
+credits (``REPLAY_REQ_DEPTH`` replay requests, four in the runs below and eight since the link-rate repair, and eight
+offers beyond the takes, ``rtb_replay_q`` and ``rtb_alloc``), the SRAMs' read
 data free, and the kit's clock gates rewritten as flop enables, which is exact for a gate that latches its enable
 while the clock is low (``checks/formal/icg_enable.py``). One pushed flit, chosen freely, is watched until it leaves,
 and the assertion fails when it has stayed more than the bound. On the RTL of commit ``4f1345b``:
@@ -346,6 +347,8 @@ and the assertion fails when it has stayed more than the bound. On the RTL of co
   of the base revision stays longer than 1 cycle for any traffic;
 - ECO revision, bound 9: a trace at step 36 (``formal-write-queue-low-bound``, 36 s), a stay of 10 cycles from reset,
   which shows that the check fails on a bound that the design exceeds;
+- on the RTL of commit ``62cb517`` (eight replay credits) the same two runs were made again: the base revision's bound
+  of 1 proved by abc pdr, and the ECO revision's bound of 9 failing at step 36;
 - ECO revision, bound 17, which with the request's earliest arrival in cycle u + 19 rules out the case: not decided.
   abc pdr with the hazard compare cut ran 1 h 55 min (to frame 20), abc pdr with localization abstraction on the full
   model 1 h 54 min (to frame 30), both stopped undecided. On a copy of the harness with invariants added, run here
