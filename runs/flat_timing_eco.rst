@@ -9,13 +9,13 @@ Results
 ====== ====== ============== ============== ============== ==============
 Mode   Corner Setup WNS (ps) Setup TNS (ps) Hold WNS (ps)  Hold TNS (ps)
 ====== ====== ============== ============== ============== ==============
-func   FF     208.6          0.0            6.4            0.0
-func   SS     5.0            0.0            27.6           0.0
-shift  FF     751.4          0.0            6.4            0.0
-shift  SS     564.9          0.0            27.6           0.0
+func   FF     173.2          0.0            3.0            0.0
+func   SS     20.7           0.0            23.8           0.0
+shift  FF     750.5          0.0            3.0            0.0
+shift  SS     566.0          0.0            23.8           0.0
 ====== ====== ============== ============== ============== ==============
 
-Drivers without parasitics: 3054 in func ss, 3054 in func ff, 3054 in shift ss, 3054 in shift ff.
+Drivers without parasitics: 3056 in func ss, 3056 in func ff, 3056 in shift ss, 3056 in shift ff.
 
 Worst paths across partition boundaries
 ---------------------------------------
@@ -28,51 +28,51 @@ Setup, func, FF
 ========== =============================================================== ===========================================
 Slack (ps) Startpoint                                                      Endpoint
 ========== =============================================================== ===========================================
-208.6      ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
-208.8      ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
-209.8      ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
-219.3      ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
-239.6      ``ack_valid[1]``                                                ``u_tracker/u_ack_cdc.in_any$_SDFF_PP0_/D``
+182.4      ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+207.2      ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
+221.7      ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
+224.7      ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
+243.5      ``ack_gen[6]``                                                  ``u_tracker/u_ack_cdc.in_gen[6]$_DFF_P_/D``
 ========== =============================================================== ===========================================
 
 Hold, func, FF
 ~~~~~~~~~~~~~~
 
-========== ==================================================== =============================================
-Slack (ps) Startpoint                                           Endpoint
-========== ==================================================== =============================================
-95.7       ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
-103.8      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
-122.9      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
-125.4      ``ack_slot[30]``                                     ``u_tracker/u_ack_cdc.in_slot[30]$_DFF_P_/D``
-126.4      ``ack_slot[7]``                                      ``u_tracker/u_ack_cdc.in_slot[7]$_DFF_P_/D``
-========== ==================================================== =============================================
+========== =============================================== ====================================
+Slack (ps) Startpoint                                      Endpoint
+========== =============================================== ====================================
+11.6       ``u_tracker/u_alloc.al_slot[2]$_DFF_P_/QN``     ``u_steer.al_slot_q[2]$_DFF_P_/D``
+14.0       ``u_tracker/u_alloc.al_slot[5]$_DFF_P_/QN``     ``u_steer.al_slot_q[5]$_DFF_P_/D``
+14.2       ``u_tracker/u_replay_q.rp_len[3]$_DFFE_PP_/QN`` ``u_replay.request_q[43]$_DFF_P_/D``
+14.9       ``u_tracker/u_alloc.al_slot[4]$_DFF_P_/QN``     ``u_steer.al_slot_q[4]$_DFF_P_/D``
+15.8       ``u_tracker/u_alloc.al_slot[6]$_DFF_P_/QN``     ``u_steer.al_slot_q[6]$_DFF_P_/D``
+========== =============================================== ====================================
 
 Setup, func, SS
 ~~~~~~~~~~~~~~~
 
-========== ======================================================= =====================================================
-Slack (ps) Startpoint                                              Endpoint
-========== ======================================================= =====================================================
-27.8       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[9].data[106]$_DFF_P_/D``
-28.5       ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                 ``scan_out[1]``
-29.3       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[4].data[106]$_DFF_P_/D``
-29.3       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[10].data[106]$_DFF_P_/D``
-30.4       ``u_bank0/u_response_queue.rs_data[106]$_SDFF_PP0_/QN`` ``u_replay.u_buffer.g_entry[3].data[106]$_DFF_P_/D``
-========== ======================================================= =====================================================
+========== ======================================= =============================================
+Slack (ps) Startpoint                              Endpoint
+========== ======================================= =============================================
+30.5       ``ack_slot[10]``                        ``u_tracker/u_ack_cdc.in_slot[10]$_DFF_P_/D``
+32.7       ``ack_slot[4]``                         ``u_tracker/u_ack_cdc.in_slot[4]$_DFF_P_/D``
+40.9       ``ack_slot[20]``                        ``u_tracker/u_ack_cdc.in_slot[20]$_DFF_P_/D``
+40.9       ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN`` ``scan_out[5]``
+41.6       ``ack_slot[26]``                        ``u_tracker/u_ack_cdc.in_slot[26]$_DFF_P_/D``
+========== ======================================= =============================================
 
 Hold, func, SS
 ~~~~~~~~~~~~~~
 
-========== ==================================================== =============================================
-Slack (ps) Startpoint                                           Endpoint
-========== ==================================================== =============================================
-55.8       ``u_tracker/u_alloc.al_slot[3]$_DFF_P_/QN``          ``u_steer.al_slot_q[3]$_DFF_P_/D``
-160.8      ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
-188.5      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
-254.4      ``scan_in[9]``                                       ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
-258.5      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
-========== ==================================================== =============================================
+========== =========================================== ==================================
+Slack (ps) Startpoint                                  Endpoint
+========== =========================================== ==================================
+42.8       ``u_tracker/u_alloc.al_slot[2]$_DFF_P_/QN`` ``u_steer.al_slot_q[2]$_DFF_P_/D``
+46.6       ``u_tracker/u_alloc.al_slot[5]$_DFF_P_/QN`` ``u_steer.al_slot_q[5]$_DFF_P_/D``
+49.6       ``u_tracker/u_alloc.al_slot[4]$_DFF_P_/QN`` ``u_steer.al_slot_q[4]$_DFF_P_/D``
+50.3       ``u_tracker/u_alloc.al_slot[6]$_DFF_P_/QN`` ``u_steer.al_slot_q[6]$_DFF_P_/D``
+51.1       ``u_tracker/u_alloc.al_slot[1]$_DFF_P_/QN`` ``u_steer.al_slot_q[1]$_DFF_P_/D``
+========== =========================================== ==================================
 
 Setup, shift, FF
 ~~~~~~~~~~~~~~~~
@@ -80,25 +80,25 @@ Setup, shift, FF
 ========== =============================================================== =============================================
 Slack (ps) Startpoint                                                      Endpoint
 ========== =============================================================== =============================================
-2254.1     ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
-2254.3     ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
-2255.3     ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
-2264.8     ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
-2269.1     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
+2227.9     ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+2252.7     ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
+2258.9     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/SI``
+2267.2     ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
+2270.2     ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
 ========== =============================================================== =============================================
 
 Hold, shift, FF
 ~~~~~~~~~~~~~~~
 
-========== ==================================================== =============================================
-Slack (ps) Startpoint                                           Endpoint
-========== ==================================================== =============================================
-95.7       ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
-103.8      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
-122.9      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
-125.4      ``ack_slot[30]``                                     ``u_tracker/u_ack_cdc.in_slot[30]$_DFF_P_/D``
-126.4      ``ack_slot[7]``                                      ``u_tracker/u_ack_cdc.in_slot[7]$_DFF_P_/D``
-========== ==================================================== =============================================
+========== =============================================== ====================================
+Slack (ps) Startpoint                                      Endpoint
+========== =============================================== ====================================
+11.6       ``u_tracker/u_alloc.al_slot[2]$_DFF_P_/QN``     ``u_steer.al_slot_q[2]$_DFF_P_/D``
+14.0       ``u_tracker/u_alloc.al_slot[5]$_DFF_P_/QN``     ``u_steer.al_slot_q[5]$_DFF_P_/D``
+14.2       ``u_tracker/u_replay_q.rp_len[3]$_DFFE_PP_/QN`` ``u_replay.request_q[43]$_DFF_P_/D``
+14.9       ``u_tracker/u_alloc.al_slot[4]$_DFF_P_/QN``     ``u_steer.al_slot_q[4]$_DFF_P_/D``
+15.8       ``u_tracker/u_alloc.al_slot[6]$_DFF_P_/QN``     ``u_steer.al_slot_q[6]$_DFF_P_/D``
+========== =============================================== ====================================
 
 Setup, shift, SS
 ~~~~~~~~~~~~~~~~
@@ -106,24 +106,24 @@ Setup, shift, SS
 ========== =============================================================== =============================================
 Slack (ps) Startpoint                                                      Endpoint
 ========== =============================================================== =============================================
-2074.0     ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
-2093.4     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
-2099.5     ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
-2100.6     ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
-2101.5     ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+2086.4     ``u_bank2/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[5]``
+2087.6     ``scan_in[9]``                                                  ``u_tracker/u_ack_cdc.in_slot[8]$_DFF_P_/SI``
+2103.7     ``u_bank2/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[4]``
+2133.6     ``u_bank0/u_response_queue.g_entry[1].entry_q[411]$_DFF_P_/QN`` ``scan_out[0]``
+2136.8     ``u_bank0/u_arb.ready_q$_SDFF_PP1_/QN``                         ``scan_out[1]``
 ========== =============================================================== =============================================
 
 Hold, shift, SS
 ~~~~~~~~~~~~~~~
 
-========== ==================================================== =============================================
-Slack (ps) Startpoint                                           Endpoint
-========== ==================================================== =============================================
-55.8       ``u_tracker/u_alloc.al_slot[3]$_DFF_P_/QN``          ``u_steer.al_slot_q[3]$_DFF_P_/D``
-160.8      ``u_tracker/u_ack_cdc.entry_valid[20]$_DFFE_PP_/QN`` ``scan_out[9]``
-188.5      ``u_tracker/u_ack_cdc.u_tx_down_sync.q$_DFF_P_/QN``  ``ack_ready``
-254.4      ``scan_in[9]``                                       ``u_tracker/u_ack_cdc.in_slot[9]$_DFF_P_/SI``
-258.5      ``ack_slot[15]``                                     ``u_tracker/u_ack_cdc.in_slot[15]$_DFF_P_/D``
-========== ==================================================== =============================================
+========== =========================================== ==================================
+Slack (ps) Startpoint                                  Endpoint
+========== =========================================== ==================================
+42.8       ``u_tracker/u_alloc.al_slot[2]$_DFF_P_/QN`` ``u_steer.al_slot_q[2]$_DFF_P_/D``
+46.6       ``u_tracker/u_alloc.al_slot[5]$_DFF_P_/QN`` ``u_steer.al_slot_q[5]$_DFF_P_/D``
+49.6       ``u_tracker/u_alloc.al_slot[4]$_DFF_P_/QN`` ``u_steer.al_slot_q[4]$_DFF_P_/D``
+50.3       ``u_tracker/u_alloc.al_slot[6]$_DFF_P_/QN`` ``u_steer.al_slot_q[6]$_DFF_P_/D``
+51.1       ``u_tracker/u_alloc.al_slot[1]$_DFF_P_/QN`` ``u_steer.al_slot_q[1]$_DFF_P_/D``
+========== =========================================== ==================================
 
 Verdict: FLAT PASS calne_rtb

@@ -77,3 +77,12 @@ calne_rtb,cts,-17.6,-17.6,10.2,,,,11cd4d4 (release 1.3)
 calne_rtb,grt (setup repair),-41.4,,1.1,,,,11cd4d4 (release 1.3)
 calne_rtb,route (extracted),-20.4,,5.8,,0,,11cd4d4 (release 1.3)
 calne_rtb,final (kept buffers to SLVT below 20 ps; band repeaters over 288 ps of slew to SLVT),5.0,,,,0,12982,11cd4d4 (release 1.3)
+rtb_tracker,place,41.2,,,,,,ab0c5a4 (release 1.4)
+rtb_tracker,cts,29.5,0,10.0,,,5206,ab0c5a4 (release 1.4)
+rtb_tracker,grt (setup and hold repair),20.5,0,3.2,,,5233,ab0c5a4 (release 1.4)
+rtb_tracker,final (nothing to repair),29.2,0,3.7,,0,5233,ab0c5a4 (release 1.4)
+calne_rtb,place,61.8,,,,,,ab0c5a4 (release 1.4)
+calne_rtb,cts,-8.8,,10.0,,,13478,ab0c5a4 (release 1.4)
+calne_rtb,grt (setup repair),-29.5,,-0.1,,,13658,ab0c5a4 (release 1.4)
+calne_rtb,route (extracted),22.1,0,6.4,,0,,ab0c5a4 (release 1.4)
+calne_rtb,final (155 pins over 300 ps repaired; 28 band near repeaters to BUFx8/BUFx12f SLVT),20.8,,,,0,13762,ab0c5a4 (release 1.4)

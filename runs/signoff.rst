@@ -4,6 +4,42 @@ Sign-off runs
 Each entry is a whole ``signoff run signoff/LEVEL.toml``, one at a time, with 8 cores. The verdict lines of the last
 run of each level are in ``runs/signoff/LEVEL.txt`` and its figures in ``runs/signoff.csv``.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``ab0c5a4``, the link-rate repair (``runs/repair_link_rate.rst``). ``make signoff`` from a clean
+clone of it beside a ``shared`` folder with the locked limits (LOCK PASS), with an empty build folder, started at
+11:50 UTC on 2026-12-23 and ran 58.7 minutes: both revisions of every level to GDS and views in 9 minutes, then the five
+sign-off runs one at a time with ``--record`` and the project's own checks beside them. It ended with its summary, the
+five verdict lines, "own checks: passed" and "not signed off", and exited non-zero:
+
+=================== ============================================================================
+Configuration       Verdict
+=================== ============================================================================
+``rtb_bank``        SIGNOFF PASS, 28 passed
+``rtb_tracker``     SIGNOFF PASS, 28 passed
+``calne_rtb``       SIGNOFF OPEN, 28 passed; open: ir
+``rtb_bank-eco``    SIGNOFF PASS, 29 passed
+``calne_rtb-eco``   SIGNOFF OPEN, 29 passed; open: ir
+=================== ============================================================================
+
+- Slack (SS setup / FF hold): bank +44.5 / +9.3 ps, tracker +56.3 / +7.1 ps, top +10.7 / +6.1 ps, ECO bank
+  +44.5 / +9.3 ps. Power on the workloads: bank 72.21 mW, tracker 25.57 mW, top 351.19 mW, ECO bank 71.11 mW. Die
+  areas: 11,686, 11,845 and 91,837 um2. ECO top: +10.7 / +6.1 ps, 346.80 mW. Goals: the ECO bank's
+  ``bench_max_replay_wait`` 7 and the ECO top's ``bench_max_replay_link_delay`` 7 (each at most 9; 122 in the base).
+- The top's bench, coverage, mutants (26 of 30 and 17 of 20 in control logic) and gate-level checks pass; the top
+  bench's figures include ``bench_mix_worst_window_flits`` 1000 and ``bench_backlog_cycles_per_150_flits`` 150.
+- ir at the top: the ``tool:`` rows stay, 4.3887% on VDD and 4.394% on VSS at ``u_bank0`` (41.364, 234.261), where the
+  check puts the bank's whole current.
+- Own checks: flat timing of both revisions passes (func SS setup +20.7 ps, FF hold +3.0 ps), scan shift through every
+  chain at every level (longest the tracker's chain 8, 6,310 flops), the four-state reset check, the measurements
+  (routed utilization 56.4% in both partitions) and the hand-off SDC check.
+- Placed cells: 63,628 at the top, 14,934 a bank and 35,082 in the tracker, 158,446 in all.
+
+Before the release, whole runs of the top and the tracker on the working build found the top's electrical check
+failing on 23 pins over 320 ps at SS (nets from the north banks' outputs, after a routed top that met timing and so
+had no final repair); commit ``ab0c5a4`` makes the final stage repair them. The release run's top passes electrical.
+
 Release 1.3
 -----------
 

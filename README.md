@@ -10,7 +10,7 @@ that has waited wins and drops the bank's write-ready (`eco/`).
 
 <img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The routed top of release 1.3 (`runs/calne_rtb_route.png`, from the release build of commit 11cd4d4; M6 and M7 shown):
+The routed top of release 1.4 (`runs/calne_rtb_route.png`, from the release build of commit ab0c5a4; M6 and M7 shown):
 banks 0 and 1 on the west and 2 and 3 mirrored on the east, the south banks also mirrored top to bottom so that every
 bank's pins face the spine away from the tracker in the middle band. The ingress, steering and write queue stand north
 of the tracker, the replay buffer and egress south of it, and the three buses that cross the band run over the tracker
@@ -18,92 +18,69 @@ on M7 between repeaters at its edges.
 
 ## Status
 
-**Not signed off.** In release 1.3 (commit 11cd4d4, below) both partitions and the ECO bank pass sign-off (SIGNOFF
+**Not signed off.** In release 1.4 (commit ab0c5a4, below) both partitions and the ECO bank pass sign-off (SIGNOFF
 PASS for `rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` and the ECO top `calne_rtb-eco` end
-SIGNOFF OPEN on the rows of `signoff/pending`: bench, coverage, mutants and gatesim, all from one failing run of the
-top bench, and ir (a `tool:` row: the check puts each hardened block's whole current into one node at the block's
-centre). The failing run is `replay`: its replay-only check finds the link idle in 2 cycles of 300 (993 flits per
-1000 cycles) under a backlog of short replays, because the tracker's four replay credits come back eight cycles after
-each pick (runs/repair_replay_en.rst). The run built its backlog from packets that waited while replay was off, which
-the replay_en repair of this release rules out; the same check had failed at seeds 2, 3, 4, 5 and 7 before, and passed
-at the one seed that sign-off runs. Since the coverage, mutants and gate-level checks need every run to pass, they
-are not measured at the tops in this release (release 1.2: coverage and gate level passed, mutants 25 of 30). Every
-other check of sign-off passes at every level, with slack, electrical, corners, drc and lvs at both tops. Flat timing,
-scan shift (longest chain 6,078 flops), the four-state reset check, the measurements and the hand-off SDC check pass on
-both revisions, and both partitions route inside the 55 to 57% utilization that the checks now hold. `make signoff`
-therefore ends "not signed off" and exits non-zero.
+SIGNOFF OPEN on one row each of `signoff/pending`: ir, a `tool:` row (the check puts each hardened block's whole current into one node at the block's centre: 4.39% at `u_bank0`). The top bench's twelve runs pass in both revisions, so sign-off's bench, coverage, mutants and gate-level
+checks of the tops run and pass again. The project's own checks pass on both revisions: flat timing (func SS setup +20.7 ps, FF hold +3.0 ps), scan shift through every chain, the four-state reset check, the measurements and the hand-off SDC check. `make signoff` therefore ends "not signed off" and exits non-zero, on the ir rows alone.
 
-What changed against release 1.2:
+What changed against release 1.3:
 
-- Repairs of the RTL, each with a test that fails on the sources before it (runs/repair_*.rst, design review S13 to
-  S15): with `replay_en` 0 a timed-out packet is now dropped (`evt_drop`), so that lost packets can no longer fill
-  every slot and stop the configuration packet that turns replay on; the allocator's and the replay issue's rotations
-  move their start in the cycle of the pick, not one pick behind; the acknowledgment crossing's rx-side registers take
-  the rx reset at one edge, and one register both writes an entry and advances the write pointer, so that a reset
-  landing near an `rx_clk` edge can no longer deliver an acknowledgment from before a tx reset.
-- The utilization checks hold the partitions to 55 to 57% (they accepted 53 to 59%), and the bank's core is sized so
-  that it routes at 56.4% (runs/repair_utilization.rst; design review S16).
-- Area and power recovery (runs/area_power.rst): the partitions' input budgets follow the top's launch measured in
-  the flat design (`make port-launch`), the layout's repairs may use the fractional-drive and delay cells, the
-  partitions' input port buffers are delay cells, the scan enable net gets a tree planned by place, the top's placer
-  keeps none of its own buffers, and clock gates stop the bank's write input registers and the tracker's timer
-  buckets from taking every clock edge while they hold. Power on the workloads: 72.21 mW a bank, 26.32 mW in the
-  tracker and 350.28 mW at the top, against 73.23, 27.89 and 355.45 mW; 160,020 placed cells in all against
-  165,999.
-- The top's final stage gives a band repeater the SLVT cell of its size where the slew at the far end of its crossing
-  net exceeds 288 ps (the limit is 320 ps).
-- The interface specification states when a configuration packet acts, the tracker's credit return, where the
-  rotations begin, when the ECC events come, and the minimum reset pulses once.
+- Repair of the link's rate when many one-flit packets are replayed (runs/repair_link_rate.rst, design review S17).
+  The tracker holds eight replay credits (the top's request queue has eight entries), the top keeps 16 replay
+  descriptors and reads both issue candidates' fields beside the choice, up to 24 replays may be read and not yet
+  sent, and the metadata write queue has twelve entries and lets a replay read while at most nine writes wait. Clock
+  gates on the write queue's entries and on each slot's timer buckets keep the tracker inside its outline (11,845
+  um2, 33,305 cells synthesized against 35,658). Two new bench phases fail on the sources of release 1.3 and pass
+  now, in both revisions and at seeds 1 to 4: a sustained one-flit mix with 40% of acknowledgments lost (the last
+  phase but one of `oneflit`: worst window 983 to 991 flits per 1000 cycles before, 1000 after) and a backlog of
+  200 one-flit replays (the last phase of `replay`: 150 flits in 298 cycles before, in 150 after). The replay run's
+  replay-only phase now reads 1000.
+- Top layout: band repeaters are BUFx6f; the final stage gives a near repeater a BUFx8 or BUFx12f SLVT cell where its
+  SLVT twin leaves the far input over 288 ps, and repairs pins over the slew limit on the routed wires, working to
+  300 ps at the top; the top's repairs may spend 20% of area for 1% of period.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.3, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.3 |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 24 pass; open: bench (the replay run, 993 flits per 1000 cycles), coverage, mutants and gatesim (not measured while that run fails), ir (tool row) | release 1.3 |
-| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.3 |
-| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 25 pass; open: the base top's five rows; goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.3 |
-| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +44.5 / +9.3 ps | release 1.3 |
-| Setup / hold slack, `rtb_tracker` | >= 0 | +47.8 / +1.6 ps | release 1.3 |
-| Setup / hold slack, `calne_rtb` | >= 0 | +8.5 / +9.2 ps | release 1.3 |
-| Setup / hold slack, `rtb_bank-eco` | >= 0 | +44.5 / +9.3 ps | release 1.3 |
-| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +5.0 ps (func SS), hold +6.4 ps (FF) | `make flat-timing flat-timing-eco`, release 1.3, runs/flat_timing.rst, runs/flat_timing_eco.rst |
-| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.3 |
-| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (211 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.3 |
-| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.3 |
-| Link flits per 1000 cycles | a flit in every cycle under any mix (doc/spec.rst) | 1000 in the workload runs of both revisions; 994 in the starved phase; 993 under a backlog of short replays alone (miss) | top bench `+test=workload`, `+test=starve`, `+test=replay`, release 1.3 |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.4, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.4 |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 28 pass; open: ir (tool row) | release 1.4 |
+| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.4 |
+| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 29 pass; open: ir (tool row); goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.4 |
+| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +44.5 / +9.3 ps | release 1.4 |
+| Setup / hold slack, `rtb_tracker` | >= 0 | +56.3 / +7.1 ps | release 1.4 |
+| Setup / hold slack, `calne_rtb` | >= 0 | +10.7 / +6.1 ps | release 1.4 |
+| Setup / hold slack, `rtb_bank-eco` | >= 0 | +44.5 / +9.3 ps | release 1.4 |
+| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +20.7 ps (func SS), hold +3.0 ps (FF) | `make flat-timing flat-timing-eco`, release 1.4, runs/flat_timing.rst, runs/flat_timing_eco.rst |
+| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.4 |
+| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (122 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.4 |
+| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.4 |
+| Link flits per 1000 cycles | a flit in every cycle under any mix (doc/spec.rst) | 1000 in the workload runs; 1000 in every window of the sustained one-flit mix with 40% of acknowledgments lost (`oneflit`) and in the replay-only phase; 150 flits in 150 cycles from a one-flit replay backlog (`replay`); 994 in the starved phase, whose write stalls the ECO addresses; both revisions, seeds 1 to 4 for the mix and the backlog | top bench, release 1.4, runs/repair_link_rate.rst |
 | Configuration in band with replay off and every packet lost | the configuration packet that turns replay on is taken | taken 6 cycles (four-flit packets) and 1 cycle (one-flit) after the 220th packet left; never within 30,000 cycles before the repair | top bench `full` and `oneflit`, runs/repair_replay_en.rst |
-| Utilization, routed partitions | 56%, within 55 to 57% | 56.4% bank, 56.7% tracker | `make measure-LEVEL`, runs/*_measure.txt (release 1.3) |
-| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,686 / 11,957 / 91,989 um2 | sign-off goals, release 1.3 |
-| Skew among a level's registers, SS | <= 40 ps | bank 20.7, tracker 11.4 (rx 2.1), top 36.1 ps | `make measure-LEVEL`, release 1.3 |
-| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 0, input ports 95, scan links 33, register to register 1 (129 in all) | `make measure-rtb_bank`, release 1.3 |
-| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 41, scan links 58, register to register 4 (103 in all) | `make measure-rtb_tracker`, release 1.3 |
+| Utilization, routed partitions | 56%, within 55 to 57% | 56.4% bank, 56.4% tracker | `make measure-LEVEL`, runs/*_measure.txt (release 1.4) |
+| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,686 / 11,845 / 91,837 um2 | sign-off goals, release 1.4 |
+| Skew among a level's registers, SS | <= 40 ps | bank 20.7, tracker 17.6 (rx 2.3), top 27.4 ps | `make measure-LEVEL`, release 1.4 |
+| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 0, input ports 95, scan links 33, register to register 1 (129 in all) | `make measure-rtb_bank`, release 1.4 |
+| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 44, scan links 69, register to register 0 (113 in all) | `make measure-rtb_tracker`, release 1.4 |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current, while the lowest of the top's own cells reads 0.47% on VDD and 0.56% on VSS (tool row); the project's own analysis: 0.37% / 0.35% (VDD / VSS) at the top's cells and at most 0.38% / 0.32% at a partition's supply pins (`u_bank2`, `u_bank3`), so a bank's cells see at most 1.19% / 1.06% | release 1.3, runs/signoff/calne_rtb_ir_nodes.txt; `make ir-calne_rtb` on the release 1.3 build; runs/signoff.rst |
-| SLVT share | <= 28% | 2.0% bank, 3.0% tracker, 8.6% top | runs/*_measure.txt (release 1.3) |
-| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 44,697 / 13,459 / 35,658 | runs/*_measure.txt (release 1.3) |
-| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 62,230 / 14,934 / 38,054; 160,020 in all (62,230 + 4 x 14,934 + 38,054), 1.42 times the statement's figure; taps and fillers not counted; at the top 18,304 beyond synthesis: setup and slew repairs 8,694, band repeaters 4,053, hold buffers 2,185, clock tree 2,178, port buffers 637, scan enable tree 557 | `make measure-LEVEL`, release 1.3 |
-| Mutants | 26 of 30, 14 of 20 control | bank 29 and 20, tracker 27 and 19, ECO bank as the bank; tops not measured (open) | release 1.3 |
-| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.3 |
-| Scan shift through every chain | passes; no chain longer than the tracker's 6,078 flops | pass at every level of both revisions | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.3 |
-| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.3 |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current (tool row, release 1.4); the project's own analysis, `make ir-calne_rtb`, read 0.37% / 0.35% (VDD / VSS) at the top's cells and at most 0.38% / 0.32% at a partition's supply pins on the release 1.3 build and was not repeated on release 1.4, whose top grid is unchanged | release 1.4 and 1.3, runs/signoff/calne_rtb_ir_nodes.txt (release 1.3), runs/signoff.rst |
+| SLVT share | <= 28% | 2.0% bank, 7.0% tracker, 8.9% top | runs/*_measure.txt (release 1.4) |
+| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 47,247 / 13,459 / 33,305 | runs/*_measure.txt (release 1.4) |
+| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 63,628 / 14,934 / 35,082; 158,446 in all (63,628 + 4 x 14,934 + 35,082), 1.40 times the statement's figure; taps and fillers not counted; at the top 17,721 beyond synthesis: band repeaters 4,148, clock tree 2,276, hold buffers 1,608, port buffers 637, scan enable tree 579, and setup and slew repairs and rebuilt logic (runs/calne_rtb_measure.txt) | `make measure-LEVEL`, release 1.4 |
+| Mutants | 26 of 30, 14 of 20 control | top 26 and 17 (survivors in runs/repair_link_rate.rst); bank, tracker and ECO revision in runs/signoff.rst | release 1.4 |
+| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.4 |
+| Scan shift through every chain | passes; no chain longer than the tracker's | pass at every level of both revisions; longest chain the tracker's chain 8, 6,310 flops | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.4 |
+| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.4 |
 | Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided (open); the unit bench reaches the case 1,501 times | `make formal-write-queue`, `make probe-stay-anneal`, `make test-write-queue-unit`; doc/spec.rst (Write queue hazard) |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-- The top bench's `replay` run fails its replay-only check in both revisions: 993 flits per 1000 cycles under a
-  backlog of short replays, against a flit in every cycle. The tracker's four replay credits come back eight cycles
-  after each pick, so replays start at most one every two cycles; a backlog of one-flit replays alone carries about
-  500 flits per 1000 cycles. Meeting the specification needs a shorter credit loop or more credits in the tracker and
-  the top's request queue (runs/repair_replay_en.rst). While the run fails, sign-off's coverage, mutants and gate-level
-  checks of the two tops do not run.
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
   and reports 4.39% on VDD there, while the lowest of the top's own cells reads 0.47% (runs/signoff/calne_rtb_ir_nodes.txt);
   the top's figure rests on the project's own analysis, `make ir-calne_rtb` (at most 0.38% at a partition's supply
-  pins on the release 1.3 build).
-- The partitions' input ports keep hold buffers: 95 a bank and 41 in the tracker, against the target of near zero;
+  pins on the release 1.3 build, not repeated on release 1.4, whose top grid is unchanged).
+- The partitions' input ports keep hold buffers: 95 a bank and 44 in the tracker, against the target of near zero;
   the bank's serve the write data, hold at SS where a port's least delay does not grow with the corner, and the
   tracker's its acknowledgment inputs, whose least delay stays 0 (runs/clock_hold.rst, runs/area_power.rst).
-- The tracker's hold slack is +1.6 ps at FF in sign-off, against +8.6 ps in release 1.2.
 - `make check-floorplan-rtb_tracker` fails on one row, which `make signoff` does not run: the wheel SRAM stands
   0.012 um out of the core, as it has since the tracker's floorplan was made (runs/repair_utilization.rst).
 - The acknowledgment crossing's unit bench forces one split outcome at the reset's edge and models no metastability;
@@ -116,10 +93,24 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   fails (doc/spec.rst, Write queue hazard).
 - The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
-- Placed cells: 160,020 in all, 1.42 times the statement of work's "about 113,000"; no logic is added or removed for
-  size, and the growth is the layout's buffers; the top keeps 18,304 cells beyond synthesis against the aim of 15,000
-  (runs/area_power.rst, runs/layout_cells.rst).
+- Placed cells: 158,446 in all, 1.40 times the statement of work's "about 113,000"; no logic is added or removed for
+  size, and the growth is the layout's buffers; the top keeps 17,721 cells beyond synthesis against the aim of 15,000
+  (runs/calne_rtb_measure.txt, runs/layout_cells.rst).
+- The link-rate repair rests on the bench's runs: the write queue's mark of 9 and the 24 reads in flight were chosen
+  from runs (runs/repair_link_rate.rst), and no bound on the lag between a replay's read and its flit is derived. The
+  backlog phase finds the tick boundary with a fixed offset of 24 cycles measured on the RTL.
+- The probe and proof records of the write queue hazard (doc/spec.rst) name the commits they ran on; of them only
+  `make formal-write-queue-base` (PASS), `-low-bound` (trace at step 36) and `make probe-stay-anneal` (stay 15) were
+  run again on the repaired sources, with the tracker stand-in's eight credits.
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
+
+## Release 1.4
+
+Release 1.4 is commit ab0c5a4; the records of its run are committed after it. `make signoff` from a clean clone of that
+commit beside the locked limits (LOCK PASS), with an empty build folder, built both revisions of every level to GDS
+and signed off each configuration with `--record`, the project's own checks beside the runs (runs/signoff.rst,
+runs/signoff.csv, runs/signoff/*.txt, runs/*_measure.txt, runs/flat_timing*.rst and the layout pictures), in 58.7
+minutes. It ended "own checks: passed" and "not signed off", on the two tops' ir rows alone.
 
 ## Release 1.3
 
