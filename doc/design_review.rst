@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work before design work began: concrete cases were worked through
 it and its budgets recomputed. Each fault below is given with its failing case. A second review of the plan found the
 cases S1 to S6; the review of the first full pass added S7 to S10, and the review of release 1.1 S11 and S12, and a
-check of the laid-out design against the interface specification and the statement of work S13 to S17. No
+check of the laid-out design against the interface specification and the statement of work S13 to S18. No
 requirement was eased.
 
 Runs of ``rtb_tracker_tb``, ``rtb_bank_tb`` and ``calne_rtb_tb`` are testbench runs selected by ``+test``. The runs of
@@ -206,7 +206,7 @@ Second review
        metadata and timed-out packets are never sent.
      - serious
      - Metadata writes are queued and replay reads win; a replay is picked only while at most four writes are queued
-       (nine of twelve since S17), and at most twelve replays are read and not yet sent (24 since S17). The protocol
+       (nine of twelve since S17, 17 of 20 since S18), and at most twelve replays are read and not yet sent (24 since S17). The protocol
        model then found a write starved until its own packet timed out, so a replay read also takes the data of the
        youngest queued write to its slot.
      - ``rtb_tracker_tb +test=meta``, ``calne_rtb_tb +test=oneflit``, ``make model`` run ``pipeline_no_forwarding``,
@@ -232,13 +232,13 @@ Second review
        is kept against the queue's valid bits. Weakness: no run of the top bench reaches a replay whose slot still
        has a write queued, so the top bench exercises neither the old nor the new hazard logic. The ``starve`` run's
        last phase aims at the case (shortest timeout and tick, copies lost whose timeout falls while their last flit
-       is surely queued, ``write_queue_hazards``), and reaches none in either revision: the case needs a stay of 18 cycles in
+       is surely queued, ``write_queue_hazards``), and reaches none in either revision: the case needs a stay of 16 cycles in
        the queue, the base revision's flits stay 1 cycle, and the ECO revision's at most 5 in the twelve runs
        (``make probe-write-queue``). A copy of the ECO sources without the hazard compare passes all twelve runs
        (specification, Write queue hazard). A proof on the RTL with the tracker free within its credits shows the
        base revision's stay at most 1 cycle for any traffic; in the ECO revision an annealing search with a tracker
-       stand-in reaches a stay of 15 cycles, and the proof of a bound of 17, which would rule the case out, is not
-       decided by abc pdr, abc dprove or rIC3.
+       stand-in reaches a stay of 15 cycles. A bound of 17 was not decided by abc pdr, abc dprove or rIC3 while the
+       replay request took two cycles longer; since S18 the bound that rules the case out is 15, and it was not run.
 
        A unit bench of the top's steering, write queue, replay and egress (``checks/unit/``, ``make
        test-write-queue-unit``) replaces the tracker and the banks with stand-ins whose write-ready has long low
@@ -250,7 +250,7 @@ Second review
      - ``rtb_bank_tb +test=starve`` on the ECO revision (longest read wait 7 cycles, limit 9; 401 in the base
        revision), ``make test-write-queue-unit`` and ``make test-write-queue-unit-mutant`` (commit ``2953108``),
        ``make probe-write-queue`` (commit ``2cf5607``), ``make formal-write-queue`` (base proved; ECO
-       bound 9 gives a trace at step 36; ECO bound 17 undecided), ``make probe-stay-search`` (longest stay 12),
+       bound 9 gives a trace at step 36; ECO bound 17 undecided, bound 15 not run), ``make probe-stay-search`` (longest stay 12),
        ``make probe-stay-anneal`` (15), ``calne_rtb_tb +test=starve`` on both revisions (``make test-top``, ``make test-top-eco``, work tree
        on commit 7d43aa1 with this change): it fails
        on a link idle cycle after a cycle in which a data flit waited in the ingress, passes on both revisions with 3
@@ -392,3 +392,18 @@ Second review
        keeps the tracker inside its outline.
      - ``calne_rtb_tb +test=oneflit`` (the mix phase) and ``+test=replay`` (the backlog phase), both revisions; both
        fail on the sources before the repair (``runs/repair_link_rate.rst``)
+   * - S18
+     - With a larger share of one-flit replays the link still idled: 60% of the acknowledgments lost (timeout 4 ticks
+       of 64 cycles) left 987 to 995 flits in the worst window of 1,000 cycles, and 70% lost with a timeout of 2
+       ticks 992 to 995, with timed-out packets waiting and the store full. The replay pick was held by more than
+       nine queued metadata writes. At full rate the port serves one access a flit, so the writes queued grow with
+       the reads made ahead of their flits, and a mark below the read-to-link lag stops the reads that the link
+       needs about fifteen cycles later.
+     - serious
+     - A mark derived from the latencies (Specification, Tracker: a held pick never leaves the link idle when the mark
+       is at least the least pick-to-link time plus two), 17 of a queue of 20. The metadata SRAM's input and output
+       registers are taken out, which shortens the pick-to-link time by two cycles and pays, with one entry select
+       for the queue's head and the forwarded entry, a clock gate on each of the wheel's two row registers and the
+       commit's slot bits decoded from the index, for the larger queue inside the tracker's outline.
+     - ``calne_rtb_tb +test=oneflit`` (the phases of 60% and of 70% lost), both revisions, seeds 1 to 4; both fail
+       on the sources before the repair (``runs/repair_link_rate_share.rst``)

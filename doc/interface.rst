@@ -355,11 +355,12 @@ the retry count.
 - Release clears ``live``, ``armed``, ``tmo`` and ``rel_pend``. A release of a pinned slot sets ``rel_pend`` and clears
   ``armed`` and ``tmo`` instead.
 - Latencies: the tracker registers ``al_take`` at its edge, so a credit returned by ``al_take`` in cycle n can be
-  spent by ``al_valid`` from cycle n+3; a replay is on ``rp_*`` six cycles after it was picked. The allocator's
+  spent by ``al_valid`` from cycle n+3; a replay is on ``rp_*`` four cycles after it was picked. The allocator's
   rotation starts after the slot it took last; after a reset, the allocator's and the replay issue's rotations both
   begin at slot 0. ``ev_stale_slot`` is 0 when ``ev_stale_count`` is 0.
 - Metadata reads for replays win the metadata SRAM's port over queued metadata writes. A read of a slot whose
-  write is still queued returns the youngest queued write of that slot. A replay is picked only while
-  at most nine writes are queued, so the queue of twelve never overflows. At most 24 replays may be read and not
-  yet sent (``sn`` with ``sn_replay``), which covers the loop of about twenty cycles through the top's replay queue
+  write is still queued returns the youngest queued write of that slot. A replay is picked only while at most 17
+  writes are queued, so the queue of 20 never overflows, and a pick held by the queue never leaves the link idle
+  (the bound is derived in *Specification of calne-rtb*, Tracker). At most 24 replays may be read and not yet sent
+  (``sn`` with ``sn_replay``), which covers the loop of 15 to 19 cycles from the read through the top's replay queue
   and buffer.

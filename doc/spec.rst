@@ -128,8 +128,8 @@ The flits pass the top in this order:
    first. It adds the slot tags and drives the output registers next to the south pins.
 
 The slot FIFO holds eight slots, one credit each, which covers the registered round trip to the tracker. The replay
-request queue holds eight requests, one for each of the tracker's replay credits. A credit goes round a loop of eight
-cycles (the pick, the request six cycles later, its take in the top, and the take registered in the tracker), so
+request queue holds eight requests, one for each of the tracker's replay credits. A credit goes round a loop of six
+cycles (the pick, the request four cycles later, its take in the top, and the take registered in the tracker), so
 eight credits let a replay start in every cycle. A one-flit replay holds its descriptor for about ten cycles, from its
 reservation until the egress takes its flit, so ``rtb_replay`` keeps 16 descriptors.
 
@@ -182,14 +182,33 @@ Tracker
 #. ``rtb_alloc`` picks a free slot, sets ``live`` and advances the 2-bit generation in one cycle. It takes slots in
    rotating order with a rotating bank preference, and it reads the ``live`` bitmap of the last edge, so a slot
    released in cycle n can be taken from cycle n+1.
-#. ``rtb_meta`` writes the metadata of each fresh packet through a write queue of 12 entries and reads it for each
-   replay. Reads win the port, and a replay read starts only while the queue holds at most 9 entries, so the queue
-   never overflows. A read takes the data of the youngest queued write to its slot when there is one. With one-flit
-   packets every flit on the link takes one access of the port, a write for a fresh packet or a read for a replay,
-   so the port is busy in every cycle. A replay is read about twenty cycles before its flit takes the link, and only
-   then does it displace a fresh packet, whose write it saves; the queue holds the writes of that lag. With at most 6
-   entries before a read the link idled in the sustained one-flit mix of ``calne_rtb_tb +test=oneflit``
-   (``runs/repair_link_rate.rst``).
+#. ``rtb_meta`` writes the metadata of each fresh packet through a write queue of 20 entries and reads it for each
+   replay. Reads win the port, and the replay issue picks a replay only while at most 17 writes are queued; the read
+   takes the port two cycles after the pick. A read takes the data of the youngest queued write to its slot when
+   there is one. The port's inputs come from registers through one entry select, which reads the queue's head for a
+   write and, in a read's cycle, the entry that the read forwards from; the SRAM's output goes straight to the replay
+   request register, so a replay is on ``rp_*`` four cycles after its pick. The mark and the depth follow from two
+   bounds:
+
+   - Overflow: at most one write arrives in a cycle, so from the pick's check to its read the queue grows by at most
+     three, and once reads stop it drains at least as fast as it fills: it never holds more than 17 + 3 = 20.
+   - Link rate: a pick that the queue holds never leaves the link idle. With one-flit packets every flit on the link
+     costs one access of the port, a write for a fresh packet or a read for a replay. Take a pick held in cycle p,
+     with more than M writes queued, and the last cycle before p in which the port was idle, p - k - 1, when the
+     queue was empty (the reset counts as such a cycle). In each of the k cycles since, the port served a read or a
+     write, so those reads and the writes that arrived from p - k - 1 on are more than k + M packets, each with a
+     first flit of its own. A fresh packet's write reaches the queue one cycle after its first flit left the link,
+     and a replay's first flit leaves at least 13 cycles after its read, so none of these flits left before
+     p - k - 2. The held pick's replay would have left at p + 15, the least time from a pick to the link (the read
+     two cycles after the pick, the request two cycles after the read, eleven cycles through the top); the reads
+     among them were picked by p - 3, so their flits are ready by p + 12, or by p + 15 after a wait of up to three
+     cycles for a bank's fresh writes. Were the link idle at p + 15, all of these flits would have left, one a cycle,
+     in the k + 17 cycles from p - k - 2 to p + 14, so k + M + 1 <= k + 17. The mark M = 17 therefore keeps a flit on
+     the link for every pick that the queue holds, whatever the share of replays; multi-flit packets only add flits.
+     The latencies are those of the RTL, seen in every replay and fresh packet of the top bench's one-flit runs (pick
+     to link 15 to 19 cycles). A replay whose bank read waits more than three cycles for its bank's fresh writes is
+     not covered: that is the starved bank of the base revision (Replay delay under starvation, below).
+
 #. ``rtb_wheel`` collects the slots armed during a tick in an insertion register together with their target bucket,
    which is fixed at the tick boundary. In the next tick the register is added to that bucket by read, OR and write,
    because the wheel SRAM has no write mask. At each tick the current bucket is read and cleared. A slot times out
@@ -273,8 +292,8 @@ The stages from c to the replay's first flit, and what the starved traffic chang
 #. Tracker. The replay queue, the rotating pick, the metadata read and the request's registers to the top. The
    metadata writes of the fresh packets queue behind the read (metadata write queue, Tracker above), no other timeout
    is pending, and all eight replay credits are free: the calm number of cycles.
-#. Reservation. The replay buffer and the descriptors are empty. The slot's flit was pushed at least 79 cycles
-   before the request arrives ((T - 1) x 64 cycles and 15 more, Write queue hazard below), while with one replay in
+#. Reservation. The replay buffer and the descriptors are empty. The slot's flit was pushed at least 77 cycles
+   before the request arrives ((T - 1) x 64 cycles and 13 more, Write queue hazard below), while with one replay in
    progress at most one read refuses a write, so the write queue holds at most the flit of the last cycle and one
    refused write: the write hazard does not hold the request. The calm number of cycles.
 #. Read issue. One descriptor, and bank 0 has all four credits: issued in the cycle after the reservation, as in the
@@ -315,17 +334,17 @@ A replay request is not reserved while a write of its slot is still in the write
 request to meet a queued write, the slot's last flit must stay in the queue until the request arrives. Let the flit
 be pushed in cycle u. It is on the link in cycle u + 1, the tracker arms the slot in cycle u + 3, and with the
 shortest timeout and tick (2 ticks of 4 cycles) the firing tick begins at the earliest in cycle u + 8 and the timeout
-falls in cycle u + 12. The tracker's replay queue, pick, metadata read and the registers to the top take 7 cycles
-more: the request arrives at the top in cycle u + 19 at the earliest, and compares its slot with the queue's copy
-registered a cycle late. The flit must therefore stay in the queue for 18 cycles or more.
+falls in cycle u + 12. The tracker's replay queue, pick, metadata read and the registers to the top take 5 cycles
+more: the request arrives at the top in cycle u + 17 at the earliest, and compares its slot with the queue's copy
+registered a cycle late. The flit must therefore stay in the queue for 16 cycles or more.
 
 In the base revision ``wr_ready`` is high outside reset, so every flit leaves the queue in the cycle after its push
 (a stay of 1 cycle), and the case cannot arise. In the ECO revision a flit's stay is the number of flits ahead of it
 plus the cycles in which a refused write keeps the oldest flit. Each read refuses once, a bank holds at most four
 reads, a refusal delays the queue only while the oldest flit belongs to the refusing bank, and the egress sends each
 complete replay before the next fresh packet, so the fresh flits that fill the queue stop while the replays of the
-refused reads leave. This keeps the stay short, but it is not a bound below 18 cycles: the bound of 26 flits (Pipeline,
-Top) covers all traffic, and whether any traffic reaches a stay of 18 cycles is not shown.
+refused reads leave. This keeps the stay short, but it is not a bound below 16 cycles: the bound of 26 flits (Pipeline,
+Top) covers all traffic, and whether any traffic reaches a stay of 16 cycles is not shown.
 
 Counted exactly: let the flit be pushed in cycle u and leave in cycle q, and let s be the last cycle up to u that
 began with the queue empty. From s + 1 to q the queue is never empty, so each of those cycles either pops the oldest
@@ -333,7 +352,7 @@ flit or keeps it by a refusal, and the pops are the flits pushed from s to u. Th
 refusals from s + 1 to q less the cycles from s to u without a push. A cycle whose link carries a replayed flit has no
 push, and each refusal comes from its own read, so the stay is at most 1 plus the number of refusals in that stretch
 whose read's flit the egress takes after cycle u. Those reads are bounded only by the bank credits (four a bank, each
-back at the response's pull) and the reservation ring; no bound below 17 follows from these counts alone.
+back at the response's pull) and the reservation ring; no bound below 16 follows from these counts alone.
 
 Proof runs (``make formal-write-queue``, ``checks/formal/``). The harness holds the top of either revision in
 functional mode, with the tracker replaced by an empty cell, so that its outputs are free in every cycle within its
@@ -349,7 +368,8 @@ and the assertion fails when it has stayed more than the bound. On the RTL of co
   which shows that the check fails on a bound that the design exceeds;
 - on the RTL of commit ``62cb517`` (eight replay credits) the same two runs were made again: the base revision's bound
   of 1 proved by abc pdr, and the ECO revision's bound of 9 failing at step 36;
-- ECO revision, bound 17, which with the request's earliest arrival in cycle u + 19 rules out the case: not decided.
+- ECO revision, bound 17, which ruled out the case while the request arrived in cycle u + 19 at the earliest (two
+  cycles later than now, before the metadata read was shortened): not decided.
   abc pdr with the hazard compare cut ran 1 h 55 min (to frame 20), abc pdr with localization abstraction on the full
   model 1 h 54 min (to frame 30), both stopped undecided. On a copy of the harness with invariants added, run here
   and not kept, k-induction proved them (each bank's four read credits conserved over the issue register, the
@@ -381,7 +401,10 @@ all stopped undecided:
   steps, so this bound does not reach the traffic that comes nearest the case.
 
 A stay above 17 cycles, if there is one, needs a longer build-up than these bounded runs cover, and none of the
-proof engines tried here found, within these runs, an invariant that bounds the queue's occupancy.
+proof engines tried here found, within these runs, an invariant that bounds the queue's occupancy. Since the request
+arrives in cycle u + 17 at the earliest, the bound that rules the case out is 15 cycles, which ``make
+formal-write-queue-eco`` now asks for; it was not run on these sources. The stimulus below reaches a stay of 15, so
+that bound is proved only if 15 is the longest stay.
 
 Searches with a tracker stand-in on the ECO revision's RTL, beside the proof: ``make probe-stay-search`` (800 random
 policies of offers, replay requests, packet lengths and link stalls, 50,000 cycles each) gives a longest stay of 12
@@ -395,7 +418,7 @@ link, bank 2 refuses again in 45 to 48, and the flit leaves in cycle 49: 7 pops,
 stimulus pinned into a copy of the formal harness, run here and not kept, gives the same stay: a bound of 14 fails
 at step 56, and a bound of 15 holds over 100 steps. Twelve more seeds of the same search (30 to 41, 4,000,000
 iterations each, half of them scoring the occupancy first; run here on commit ``0834590``, outputs not kept) reached
-longest stays of 12 to 15 cycles and at most 9 flits queued. The ECO revision therefore comes within 3 cycles of the
+longest stays of 12 to 15 cycles and at most 9 flits queued. The ECO revision therefore comes within 1 cycle of the
 case at the shortest timeout and tick, and whether it reaches it is not decided.
 
 A further method was started and not brought to a result: bounded model checking of the formal harness with the inputs
@@ -405,9 +428,9 @@ since the pinned tables left undefined bits in the model, and no run with bound 
 replay of the 15-cycle case on the new build gave the same stay of 15 cycles and 9 flits queued. From the patch and the
 trace, without a run that checks it: a read issued in cycle i reaches the bank in i + 2, the queue sees the bank's
 refusal 4 cycles after the arrival, four reads of one bank refuse in a row only after three pops to that bank just
-before, and one bank's credits come back about 11 to 12 cycles after such a run, so a stay of 18 cycles needs about 8 or
-9 flits ahead at the push and blocking refusals in nearly half of the 18 cycles after it. Whether traffic reaches that
-stays undecided.
+before, and one bank's credits come back about 11 to 12 cycles after such a run, so a stay of 16 cycles needs one
+flit ahead at the push or one blocking refusal more than the 15-cycle case. Whether traffic reaches that stays
+undecided.
 
 ``make probe-write-queue`` runs the top bench's twelve runs of each revision with a probe bound into the write queue
 and the replay module (``checks/probe/rtb_write_queue_probe.sv``, which reads inside the design and is therefore a

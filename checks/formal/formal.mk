@@ -42,7 +42,7 @@ $(1): $(FORMAL_HARNESS) checks/formal/formal.mk $(if $(filter eco,$(2)),$(ECO_DI
 	  else echo "$(1): FAIL (verdict '$$$$verdict', $(6) expected; $(FORMAL_DIR)/$(1)/sby.log)"; exit 1; fi
 endef
 
-$(eval $(call formal_stay_run,formal-write-queue-eco,eco,17,prove,$(FORMAL_ENGINE),PASS))
+$(eval $(call formal_stay_run,formal-write-queue-eco,eco,15,prove,$(FORMAL_ENGINE),PASS))
 $(eval $(call formal_stay_run,formal-write-queue-base,base,1,prove,$(FORMAL_ENGINE),PASS))
 # A stay of 10 cycles is reached in the ECO revision, so a bound of 9 must give a trace.
 $(eval $(call formal_stay_run,formal-write-queue-low-bound,eco,9,bmc,abc bmc3,FAIL))

@@ -34,8 +34,8 @@ module rtb_meta #(
 );
 
   localparam int DATA_W = rtb_pkg::LEN_W + rtb_pkg::SEQ_W + rtb_pkg::DEST_W;
-  localparam int DEPTH = 12;
-  localparam int LOW_MARK = 9;
+  localparam int DEPTH = 20;
+  localparam int LOW_MARK = 17;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = PTR_W + 1;
 
@@ -91,17 +91,25 @@ module rtb_meta #(
   end
 
   // WRITE QUEUE
-  // Replay reads win the SRAM port, so writes wait here. The replay unit starts a read
-  // only while this queue holds at most LOW_MARK entries, and that read takes the port
-  // two cycles later. With at most one write arriving a cycle, the queue grows by at most
-  // three during those two cycles and the cycle of the read, so a run of back-to-back reads
-  // leaves at most LOW_MARK + 3 = 12 entries. Once the run ends the queue drains at least as
-  // fast as it fills, so DEPTH = 12 never overflows.
-  // With one-flit packets every flit on the link costs one access of the port, a write for a
-  // fresh packet or a read for a replay, so the port is busy in every cycle. A replay is read
-  // about twenty cycles before it takes the link, and the fresh packets that it displaces stop
-  // writing only then, so the queue must hold the writes of that lag. With LOW_MARK at 6 the
-  // link idled in a sustained one-flit mix; LOW_MARK is the most that DEPTH allows.
+  // Replay reads win the SRAM port, so writes wait here. The replay issue picks a replay only
+  // while at most LOW_MARK writes wait, and the read takes the port two cycles after the pick.
+  // Overflow: with at most one write arriving a cycle, the queue grows by at most three from the
+  // pick's check to the cycle of its read, and once reads stop it drains at least as fast as it
+  // fills, so DEPTH = LOW_MARK + 3 never overflows (write_queue_overflow below).
+  // Link rate: a pick held by this queue never leaves the link idle. Take a pick held in cycle p,
+  // with more than LOW_MARK writes waiting, and the last cycle before p in which the port was
+  // idle, p - k - 1, when the queue was empty (the reset counts as such a cycle). In each of the
+  // k cycles since, the port served a read or a write, so those reads and the writes that arrived
+  // from p - k - 1 on (served or still waiting) are more than k + LOW_MARK packets, each with a
+  // first flit of its own. A fresh packet's write arrives here one cycle after its first flit
+  // left the link, and a replay's first flit leaves at least 13 cycles after its read, so none of
+  // these flits left before p - k - 2. The held pick's replay would have left at p + 15, the
+  // least time from a pick to the link, and every one of these flits is ready by then: the reads
+  // were picked by p - 3, so their replays can leave by p + 12, or by p + 15 after a wait of up to
+  // three cycles for a bank's fresh writes. Were the link idle at p + 15, all of them would have
+  // left, one a cycle, in the k + 17 cycles from p - k - 2 to p + 14, which needs
+  // k + LOW_MARK + 1 <= k + 17. So LOW_MARK = 17 (DEPTH = 20) keeps a flit on the link for every
+  // pick that the queue holds, whatever the share of replays.
   logic [rtb_pkg::SLOT_W-1:0] queue_slot [DEPTH];
   logic [DATA_W-1:0] queue_data [DEPTH];
   logic [PTR_W-1:0] head;
@@ -173,8 +181,8 @@ module rtb_meta #(
   // entry matches; those older writes still reach the SRAM ahead of the new one.
   logic [DEPTH-1:0] queue_latest;
   logic [DEPTH-1:0] forward_match;
+  logic [PTR_W-1:0] forward_entry;
   logic forward_hit;
-  logic [DATA_W-1:0] forward_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,35 +199,40 @@ module rtb_meta #(
   end
 
   always_comb begin
-    forward_data = '0;
+    forward_entry = '0;
     for (int e = 0; e < DEPTH; e++) begin
       forward_match[e] = queue_latest[e] & (queue_slot[e] == read_slot);
-      forward_data = forward_data | (forward_match[e] ? queue_data[e] : '0);
+      forward_entry = forward_entry | (forward_match[e] ? PTR_W'(e) : '0);
     end
   end
 
   assign forward_hit = |forward_match;
 
-  // SRAM INPUT REGISTERS
+  // ENTRY SELECT
+  // One multiplexer reads the queue for both users: the head for a write to the SRAM, and in
+  // a cycle of a replay read, when no write is popped, the entry that the read forwards from.
+  logic [PTR_W-1:0] select;
+  logic [rtb_pkg::SLOT_W-1:0] select_slot;
+  logic [DATA_W-1:0] select_data;
+
+  assign select = read_valid ? forward_entry : head;
+  assign select_slot = queue_slot[select];
+  assign select_data = queue_data[select];
+
+  // SRAM PORT
+  // The port's inputs come from registers through the entry select, so an access takes the
+  // SRAM in the cycle of read_valid or of the pop. A write popped before a read of the same
+  // slot reaches the SRAM first.
   logic ram_ce;
   logic ram_we;
   logic [7:0] ram_addr;
   logic [DATA_W-1:0] ram_wdata;
   logic [63:0] ram_rdata;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ram_ce <= 1'b0;
-    end else begin
-      ram_ce <= read_valid | pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ram_we <= ~read_valid;
-    ram_addr <= read_valid ? read_slot : queue_slot[head];
-    ram_wdata <= queue_data[head];
-  end
+  assign ram_ce = read_valid | pop;
+  assign ram_we = ~read_valid;
+  assign ram_addr = read_valid ? read_slot : select_slot;
+  assign ram_wdata = select_data;
 
   rtb_sram_256x64 u_ram (
     .clk   (clk),
@@ -231,31 +244,28 @@ module rtb_meta #(
   );
 
   // READ PIPELINE
-  logic [2:0] read_stage;
-  logic [2:0] hit_stage;
-  logic [1:0][DATA_W-1:0] forward_stage;
-  logic [DATA_W-1:0] forward_last;
-  logic [DATA_W-1:0] ram_rdata_q;
+  // The SRAM's output comes in the cycle after the read; read_done marks that cycle, and the
+  // replay issue registers the data with its request.
+  logic read_stage;
+  logic hit_stage;
+  logic [DATA_W-1:0] forward_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_stage <= '0;
+      read_stage <= 1'b0;
     end else begin
-      read_stage <= {read_stage[1:0], read_valid};
+      read_stage <= read_valid;
     end
   end
 
-  // The stages shift in every cycle, without enables: read_done comes exactly three cycles after
-  // read_valid, so the stages then hold that read's forwarded data and the SRAM's output.
+  // The stage shifts in every cycle, without an enable: read_done comes exactly one cycle
+  // after read_valid, so the stage then holds that read's forwarded data.
   always_ff @(posedge clk) begin
-    hit_stage <= {hit_stage[1:0], forward_hit};
-    forward_stage[0] <= forward_data;
-    forward_stage[1] <= forward_stage[0];
-    forward_last <= forward_stage[1];
-    ram_rdata_q <= ram_rdata[DATA_W-1:0];
+    hit_stage <= forward_hit;
+    forward_stage <= select_data;
   end
 
-  assign read_done = read_stage[2];
-  assign {read_len, read_seq, read_dest} = hit_stage[2] ? forward_last : ram_rdata_q;
+  assign read_done = read_stage;
+  assign {read_len, read_seq, read_dest} = hit_stage ? forward_stage : ram_rdata[DATA_W-1:0];
 
 endmodule

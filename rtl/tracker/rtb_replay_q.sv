@@ -87,8 +87,15 @@ module rtb_replay_q #(
 
   always_ff @(posedge clk) begin
     issue_slot <= index;
-    issue_onehot <= pick;
     issue_gen <= picked_gen;
+  end
+
+  // The commit's slot bits are decoded from the registered index, which takes less area than a
+  // register of the pick's 220 grant bits.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      issue_onehot[s] = issue_valid & (issue_slot == 8'(s));
+    end
   end
 
   // COMMIT
@@ -119,9 +126,10 @@ module rtb_replay_q #(
   // back one cycle later. The pick arrives late, so it only selects between two
   // counts prepared from registers. credit_ok leaves out the credit that take returns
   // in the same cycle, so the pick uses that credit at once. A credit goes round a loop
-  // of eight cycles (pick, rp_* six cycles later, rp_take in the top, rp_take registered
+  // of six cycles (pick, rp_* four cycles later, rp_take in the top, rp_take registered
   // here), so the eight credits let a replay start in every cycle. READS_MAX covers the
-  // loop from the metadata read to the sent notice, about twenty cycles.
+  // loop from the metadata read to the sent notice, 15 to 19 cycles in the top bench's
+  // one-flit mix.
   logic issue_valid_q;
   logic refund;
   logic [3:0] credit;
@@ -157,8 +165,8 @@ module rtb_replay_q #(
 
   // METADATA READ
   logic [rtb_pkg::GEN_W-1:0] read_gen;
-  logic [2:0][rtb_pkg::SLOT_W-1:0] slot_stage;
-  logic [2:0][rtb_pkg::GEN_W-1:0] gen_stage;
+  logic [rtb_pkg::SLOT_W-1:0] slot_stage;
+  logic [rtb_pkg::GEN_W-1:0] gen_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,12 +183,8 @@ module rtb_replay_q #(
   always_ff @(posedge clk) begin
     read_slot <= issue_slot;
     read_gen <= issue_gen;
-    slot_stage[0] <= read_slot;
-    gen_stage[0] <= read_gen;
-    slot_stage[1] <= slot_stage[0];
-    gen_stage[1] <= gen_stage[0];
-    slot_stage[2] <= slot_stage[1];
-    gen_stage[2] <= gen_stage[1];
+    slot_stage <= read_slot;
+    gen_stage <= read_gen;
   end
 
   // REPLAY REQUEST REGISTERS
@@ -195,8 +199,8 @@ module rtb_replay_q #(
     end else begin
       rp_valid <= read_done;
       if (read_done) begin
-        rp_slot <= slot_stage[2];
-        rp_gen <= gen_stage[2];
+        rp_slot <= slot_stage;
+        rp_gen <= gen_stage;
         rp_len <= read_len;
         rp_seq <= read_seq;
         rp_dest <= read_dest;

@@ -257,6 +257,7 @@ module rtb_tracker #(
   ) u_wheel (
     .clk        (tx_clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .cf_timeout (cf_timeout_q),
     .cf_tick    (cf_tick_q),
     .arm_set    (arm_set),

@@ -4,6 +4,7 @@ module rtb_wheel #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [rtb_pkg::TIMEOUT_W-1:0]       cf_timeout,   // registered
   input  logic [rtb_pkg::TICK_W-1:0]          cf_tick,      // registered
   input  logic [SLOTS-1:0]                    arm_set,
@@ -67,11 +68,20 @@ module rtb_wheel #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary) begin
-      flush <= accumulate | arm_set;
-      flush_bucket <= arm_bucket;
-    end
+  // The flush registers take a clock edge only at a tick boundary: one gate for the whole row
+  // takes less area than an enable on each register, since the library has no enable flip-flop.
+  logic flush_clk;
+
+  rtb_icg u_flush_gate (
+    .clk       (clk),
+    .enable    (boundary),
+    .scan_en   (scan_en),
+    .gated_clk (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    flush <= accumulate | arm_set;
+    flush_bucket <= arm_bucket;
   end
 
   // RESET SWEEP
@@ -157,10 +167,21 @@ module rtb_wheel #(
     end
   end
 
+  // The read data register takes a clock edge only when a row arrives, behind one gate.
+  logic rdata_clk;
+
+  rtb_icg u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_stage[1]),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= ram_rdata[SLOTS-1:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (read_stage[1]) begin
-      rdata_q <= ram_rdata[SLOTS-1:0];
-    end
     if (issue_current_read) begin
       fire_bucket <= current;
     end

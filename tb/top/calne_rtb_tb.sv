@@ -1687,16 +1687,20 @@ module calne_rtb_tb;
   endtask
 
   // SUSTAINED ONE-FLIT MIX
-  // From a tx reset: timeout 4, tick 64, retry limit 15; one-flit packets offered in every cycle, the link always
-  // ready, each copy (fresh or replayed) acknowledged 2 to 30 rx cycles after it leaves, 40% of the acknowledgments
-  // lost copy by copy. Lost copies time out together at each tick boundary, so the replay issue must start replays
-  // as fast as the link takes them whenever the ingress waits for a slot. After 3,000 cycles the link must carry a
-  // flit in every cycle of each of 20 windows of 1,000 cycles. The phase has the watchdog of a run of its own.
+  // From a tx reset: the given timeout in ticks of 64 cycles, retry limit 15; one-flit packets offered in every cycle,
+  // the link always ready, each copy (fresh or replayed) acknowledged 2 to 30 rx cycles after it leaves, the given
+  // share of the acknowledgments lost copy by copy. Lost copies time out together at each tick boundary, so the
+  // replay issue must start replays as fast as the link takes them whenever the ingress waits for a slot, whatever
+  // the share of replays. After 3,000 cycles the link must carry a flit in every cycle of each of 20 windows of
+  // 1,000 cycles. The run oneflit makes three such phases: timeout 4 with 40% and with 60% lost, and timeout 2 with
+  // 70% lost. Each phase has the watchdog of a run of its own.
   localparam int MIX_SETTLE = 3000;
   localparam int MIX_WINDOWS = 20;
   localparam int MIX_WINDOW = 1000;
+  localparam int MIX_TICK = 64;
 
-  task automatic mix_after_reset();
+  task automatic mix_after_reset(int timeout, int loss);
+    string name;
     int start_flits;
     int start_replays;
     int start_packets;
@@ -1713,10 +1717,12 @@ module calne_rtb_tb;
     in_gap_percent = 0;
     out_ready_percent = 100;
     tx_reset_pulse(POWER_ON_RESET);
-    $display("mix: one-flit phase after a tx reset of %0d cycles from tx cycle %0d", POWER_ON_RESET, tx_reset_start);
+    name = $sformatf("mix_timeout%0d_loss%0d", timeout, loss);
+    $display("%s: one-flit phase after a tx reset of %0d cycles from tx cycle %0d", name, POWER_ON_RESET,
+             tx_reset_start);
     wait_in_ready(400);
-    send_config(4, 64, 15, 1'b1, 1'b1, 0);
-    set_acks(40, 0, 2, 30, 0);
+    send_config(timeout, MIX_TICK, 15, 1'b1, 1'b1, 0);
+    set_acks(loss, 0, 2, 30, 0);
     traffic(1, 1);
     wait_cycles(MIX_SETTLE);
     worst = MIX_WINDOW;
@@ -1732,13 +1738,13 @@ module calne_rtb_tb;
         worst_window = w;
       end
     end
-    $display("mix: worst window %0d of %0d carried %0d flits in %0d cycles; %0d of %0d packets on the link replayed",
-             worst_window, MIX_WINDOWS, worst, MIX_WINDOW, replay_packets - start_replays,
+    $display("%s: worst window %0d of %0d carried %0d flits in %0d cycles; %0d of %0d packets on the link replayed",
+             name, worst_window, MIX_WINDOWS, worst, MIX_WINDOW, replay_packets - start_replays,
              replay_packets + fresh_packets - start_packets);
-    $display("FIGURE mix_worst_window_flits %0d", worst);
+    $display("FIGURE %s_worst_window_flits %0d", name, worst);
     if (worst < MIX_WINDOW) begin
-      fail($sformatf("mix: window %0d carried %0d flits in %0d cycles, not one every cycle", worst_window, worst,
-                     MIX_WINDOW), "link idle under the one-flit mix");
+      fail($sformatf("%s: window %0d carried %0d flits in %0d cycles, not one every cycle", name, worst_window, worst,
+                     MIX_WINDOW), $sformatf("link idle under the one-flit mix, timeout %0d, %0d%% lost", timeout, loss));
     end
     drain();
   endtask
@@ -1753,7 +1759,7 @@ module calne_rtb_tb;
   localparam int BACKLOG_PACKETS = 200;
   localparam int BACKLOG_MEASURED = 150;
   localparam int BACKLOG_TICK = 255;
-  localparam int BACKLOG_REPLAY_DELAY = 24;
+  localparam int BACKLOG_REPLAY_DELAY = 22;
 
   task automatic backlog_oneflit();
     int start;
@@ -2745,7 +2751,9 @@ module calne_rtb_tb;
       "workload":     test_workload();
       "oneflit": begin
         test_oneflit();
-        mix_after_reset();
+        mix_after_reset(4, 40);
+        mix_after_reset(4, 60);
+        mix_after_reset(2, 70);
         cfglock_after_reset(1);
       end
       "replay": begin

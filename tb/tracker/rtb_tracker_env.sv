@@ -476,13 +476,13 @@ module rtb_tracker_env #(
   // ROTATING ORDER OF THE TWO PICKS
   // Allocator: every pick is seen, as al_valid one cycle later. al_free_prev holds the slots that were surely free
   // in the cycle of the pick shown now: not live in the model for at least six cycles.
-  // Replay issue: a pick is seen as rp_valid six cycles later or as ev_drop_valid two cycles later. A pick whose slot
+  // Replay issue: a pick is seen as rp_valid four cycles later or as ev_drop_valid two cycles later. A pick whose slot
   // an acknowledgment releases in the pick cycle or the next one is not seen. For each of the last PH cycles,
   // rp_run_hist holds for each slot the cycle from which it had been surely waiting for the issue without a break
   // (tmo, live and not pin in the model), or -1, and rp_hidden_hist the last cycle up to then in which such an unseen
   // pick was possible: a live slot that may have timed out with an acknowledgment in flight.
   localparam int PH = 16;
-  localparam longint PICK_RP_TX = 6;
+  localparam longint PICK_RP_TX = 4;
   localparam longint PICK_DROP_TX = 2;
 
   typedef struct packed {
