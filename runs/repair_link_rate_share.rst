@@ -117,3 +117,13 @@ After
 ``+test=oneflit`` and ``+test=replay`` at seeds 1 to 4 on both revisions: every window of the three mix phases
 carries 1,000 flits and the backlog's 150 flits take 150 cycles. ``make test-top``, ``make test-top-eco`` and ``make
 test-tracker`` pass (12, 12 and 18 runs).
+
+Layout and sign-off
+-------------------
+
+Release 1.5 (``make signoff`` of commit ``8d104ba``, ``runs/signoff.rst``). The tracker: 107.838 x 109.620 um,
+routed utilization 56.8%, flow setup +9.5 ps and hold +8.5 ps after fill, sign-off +30.4 / +5.9 ps, SIGNOFF PASS.
+The top, whose width follows the tracker's, is 0.216 um narrower (91,769 um2): setup -45.0 ps at global route,
+-2.9 ps after routing and +20.5 ps after the final stage's repairs in the flow, sign-off +15.4 / +0.7 ps, SIGNOFF OPEN
+on the ir ``tool:`` row alone, as in release 1.4; flat timing +0.4 ps at SS (func) and +6.9 ps hold at FF. The banks'
+layouts are unchanged.

@@ -86,3 +86,10 @@ calne_rtb,cts,-8.8,,10.0,,,13478,ab0c5a4 (release 1.4)
 calne_rtb,grt (setup repair),-29.5,,-0.1,,,13658,ab0c5a4 (release 1.4)
 calne_rtb,route (extracted),22.1,0,6.4,,0,,ab0c5a4 (release 1.4)
 calne_rtb,final (155 pins over 300 ps repaired; 28 band near repeaters to BUFx8/BUFx12f SLVT),20.8,,,,0,13762,ab0c5a4 (release 1.4)
+rtb_tracker,cts,7.2,0,10.1,,,5215,8d104ba (release 1.5)
+rtb_tracker,grt (setup and hold repair),9.9,0,7.2,,,5259,8d104ba (release 1.5)
+rtb_tracker,final (nothing to repair),9.5,0,8.5,,0,5259,8d104ba (release 1.5)
+calne_rtb,cts,-16.8,,10.1,,,13379,8d104ba (release 1.5)
+calne_rtb,grt (setup repair),-45.0,,7.4,,,13579,8d104ba (release 1.5)
+calne_rtb,route (extracted),-2.9,,9.0,,0,,8d104ba (release 1.5)
+calne_rtb,final (65 pins over their limits repaired; 20 band near repeaters to larger SLVT buffers),20.5,,,,0,13678,8d104ba (release 1.5)

@@ -10,7 +10,7 @@ that has waited wins and drops the bank's write-ready (`eco/`).
 
 <img src="runs/calne_rtb_route.png" width="280" alt="calne_rtb after routing">
 
-The routed top of release 1.4 (`runs/calne_rtb_route.png`, from the release build of commit ab0c5a4; M6 and M7 shown):
+The routed top of release 1.5 (`runs/calne_rtb_route.png`, from the release build of commit 8d104ba; M6 and M7 shown):
 banks 0 and 1 on the west and 2 and 3 mirrored on the east, the south banks also mirrored top to bottom so that every
 bank's pins face the spine away from the tracker in the middle band. The ingress, steering and write queue stand north
 of the tracker, the replay buffer and egress south of it, and the three buses that cross the band run over the tracker
@@ -18,67 +18,71 @@ on M7 between repeaters at its edges.
 
 ## Status
 
-**Not signed off.** In release 1.4 (commit ab0c5a4, below) both partitions and the ECO bank pass sign-off (SIGNOFF
+**Not signed off.** In release 1.5 (commit 8d104ba, below) both partitions and the ECO bank pass sign-off (SIGNOFF
 PASS for `rtb_bank`, `rtb_tracker` and `rtb_bank-eco`). The top `calne_rtb` and the ECO top `calne_rtb-eco` end
-SIGNOFF OPEN on one row each of `signoff/pending`: ir, a `tool:` row (the check puts each hardened block's whole current into one node at the block's centre: 4.39% at `u_bank0`). The top bench's twelve runs pass in both revisions, so sign-off's bench, coverage, mutants and gate-level
-checks of the tops run and pass again. The project's own checks pass on both revisions: flat timing (func SS setup +20.7 ps, FF hold +3.0 ps), scan shift through every chain, the four-state reset check, the measurements and the hand-off SDC check. `make signoff` therefore ends "not signed off" and exits non-zero, on the ir rows alone.
+SIGNOFF OPEN on one row each of `signoff/pending`: ir, a `tool:` row (the check puts each hardened block's whole
+current into one node at the block's centre: 4.39% at `u_bank0`). The top bench's twelve runs pass in both revisions,
+with sign-off's bench, coverage, mutants and gate-level checks of the tops. The project's own checks pass on both
+revisions: flat timing (func SS setup +0.4 ps, FF hold +6.9 ps), scan shift through every chain, the four-state
+reset check, the measurements and the hand-off SDC check. `make signoff` therefore ends "not signed off" and exits
+non-zero, on the ir rows alone.
 
-What changed against release 1.3:
+What changed against release 1.4:
 
-- Repair of the link's rate when many one-flit packets are replayed (runs/repair_link_rate.rst, design review S17).
-  The tracker holds eight replay credits (the top's request queue has eight entries), the top keeps 16 replay
-  descriptors and reads both issue candidates' fields beside the choice, up to 24 replays may be read and not yet
-  sent, and the metadata write queue has twelve entries and lets a replay read while at most nine writes wait. Clock
-  gates on the write queue's entries and on each slot's timer buckets keep the tracker inside its outline (11,845
-  um2, 33,305 cells synthesized against 35,658). Two new bench phases fail on the sources of release 1.3 and pass
-  now, in both revisions and at seeds 1 to 4: a sustained one-flit mix with 40% of acknowledgments lost (the last
-  phase but one of `oneflit`: worst window 983 to 991 flits per 1000 cycles before, 1000 after) and a backlog of
-  200 one-flit replays (the last phase of `replay`: 150 flits in 298 cycles before, in 150 after). The replay run's
-  replay-only phase now reads 1000.
-- Top layout: band repeaters are BUFx6f; the final stage gives a near repeater a BUFx8 or BUFx12f SLVT cell where its
-  SLVT twin leaves the far input over 288 ps, and repairs pins over the slew limit on the routed wires, working to
-  300 ps at the top; the top's repairs may spend 20% of area for 1% of period.
+- Repair of the link's rate at a larger share of one-flit replays (runs/repair_link_rate_share.rst, design review
+  S18). The metadata write queue's mark is derived from the latencies (doc/spec.rst, Tracker): a replay pick that the
+  queue holds never leaves the link idle when the mark is at least the least pick-to-link time plus two, and the
+  queue is the mark plus three deep. The metadata SRAM's input and output registers are taken out, so a replay is on
+  `rp_*` four cycles after its pick and leaves the link 15 cycles after it at the least; the mark is 17 and the
+  queue 20 (9 and 12 before). One entry select serves the queue's head and the forwarded entry, the wheel's two row
+  registers sit behind clock gates and the commit's slot bits are decoded from the index, which keeps the tracker
+  inside its outline (11,821 um2, 33,041 cells synthesized against 33,305). Two new phases of the top bench's
+  `oneflit` run fail on the sources of release 1.4 and pass now, in both revisions and at seeds 1 to 4: 60% of the
+  acknowledgments lost with a timeout of 4 ticks (worst window 987 to 995 flits per 1000 cycles before, 1000 after)
+  and 70% lost with a timeout of 2 ticks (992 to 995 before, 1000 after).
+- A replay request reaches the top two cycles earlier, so the write queue hazard needs a flit to stay 16 cycles in
+  the top's write queue (18 before); the stand-in stimulus reaches 15 (doc/spec.rst, Write queue hazard).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.4, runs/signoff.rst |
-| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.4 |
-| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 28 pass; open: ir (tool row) | release 1.4 |
-| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.4 |
-| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 29 pass; open: ir (tool row); goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.4 |
-| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +44.5 / +9.3 ps | release 1.4 |
-| Setup / hold slack, `rtb_tracker` | >= 0 | +56.3 / +7.1 ps | release 1.4 |
-| Setup / hold slack, `calne_rtb` | >= 0 | +10.7 / +6.1 ps | release 1.4 |
-| Setup / hold slack, `rtb_bank-eco` | >= 0 | +44.5 / +9.3 ps | release 1.4 |
-| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +20.7 ps (func SS), hold +3.0 ps (FF) | `make flat-timing flat-timing-eco`, release 1.4, runs/flat_timing.rst, runs/flat_timing_eco.rst |
-| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.4 |
-| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (122 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.4 |
-| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.4 |
-| Link flits per 1000 cycles | a flit in every cycle under any mix (doc/spec.rst) | 1000 in the workload runs; 1000 in every window of the sustained one-flit mix with 40% of acknowledgments lost (`oneflit`) and in the replay-only phase; 150 flits in 150 cycles from a one-flit replay backlog (`replay`); 994 in the starved phase, whose write stalls the ECO addresses; both revisions, seeds 1 to 4 for the mix and the backlog | top bench, release 1.4, runs/repair_link_rate.rst |
+| Sign-off, `rtb_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.5, runs/signoff.rst |
+| Sign-off, `rtb_tracker` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release 1.5 |
+| Sign-off, `calne_rtb` | SIGNOFF PASS | SIGNOFF OPEN, 28 pass; open: ir (tool row) | release 1.5 |
+| Sign-off, `rtb_bank-eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.5 |
+| Sign-off, `calne_rtb-eco` | PASS, or OPEN on the base's rows | SIGNOFF OPEN, 29 pass; open: ir (tool row); goals pass (`bench_max_replay_link_delay` 7 against 9) | release 1.5 |
+| Setup / hold slack, `rtb_bank` (SS / FF) | >= 0 | +44.5 / +9.3 ps | release 1.5 |
+| Setup / hold slack, `rtb_tracker` | >= 0 | +30.4 / +5.9 ps | release 1.5 |
+| Setup / hold slack, `calne_rtb` | >= 0 | +15.4 / +0.7 ps | release 1.5 |
+| Setup / hold slack, `rtb_bank-eco` | >= 0 | +44.5 / +9.3 ps | release 1.5 |
+| Flat timing, func / shift at SS and FF | >= 0 | FLAT PASS on both revisions: setup +0.4 ps (func SS, `u_rst_sync` to `out_valid` across the band), hold +6.9 ps (FF) | `make flat-timing flat-timing-eco`, release 1.5, runs/flat_timing.rst, runs/flat_timing_eco.rst |
+| ECO: longest replay-read wait, starvation | <= 9 bank cycles | 7 (ECO bank bench) | sign-off goal `bench_max_replay_wait` of `rtb_bank-eco`, release 1.5 |
+| ECO: extra link delay of a replayed one-flit packet under starvation, over a calm replay at the same tick phase | <= 9 cycles, derived from the ECO rule (doc/spec.rst, Replay delay under starvation) | 7 (215 in the base) | sign-off goal `bench_max_replay_link_delay` of `calne_rtb-eco`, release 1.5 |
+| ECO: cells added or moved in the routed bank | <= 150 | 9 added, 0 moved, resized or removed | sign-off frozen and goals, release 1.5 |
+| Link flits per 1000 cycles | a flit in every cycle under any mix (doc/spec.rst); a pick held by the metadata write queue never idles the link (bound in doc/spec.rst, Tracker) | 1000 in the workload runs; 1000 in every window of the sustained one-flit mixes (`oneflit`: 40% and 60% of acknowledgments lost with a timeout of 4 ticks, 70% with 2) and in the replay-only phase; 150 flits in 150 cycles from a one-flit replay backlog (`replay`); 994 in the starved phase, whose write stalls the ECO addresses; both revisions, seeds 1 to 4 for the mixes and the backlog | top bench, release 1.5, runs/repair_link_rate_share.rst, runs/repair_link_rate.rst |
 | Configuration in band with replay off and every packet lost | the configuration packet that turns replay on is taken | taken 6 cycles (four-flit packets) and 1 cycle (one-flit) after the 220th packet left; never within 30,000 cycles before the repair | top bench `full` and `oneflit`, runs/repair_replay_en.rst |
-| Utilization, routed partitions | 56%, within 55 to 57% | 56.4% bank, 56.4% tracker | `make measure-LEVEL`, runs/*_measure.txt (release 1.4) |
-| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,686 / 11,845 / 91,837 um2 | sign-off goals, release 1.4 |
-| Skew among a level's registers, SS | <= 40 ps | bank 20.7, tracker 17.6 (rx 2.3), top 27.4 ps | `make measure-LEVEL`, release 1.4 |
-| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 0, input ports 95, scan links 33, register to register 1 (129 in all) | `make measure-rtb_bank`, release 1.4 |
-| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 44, scan links 69, register to register 0 (113 in all) | `make measure-rtb_tracker`, release 1.4 |
+| Utilization, routed partitions | 56%, within 55 to 57% | 56.4% bank, 56.8% tracker | `make measure-LEVEL`, runs/*_measure.txt (release 1.5) |
+| Die area | bank 11,700, tracker 12,000, top 92,000 um2 | 11,686 / 11,821 / 91,769 um2 | sign-off goals, release 1.5 |
+| Skew among a level's registers, SS | <= 40 ps | bank 20.7, tracker 14.0 (rx 1.9), top 28.7 ps | `make measure-LEVEL`, release 1.5 |
+| Hold buffers by class, bank | SRAM and input classes near zero | SRAM inputs 0, input ports 95, scan links 33, register to register 1 (129 in all) | `make measure-rtb_bank`, release 1.5 |
+| Hold buffers by class, tracker | as the bank | SRAM inputs 0, input ports 40, scan links 59, register to register 4 (103 in all) | `make measure-rtb_tracker`, release 1.5 |
 | Router violations, every level | 0 | 0 | flow logs, sign-off routing |
-| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current (tool row, release 1.4); the project's own analysis, `make ir-calne_rtb`, read 0.37% / 0.35% (VDD / VSS) at the top's cells and at most 0.38% / 0.32% at a partition's supply pins on the release 1.3 build and was not repeated on release 1.4, whose top grid is unchanged | release 1.4 and 1.3, runs/signoff/calne_rtb_ir_nodes.txt (release 1.3), runs/signoff.rst |
-| SLVT share | <= 28% | 2.0% bank, 7.0% tracker, 8.9% top | runs/*_measure.txt (release 1.4) |
-| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 47,247 / 13,459 / 33,305 | runs/*_measure.txt (release 1.4) |
-| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 63,628 / 14,934 / 35,082; 158,446 in all (63,628 + 4 x 14,934 + 35,082), 1.40 times the statement's figure; taps and fillers not counted; at the top 17,721 beyond synthesis: band repeaters 4,148, clock tree 2,276, hold buffers 1,608, port buffers 637, scan enable tree 579, and setup and slew repairs and rebuilt logic (runs/calne_rtb_measure.txt) | `make measure-LEVEL`, release 1.4 |
-| Mutants | 26 of 30, 14 of 20 control | top 26 and 17 (survivors in runs/repair_link_rate.rst); bank, tracker and ECO revision in runs/signoff.rst | release 1.4 |
-| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.4 |
-| Scan shift through every chain | passes; no chain longer than the tracker's | pass at every level of both revisions; longest chain the tracker's chain 8, 6,310 flops | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.4 |
-| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.4 |
-| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 18 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus, the bound of 17 not decided (open); the unit bench reaches the case 1,501 times | `make formal-write-queue`, `make probe-stay-anneal`, `make test-write-queue-unit`; doc/spec.rst (Write queue hazard) |
+| Static IR drop per rail | 3% (2% partition + 1% top) | partitions pass sign-off's ir; top: sign-off's check reads 4.39% at the node where it puts a bank's whole current (tool row); the project's own analysis, `make ir-calne_rtb`, reads 0.29% / 0.31% (VDD / VSS) at the top's cells and at most 0.44% / 0.37% at a partition's supply pins (u_bank2 and u_bank3), 1.25% / 1.11% with the partition's own drop | release 1.5, runs/signoff.rst |
+| SLVT share | <= 28% | 2.0% bank, 6.2% tracker, 6.9% top | runs/*_measure.txt (release 1.5) |
+| Cells synthesized, top / bank / tracker | ceilings 54,000 / 40,000 / 44,000 | 47,247 / 13,459 / 33,041 | runs/*_measure.txt (release 1.5) |
+| Cells placed, top / bank / tracker | about 113,000 in all (statement of work, opening paragraph) | 62,878 / 14,934 / 35,368; 157,982 in all (62,878 + 4 x 14,934 + 35,368), 1.40 times the statement's figure; taps and fillers not counted; at the top 16,816 beyond synthesis: band repeaters 4,156, hold buffers 1,894, clock tree 1,744, port buffers 637, scan enable tree 579, and setup and slew repairs and rebuilt logic (runs/calne_rtb_measure.txt) | `make measure-LEVEL`, release 1.5 |
+| Mutants | 26 of 30, 14 of 20 control | top 26 and 16, the same eight survivors as release 1.4 (runs/signoff/calne_rtb.txt); bank, tracker and ECO revision in runs/signoff.rst | release 1.5 |
+| Equivalence of netlists with the RTL | proved | equivalent at every level and in the ECO bank | sign-off equiv and rtl, release 1.5 |
+| Scan shift through every chain | passes; no chain longer than the tracker's | pass at every level of both revisions; longest chain the tracker's chain 8, 6,323 flops | `make scan-flush-LEVEL`, `make scan-flush-calne_rtb_eco`, release 1.5 |
+| Four-state reset, hand-off SDC | pass | pass at every level | `make check-xreset check-handoff-sdc`, release 1.5 |
+| Write queue hazard: a replay request meets a queued write of its slot | reached by a run, or shown unreachable (a flit's stay under 16 cycles) | base: stay at most 1 cycle, proved; ECO: a stay of 15 cycles reached by a stand-in stimulus; the bound of 15 that would rule the case out not run (17, then the bound, was not decided; open); the unit bench reaches the case 1,501 times | `make formal-write-queue`, `make probe-stay-anneal`, `make test-write-queue-unit`; doc/spec.rst (Write queue hazard) |
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
 - The top's ir check (tool row): it feeds each hardened block's whole current into one M1 node at the block's centre
   and reports 4.39% on VDD there, while the lowest of the top's own cells reads 0.47% (runs/signoff/calne_rtb_ir_nodes.txt);
-  the top's figure rests on the project's own analysis, `make ir-calne_rtb` (at most 0.38% at a partition's supply
-  pins on the release 1.3 build, not repeated on release 1.4, whose top grid is unchanged).
-- The partitions' input ports keep hold buffers: 95 a bank and 44 in the tracker, against the target of near zero;
+  the top's figure rests on the project's own analysis, `make ir-calne_rtb` (at most 0.44% at a partition's supply
+  pins on the release 1.5 build).
+- The partitions' input ports keep hold buffers: 95 a bank and 40 in the tracker, against the target of near zero;
   the bank's serve the write data, hold at SS where a port's least delay does not grow with the corner, and the
   tracker's its acknowledgment inputs, whose least delay stays 0 (runs/clock_hold.rst, runs/area_power.rst).
 - `make check-floorplan-rtb_tracker` fails on one row, which `make signoff` does not run: the wheel SRAM stands
@@ -88,21 +92,38 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   (runs/repair_ack_reset.rst).
 - No run of the top bench reaches a replay of a slot whose write is still queued (design review S5). The unit bench of
   `make test-write-queue-unit` does, with stand-ins for the tracker and the banks (1,501 cases,
-  runs/write_queue_unit.rst). The base revision's flits stay at most 1 cycle (proved); the ECO revision's bound of 17
-  cycles, which would rule the case out, was not decided by abc pdr, abc dprove or rIC3, so `make formal-write-queue`
-  fails (doc/spec.rst, Write queue hazard).
+  runs/write_queue_unit.rst). The base revision's flits stay at most 1 cycle (proved). In the ECO revision a
+  stand-in stimulus reaches a stay of 15 cycles, one below the 16 that the case needs since the replay request comes
+  two cycles earlier; a bound of 17 was not decided by abc pdr, abc dprove or rIC3, and the bound of 15 that
+  `make formal-write-queue` now asks for was not run (it is proved only if 15 is the longest stay), so that target
+  fails or is undecided (doc/spec.rst, Write queue hazard).
 - The `starve` run does not fail a measured replay delay below the calm delay at its tick phase, which the derivation
   rules out: a copy of the bench that takes the phase modulo 32 passes (doc/spec.rst, Replay delay under starvation).
-- Placed cells: 158,446 in all, 1.40 times the statement of work's "about 113,000"; no logic is added or removed for
-  size, and the growth is the layout's buffers; the top keeps 17,721 cells beyond synthesis against the aim of 15,000
+- Placed cells: 157,982 in all, 1.40 times the statement of work's "about 113,000"; no logic is added or removed for
+  size, and the growth is the layout's buffers; the top keeps 16,816 cells beyond synthesis against the aim of 15,000
   (runs/calne_rtb_measure.txt, runs/layout_cells.rst).
-- The link-rate repair rests on the bench's runs: the write queue's mark of 9 and the 24 reads in flight were chosen
-  from runs (runs/repair_link_rate.rst), and no bound on the lag between a replay's read and its flit is derived. The
-  backlog phase finds the tick boundary with a fixed offset of 24 cycles measured on the RTL.
+- The write queue's bound (doc/spec.rst, Tracker) takes the latencies from the RTL (pick to link 15 cycles at the
+  least, a fresh write one cycle after its first flit) and covers a replay whose bank read waits up to three cycles
+  for the bank's fresh writes; a longer wait, as in the base revision's starved bank, can still idle the link. The
+  limit of 24 replays read and not sent rests on runs (the loop it covers is 15 to 19 cycles in the bench), not on a
+  derived bound. The backlog phase finds the tick boundary with a fixed offset of 22 cycles measured on the RTL.
+- Flat timing's setup margin at SS is 0.4 ps, on the top's path from the tx reset synchronizer to `out_valid` across
+  the tracker's band; the top's own sign-off reads +15.4 ps, and its hold +0.7 ps at the acknowledgment inputs of the
+  tracker (runs/flat_timing.rst, runs/signoff.rst).
 - The probe and proof records of the write queue hazard (doc/spec.rst) name the commits they ran on; of them only
   `make formal-write-queue-base` (PASS), `-low-bound` (trace at step 36) and `make probe-stay-anneal` (stay 15) were
   run again on the repaired sources, with the tracker stand-in's eight credits.
 - The wheel's rows never change a timeout; the bucket compare alone decides (design review S7, a listed weakness).
+
+## Release 1.5
+
+Release 1.5 is commit 8d104ba; the records of its run are committed after it. `make signoff` from a clean clone of that
+commit beside the locked limits (LOCK PASS), with an empty build folder, built both revisions of every level to GDS
+and signed off each configuration with `--record`, the project's own checks beside the runs (runs/signoff.rst,
+runs/signoff.csv, runs/signoff/*.txt, runs/*_measure.txt, runs/flat_timing*.rst and the layout pictures), in 82.9
+minutes. It ended "own checks: passed" and "not signed off", on the two tops' ir rows alone. After the run, only the
+text of the `measure-rtb_tracker` row of `signoff/pending` changed (its figure, 41 to 40 hold buffers); `make
+ir-calne_rtb` was run on the release build.
 
 ## Release 1.4
 
